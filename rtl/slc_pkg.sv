@@ -1,0 +1,29 @@
+// Sizes and timing constants shared by the top and the partition
+package slc_pkg;
+
+  // Beamformer size
+  parameter int MAC_COLUMNS = 4;
+  parameter int ELEMENTS = 32;
+  parameter int BEAMS = 12;
+  parameter int SCIENCE = 8;
+  parameter int AUX = 4;
+
+  // Channels and partitions
+  parameter int CHANNELS = 32;
+  parameter int PARTITIONS = 4;
+  parameter int LOCAL_CHANNELS = CHANNELS / PARTITIONS;
+
+  // Stream
+  parameter int BEATS = 16;
+  parameter int BEAT_WINDOW = 24;
+  parameter int FRAMES_PER_INTEGRATION = 64;
+  parameter int SAMPLE_CYCLES = 96 / MAC_COLUMNS;
+  parameter int PARTITION_CYCLES = 384 / MAC_COLUMNS;
+
+  // Covariance words of one channel: 10 auxiliary, 32 auxiliary-science
+  parameter int COV_WORDS = 42;
+
+  // Solver read of the held covariance bank, partition input register to output register
+  parameter int SLV_RD_LATENCY = 4;
+
+endpackage
