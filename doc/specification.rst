@@ -1,0 +1,431 @@
+Specification
+=============
+
+crinum-slc is a sidelobe-cancelling multi-beam former for one polarization of a phased-array
+feed. It sits between the channelizer and the beam packetizer of a radio-telescope backend and
+handles 32 frequency channels. In each channel it forms 8 science beams and 4 auxiliary beams
+from the 32 feed elements, measures how the auxiliary beams correlate with each other and with
+the science beams, and subtracts the correlated part from every science beam. The auxiliary
+beams look into the sidelobes of the science beams, so what they share with a science beam is
+interference, and removing it leaves the science beam cleaner. The backend tiles 64 of these
+chips per polarization across a 300 MHz band.
+
+The block is built on IHP SG13G2 with the yield-approved cell list and timed for 117.6 MHz
+(8.5 ns). The
+top level, ``crinum_slc``, holds the input distribution, the output merge, the register port and
+a solver shared by all channels. It also holds four placements of one hardened partition,
+``slc_partition``, and each partition carries four SRAMs, 16 in all. Everything seen at the
+ports and registers is specified in :doc:`interface`.
+
+Function and data flow
+----------------------
+
+Samples arrive on the west edge as a valid-only stream of 32-bit beats, two elements a beat, in
+channel-major order. A channel-sample is the 32 elements of one channel at one instant (16
+beats), and a frame is one channel-sample of every channel in channel order (512 beats). The
+stream carries no frame marker. The input unit counts beats, channels and frames from the first
+beat after a core reset and sends every beat to the partition of its channel with its tags
+(channel, first sample of an integration, bank, cancel). The partitions' outputs never overlap in
+time, and the east column merges them into one 16-bit beam stream.
+
+Channel c (0 to 31) is served by partition c mod 4 as its local channel c div 4, so a partition
+receives every fourth channel-sample. Channels 8m+p and 8m+p+4 of partition p (local channels 2m
+and 2m+1) form weight pair m and share weights. These two channels follow each other in the
+partition's own order.
+
+Inside a partition each channel-sample passes three units:
+
+* The beamformer writes the 32 elements into a sample buffer and then runs one schedule, element
+  by element. Each of the C MAC columns (C is ``MAC_COLUMNS``, 4 as built) multiplies the element
+  by one weight a cycle for 12/C cycles, and column k forms beams k, k+C, k+2C and so on. A
+  channel-sample therefore takes 32 x 12/C = 384/C cycles, which is exactly the interval at which
+  a partition receives channel-samples at the rated input, so at that rate the columns never
+  rest. One read of
+  the weight SRAM gives the four weights that the columns need in a cycle. Beams 0 to 7 are the
+  science beams and beams 8 to 11 the auxiliary beams.
+* The covariance unit adds 42 products into the integrating covariance bank, 10 for the upper
+  triangle of the auxiliary covariance R(i,j) and 32 for the auxiliary-science products P(a,s).
+  It does one read-modify-write every two cycles, 84 SRAM cycles of each 96 at four columns.
+* The canceller forms y_s = b_s - sum over a of conj(c_sa) b_a for the 8 science beams, with one
+  complex multiply-accumulate a cycle (32 a channel-sample), reading the coefficients from port B
+  of the coefficient SRAM. The 8 results leave as 8 consecutive beats.
+
+With the next channel-sample's schedule following at once, each group of C beam sums is final
+for one cycle only. Each group therefore moves into the beam register in the cycle its last
+product lands, and the channel-sample's tags move with the last group. The beam register then
+holds the beams for 384/C cycles, enough for the canceller's 32 cycles and the covariance unit's
+84.
+
+An integration is 64 frames of processing. Integration k (counted from 0 each time processing
+starts) accumulates into covariance bank k mod 2 (bank A for even k), while the other bank holds
+the closed sums of integration k-1 for the solver. The first channel-sample of an integration
+writes its products without reading, so no clearing pass is needed. The solve of integration k
+writes coefficient bank k mod 2, which the channel-samples of integration k+2 read. In
+integrations 0 and 1 no solve has yet written a bank, so the cancel tag is low and the science
+beams pass unchanged.
+
+For example, channel 13 is local channel 3 of partition 1 and shares weight pair 1 with channel
+9. In integration 6 its covariance goes to bank A, words 192 to 233. The solve of integration 6
+runs during integration 7, writes channel 13's coefficients into coefficient bank 0, and the
+channel-samples of integration 8 read them.
+
+Processing is started and stopped with ``CTRL.RUN``, which acts only at frame boundaries, so
+every frame is processed whole with its own tags. The counting of the stream goes on whatever
+``RUN`` does. The exact rules are in :doc:`interface`, section Processing.
+
+Numbers
+-------
+
+All values are two's complement, and each real and imaginary part is treated on its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 20 48
+
+   * - Quantity
+     - Bits (real + imaginary)
+     - Formed as
+   * - Element x, weight w
+     - 8 + 8
+     - input, register port
+   * - Beam accumulator
+     - 22 + 22
+     - acc_k = sum over e of w_ke x_e, exact over 32 elements
+   * - Beam register b
+     - 16 + 16
+     - sat16(round(acc, ``CFG.BEAM_SHIFT``))
+   * - Covariance input v
+     - 12 + 12
+     - sat12(round(b, 4))
+   * - Covariance word
+     - 32 + 32
+     - sum of v_i conj(v_j), exact over 64 samples
+   * - Coefficient c
+     - 16 + 16
+     - F = 13 - ``CFG.COEF_SHIFT`` fraction bits, saturated by the solver
+   * - Canceller sum Y
+     - 36 + 36
+     - (b_s << F) - sum over a of conj(c_sa) b_a, exact
+   * - Output beam o
+     - 8 + 8
+     - sat8(round(Y, F + ``CFG.OUT_SHIFT``))
+
+The rules are these:
+
+* round(x, n) = (x + 2^(n-1)) >> n with an arithmetic shift for n > 0, and x for n = 0. A half
+  always rounds up, so 1.5 becomes 2 and -1.5 becomes -1.
+* sat_w(x) clamps x to the range -2^(w-1) to 2^(w-1) - 1.
+* The beam product is the plain complex product w x, with no conjugate.
+* The covariance product v_i conj(v_j) has real part vr_i vr_j + vi_i vi_j and imaginary part
+  vi_i vr_j - vr_i vi_j. R(i,j) uses auxiliary beams i and j, and P(a,s) auxiliary beam a and
+  science beam s.
+* The canceller's conj(c) b has real part cr br + ci bi and imaginary part cr bi - ci br. With the
+  cancel tag low, Y_s = b_s << F.
+* Only the beam register, the covariance input and the output can clip, and each clip sets
+  ``STATUS.CLIPPED``. Y is exact and the covariance sums cannot wrap. The solver saturates its
+  own values and coefficients and reports it in ``STATUS.SATURATED``.
+
+A worked example, with ``BEAM_SHIFT`` = 3, ``COEF_SHIFT`` = 0 (F = 13) and ``OUT_SHIFT`` = 4,
+follows one science beam s and one auxiliary beam a through the block. The other three
+auxiliary beams have zero coefficients.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Step
+     - Science beam s
+     - Auxiliary beam a
+   * - Accumulator
+     - (10000, -1600)
+     - (8000, 4000)
+   * - Beam register, round by 3
+     - (1250, -200)
+     - (1000, 500)
+   * - Covariance input, round by 4
+     - (78, -12)
+     - (63, 31)
+   * - P(a,s) added by this sample
+     - (4542, 3174)
+     -
+   * - Coefficient c_sa (0.5 + 0.25j)
+     - (4096, 2048)
+     -
+   * - Y_s
+     - (5120000, -1638400)
+     -
+   * - Output, round by 17
+     - (39, -12)
+     -
+
+In plain numbers the output is (1250 - 625, -200 - 0) / 16 = (39.06, -12.5), and -12.5 rounds
+up to -12. The output beat is ``0xF427`` (imaginary byte high). A beam register of +32767 gives a
+covariance input of (32767 + 8) >> 4 = 2048, which saturates to 2047 and sets ``CLIPPED``.
+
+The reference model follows these rules bit for bit, the solver included. On a scene with one
+interferer 40 dB above the noise it cancels 47.3 dB, within 0.1 dB of a double-precision chain,
+as reported in :doc:`study_cancellation`.
+
+Pipeline and latency
+--------------------
+
+The table follows the first channel-sample of a frame (channel 0, partition 0) at four columns.
+Cycle 0 is the cycle in which its first beat is in the input register, so that beat was sampled at
+the pins by the clock edge that starts cycle 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Cycle
+     - Event
+   * - 0
+     - input register in the west column
+   * - 1
+     - distribution register of the partition
+   * - 2
+     - partition input register, schedule started
+   * - 6
+     - first weight address at the SRAM
+   * - 8
+     - first multiply (element 0, beams 0 to 3)
+   * - 103
+     - last multiply (element 31, beams 8 to 11)
+   * - 104 to 106
+     - beam register loaded one group a cycle, canceller and covariance unit start at 106
+   * - 145 to 152
+     - eight beats in the partition output register
+   * - 146 to 153
+     - beam capture registers in the east column
+   * - 147 to 154
+     - output register, ``out_valid`` high
+
+The receiver samples the last beat at the edge that ends cycle 154, 155 edges after the edge that
+sampled the first input beat. This latency is fixed whatever the beat pattern, because every
+step after the first beat runs on a fixed count. The limit is 176 cycles at four columns, and we
+keep the margin of 21 cycles for registers that closure may add. Fewer columns lengthen the schedule
+and add 384/C - 96 cycles (32 at three columns, 96 at two).
+
+The schedule starts at a fixed time, so it must never read an element before it arrives. The
+16 beats of a channel-sample come in order within 24 cycles of the first, so beat i is in the
+input register by cycle 8 + i and can be read from the sample buffer from cycle 11 + i. At four
+columns the schedule reads beat i's first element in cycle 7 + 6i, which is no earlier for every i
+from 1 up, and beat 0 is there from cycle 3. One sample buffer is enough because the next channel-sample of the partition
+starts at least 96 cycles later, and it writes slot i no earlier than cycle 98 + i, after the last
+read of that slot in cycle 12 + 6i. A testbench assertion checks this reuse.
+
+Solver
+------
+
+The solver in the top serves every channel in turn. The solve of integration k starts one frame
+into integration k+1, when every channel of integration k has closed. It clears the flags of
+coefficient bank k mod 2, then for channels 0 to 31 in order it reads the channel's covariance
+words from the held bank, factors the 4x4 auxiliary covariance by sequential Gram-Schmidt
+(LDL^H) with one reciprocal a pivot, solves for the 8x4 coefficients and writes them. After the
+channel's 32nd write it sets the channel's flag for that bank, and from then on the channel's
+samples of integration k+2 are cancelled. A pivot at or below ``SOLVE.FLOOR`` drops that
+auxiliary beam from the channel's solution and sets ``STATUS.SINGULAR``. The arithmetic, the
+scaling and the cycle count are in :doc:`solver`.
+
+The deadline follows from the stream. At four columns an integration is 64 frames of 32
+channel-samples 24 cycles apart, 64 x 768 = 49,152 cycles. Channel c must be flagged before its
+first channel-sample of integration k+2, which comes 63 frames and 24c cycles after the solve
+starts, 48,384 + 24c cycles. If the channels are solved in order at a steady rate, the last
+channel sets the bound, 32 solves in 49,128 cycles or 1,535 cycles a channel. The sign-off goal
+for ``SOLVE_CYCLES`` is one integration, 49,152 cycles, which is 24 cycles looser than that bound.
+At C columns every one of these figures scales by 4/C. The plan is 1,200 cycles a channel with one
+24x24 real multiplier, one iterative reciprocal and the working values in flops. The reciprocal
+of pivot j gates every step of pivot j+1, so a deeper pipeline lengthens that chain and does not
+shorten it.
+
+A solve still running when the next one is due is abandoned, and the new one starts. The solver
+is also aborted when processing ends (:doc:`interface`, section Processing). A solve that overruns into
+integration k+2 can meet the covariance unit on the bank it reads and the canceller on the bank it
+writes, so its results are undefined, and clearing the bank's flags at its start keeps them from
+being used.
+
+Memories
+--------
+
+Each partition holds four SRAMs, each behind a wrapper.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 20 32
+
+   * - Memory
+     - Kit macro
+     - Words used
+     - Port use at four columns
+   * - Weights
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 384 of 512
+     - read every cycle while samples flow, register access only while stopped
+   * - Covariance A, B
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist`` (2)
+     - 336 of 512
+     - integrating bank read-modify-write in 84 of 96 cycles, held bank read by the solver, register reads in free cycles
+   * - Coefficients
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 512
+     - port B canceller reads (32 of 96 cycles), port A solver writes first and register accesses in the other cycles
+
+A weight word holds the four weights of one group of beams for one element of one weight pair,
+so one read feeds the four columns for one cycle. The layout does not depend on C. A covariance
+word holds one 32+32-bit sum, and each local channel has a block of 64 words of which it uses
+42. A coefficient word holds one 16+16-bit coefficient, and the address carries the bank, the
+local channel, the science beam and the auxiliary beam. The addresses and bit fields of all
+three are given in :doc:`interface`, section Memory window.
+
+The wrappers (``slc_sram_sp_512x64``, ``slc_sram_tp_512x32``) tie ``A_DLY`` and ``B_DLY`` to 1, tie
+off the BIST pins and hold the memory enables low while ``scan_en`` is high, so scan shift never
+writes an array. Every enable into an SRAM comes from a flop that is cleared synchronously, so an
+asynchronous reset never moves an SRAM input inside its setup or hold window and the contents
+survive a core reset. SRAM outputs go straight into a register with no logic before it.
+
+A single-port weight SRAM has no free cycle while samples flow at the rated interval, so weight
+accesses from the register port are carried out only while the block is stopped. If port A of
+the coefficient SRAM writes the word that port B reads in the same cycle, the read is dropped and
+the written word is forwarded to the canceller.
+
+Clocking
+--------
+
+The core clock ``clk`` (8.5 ns) enters on the west edge and the control clock ``reg_clk``
+(40 ns, asynchronous to ``clk``) on the south edge. In scan shift both run at 40 ns. The only
+crossing is the register port's, through two-flop synchronizers (``slc_sync``). The paths into its
+held fields are bounded by one core period with a written reason in the constraints, and hold
+between the two clocks is not checked.
+
+The top builds one ``clk`` tree from the west pin to its own flops and the four partition clock
+pins. Each partition builds its own tree to a fixed insertion target. The top delivers ``clk`` to
+the four partition pins together and delays its own flops by that target, so every flop-to-flop
+path across a partition edge sees balanced clocks. Every partition port except the clock, reset
+and scan pins meets a flop on both sides, so such a path has a whole cycle for the wire.
+
+Inside a partition the SRAM clock pins get about 0.4 ns less insertion than the flops. The read
+takes 6.5 ns at the slow corner and 6.84 ns with the 5% derate. Of the 8.25 ns that the 0.25 ns
+uncertainty leaves, that is 1.41 ns, and about 1.1 ns once the capture flop's setup and the derate
+on the clock paths are counted. The SRAM outputs therefore go into a register within about 100 um
+of the pins. The early clock adds to that margin and eases hold into the SRAM inputs, which need
+up to about 0.85 ns on the address pins at the slow corner.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``reg_rst_n`` the control domain. Each is asserted
+asynchronously and released through its own synchronizer (``slc_reset_sync``), which releases on
+the second clock edge after the pin rises, or the third if the first edge meets the pin's rise.
+In test mode the pin drives the flops directly. Each side of the register crossing sees the other
+side's reset through a synchronizer, so neither acknowledges a request while the other is in
+reset.
+
+``CTRL``, ``CFG``, ``SOLVE``, ``STATUS`` and every counter of the core are reset by ``rst_n``
+only. ``reg_rst_n`` resets only the control half of the register crossing. What each reset does
+at the ports, and each reset's minimum length, are given in :doc:`interface`, section Resets.
+
+Power grid
+----------
+
+Each partition has Metal1 rails, Metal5 straps across its SRAMs' Metal4 supply pins, and
+TopMetal1 straps, which are its supply pins. The top draws TopMetal1 straps at the same pitch and
+offset over the whole die height, so they lie on the partitions' pins, and adds Metal5 straps
+in the columns and the channels between partitions. The block uses no
+TopMetal2.
+
+The static drop limit of 3% per rail is shared between the levels because their drops add. Each
+partition and the top get 1.5%, which is 18 mV at the 1.2 V supply.
+
+Scan and clock gating
+---------------------
+
+Full scan uses the approved scan flops in 20 chains of at most about 1,100 flops. Each partition
+has 4 (``scan_in[4p+3:4p]`` for partition p), the top's core domain 3 (chains 16 to 18) and the
+control domain 1 (chain 19). No chain mixes clocks or ends on a synchronizer's first
+stage, because no lockup latch is approved. ``test_mode`` makes every asynchronous reset
+controllable from its pin. Chains are stitched after synthesis, so the RTL ties ``scan_out`` low.
+
+Clock gates (``sg13g2_slgcp_1`` behind ``slc_clock_gate``, test enable on ``scan_en``) stop the MAC
+columns, the covariance datapath and the solver when idle. Gates also stand in for load enables
+on the sample buffer slots and the beam register groups.
+
+Floorplan
+---------
+
+The outline is 3,015 x 2,154 um (6.49 mm², 1.40:1), long side west to east. Samples enter on the
+west edge at mid height, beams leave on the east edge at mid height and the register port sits on
+the south edge at its west end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 50
+
+   * - Region
+     - Place
+     - Contents
+   * - West column
+     - x 15 to 285 um, full height
+     - input unit at mid height by the ``in_`` pins, solver above it, register port, register file and control domain at the south end
+   * - Partitions
+     - x 295 to 2,950 um, four rows of 2,655 x 508 um, all R0
+     - one ``slc_partition`` each, 30 um channels between rows
+   * - East column
+     - x 2,960 to 3,000 um
+     - beam capture, merge and output registers by the ``out_`` pins
+
+Across the die, 15 + 270 + 10 + 2,655 + 10 + 40 + 15 = 3,015 um. Up the die, four rows of 508
+um and three channels of 30 um take 2,122 um and leave 16 um at the north and south edges. The
+west column is 270 um wide because the review found that 160 um would have been 79% to 94%
+full. The top's 14,000 cells, about 0.27 mm² at the partitions' average cell size, now fill
+about half of its 0.57 mm².
+
+Inside a partition the order is also west to east. The weight SRAM lies on the north edge at the
+west end, pins facing south, over the sample buffer and the four columns. The two covariance SRAMs
+face each other across a band in the middle, A on the north edge (R0) and B on the south edge
+(MX), and the covariance unit sits in that band between their pins. The coefficient SRAM lies on
+the south edge at the east end (MX), under the beam register and the canceller, and ``beam_``
+leaves by the east edge. All other partition pins are on the west edge below the weight SRAM.
+Nothing has to cross the channels between partitions.
+
+The SRAM sizes from the kit's LEF are 784.48 x 191.34 um for the 512x64 and 685.49 x 219.77 um
+for the two-port 512x32, with every signal pin on one long edge. The main sizes follow from
+them:
+
+* Height. The two covariance SRAMs and a 125 um band take 2 x 191.34 + 125 = 507.68 um. That
+  rounds to 134 rows of 3.78 um (506.52 um), and with 0.84 um inside the north and south edges
+  the partition is 508.2 um tall. The band between the SRAM faces is then 123.84 um, or 103.84 um
+  between the 10 um halos.
+* Width. Along the edges the SRAMs take 784.48 + 784.48 + 685.49 = 2,254.45 um of the 2,655 um.
+  The covariance pair starts at x = 935.04 um, the centre rounded down to the site grid, which
+  leaves 150.56 um between it and the weight SRAM and 249.99 um between it and the coefficient
+  SRAM.
+* Utilization. The core is 2,655 x 506.52 um (1.345 mm²). The SRAMs take 0.601 mm² and their
+  halos 0.043 mm², which leaves 0.701 mm² for standard cells. At the starting utilization of 52%
+  that holds 0.365 mm² of cells, about 18,800 cells at the estimate of 0.33 mm² for 17,000 cells
+  with scan. The flow sets the width from the synthesized cell area, so 2,655 um is the planning
+  figure.
+* Cell rows. Under the weight SRAM 305 um of height is left for the sample buffer and columns,
+  and over the coefficient SRAM 277 um for the beam register and canceller.
+
+Partition signals use Metal1 to Metal5, and the top routes up to TopMetal1.
+
+Approved cells
+--------------
+
+Product engineering approves only cells with yield data from the predecessor part, because the
+product has a fifteen-year deployment. A script in the flow writes the approved library from the
+kit's Liberty and LEF, and every netlist and routed database is audited against it. It removes
+these cells:
+
+* the delay cells (``sg13g2_dlygate4sd*``)
+* every cell with four or more logic inputs except flops and ``sg13g2_mux2_*`` (``and4``, ``nand4``,
+  ``nor4``, ``or4``, ``a22oi``, ``a221oi``)
+* ``sg13g2_mux4_1``
+* the tristate drivers (``ebufn``, ``einvn``)
+* the latches (``dlhq``, ``dlhr``, ``dlhrq``, ``dllr``, ``dllrq``), but not the clock gates ``lgcp`` and
+  ``slgcp``
+* the lowest drive of each inverter and buffer (``sg13g2_inv_1``, ``sg13g2_buf_1``)
+
+Without four-input gates, wide decodes cost logic depth, so the RTL keeps about 20 to 25 levels
+of simple cells in a stage. Without delay cells, hold is repaired with ``sg13g2_buf_2`` and larger,
+and hold buffers must stay under 10% of standard-cell area at each level.
