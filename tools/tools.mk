@@ -1,0 +1,69 @@
+# Tool commands of the flow; included after flow/synth.mk
+
+SYNTH ?= gatesyn
+PNR ?= laypnr
+SIM ?= poppy
+EQUIV ?= eqcheck
+
+SYNTH_THREADS ?= 8
+SYNTH_EFFORT ?= medium
+PARTITION_KEEP ?= -all
+TOP_KEEP ?= -all
+
+# PARTITION_LIBS names the partition's Liberty view once it exists; until then the top sees it as a black box
+PARTITION_LIBS ?=
+
+.PHONY: synth-partition synth-top synth eqcheck-partition
+
+synth: synth-partition synth-top
+
+synth-partition: $(SYNTH_DIR)/$(VARIANT)slc_partition/synth.v
+synth-top: $(SYNTH_DIR)/$(VARIANT)crinum_slc/synth.v
+
+$(SYNTH_DIR)/$(VARIANT)slc_partition/synth.v: $(SYNTH_DIR)/$(VARIANT)slc_partition.sources constraints/slc_partition_func.sdc tools/synth.tcl $(APPROVED)
+	rm -rf $(dir $@)
+	mkdir -p $(dir $@)
+	SYNTH_TOP=slc_partition \
+	SYNTH_FILES=$< \
+	SYNTH_SDC=constraints/slc_partition_func.sdc \
+	SYNTH_RESETS=rst_n \
+	SYNTH_LIB_DIR=$(LIB_DIR) \
+	SYNTH_MACRO_LIBS="$(SRAM_LIBS)" \
+	SYNTH_MACRO_LEFS="$(SRAM_LEFS)" \
+	SYNTH_KEEP="$(PARTITION_KEEP)" \
+	SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_REPORTS=$(dir $@)reports \
+	SYNTH_STAGES=$(dir $@)eq/st \
+	SYNTH_REFERENCE=$(dir $@)eq/ref.v \
+	SYNTH_NETLIST=$@ \
+	$(SYNTH) tools/synth.tcl > $(dir $@)synth.log 2>&1 || (tail -30 $(dir $@)synth.log; exit 1)
+	cp $@ $(dir $@)eq/net.v
+
+$(SYNTH_DIR)/$(VARIANT)crinum_slc/synth.v: $(SYNTH_DIR)/$(VARIANT)crinum_slc.sources constraints/crinum_slc_func.sdc tools/synth.tcl $(APPROVED)
+	rm -rf $(dir $@)
+	mkdir -p $(dir $@)
+	SYNTH_TOP=crinum_slc \
+	SYNTH_FILES=$< \
+	SYNTH_SDC=constraints/crinum_slc_func.sdc \
+	SYNTH_RESETS="rst_n reg_rst_n" \
+	SYNTH_LIB_DIR=$(LIB_DIR) \
+	SYNTH_MACRO_LIBS="$(SRAM_LIBS) $(PARTITION_LIBS)" \
+	SYNTH_MACRO_LEFS="$(SRAM_LEFS)" \
+	SYNTH_BLACKBOXES=slc_partition \
+	SYNTH_KEEP="$(TOP_KEEP)" \
+	SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_REPORTS=$(dir $@)reports \
+	SYNTH_NETLIST=$@ \
+	$(SYNTH) tools/synth.tcl > $(dir $@)synth.log 2>&1 || (tail -30 $(dir $@)synth.log; exit 1)
+
+# eqcheck refuses a path through a link and inputs in its working folder, so it runs in the real
+# folder with its inputs one level below, libraries copied beside them
+EQUIV_DIR = $(realpath $(SYNTH_DIR))/$(VARIANT)slc_partition
+
+eqcheck-partition: $(SYNTH_DIR)/$(VARIANT)slc_partition/synth.v
+	cp $(LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(EQUIV_DIR)/eq/cells.lib
+	cp $(word 1,$(SRAM_LIBS)) $(EQUIV_DIR)/eq/sram_single_port.lib
+	cp $(word 2,$(SRAM_LIBS)) $(EQUIV_DIR)/eq/sram_two_port.lib
+	cd $(EQUIV_DIR) && $(EQUIV) --config $(CURDIR)/tools/eqcheck_partition.yaml
