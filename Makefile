@@ -1,0 +1,20 @@
+# crinum-slc: every result is rebuilt from the committed files and the installed tools
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include flow/synth.mk
+include tools/tools.mk
+include flow/pnr.mk
+
+.PHONY: help model-test lib
+
+help:
+	@echo "make ci            what CI runs: sign-off of function and constraints, partition flow to global placement"
+	@echo "make synth         synthesis of both levels"
+	@echo "make partition-place top-place   floorplan, grid and placement"
+	@echo "make signoff       every level from a clean build to GDS, then sign-off and the project's own checks"
+
+model-test:
+	$(PYTHON) model/test_model.py
+
+lib: approved-lib
