@@ -1,7 +1,7 @@
 # Tool commands of the flow; included after flow/synth.mk
 
 SYNTH ?= gatesyn
-PNR ?= laypnr
+PNR ?= laypnr -no_splash -exit
 SIM ?= poppy
 EQUIV ?= eqcheck
 
