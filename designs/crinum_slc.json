@@ -66,11 +66,18 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/bench/*"
+      "tests/cases/crinum_slc"
     ],
-    "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=core_reset +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=reg_reset +seed=2 +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=reset_sweep +seed=3 +verilator+rand+reset+2 +verilator+seed+13",
+      "+test=run_toggle +seed=4",
+      "+test=run_toggle +seed=5 +verilator+rand+reset+2 +verilator+seed+15",
+      "+test=stop +seed=6",
+      "+test=overrun +seed=7",
+      "+test=weight_reset +seed=8 +verilator+rand+reset+2 +verilator+seed+18"
     ],
     "timescale": "1ns/1ps"
   },
@@ -78,7 +85,8 @@
   "model": "model/slc_model.py",
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
-    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "slc_partition"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

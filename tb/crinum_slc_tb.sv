@@ -1,0 +1,1289 @@
+// Self-checking top-level testbench of crinum_slc, one run per +test=NAME
+
+`timescale 1ns / 1ps
+
+module crinum_slc_tb;
+  import slc_tb_pkg::*;
+
+  localparam string CASES = "tests/cases/crinum_slc/";
+  localparam real   RESET_NS = 160.0;
+  localparam real   REG_PERIOD_NS = 40.0;
+  localparam int    PRINT_LIMIT = 40;
+
+  // Resets are asserted this far past a clock edge so that they never meet one, whose order
+  // against the flops would then be a race of the simulator.
+  localparam real   OFF_EDGE_NS = 0.1;
+
+  // Setup words written by the case generator
+  localparam int SETUP_CFG = 0;
+  localparam int SETUP_FLOOR = 1;
+  localparam int SETUP_WEIGHT_WRITES = 2;
+  localparam int SETUP_TABLE_FRAMES = 3;
+  localparam int SETUP_BLOCKS = 4;
+  localparam int SETUP_CANCEL_FIRST = 5;
+  localparam int SETUP_CANCEL_FRAMES = 6;
+  localparam int SETUP_COVARIANCE_READS = 7;
+  localparam int SETUP_COEF0_READS = 8;
+  localparam int SETUP_COEF1_READS = 9;
+  localparam int SETUP_STATUS_SOLVE0 = 10;
+  localparam int SETUP_STATUS_SOLVE1 = 11;
+  localparam int SETUP_STATUS_END = 12;
+  localparam int SETUP_MAC_COLUMNS = 13;
+  localparam int SETUP_RESTART = 14;
+  localparam int SETUP_TOTAL_FRAMES = 15;
+  localparam int SETUP_ALL_WEIGHT_WRITES = 16;
+
+  localparam logic [31:0] SOLVER_FLAGS = (1 << STATUS_SINGULAR) | (1 << STATUS_SATURATED);
+
+  // Clocks and resets
+  real    period_ns = 8.5;
+  logic   clk = 0;
+  logic   reg_clk = 0;
+  logic   rst_n = 0;
+  logic   reg_rst_n = 0;
+  longint cycle = 0;
+  longint release_cycle = 0;
+
+  initial begin
+    string text;
+    if ($value$plusargs("period_ns=%s", text))
+      period_ns = text.atoreal();
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // reg_clk runs on its own, offset so that its edges never meet those of clk
+  initial begin
+    #1.7;
+    forever #(REG_PERIOD_NS / 2.0) reg_clk = ~reg_clk;
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // Design and bench parts
+  logic        in_valid;
+  logic [31:0] in_data;
+  logic        out_valid;
+  logic [15:0] out_data;
+  logic        reg_req;
+  logic        reg_we;
+  logic [15:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic        reg_ack;
+  logic [31:0] reg_rdata;
+  logic [19:0] scan_out;
+
+  crinum_slc dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (in_valid),
+    .in_data   (in_data),
+    .out_valid (out_valid),
+    .out_data  (out_data),
+    .reg_clk   (reg_clk),
+    .reg_rst_n (reg_rst_n),
+    .reg_req   (reg_req),
+    .reg_we    (reg_we),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_ack   (reg_ack),
+    .reg_rdata (reg_rdata),
+    .scan_en   (1'b0),
+    .test_mode (1'b0),
+    .scan_in   (20'd0),
+    .scan_out  (scan_out)
+  );
+
+  slc_tb_reg_host host (
+    .reg_clk   (reg_clk),
+    .reg_rst_n (reg_rst_n),
+    .rst_n     (rst_n),
+    .reg_req   (reg_req),
+    .reg_we    (reg_we),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_ack   (reg_ack),
+    .reg_rdata (reg_rdata)
+  );
+
+  slc_tb_stream stream (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .cycle    (cycle),
+    .in_valid (in_valid),
+    .in_data  (in_data)
+  );
+
+  slc_tb_scoreboard board (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .cycle     (cycle),
+    .out_valid (out_valid),
+    .out_data  (out_data)
+  );
+
+  // Errors and randomness
+  string           test_name = "workload";
+  int              errors = 0;
+  longint unsigned random_state = 1;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= PRINT_LIMIT)
+      $display("ERROR %0t %s: %s", $realtime, test_name, text);
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    random_state = next_state(random_state);
+    return low + int'(state_value(random_state) % (high - low + 1));
+  endfunction
+
+  function automatic logic [31:0] random_word();
+    random_state = next_state(random_state);
+    return state_value(random_state);
+  endfunction
+
+  // Scene tables
+  logic [31:0]  setup [17];
+  logic [47:0]  weight_writes [1024];
+  logic [127:0] pass_table [96 * CHANNELS];
+  logic [127:0] cancel_table [128 * CHANNELS];
+  logic [47:0]  covariance_reads [256];
+  logic [47:0]  coef0_reads [256];
+  logic [47:0]  coef1_reads [256];
+  int           mac_columns = 4;
+  int           sample_cycles = 24;
+
+  function automatic int table_frame(int frame);
+    return ((frame / FRAMES_PER_INTEGRATION) % int'(setup[SETUP_BLOCKS])) * int'(setup[SETUP_TABLE_FRAMES])
+           + frame % int'(setup[SETUP_TABLE_FRAMES]);
+  endfunction
+
+  // Processing model at frame boundaries. Each entry is one reading of when the CTRL writes took
+  // effect. A write whose handshake spans a boundary splits a reading in two, and the outputs of
+  // that frame then decide which one holds.
+  typedef struct packed {
+    logic        running;
+    logic        stop;
+    logic        run;
+    logic        applied;
+    logic [31:0] position;
+    logic [31:0] runs;
+  } reading_t;
+
+  reading_t readings [$];
+  bit       ctrl_pending = 0;
+  bit       ctrl_value = 0;
+
+  function automatic reading_t apply_write(reading_t reading, bit value);
+    reading_t next;
+    next = reading;
+    if (next.run && !value)
+      next.stop = 1;
+    next.run = value;
+    next.applied = 1;
+    return next;
+  endfunction
+
+  function automatic reading_t step(reading_t reading);
+    reading_t next;
+    bit continuing;
+    next = reading;
+    continuing = next.running && !next.stop;
+    if (next.running && next.stop)
+      next.running = 0;
+    if (!next.running) begin
+      next.stop = 0;
+      if (next.run) begin
+        next.running = 1;
+        next.position = 0;
+        next.runs = next.runs + 1;
+      end
+    end else if (continuing) begin
+      next.position = next.position + 1;
+    end
+    return next;
+  endfunction
+
+  reading_t staged [$];
+
+  function automatic void stage_reading(reading_t reading);
+    foreach (staged[i])
+      if (staged[i] == reading)
+        return;
+    staged.push_back(reading);
+  endfunction
+
+  function automatic void model_reset();
+    reading_t first;
+    first = '0;
+    if (readings.size() > 0)
+      first.runs = readings[0].runs;
+    readings.delete();
+    readings.push_back(first);
+  endfunction
+
+  function automatic void model_prune(int produced);
+    reading_t kept [$];
+    if (produced < 0)
+      return;
+    foreach (readings[i])
+      if (int'(readings[i].running) == produced)
+        kept.push_back(readings[i]);
+    if (kept.size() == 0) begin
+      fail($sformatf("frame %0d was %0s, which no timing of the CTRL writes explains", stream_frame - 1,
+                     produced ? "processed" : "not processed"));
+      return;
+    end
+    readings = kept;
+  endfunction
+
+  function automatic int model_boundary();
+    int processed;
+    int stopped;
+    staged.delete();
+    foreach (readings[i]) begin
+      if (ctrl_pending && !readings[i].applied) begin
+        stage_reading(step(apply_write(readings[i], ctrl_value)));
+        stage_reading(step(readings[i]));
+      end else begin
+        stage_reading(step(readings[i]));
+      end
+    end
+    readings = staged;
+    processed = 0;
+    stopped = 0;
+    foreach (readings[i])
+      if (readings[i].running)
+        processed++;
+      else
+        stopped++;
+    if (stopped == 0)
+      return FATE_MUST;
+    if (processed == 0)
+      return FATE_NOT;
+    return FATE_MAYBE;
+  endfunction
+
+  // INTEGRATION as every reading agrees, with the bits that can be checked
+  function automatic bit model_integration(output logic [31:0] value, output logic [31:0] mask);
+    value = 0;
+    mask = 0;
+    foreach (readings[i]) begin
+      logic [31:0] one;
+      one = (32'(readings[i].running) << 16) | (readings[i].position / FRAMES_PER_INTEGRATION);
+      if (i > 0 && one != value)
+        return 0;
+      value = one;
+    end
+    mask = 32'h1_FFFF;
+    return 1;
+  endfunction
+
+  function automatic logic [127:0] expected_value(int frame, int channel, output bit known);
+    logic [127:0] value;
+    bit have;
+    int position;
+    known = 1;
+    have = 0;
+    value = pass_table[table_frame(frame) * CHANNELS + channel];
+    foreach (readings[i]) begin
+      logic [127:0] one;
+      if (!readings[i].running)
+        continue;
+      position = int'(readings[i].position);
+      one = pass_table[table_frame(frame) * CHANNELS + channel];
+      if (position >= 2 * FRAMES_PER_INTEGRATION) begin
+        if (readings[i].runs == 1 && position >= int'(setup[SETUP_CANCEL_FIRST])
+            && position < int'(setup[SETUP_CANCEL_FIRST] + setup[SETUP_CANCEL_FRAMES]) && setup[SETUP_CANCEL_FRAMES] > 0)
+          one = cancel_table[(position - int'(setup[SETUP_CANCEL_FIRST])) * CHANNELS + channel];
+        else
+          known = 0;
+      end
+      if (have && one != value)
+        known = 0;
+      value = one;
+      have = 1;
+    end
+    return value;
+  endfunction
+
+  // Input monitor: counts beats, channels and frames from the first beat after a core reset, as the
+  // input unit does, and tells the scoreboard what each channel-sample must give.
+  int     stream_beat = 0;
+  int     stream_channel = 0;
+  int     stream_frame = -1;
+  longint sample_start = 0;
+  bit     sample_late = 0;
+  longint recent [4];
+  int     recent_count = 0;
+  int     overrun_events = 0;
+  int     frame_serial = 0;
+  int     frame_fate = FATE_NOT;
+  longint first_beat_edge = 0;
+
+  function automatic void new_sample(longint now);
+    record_t record;
+    bit known;
+    bit short_interval;
+    short_interval = recent_count > 0 && now - recent[0] < sample_cycles;
+    // A short interval involves this channel-sample, the one before it and the one four back,
+    // which went to the same partition and whose schedule this one now overlaps.
+    if (short_interval) begin
+      overrun_events++;
+      board.release_sample(recent[0]);
+      if (recent_count >= 4)
+        board.release_sample(recent[3]);
+    end
+    record.start = now;
+    record.frame_id = frame_serial;
+    record.frame = stream_frame;
+    record.channel = stream_channel;
+    record.fate = 2'(frame_fate);
+    record.expected = expected_value(stream_frame, stream_channel, known);
+    record.check = known && !short_interval;
+    record.optional = short_interval;
+    if (!known && frame_fate != FATE_NOT)
+      fail($sformatf("no expected beams for frame %0d channel %0d in this run", stream_frame, stream_channel));
+    board.expect_sample(record);
+    for (int i = 3; i > 0; i--)
+      recent[i] = recent[i - 1];
+    recent[0] = now;
+    if (recent_count < 4)
+      recent_count++;
+    sample_start = now;
+    sample_late = 0;
+  endfunction
+
+  always @(posedge clk) begin
+    longint now;
+    now = cycle + 1;
+    if (!rst_n) begin
+      stream_beat = 0;
+      stream_channel = 0;
+      stream_frame = -1;
+      recent_count = 0;
+    end else if (in_valid) begin
+      if (stream_beat == 0) begin
+        if (stream_channel == 0) begin
+          if (stream_frame < 0)
+            first_beat_edge = now;
+          if (frame_fate == FATE_MAYBE)
+            model_prune(board.outcome(frame_serial));
+          stream_frame++;
+          frame_serial++;
+          frame_fate = model_boundary();
+        end
+        new_sample(now);
+      end else if (now - sample_start > BEAT_WINDOW - 1 && !sample_late) begin
+        sample_late = 1;
+        overrun_events++;
+        board.release_sample(sample_start);
+      end
+      if (in_data !== stream.beats[(table_frame(stream_frame) * CHANNELS + stream_channel) * BEATS + stream_beat])
+        fail("bench: the stream and the monitor disagree on the stream position");
+      stream_beat++;
+      if (stream_beat == BEATS) begin
+        stream_beat = 0;
+        stream_channel++;
+        if (stream_channel == CHANNELS)
+          stream_channel = 0;
+      end
+    end
+  end
+
+  always @(posedge rst_n)
+    release_cycle = cycle;
+
+  // Watchdog
+  real watchdog_ns = 1.0e6;
+
+  initial begin
+    forever begin
+      #10000;
+      if ($realtime > watchdog_ns) begin
+        $display("ERROR %0t %s: watchdog, the run did not finish", $realtime, test_name);
+        $display("BENCH FAIL: watchdog after %0t", $realtime);
+        $finish;
+      end
+    end
+  end
+
+  // Register access
+
+  task automatic reg_write(logic [15:0] address, logic [31:0] data);
+    logic [31:0] unused;
+    bit ok;
+    host.access(1, address, data, unused, ok);
+    if (!ok)
+      fail($sformatf("write of %04h did not complete", address));
+  endtask
+
+  task automatic reg_read(logic [15:0] address, output logic [31:0] data);
+    bit ok;
+    host.access(0, address, 0, data, ok);
+    if (!ok)
+      fail($sformatf("read of %04h did not complete", address));
+  endtask
+
+  task automatic reg_expect(logic [15:0] address, logic [31:0] expected, logic [31:0] mask, string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s: read %04h expected %08h got %08h (mask %08h)", what, address, expected & mask, data & mask, mask));
+  endtask
+
+  task automatic write_run(bit value);
+    ctrl_pending = 1;
+    ctrl_value = value;
+    foreach (readings[i])
+      readings[i].applied = 0;
+    reg_write(REG_CTRL, 32'(value));
+    foreach (readings[i])
+      if (!readings[i].applied)
+        readings[i] = apply_write(readings[i], value);
+    ctrl_pending = 0;
+  endtask
+
+  task automatic check_integration(string what);
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] mask;
+    int serial;
+    serial = frame_serial;
+    reg_read(REG_INTEGRATION, data);
+    if (serial == frame_serial && !ctrl_pending && model_integration(value, mask))
+      if ((data & mask) !== (value & mask))
+        fail($sformatf("%s: INTEGRATION expected %08h got %08h", what, value & mask, data & mask));
+  endtask
+
+  task automatic clear_status(logic [31:0] bits);
+    reg_write(REG_STATUS, bits);
+  endtask
+
+  // Resets
+
+  task automatic pulse_reset(bit core, bit control, real length);
+    if (core) begin
+      rst_n = 0;
+      model_reset();
+    end
+    if (control)
+      reg_rst_n = 0;
+    #(length);
+    if (core)
+      rst_n = 1;
+    if (control)
+      reg_rst_n = 1;
+  endtask
+
+  // Register values after a core reset
+  task automatic check_reset_values(string what);
+    reg_expect(REG_CTRL, 0, '1, {what, ": CTRL"});
+    reg_expect(REG_CFG, 0, '1, {what, ": CFG"});
+    reg_expect(REG_SOLVE, 1, '1, {what, ": SOLVE"});
+    reg_expect(REG_SOLVE_CYCLES, 0, '1, {what, ": SOLVE_CYCLES"});
+    reg_expect(REG_INTEGRATION, 0, '1, {what, ": INTEGRATION"});
+    reg_expect(REG_STATUS, 1 << STATUS_STOPPED, '1, {what, ": STATUS"});
+  endtask
+
+  // Both resets from time 0 at their minimum length, out of whatever state the simulator started in,
+  // then an access in the first reg_clk cycle after they end.
+  task automatic power_on();
+    logic [31:0] data;
+    bit ok;
+    rst_n = 0;
+    reg_rst_n = 0;
+    model_reset();
+    #(RESET_NS);
+    rst_n = 1;
+    reg_rst_n = 1;
+    host.launch_now(0, REG_ID, 0);
+    host.wait_done(data, ok);
+    if (!ok || data !== ID_VALUE)
+      fail($sformatf("ID read in the first cycle after power-on reset: got %08h (done %0d)", data, ok));
+    check_reset_values("after power-on");
+  endtask
+
+  // Scenes
+
+  task automatic load_scene(string name);
+    $readmemh({CASES, name, "_setup.hex"}, setup);
+    $readmemh({CASES, name, "_weights.hex"}, weight_writes);
+    $readmemh({CASES, name, "_pass.hex"}, pass_table);
+    if (setup[SETUP_CANCEL_FRAMES] > 0) begin
+      $readmemh({CASES, name, "_cancel.hex"}, cancel_table);
+      $readmemh({CASES, name, "_covariance.hex"}, covariance_reads);
+      $readmemh({CASES, name, "_coef0.hex"}, coef0_reads);
+      $readmemh({CASES, name, "_coef1.hex"}, coef1_reads);
+    end
+    stream.load({CASES, name, "_stim.hex"}, int'(setup[SETUP_TABLE_FRAMES]), int'(setup[SETUP_BLOCKS]));
+    mac_columns = int'(setup[SETUP_MAC_COLUMNS]);
+    if (mac_columns < 2 || mac_columns > 4) begin
+      fail($sformatf("scene %s: %0d MAC columns is no configuration of the block", name, mac_columns));
+      mac_columns = 4;
+    end
+    sample_cycles = 96 / mac_columns;
+    board.latency_limit = 176 + 384 / mac_columns - 96;
+  endtask
+
+  // A scene may leave weight words unwritten that multiply only zero elements. A four-state
+  // simulator takes them as unknown, so +full_weights writes them too.
+  task automatic program_scene();
+    int count;
+    reg_write(REG_CFG, setup[SETUP_CFG]);
+    reg_write(REG_SOLVE, setup[SETUP_FLOOR]);
+    count = int'(setup[$test$plusargs("full_weights") ? SETUP_ALL_WEIGHT_WRITES : SETUP_WEIGHT_WRITES]);
+    for (int i = 0; i < count; i++)
+      reg_write(weight_writes[i][47:32], weight_writes[i][31:0]);
+    // Broadcast reached every partition
+    for (int i = 0; i < count; i += count / 3 + 1)
+      for (int partition = 0; partition < 4; partition++)
+        reg_expect((weight_writes[i][47:32] & 16'h9BFF) | 16'(partition << 13), weight_writes[i][31:0], '1,
+                   $sformatf("weight write %0d in partition %0d", i, partition));
+  endtask
+
+  task automatic start_stream(int interval_min, int interval_max, int last_beat_max, int frame_limit);
+    stream.interval_min = interval_min;
+    stream.interval_max = interval_max;
+    stream.last_beat_max = last_beat_max;
+    stream.frame_limit = frame_limit;
+    stream.enabled = 1;
+  endtask
+
+  task automatic wait_frame(int frame, int cycles_after);
+    wait (stream_frame >= frame);
+    repeat (cycles_after) @(negedge clk);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  // Stops the stream at the end of its current channel-sample and waits for every output.
+  task automatic drain();
+    stream.enabled = 0;
+    wait (!stream.active);
+    wait_cycles(board.latency_limit + 16);
+    if (board.owed() != 0)
+      fail($sformatf("%0d channel-samples never gave their outputs", board.owed()));
+  endtask
+
+  // Register reads with expected values: 0 covariance, 1 and 2 the coefficients of the two solves
+  task automatic read_list(int list, int count, string what);
+    logic [47:0] entry;
+    for (int i = 0; i < count; i++) begin
+      case (list)
+        0: entry = covariance_reads[i];
+        1: entry = coef0_reads[i];
+        default: entry = coef1_reads[i];
+      endcase
+      reg_expect(entry[47:32], entry[31:0], '1, $sformatf("%s read %0d", what, i));
+    end
+  endtask
+
+  // Polls STATUS until the solver is idle, by the given frame at the latest.
+  task automatic await_solve(int deadline_frame, logic [31:0] flags, output logic [31:0] cycles);
+    logic [31:0] status;
+    reg_read(REG_STATUS, status);
+    while (status[STATUS_SOLVING] && stream_frame < deadline_frame) begin
+      wait_cycles(400);
+      reg_read(REG_STATUS, status);
+    end
+    if (status[STATUS_SOLVING])
+      fail($sformatf("the solver is still busy in frame %0d", stream_frame));
+    if ((status & SOLVER_FLAGS) !== flags)
+      fail($sformatf("after the solve STATUS SINGULAR and SATURATED are %08h, expected %08h", status & SOLVER_FLAGS, flags));
+    reg_read(REG_SOLVE_CYCLES, cycles);
+    $display("NOTE %0t solve finished by frame %0d, SOLVE_CYCLES %0d", $realtime, stream_frame, cycles);
+    if (cycles == 0)
+      fail("SOLVE_CYCLES reads 0 after a complete solve");
+  endtask
+
+  // Runs
+
+  longint solver_cycles = 0;
+
+  task automatic test_workload();
+    logic [31:0] cycles;
+    int restart;
+    int total;
+    real interval;
+    watchdog_ns = 4.0e6;
+    power_on();
+    load_scene("workload");
+    program_scene();
+    restart = int'(setup[SETUP_RESTART]);
+    total = int'(setup[SETUP_TOTAL_FRAMES]);
+
+    write_run(1);
+    reg_expect(REG_INTEGRATION, 0, 32'h1_0000, "RUN set, no frame yet");
+    start_stream(sample_cycles, sample_cycles, BEATS - 1, total);
+    board.start_measure();
+
+    // Integration 0
+    wait_frame(2, 100);
+    check_integration("integration 0");
+    reg_expect(REG_STATUS, 0, (1 << STATUS_OVERRUN) | (1 << STATUS_REFUSED) | (1 << STATUS_STOPPED) | (1 << STATUS_SOLVING),
+               "integration 0 STATUS");
+
+    // Integration 1, held covariance read beside the solver
+    wait_frame(FRAMES_PER_INTEGRATION + 2, 100);
+    check_integration("integration 1");
+    reg_expect(REG_STATUS, 1 << STATUS_SOLVING, 1 << STATUS_SOLVING, "solve of integration 0 running");
+    read_list(0, int'(setup[SETUP_COVARIANCE_READS]), "covariance of integration 0");
+    await_solve(2 * FRAMES_PER_INTEGRATION - 1, setup[SETUP_STATUS_SOLVE0], cycles);
+    if (cycles > solver_cycles)
+      solver_cycles = cycles;
+    clear_status(SOLVER_FLAGS);
+    reg_expect(REG_STATUS, 0, SOLVER_FLAGS, "SINGULAR and SATURATED after write-1-to-clear");
+
+    // Integration 2 cancels, with coefficient reads beside the canceller and the next solve
+    wait_frame(2 * FRAMES_PER_INTEGRATION + 2, 100);
+    check_integration("integration 2");
+    reg_expect(REG_STATUS, 1 << STATUS_SOLVING, 1 << STATUS_SOLVING, "solve of integration 1 running");
+    read_list(1, int'(setup[SETUP_COEF0_READS]), "coefficients of integration 0");
+    await_solve(3 * FRAMES_PER_INTEGRATION - 1, setup[SETUP_STATUS_SOLVE1], cycles);
+    if (cycles > solver_cycles)
+      solver_cycles = cycles;
+
+    // Restart within one frame, in the middle of the third solve
+    wait_frame(restart - 1, 100);
+    write_run(0);
+    write_run(1);
+    if (stream_frame != restart - 1)
+      fail("bench: the CTRL writes of the restart took longer than a frame");
+    wait_frame(restart + 1, 100);
+    check_integration("after the restart");
+    reg_expect(REG_STATUS, 0, 1 << STATUS_SOLVING, "solver aborted by the restart");
+    read_list(2, int'(setup[SETUP_COEF1_READS]), "coefficients of integration 1");
+
+    wait (stream.frame >= total);
+    drain();
+    board.stop_measure();
+    reg_expect(REG_STATUS, setup[SETUP_STATUS_END], (1 << STATUS_OVERRUN) | (1 << STATUS_REFUSED) | (1 << STATUS_CLIPPED),
+               "STATUS at the end of the workload");
+
+    interval = board.measured > 1 ? real'(board.measure_last - board.measure_first) / real'(board.measured - 1) : 0.0;
+    $display("FIGURE sample_interval_cycles %0.2f", interval);
+    $display("FIGURE latency_cycles %0d", board.latency + 1);
+    $display("FIGURE mac_columns %0d", mac_columns);
+    $display("FIGURE solver_cycles %0d", solver_cycles);
+    if (board.measured != longint'(total) * CHANNELS)
+      fail($sformatf("%0d output groups in the workload, expected %0d", board.measured, total * CHANNELS));
+  endtask
+
+  task automatic test_core_reset();
+    logic [31:0] data;
+    bit ok;
+    bit pending;
+    watchdog_ns = 1.0e6;
+    power_on();
+    load_scene("control");
+    program_scene();
+    write_run(1);
+    start_stream(sample_cycles, sample_cycles, BEATS - 1, -1);
+    wait_frame(1, 100);
+
+    for (int round = 0; round < 8; round++) begin
+      real length;
+      length = round == 4 ? 2000.0 : RESET_NS;
+      case (round)
+        0: wait_cycles(random_range(1, 700));
+        1: begin
+          wait (out_valid);
+          wait_cycles(3);
+        end
+        2: begin
+          wait (stream_channel == CHANNELS - 1);
+          wait_cycles(sample_cycles - 2);
+        end
+        default: wait_cycles(random_range(1, 700));
+      endcase
+      // Some resets come with a register access in flight, which must finish afterwards.
+      pending = round % 2 == 0;
+      if (pending) begin
+        host.launch(0, REG_ID, 0);
+        wait (reg_req);
+        #(random_range(0, 300) * 1.0 + OFF_EDGE_NS);
+      end else begin
+        #(random_range(0, 39) + OFF_EDGE_NS);
+      end
+      $display("NOTE %0t core reset %0d in frame %0d, channel %0d, %0.0f ns", $realtime, round, stream_frame, stream_channel, length);
+      pulse_reset(1, 0, length);
+      if (!pending) begin
+        host.launch_now(0, REG_CTRL, 0);
+        host.wait_done(data, ok);
+        if (!ok || data[0] !== 0)
+          fail($sformatf("CTRL read in the first cycle after the core reset: %08h, done %0d", data, ok));
+      end else begin
+        host.wait_done(data, ok);
+        if (!ok || data !== ID_VALUE)
+          fail($sformatf("ID read across the core reset: got %08h, done %0d", data, ok));
+      end
+      wait (cycle > release_cycle + 8 && stream_frame >= 0);
+      if (first_beat_edge != release_cycle + 8)
+        fail($sformatf("bench: first beat after the reset at edge %0d, rst_n rose before edge %0d", first_beat_edge, release_cycle + 1));
+      check_reset_values("after a core reset in traffic");
+      reg_write(REG_CFG, setup[SETUP_CFG]);
+      reg_write(REG_SOLVE, setup[SETUP_FLOOR]);
+      write_run(1);
+      wait_frame(stream_frame + 2, 100);
+    end
+    drain();
+  endtask
+
+  task automatic test_reg_reset();
+    logic [31:0] data;
+    logic [31:0] floor;
+    bit ok;
+    int count;
+    watchdog_ns = 1.5e6;
+    power_on();
+    load_scene("control");
+    program_scene();
+    floor = setup[SETUP_FLOOR];
+    write_run(1);
+    start_stream(sample_cycles, sample_cycles, BEATS - 1, -1);
+    wait_frame(1, 0);
+
+    for (int kind = 0; kind < 5; kind++) begin
+      // Covariance reads wait longest for their SRAM port, most of all on the bank being integrated.
+      count = kind == 2 ? 32 : 8;
+      for (int step = 0; step < count; step++) begin
+        logic [15:0] address;
+        logic [31:0] value;
+        bit we;
+        int partition;
+        partition = step % 4;
+        we = 0;
+        value = 0;
+        case (kind)
+          0: address = REG_ID;
+          1: begin
+            address = REG_SOLVE;
+            we = 1;
+            value = 32'(random_range(2, 4000));
+          end
+          2: address = window_address(partition, step % 2 ? SEL_COVARIANCE_B : SEL_COVARIANCE_A, random_range(0, 1023));
+          3: address = window_address(partition, SEL_COEFFICIENTS, random_range(0, 511));
+          default: address = window_address(partition, SEL_WEIGHTS, random_range(0, 767));
+        endcase
+        host.launch(we, address, value);
+        wait (reg_req);
+        #((kind == 2 ? step : 2 * step) * REG_PERIOD_NS + random_range(0, 39) + OFF_EDGE_NS);
+        pulse_reset(0, 1, RESET_NS);
+        if (host.busy)
+          host.wait_done(data, ok);
+        host.launch_now(0, REG_ID, 0);
+        host.wait_done(data, ok);
+        if (!ok || data !== ID_VALUE)
+          fail($sformatf("ID read in the first cycle after a control reset (access %04h in flight): got %08h", address, data));
+        reg_expect(REG_CTRL, 1, '1, "RUN after a control reset");
+        reg_expect(REG_CFG, setup[SETUP_CFG], '1, "CFG after a control reset");
+        reg_read(REG_SOLVE, data);
+        if (data !== floor && !(kind == 1 && data === value))
+          fail($sformatf("SOLVE after a control reset during its write: %08h, before %08h, written %08h", data, floor, value));
+        floor = data;
+      end
+    end
+    clear_status(1 << STATUS_REFUSED);
+    drain();
+  endtask
+
+  // Minimum-length resets, alone and together, in every cycle of a transfer
+  logic [31:0] cfg = 0;
+
+  task automatic sweep_transfer(int kind, int transfer, int steps, real step_ns);
+    for (int offset = 0; offset < steps; offset++) begin
+      logic [31:0] data;
+      logic [31:0] value;
+      bit ok;
+      logic [15:0] address;
+      bit we;
+      int port_errors;
+      port_errors = host.errors;
+      value = {12'd0, 4'(random_range(0, 15)), 5'd0, 3'(random_range(0, 7)), 5'd0, 3'(random_range(0, 7))};
+      case (transfer)
+        0: begin
+          address = REG_CFG;
+          we = 1;
+        end
+        1: begin
+          address = REG_ID;
+          we = 0;
+        end
+        default: begin
+          address = window_address(offset % 4, SEL_COEFFICIENTS, random_range(0, 511));
+          we = 0;
+        end
+      endcase
+      host.launch(we, address, value);
+      wait (reg_req);
+      #(offset * step_ns + OFF_EDGE_NS);
+      pulse_reset(kind != 1, kind != 0, RESET_NS);
+      if (host.busy) begin
+        host.wait_done(data, ok);
+        if (!ok)
+          fail($sformatf("access %04h held across a core reset did not complete", address));
+        else if (transfer == 1 && data !== ID_VALUE)
+          fail($sformatf("ID read held across a core reset: got %08h", data));
+        host.launch(0, REG_ID, 0);
+      end else begin
+        host.launch_now(0, REG_ID, 0);
+      end
+      host.wait_done(data, ok);
+      if (!ok || data !== ID_VALUE)
+        fail($sformatf("ID read after reset kind %0d at offset %0d of access %04h: got %08h", kind, offset, address, data));
+      // A core reset clears CFG, and the write held across it may land before or after it.
+      reg_read(REG_CFG, data);
+      if (kind == 1 ? (data !== cfg && !(transfer == 0 && data === value))
+                    : (data !== 0 && !(transfer == 0 && data === value)))
+        fail($sformatf("CFG after reset kind %0d at offset %0d: %08h, before %08h, written %08h", kind, offset, data, cfg, value));
+      cfg = data;
+      if (host.errors != port_errors)
+        $display("NOTE %0t the register port errors above came with %0s reset(s) %0.1f ns into a %0s of %04h",
+                 $realtime, kind == 0 ? "the core" : kind == 1 ? "the control" : "both", offset * step_ns + OFF_EDGE_NS,
+                 we ? "write" : "read", address);
+    end
+  endtask
+
+  task automatic test_reset_sweep();
+    logic [31:0] data;
+    bit ok;
+    realtime start;
+    int write_steps;
+    int read_steps;
+    watchdog_ns = 2.0e6;
+    power_on();
+    reg_read(REG_CFG, cfg);
+
+    // Undisturbed transfer lengths
+    start = $realtime;
+    host.access(1, REG_CFG, cfg, data, ok);
+    write_steps = int'(($realtime - start) / period_ns) + 4;
+    start = $realtime;
+    host.access(0, window_address(1, SEL_COEFFICIENTS, 3), 0, data, ok);
+    read_steps = int'(($realtime - start) / REG_PERIOD_NS) + 2;
+    $display("NOTE %0t sweeping %0d clk cycles of a register write and %0d reg_clk cycles of a memory read",
+             $realtime, write_steps, read_steps);
+
+    for (int kind = 0; kind < 3; kind++) begin
+      sweep_transfer(kind, 0, write_steps, period_ns);
+      sweep_transfer(kind, 1, read_steps, REG_PERIOD_NS);
+      sweep_transfer(kind, 2, read_steps, REG_PERIOD_NS);
+    end
+
+    // Normal operation afterwards
+    load_scene("control");
+    program_scene();
+    write_run(1);
+    start_stream(sample_cycles, sample_cycles, BEATS - 1, -1);
+    wait_frame(2, 0);
+    drain();
+  endtask
+
+  task automatic test_run_toggle();
+    bit run;
+    watchdog_ns = 1.0e6;
+    power_on();
+    load_scene("control");
+    program_scene();
+    write_run(1);
+    run = 1;
+    start_stream(sample_cycles, sample_cycles + 16, BEAT_WINDOW - 1, -1);
+    wait_frame(1, 200);
+
+    for (int change = 0; change < 28; change++) begin
+      int choice;
+      wait_cycles(random_range(0, 1500));
+      choice = random_range(0, 7);
+      if (choice < 2) begin
+        write_run(0);
+        write_run(1);
+        run = 1;
+      end else if (choice == 2) begin
+        write_run(run);
+      end else begin
+        run = !run;
+        write_run(run);
+      end
+      if (random_range(0, 2) == 0)
+        check_integration("while toggling RUN");
+    end
+    write_run(1);
+    wait_frame(stream_frame + 2, 100);
+    drain();
+  endtask
+
+  // Repeats a weight write until it is taken, which must be once the stopping frame has left
+  // the block and soon after.
+  task automatic write_until_taken(logic [15:0] address, logic [31:0] value, int gap, int deadline_frame);
+    logic [31:0] status;
+    int owed;
+    int attempts;
+    attempts = 0;
+    forever begin
+      reg_write(address, value);
+      owed = board.owed();
+      reg_read(REG_STATUS, status);
+      attempts++;
+      if (!status[STATUS_REFUSED]) begin
+        if (owed != 0)
+          fail($sformatf("weight write taken while %0d channel-samples of the stopping frame were still in the block", owed));
+        if (!status[STATUS_STOPPED])
+          fail("weight write taken while STATUS.STOPPED is 0");
+        if (cycle - board.last_end > 1000)
+          fail($sformatf("weight write first taken %0d cycles after the last output", cycle - board.last_end));
+        break;
+      end
+      clear_status(1 << STATUS_REFUSED);
+      if (stream_frame > deadline_frame) begin
+        fail("weight writes still refused long after RUN was cleared");
+        break;
+      end
+      wait_cycles(gap);
+    end
+    $display("NOTE %0t weight write taken after %0d attempts", $realtime, attempts);
+  endtask
+
+  task automatic test_stop();
+    logic [31:0] data;
+    logic [31:0] previous;
+    logic [15:0] word;
+    logic [15:0] coefficient;
+    int stop_frame;
+    watchdog_ns = 1.5e6;
+    power_on();
+    load_scene("control");
+    program_scene();
+
+    // Register map while stopped
+    reg_expect(REG_ID, ID_VALUE, '1, "ID");
+    reg_write(REG_ID, 32'h0);
+    reg_expect(REG_ID, ID_VALUE, '1, "ID after a write");
+    reg_expect(16'h0007, 0, '1, "unused address");
+    reg_expect(16'h7FFF, 0, '1, "unused address");
+    reg_write(16'h0007, 32'hFFFF_FFFF);
+    reg_expect(16'h0007, 0, '1, "unused address after a write");
+    reg_expect(REG_STATUS, 1 << STATUS_STOPPED, (1 << STATUS_STOPPED) | (1 << STATUS_SOLVING) | (1 << STATUS_REFUSED), "STATUS while stopped");
+    reg_expect(REG_INTEGRATION, 0, 32'h1_0000, "INTEGRATION while stopped");
+    reg_write(REG_CFG, 32'hFFFF_FFFF);
+    reg_expect(REG_CFG, 32'h000F_0707, '1, "CFG fields");
+    reg_write(REG_CFG, setup[SETUP_CFG]);
+    reg_expect(REG_CFG, setup[SETUP_CFG], '1, "CFG");
+    reg_write(REG_SOLVE, 0);
+    reg_expect(REG_SOLVE, 1, '1, "SOLVE.FLOOR written 0");
+    reg_write(REG_SOLVE, 32'hFFAB_CDEF);
+    reg_expect(REG_SOLVE, 32'h00AB_CDEF, '1, "SOLVE.FLOOR 24 bits");
+    reg_write(REG_SOLVE, setup[SETUP_FLOOR]);
+    reg_read(REG_SOLVE_CYCLES, previous);
+    reg_write(REG_SOLVE_CYCLES, ~previous);
+    reg_expect(REG_SOLVE_CYCLES, previous, '1, "SOLVE_CYCLES is read only");
+
+    // Refused covariance write, REFUSED cleared by writing 1
+    word = window_address(1, SEL_COVARIANCE_A, 10);
+    reg_read(word, previous);
+    reg_write(word, ~previous);
+    reg_expect(word, previous, '1, "covariance after a refused write");
+    reg_expect(REG_STATUS, 1 << STATUS_REFUSED, 1 << STATUS_REFUSED, "REFUSED after a covariance write");
+    clear_status(1 << STATUS_REFUSED);
+    reg_expect(REG_STATUS, 0, 1 << STATUS_REFUSED, "REFUSED after write-1-to-clear");
+
+    // Weights and coefficients while stopped
+    word = window_address(2, SEL_WEIGHTS, 2 * (3 * 10 + 1) + 1);
+    reg_write(word, 32'h1234_5678);
+    reg_expect(word, 32'h1234_5678, '1, "weight written while stopped");
+    coefficient = window_address(3, SEL_COEFFICIENTS, 17);
+    reg_write(coefficient, 32'hCAFE_0042);
+    reg_expect(coefficient, 32'hCAFE_0042, '1, "coefficient written while stopped");
+    reg_write(window_address(0, SEL_COEFFICIENTS, 18, 1), 32'h0BAD_F00D);
+    for (int partition = 0; partition < 4; partition++)
+      reg_expect(window_address(partition, SEL_COEFFICIENTS, 18), 32'h0BAD_F00D, '1, "broadcast coefficient");
+    reg_expect(REG_STATUS, 0, 1 << STATUS_REFUSED, "no refusal while stopped");
+
+    // Unused weight and coefficient words
+    reg_write(window_address(1, SEL_WEIGHTS, 2 * 400 + 1), 32'h7777_1111);
+    reg_expect(window_address(1, SEL_WEIGHTS, 2 * 400 + 1), 32'h7777_1111, '1, "unused weight word");
+    reg_read(window_address(1, SEL_COEFFICIENTS, 600 - 512), previous);
+    reg_write(window_address(1, SEL_COEFFICIENTS, 600), ~previous);
+    reg_expect(window_address(1, SEL_COEFFICIENTS, 600), 0, '1, "coefficient offset 600");
+    reg_expect(window_address(1, SEL_COEFFICIENTS, 600 - 512), previous, '1, "coefficient 88 after a write to offset 600");
+    reg_expect(REG_STATUS, 0, 1 << STATUS_REFUSED, "no refusal for unused words while stopped");
+
+    // Broadcast read of one partition
+    reg_expect(window_address(2, SEL_WEIGHTS, 2 * (3 * 10 + 1) + 1, 1), 32'h1234_5678, '1, "broadcast read of partition 2");
+
+    // Stopping at the rated interval
+    write_run(1);
+    start_stream(sample_cycles, sample_cycles, BEATS - 1, -1);
+    wait_frame(2, 300);
+    stop_frame = stream_frame;
+    write_run(0);
+    word = window_address(0, SEL_WEIGHTS, 2 * (3 * 10 + 2));
+    reg_read(word, data);
+    if (data !== 0)
+      fail($sformatf("weight read while stopping returned %08h, not 0", data));
+    reg_expect(REG_STATUS, 1 << STATUS_REFUSED, (1 << STATUS_REFUSED) | (1 << STATUS_STOPPED), "weight read refused while stopping");
+    clear_status(1 << STATUS_REFUSED);
+    reg_write(coefficient, 32'h0);
+    reg_expect(REG_STATUS, 1 << STATUS_REFUSED, 1 << STATUS_REFUSED, "coefficient write refused while stopping");
+    clear_status(1 << STATUS_REFUSED);
+    reg_write(window_address(1, SEL_COEFFICIENTS, 600), 32'h1);
+    reg_expect(REG_STATUS, 1 << STATUS_REFUSED, 1 << STATUS_REFUSED, "write to an unused coefficient offset while stopping");
+    clear_status(1 << STATUS_REFUSED);
+    reg_expect(coefficient, 32'hCAFE_0042, '1, "coefficient read while stopping");
+    write_until_taken(word, 32'h5A5A_0001, 20, stop_frame + 2);
+    reg_expect(word, 32'h5A5A_0001, '1, "weight written after STOPPED");
+    reg_expect(coefficient, 32'hCAFE_0042, '1, "coefficient after a refused write");
+    write_run(1);
+    wait_frame(stream_frame + 2, 100);
+
+    // Stopping with a slow input
+    stream.interval_min = 200;
+    stream.interval_max = 200;
+    wait_frame(stream_frame + 1, 3 * 200);
+    stop_frame = stream_frame;
+    write_run(0);
+    word = window_address(1, SEL_WEIGHTS, 2 * (3 * 10 + 0) + 1);
+    write_until_taken(word, 32'h5A5A_0002, 300, stop_frame + 2);
+    reg_expect(word, 32'h5A5A_0002, '1, "weight written after the slow stopping frame");
+    if (stream_frame != stop_frame + 1)
+      fail($sformatf("bench: expected the write to be taken in frame %0d, it was in frame %0d", stop_frame + 1, stream_frame));
+
+    stream.interval_min = sample_cycles;
+    stream.interval_max = sample_cycles;
+    write_run(1);
+    wait_frame(stream_frame + 2, 100);
+
+    // Broadcast weight write as processing starts
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      logic [31:0] value;
+      logic [31:0] status;
+      logic [31:0] old [4];
+      int address;
+      int taken;
+      write_run(0);
+      wait_stopped(stream_frame + 3);
+      address = 2 * (3 * 11 + attempt);
+      for (int partition = 0; partition < 4; partition++)
+        reg_read(window_address(partition, SEL_WEIGHTS, address), old[partition]);
+      clear_status(1 << STATUS_REFUSED);
+      value = ~old[0];
+      wait (stream_channel == CHANNELS - 3 + attempt);
+      write_run(1);
+      reg_write(window_address(0, SEL_WEIGHTS, address, 1), value);
+      reg_read(REG_STATUS, status);
+      write_run(0);
+      wait_stopped(stream_frame + 3);
+      taken = 0;
+      for (int partition = 0; partition < 4; partition++) begin
+        reg_read(window_address(partition, SEL_WEIGHTS, address), data);
+        if (data === value)
+          taken++;
+        else if (data !== old[partition])
+          fail($sformatf("weight in partition %0d after a broadcast write as processing starts: %08h", partition, data));
+      end
+      if (taken != 0 && taken != 4)
+        fail($sformatf("broadcast weight write as processing starts landed in %0d of 4 partitions", taken));
+      if ((taken == 0) != status[STATUS_REFUSED])
+        fail($sformatf("broadcast weight write %0s, but REFUSED is %0d", taken ? "taken" : "not taken", status[STATUS_REFUSED]));
+      $display("NOTE %0t broadcast weight write as processing starts: %0s", $realtime, taken ? "taken" : "refused");
+      write_run(1);
+      wait_frame(stream_frame + 1, 100);
+    end
+    clear_status(1 << STATUS_REFUSED);
+    drain();
+  endtask
+
+  task automatic wait_stopped(int deadline_frame);
+    logic [31:0] status;
+    reg_read(REG_STATUS, status);
+    while (!status[STATUS_STOPPED] && stream_frame <= deadline_frame)
+      reg_read(REG_STATUS, status);
+    if (!status[STATUS_STOPPED])
+      fail($sformatf("STATUS.STOPPED still 0 in frame %0d", stream_frame));
+  endtask
+
+  task automatic expect_overrun(bit expected, string what);
+    logic [31:0] status;
+    wait_cycles(3 * sample_cycles);
+    reg_read(REG_STATUS, status);
+    if (status[STATUS_OVERRUN] !== expected)
+      fail($sformatf("%s: OVERRUN is %0d, expected %0d", what, status[STATUS_OVERRUN], expected));
+    if (status[STATUS_OVERRUN]) begin
+      clear_status(1 << STATUS_OVERRUN);
+      reg_expect(REG_STATUS, 0, 1 << STATUS_OVERRUN, {what, ", after write-1-to-clear"});
+    end
+  endtask
+
+  task automatic test_overrun();
+    int events;
+    watchdog_ns = 1.0e6;
+    power_on();
+    load_scene("control");
+    program_scene();
+    write_run(1);
+    start_stream(sample_cycles, sample_cycles, BEATS - 1, -1);
+    wait_frame(1, 100);
+    expect_overrun(0, "rated interval");
+
+    stream.late_beat = BEAT_WINDOW - 1;
+    expect_overrun(0, "last beat 23 cycles after the first");
+    events = overrun_events;
+    stream.late_beat = BEAT_WINDOW;
+    expect_overrun(1, "last beat 24 cycles after the first");
+    stream.short_interval = sample_cycles - 1;
+    expect_overrun(1, "interval one cycle short");
+    if (overrun_events != events + 2)
+      fail("bench: the overrun cases did not happen as planned");
+    expect_overrun(0, "rated interval again");
+
+    // Spread beats at random intervals
+    stream.last_beat_max = BEAT_WINDOW - 1;
+    stream.interval_max = sample_cycles + 8;
+    wait_frame(stream_frame + 2, 0);
+    expect_overrun(0, "spread beats");
+    stream.last_beat_max = BEATS - 1;
+    stream.interval_max = sample_cycles;
+
+    stream.short_interval = BEATS;
+    expect_overrun(1, "channel-samples back to back");
+    stream.late_beat = 40;
+    expect_overrun(1, "last beat 40 cycles after the first");
+    wait_frame(stream_frame + 1, 0);
+    expect_overrun(0, "rated interval at the end");
+
+    // Rate rules while stopped
+    write_run(0);
+    wait_frame(stream_frame + 2, 0);
+    stream.short_interval = sample_cycles - 1;
+    expect_overrun(1, "interval one cycle short while stopped");
+    drain();
+  endtask
+
+  // Weight writes cut by a reset leave every other word as it was
+  logic [31:0] known_weights [4][768];
+
+  task automatic set_weight(int partition, int address, logic [31:0] value, bit broadcast);
+    reg_write(window_address(partition, SEL_WEIGHTS, address, broadcast), value);
+    for (int p = 0; p < 4; p++)
+      if (broadcast || p == partition)
+        known_weights[p][address] = value;
+  endtask
+
+  task automatic check_weight(int partition, int address, string what);
+    reg_expect(window_address(partition, SEL_WEIGHTS, address), known_weights[partition][address], '1, what);
+  endtask
+
+  task automatic test_weight_reset();
+    logic [31:0] data;
+    bit ok;
+    realtime start;
+    int steps;
+    watchdog_ns = 1.5e6;
+    power_on();
+    load_scene("control");
+    program_scene();
+
+    // Known words round element 10, which carries no data in this scene
+    for (int element = 9; element <= 11; element++)
+      for (int pair = 0; pair < 4; pair++)
+        for (int group = 0; group < 3; group++)
+          for (int half = 0; half < 2; half++)
+            set_weight(0, 2 * (pair * 96 + 3 * element + group) + half,
+                       random_word(), 1);
+
+    start = $realtime;
+    set_weight(0, 2 * (3 * 10), known_weights[0][2 * (3 * 10)], 0);
+    steps = int'(($realtime - start) / period_ns) + 4;
+    $display("NOTE %0t sweeping resets over %0d clk cycles of a weight write", $realtime, steps);
+
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int offset = 0; offset < steps; offset++) begin
+        int pair;
+        int group;
+        int half;
+        int address;
+        int partition;
+        bit broadcast;
+        logic [31:0] value;
+        pair = offset % 4;
+        group = offset % 3;
+        half = (offset / 3) % 2;
+        address = 2 * (pair * 96 + 3 * 10 + group) + half;
+        partition = offset % 4;
+        broadcast = offset % 5 == 4;
+        value = random_word();
+        host.launch(1, window_address(partition, SEL_WEIGHTS, address, broadcast), value);
+        wait (reg_req);
+        #(offset * period_ns + OFF_EDGE_NS);
+        pulse_reset(kind == 0, kind == 1, RESET_NS);
+        if (host.busy)
+          host.wait_done(data, ok);
+        // The word being written may hold either value, and every other word its old one.
+        wait_cycles(20);
+        for (int p = 0; p < 4; p++) begin
+          if (!broadcast && p != partition)
+            continue;
+          reg_read(window_address(p, SEL_WEIGHTS, address), data);
+          if (data !== known_weights[p][address] && data !== value)
+            fail($sformatf("weight %0d of partition %0d after a reset in its write: %08h, old %08h, new %08h",
+                           address, p, data, known_weights[p][address], value));
+          known_weights[p][address] = data;
+        end
+        check_weight(partition, address ^ 1, "other half of the word being written");
+        check_weight(partition, address + (half ? 1 : -1) * 2, "neighbouring weight word");
+      end
+    end
+
+    for (int element = 9; element <= 11; element++)
+      for (int pair = 0; pair < 4; pair++)
+        for (int group = 0; group < 3; group++)
+          for (int half = 0; half < 2; half++)
+            check_weight(3, 2 * (pair * 96 + 3 * element + group) + half, "weight after the reset sweep");
+
+    // Outputs from the scene's own weights
+    reg_write(REG_CFG, setup[SETUP_CFG]);
+    write_run(1);
+    start_stream(sample_cycles, sample_cycles, BEATS - 1, -1);
+    wait_frame(2, 0);
+    drain();
+  endtask
+
+  // Verdict
+  initial begin
+    longint unsigned seed;
+    int total;
+    seed = 1;
+    $timeformat(-9, 1, " ns", 0);
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    void'($value$plusargs("seed=%d", seed));
+    random_state = seed * 64'h9E37_79B9_7F4A_7C15 + 1;
+    stream.seed(seed);
+    $display("NOTE running %s with seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+
+    case (test_name)
+      "workload":     test_workload();
+      "core_reset":   test_core_reset();
+      "reg_reset":    test_reg_reset();
+      "reset_sweep":  test_reset_sweep();
+      "run_toggle":   test_run_toggle();
+      "stop":         test_stop();
+      "overrun":      test_overrun();
+      "weight_reset": test_weight_reset();
+      default:        fail($sformatf("no run named %s", test_name));
+    endcase
+
+    total = errors + host.errors + board.errors;
+    $display("NOTE %0t %0d cycles, %0d output groups (%0d compared, %0d overrun-involved missing), %0d register accesses, longest %0d reg_clk cycles",
+             $realtime, cycle, board.groups, board.compared, board.optional_lost, host.accesses, host.longest);
+    if (total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", total);
+    $finish;
+  end
+
+endmodule
