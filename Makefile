@@ -5,6 +5,7 @@ SHELL := /bin/bash
 include flow/synth.mk
 include tools/tools.mk
 include flow/pnr.mk
+include flow/checks.mk
 
 .PHONY: help model-test lib
 
@@ -18,3 +19,11 @@ model-test:
 	$(PYTHON) model/test_model.py
 
 lib: approved-lib
+
+# What CI runs on every landing
+SIGNOFF_FUNCTION ?= lock,design,bench
+export SIGNOFF_FUNCTION
+
+.PHONY: ci
+ci:
+	bash scripts/ci_steps.sh

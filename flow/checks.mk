@@ -1,0 +1,213 @@
+# The project's own checks of what sign-off does not measure, and their runs on bad inputs
+
+include tools/checks.mk
+
+PYTHON ?= python3
+CHECK_DIR := build/checks
+
+# Databases under check, the final ones unless the make line names others (place.odb of each
+# level, say, before the top is routed)
+CHECK_PARTITION_DIR ?= build/pnr/slc_partition
+CHECK_TOP_DIR ?= build/pnr/crinum_slc
+PARTITION_CHECK_DB ?= $(CHECK_PARTITION_DIR)/final.odb
+TOP_CHECK_DB ?= $(CHECK_TOP_DIR)/final.odb
+TOP_CHECK_DEF ?= $(CHECK_TOP_DIR)/floorplan.def
+PARTITION_CHECK_LEF ?= $(CHECK_PARTITION_DIR)/slc_partition.lef
+partition_check_lib = $(CHECK_PARTITION_DIR)/slc_partition_$(1).lib
+CHECK_RC_SCRIPT ?= build/pnr/platform/setRC.tcl
+RESET_SOURCES ?= build/synth/crinum_slc.sources
+
+# Extracted parasitics by level and corner, which the flow's timing step writes beside the
+# database (final_slow.spef). Where there are none, estimates from placement stand in.
+PARTITION_SPEF_slow ?= $(wildcard $(basename $(PARTITION_CHECK_DB))_slow.spef)
+PARTITION_SPEF_typ ?= $(wildcard $(basename $(PARTITION_CHECK_DB))_typ.spef)
+PARTITION_SPEF_fast ?= $(wildcard $(basename $(PARTITION_CHECK_DB))_fast.spef)
+TOP_SPEF_slow ?= $(wildcard $(basename $(TOP_CHECK_DB))_slow.spef)
+TOP_SPEF_typ ?= $(wildcard $(basename $(TOP_CHECK_DB))_typ.spef)
+TOP_SPEF_fast ?= $(wildcard $(basename $(TOP_CHECK_DB))_fast.spef)
+
+# Targets of the specification
+HOLD_LIMIT_PCT := 10
+CHANNEL_LIMIT_UM := 30
+PARTITION_COUNT := 4
+RESET_LENGTH_NS := 160
+# Sign-off holds register clock pins to 150 ps at the typical corner. We hold every pin of the
+# tree to it at every corner.
+CLOCK_SLEW_LIMIT_NS := 0.15
+
+# Libraries and cell models
+CHECK_LIB_DIR ?= build/lib
+CHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECK_SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+CELL_CORNER_slow := slow_1p08V_125C
+CELL_CORNER_typ := typ_1p20V_25C
+CELL_CORNER_fast := fast_1p32V_m40C
+SRAM_CORNER_slow := slow_1p08V_125C
+SRAM_CORNER_typ := typ_1p20V_25C
+SRAM_CORNER_fast := fast_1p32V_m55C
+corner_libs = $(CHECK_LIB_DIR)/sg13g2_stdcell_$(CELL_CORNER_$(1)).lib \
+  $(foreach sram,$(CHECK_SRAMS),$(CHECK_KIT)/sg13g2_sram/lib/$(sram)_$(SRAM_CORNER_$(1)).lib)
+CELL_MODELS := $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(foreach sram,$(CHECK_SRAMS),$(CHECK_KIT)/sg13g2_sram/verilog/$(sram).v) \
+  $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+# Netlists written from the databases, named by their stage
+PARTITION_CHECK_NETLIST := $(CHECK_DIR)/slc_partition_$(basename $(notdir $(PARTITION_CHECK_DB))).v
+TOP_CHECK_NETLIST := $(CHECK_DIR)/crinum_slc_$(basename $(notdir $(TOP_CHECK_DB))).v
+
+$(PARTITION_CHECK_NETLIST): $(PARTITION_CHECK_DB) scripts/scan_shift_sim.tcl
+	@mkdir -p $(@D)
+	DB=$< NETLIST=$@ $(CHECK_LAYOUT) scripts/scan_shift_sim.tcl > $@.log 2>&1 || (tail -20 $@.log; exit 1)
+
+$(TOP_CHECK_NETLIST): $(TOP_CHECK_DB) scripts/scan_shift_sim.tcl
+	@mkdir -p $(@D)
+	DB=$< NETLIST=$@ $(CHECK_LAYOUT) scripts/scan_shift_sim.tcl > $@.log 2>&1 || (tail -20 $@.log; exit 1)
+
+.PHONY: checks check-scan check-reset check-hold-buffers check-clocks check-channels check-flat \
+  check-bad check-bad-scan check-bad-reset check-bad-hold-buffers check-bad-clocks check-bad-channels check-bad-flat
+
+checks: check-scan check-reset check-hold-buffers check-clocks check-channels check-flat
+
+# Scan shift through the partition's 4 chains and the top's 20
+SCAN_TOP_ARGUMENTS := --top crinum_slc --clocks clk reg_clk --high scan_en test_mode rst_n reg_rst_n
+
+check-scan: $(PARTITION_CHECK_NETLIST) $(TOP_CHECK_NETLIST)
+	@status=0; \
+	$(PYTHON) scripts/scan_shift_sim.py --netlist $(PARTITION_CHECK_NETLIST) --top slc_partition \
+	  --models $(CELL_MODELS) --work $(CHECK_DIR)/scan/slc_partition || status=1; \
+	$(PYTHON) scripts/scan_shift_sim.py --netlist $(TOP_CHECK_NETLIST) $(PARTITION_CHECK_NETLIST) $(SCAN_TOP_ARGUMENTS) \
+	  --models $(CELL_MODELS) --work $(CHECK_DIR)/scan/crinum_slc || status=1; \
+	exit $$status
+
+# Reset sequence alone, on the RTL and on the netlists
+RESET_ARGUMENTS := --top crinum_slc --clocks clk:8.5 reg_clk:40 --resets rst_n reg_rst_n --reset-ns $(RESET_LENGTH_NS) \
+  --zero in_valid in_data reg_req reg_we reg_addr reg_wdata scan_en test_mode scan_in \
+  --watch out_valid reg_ack $(foreach p,0 1 2 3,u_partition$(p).beam_valid u_partition$(p).mem_ack u_partition$(p).slv_rd_valid)
+
+check-reset: $(RESET_SOURCES) $(PARTITION_CHECK_NETLIST) $(TOP_CHECK_NETLIST)
+	@status=0; \
+	echo "reset_sim: RTL"; \
+	$(PYTHON) scripts/reset_sim.py $(RESET_ARGUMENTS) --files $(CELL_MODELS) @$(RESET_SOURCES) \
+	  --work $(CHECK_DIR)/reset/rtl || status=1; \
+	echo "reset_sim: netlists $(TOP_CHECK_NETLIST) $(PARTITION_CHECK_NETLIST)"; \
+	$(PYTHON) scripts/reset_sim.py $(RESET_ARGUMENTS) --files $(CELL_MODELS) $(TOP_CHECK_NETLIST) $(PARTITION_CHECK_NETLIST) \
+	  --work $(CHECK_DIR)/reset/netlist || status=1; \
+	exit $$status
+
+# Hold buffers at each level
+check-hold-buffers: $(PARTITION_CHECK_DB) $(TOP_CHECK_DB)
+	@mkdir -p $(CHECK_DIR)/hold
+	@status=0; \
+	for db in $^; do \
+	  log=$(CHECK_DIR)/hold/$$(basename $$(dirname $$db))_$$(basename $$db .odb).log; \
+	  DB=$$db HOLD_LIMIT_PCT=$(HOLD_LIMIT_PCT) $(CHECK_LAYOUT) scripts/hold_buffers.tcl > $$log 2>&1 || status=1; \
+	  grep -v '^read\|^generated' $$log; \
+	done; \
+	exit $$status
+
+# Insertion delay, skew and clock slew at each level and corner
+CLOCK_CORNERS ?= slow typ fast
+clock_run = CORNER=$(2) CORNER_LIBS="$(call corner_libs,$(2)) $(3)" DB=$(1) SDC_FILE=$(4) SPEF="$(5)" \
+  RC_SCRIPT=$(CHECK_RC_SCRIPT) SLEW_LIMIT_NS=$(6) $(CHECK_LAYOUT) scripts/clock_report.tcl
+
+check-clocks: $(PARTITION_CHECK_DB) $(TOP_CHECK_DB) $(CHECK_RC_SCRIPT)
+	@mkdir -p $(CHECK_DIR)/clocks
+	@status=0; \
+	$(foreach corner,$(CLOCK_CORNERS),\
+	  $(call clock_run,$(PARTITION_CHECK_DB),$(corner),,constraints/slc_partition_func.sdc,$(PARTITION_SPEF_$(corner)),$(CLOCK_SLEW_LIMIT_NS)) \
+	    > $(CHECK_DIR)/clocks/slc_partition_$(corner).log 2>&1 || status=1; \
+	  $(call clock_run,$(TOP_CHECK_DB),$(corner),$(call partition_check_lib,$(corner)),constraints/crinum_slc_func.sdc,$(TOP_SPEF_$(corner)),$(CLOCK_SLEW_LIMIT_NS)) \
+	    > $(CHECK_DIR)/clocks/crinum_slc_$(corner).log 2>&1 || status=1;) \
+	grep -h '^clock_report\|^[a-z_]*: \|^  earliest\|^  macro\|^PASS\|^FAIL' $(foreach corner,$(CLOCK_CORNERS),$(CHECK_DIR)/clocks/slc_partition_$(corner).log $(CHECK_DIR)/clocks/crinum_slc_$(corner).log); \
+	exit $$status
+
+# Channels between the partitions
+check-channels: $(TOP_CHECK_DEF) $(PARTITION_CHECK_LEF)
+	$(PYTHON) scripts/channels.py --def $(TOP_CHECK_DEF) --lef $(PARTITION_CHECK_LEF) \
+	  --count $(PARTITION_COUNT) --max-channel $(CHANNEL_LIMIT_UM)
+
+# Flat timing: setup at slow and hold at fast, both modes. FLAT_CLOCKS=ideal judges a database
+# that has no clock tree yet.
+FLAT_CLOCKS ?= propagated
+FLAT_MODES := func constraints/crinum_slc_func.sdc shift constraints/crinum_slc_shift.sdc
+PARTITION_ESTIMATE := $(CHECK_DIR)/flat/slc_partition_$(basename $(notdir $(PARTITION_CHECK_DB))).spef
+TOP_ESTIMATE := $(CHECK_DIR)/flat/crinum_slc_$(basename $(notdir $(TOP_CHECK_DB))).spef
+flat_run = CORNER=$(1) CHECK=$(2) CORNER_LIBS="$(call corner_libs,$(1))" MODE_SDCS="$(3)" \
+  NETLISTS="$(TOP_CHECK_NETLIST) $(PARTITION_CHECK_NETLIST)" TOP=crinum_slc \
+  TOP_SPEF=$(or $(TOP_SPEF_$(1)),$(TOP_ESTIMATE)) PARTITION_SPEF=$(or $(PARTITION_SPEF_$(1)),$(PARTITION_ESTIMATE)) \
+  PARTITION_INSTANCES="u_partition0 u_partition1 u_partition2 u_partition3" CLOCKS=$(4) \
+  REPORT_DIR=$(5) $(CHECK_LAYOUT) scripts/flat_timing.tcl
+
+$(PARTITION_ESTIMATE): $(PARTITION_CHECK_DB) $(CHECK_RC_SCRIPT) scripts/flat_timing.tcl
+	@mkdir -p $(@D)
+	CORNER_LIBS="$(call corner_libs,slow)" ESTIMATE_DB=$< ESTIMATE_SPEF=$@ RC_SCRIPT=$(CHECK_RC_SCRIPT) \
+	  $(CHECK_LAYOUT) scripts/flat_timing.tcl > $@.log 2>&1 || (tail -20 $@.log; exit 1)
+
+$(TOP_ESTIMATE): $(TOP_CHECK_DB) $(CHECK_RC_SCRIPT) scripts/flat_timing.tcl
+	@mkdir -p $(@D)
+	CORNER_LIBS="$(call corner_libs,slow) $(call partition_check_lib,slow)" ESTIMATE_DB=$< ESTIMATE_SPEF=$@ \
+	  RC_SCRIPT=$(CHECK_RC_SCRIPT) $(CHECK_LAYOUT) scripts/flat_timing.tcl > $@.log 2>&1 || (tail -20 $@.log; exit 1)
+
+check-flat: $(PARTITION_CHECK_NETLIST) $(TOP_CHECK_NETLIST) $(PARTITION_ESTIMATE) $(TOP_ESTIMATE)
+	@mkdir -p $(CHECK_DIR)/flat
+	@status=0; \
+	$(call flat_run,slow,setup,$(FLAT_MODES),$(FLAT_CLOCKS),$(CHECK_DIR)/flat/reports) > $(CHECK_DIR)/flat/slow.log 2>&1 || status=1; \
+	$(call flat_run,fast,hold,$(FLAT_MODES),$(FLAT_CLOCKS),$(CHECK_DIR)/flat/reports) > $(CHECK_DIR)/flat/fast.log 2>&1 || status=1; \
+	grep -h 'flat_timing' $(CHECK_DIR)/flat/slow.log $(CHECK_DIR)/flat/fast.log; \
+	exit $$status
+
+# Each check on its deliberate bad input must fail, with the line that names the fault
+include tests/cases/checks/bad_limits.mk
+BAD_DIR := $(CHECK_DIR)/bad
+
+# $(1) name, $(2) command, $(3) text the failure must print
+define expect_failure
+	@mkdir -p $(BAD_DIR)
+	@if $(2) > $(BAD_DIR)/$(1).log 2>&1; then \
+	  tail -20 $(BAD_DIR)/$(1).log; echo "$(1): passed its bad input"; exit 1; \
+	fi
+	@grep -q '$(3)' $(BAD_DIR)/$(1).log || { tail -20 $(BAD_DIR)/$(1).log; echo "$(1): failed without '$(3)'"; exit 1; }
+	@grep '$(3)' $(BAD_DIR)/$(1).log | head -3
+	@echo "$(1): failed on its bad input, as it must"
+endef
+
+check-bad: check-bad-scan check-bad-reset check-bad-hold-buffers check-bad-clocks check-bad-channels check-bad-flat
+	@echo "check-bad: every check failed on its bad input"
+
+$(BAD_DIR)/broken_scan_link.v: $(PARTITION_CHECK_NETLIST) tests/cases/checks/broken_scan_link.py
+	@mkdir -p $(@D)
+	$(PYTHON) tests/cases/checks/broken_scan_link.py $< $@
+
+check-bad-scan: $(BAD_DIR)/broken_scan_link.v
+	$(call expect_failure,scan,$(PYTHON) scripts/scan_shift_sim.py --netlist $< --top slc_partition \
+	  --models $(CELL_MODELS) --work $(BAD_DIR)/scan,FAIL chain .*bits out differ)
+
+$(BAD_DIR)/reset_removed.sources: $(RESET_SOURCES) tests/cases/checks/reset_removed.patch
+	rm -rf $(BAD_DIR)/reset_removed
+	mkdir -p $(BAD_DIR)/reset_removed/rtl
+	cp rtl/slc_serializer.sv $(BAD_DIR)/reset_removed/rtl/
+	patch -s -d $(BAD_DIR)/reset_removed -p1 < tests/cases/checks/reset_removed.patch
+	sed 's#^rtl/slc_serializer.sv$$#$(BAD_DIR)/reset_removed/rtl/slc_serializer.sv#' $< > $@
+	grep -q reset_removed $@
+
+check-bad-reset: $(BAD_DIR)/reset_removed.sources
+	$(call expect_failure,reset,$(PYTHON) scripts/reset_sim.py $(RESET_ARGUMENTS) --files $(CELL_MODELS) @$< \
+	  --work $(BAD_DIR)/reset,FAIL u_partition0.beam_valid)
+
+check-bad-hold-buffers: $(PARTITION_CHECK_DB)
+	$(call expect_failure,hold_buffers,DB=$< HOLD_LIMIT_PCT=$(BAD_HOLD_LIMIT_PCT) $(CHECK_LAYOUT) scripts/hold_buffers.tcl,FAIL hold_buffers)
+
+check-bad-clocks: $(PARTITION_CHECK_DB) $(CHECK_RC_SCRIPT)
+	$(call expect_failure,clocks,$(call clock_run,$<,slow,,constraints/slc_partition_func.sdc,,$(BAD_CLOCK_SLEW_LIMIT_NS)),FAIL clock_report.*limit of $(BAD_CLOCK_SLEW_LIMIT_NS) ns)
+
+$(BAD_DIR)/moved_partition.def: $(TOP_CHECK_DEF) tests/cases/checks/moved_partition.py
+	@mkdir -p $(@D)
+	$(PYTHON) tests/cases/checks/moved_partition.py $< $@
+
+check-bad-channels: $(BAD_DIR)/moved_partition.def $(PARTITION_CHECK_LEF)
+	$(call expect_failure,channels,$(PYTHON) scripts/channels.py --def $< --lef $(PARTITION_CHECK_LEF) \
+	  --count $(PARTITION_COUNT) --max-channel $(CHANNEL_LIMIT_UM),FAIL channel u_partition0 to u_partition1)
+
+check-bad-flat: $(PARTITION_CHECK_NETLIST) $(TOP_CHECK_NETLIST) $(PARTITION_ESTIMATE) $(TOP_ESTIMATE)
+	$(call expect_failure,flat,$(call flat_run,slow,setup,shift tests/cases/checks/tight_clock.sdc,ideal,$(BAD_DIR)/flat),FAIL flat_timing: setup slow shift)
