@@ -10,6 +10,10 @@ SYNTH_EFFORT ?= medium
 PARTITION_KEEP ?= -all
 TOP_KEEP ?= -all
 
+# The tree builder's own bound on skew, which it otherwise spends on timing
+CTS_TOOL_ARGS ?= -max_skew 0.08
+export CTS_TOOL_ARGS
+
 # PARTITION_LIBS names the partition's Liberty view once it exists; until then the top sees it as a black box
 PARTITION_LIBS ?=
 
