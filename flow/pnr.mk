@@ -3,7 +3,11 @@
 # Tools
 PNR ?= openroad -no_splash -exit
 PNR_THREADS ?= 8
+# PNR_CPUS=8-15 pins the layout runs to those cores
+PNR_CPUS ?=
+PNR_PIN := $(if $(PNR_CPUS),taskset -c $(PNR_CPUS))
 PICTURE ?= env QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+PICTURE_LAYERS ?= Metal1 TopMetal1
 
 # Kit and the approved library, which scripts/approved_lib.py writes into build/lib
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -11,11 +15,17 @@ APPROVED_LIB_DIR ?= build/lib
 SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 
 export PLATFORM_DIR := build/pnr/platform
-export TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+# Sign-off reads the layout with the flow platform's technology LEF, whose via rules the
+# kit's own LEF names differently, so the layout is made with it too
+export TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 export SC_LEF := $(APPROVED_LIB_DIR)/sg13g2_stdcell.lef
 export ADDITIONAL_LEFS := $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(m).lef)
 export LIB_FILES := $(APPROVED_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+export TYP_LIB_FILES := $(APPROVED_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
+export FAST_LIB_FILES := $(APPROVED_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
 
 # Approved cells that only the RTL may place
 export DONT_USE_CELLS := sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1
@@ -36,6 +46,40 @@ export MAX_ROUTING_LAYER := Metal5
 export SCAN_CHAINS := 4
 export OCV_DERATE := 0.05
 
+# Clock tree. The top delays its own flops by PARTITION_CLOCK_INSERTION, the mean insertion
+# at the partition's flops at the slow corner once routed and extracted. The tree is padded to
+# it, less CLOCK_ROUTE_ALLOWANCE, by which the routed tree came out later than its placement
+# estimate. Buffers spaced under 1 mm apart made the tree deeper on this long partition:
+# 100 um gave 26 levels and 3.2 ns.
+export PARTITION_CLOCK_INSERTION := 1.70
+export CLOCK_ROUTE_ALLOWANCE := 0.07
+export CLOCK_INSERTION_TOLERANCE := 0.02
+export SRAM_CLOCK_LEAD := 0.40
+export SRAM_TAP_REACH := 1000
+export CTS_CLUSTER_SIZE := 8
+export CTS_BUF_DISTANCE := 1500
+export CTS_ROOT_BUF := sg13g2_buf_16
+export CTS_BUF_LIST := sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_LEAF_BUF := sg13g2_buf_4
+export CTS_PAD_BUFS := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+
+# Timing repair; the hold margin is what the SRAM inputs need at sign-off
+export SETUP_SLACK_MARGIN := 0.0
+export HOLD_SLACK_MARGIN := 0.1
+export HOLD_BUFFER_PERCENT := 10
+
+# Routing. Metal2 and Metal3 are kept emptier in global route, which shortens detailed routing.
+export GRT_LAYER_ADJUSTMENTS := Metal2 0.65 Metal3 0.45 Metal4 0.15 Metal5 0.15
+export ANTENNA_DIODE := sg13g2_antennanp
+export ANTENNA_MARGIN := 10
+# Decap cells break the rule M1.b, so the rows are filled with plain fill cells
+export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# Extraction. The kit's rules are nominal; the slow and fast corners scale capacitance by the
+# spread of its other rule sets, as sign-off does.
+export RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+export RC_SPREAD := slow 1.12 typ 1.0 fast 0.88
+
 # Inputs
 PARTITION_NETLIST ?= build/synth/slc_partition/synth.v
 PARTITION_SDC ?= constraints/slc_partition_func.sdc
@@ -52,10 +96,20 @@ define run_stage
 	DESIGN_NAME=$(2) RESULTS_DIR=$(PNR_DIR)/$(2) REPORTS_DIR=$(PNR_DIR)/$(2)/reports \
 	SYNTH_NETLIST_FILES=$(4) SDC_FILE=$(5) PARTITION_LEF=$(PARTITION_DIR)/slc_partition.lef \
 	PARTITION_LIB=$(PARTITION_DIR)/slc_partition_slow.lib \
-	$(PNR) -threads $(PNR_THREADS) -log $(PNR_DIR)/$(2)/logs/$(3).log flow/$(1)/$(3).tcl
+	$(PNR_PIN) $(PNR) -threads $(PNR_THREADS) -log $(PNR_DIR)/$(2)/logs/$(3).log flow/$(1)/$(3).tcl
+endef
+
+# Timing of one stage of the partition at one corner: $(1) stage, $(2) corner
+PARTITION_TIMING_SCRIPTS := flow/partition/timing.tcl flow/partition/clock.tcl flow/partition/parasitics.tcl
+define partition_timing
+	@mkdir -p $(PARTITION_DIR)/logs $(PARTITION_DIR)/reports
+	DESIGN_NAME=slc_partition RESULTS_DIR=$(PARTITION_DIR) REPORTS_DIR=$(PARTITION_DIR)/reports \
+	SDC_FILE=$(PARTITION_SDC) TIMING_STAGE=$(1) TIMING_CORNER=$(2) \
+	$(PNR_PIN) $(PNR) -threads $(PNR_THREADS) -log $(PARTITION_DIR)/logs/timing_$(1)_$(2).log flow/partition/timing.tcl
 endef
 
 .PHONY: partition-floorplan partition-pdn partition-place partition-abstract partition-picture \
+  partition-cts partition-groute partition-route partition-final partition-views \
   top-floorplan top-pdn top-place top-picture check-floorplan check-floorplan-bad
 
 # Run-time copy of the platform's parasitics settings
@@ -67,6 +121,9 @@ $(PLATFORM_DIR)/setRC.tcl: $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 partition-floorplan: $(PARTITION_DIR)/floorplan.odb
 partition-pdn: $(PARTITION_DIR)/pdn.odb
 partition-place: $(PARTITION_DIR)/place.odb
+partition-cts: $(PARTITION_DIR)/cts.odb $(PARTITION_DIR)/reports/cts_slow.rpt $(PARTITION_DIR)/reports/cts_fast.rpt
+partition-groute: $(PARTITION_DIR)/groute.odb
+partition-route: $(PARTITION_DIR)/final.odb $(PARTITION_DIR)/reports/final_slow.rpt $(PARTITION_DIR)/reports/final_fast.rpt
 partition-abstract: $(PARTITION_DIR)/slc_partition.lef $(PARTITION_DIR)/slc_partition_slow.lib
 partition-picture: $(PNR_DIR)/slc_partition_place.png
 
@@ -79,14 +136,79 @@ $(PARTITION_DIR)/pdn.odb: $(PARTITION_DIR)/floorplan.odb flow/partition/pdn.tcl
 $(PARTITION_DIR)/place.odb: $(PARTITION_DIR)/pdn.odb flow/partition/place.tcl flow/partition/scan.tcl $(PLATFORM_DIR)/setRC.tcl
 	$(call run_stage,partition,slc_partition,place,$(PARTITION_NETLIST),$(PARTITION_SDC))
 
+$(PARTITION_DIR)/cts.odb: $(PARTITION_DIR)/place.odb flow/partition/cts.tcl flow/partition/clock.tcl
+	$(call run_stage,partition,slc_partition,cts,$(PARTITION_NETLIST),$(PARTITION_SDC))
+
+$(PARTITION_DIR)/groute.odb: $(PARTITION_DIR)/cts.odb flow/partition/groute.tcl
+	$(call run_stage,partition,slc_partition,groute,$(PARTITION_NETLIST),$(PARTITION_SDC))
+
+$(PARTITION_DIR)/final.odb: $(PARTITION_DIR)/groute.odb flow/partition/route.tcl
+	$(call run_stage,partition,slc_partition,route,$(PARTITION_NETLIST),$(PARTITION_SDC))
+
+# Timing of a stage, one corner a session
+$(PARTITION_DIR)/reports/cts_%.rpt: $(PARTITION_DIR)/cts.odb $(PARTITION_TIMING_SCRIPTS)
+	$(call partition_timing,cts,$*)
+
+$(PARTITION_DIR)/reports/final_%.rpt: $(PARTITION_DIR)/final.odb $(PARTITION_TIMING_SCRIPTS)
+	$(call partition_timing,final,$*)
+
+# Views for the top, each corner in a session of its own: $(1) stage, $(2) folder, $(3) corner
+define partition_view
+	@mkdir -p $(PARTITION_DIR)/logs $(2)
+	DESIGN_NAME=slc_partition RESULTS_DIR=$(PARTITION_DIR) REPORTS_DIR=$(PARTITION_DIR)/reports \
+	VIEW_STAGE=$(1) VIEW_DIR=$(2) VIEW_CORNER=$(3) VIEW_SDC=$(2)/slc_partition.sdc \
+	$(PNR_PIN) $(PNR) -threads $(PNR_THREADS) -log $(PARTITION_DIR)/logs/view_$(1)_$(or $(3),abstract).log \
+	  flow/partition/$(if $(3),timing_model,abstract).tcl
+endef
+
+# The views' constraints name no driving cell: write_timing_model would count its delay,
+# from the slow library, into every arc at every corner
+%/slc_partition.sdc: $(PARTITION_SDC)
+	@mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+
+# Early views from the placed partition, for the top's floorplan
 $(PARTITION_DIR)/slc_partition.lef: $(PARTITION_DIR)/place.odb flow/partition/abstract.tcl
-	$(call run_stage,partition,slc_partition,abstract,$(PARTITION_NETLIST),$(PARTITION_SDC))
+	$(call partition_view,place,$(PARTITION_DIR),)
 
-$(PARTITION_DIR)/slc_partition_slow.lib: $(PARTITION_DIR)/place.odb flow/partition/timing_model.tcl $(PLATFORM_DIR)/setRC.tcl
-	$(call run_stage,partition,slc_partition,timing_model,$(PARTITION_NETLIST),$(PARTITION_SDC))
+$(PARTITION_DIR)/slc_partition_slow.lib: $(PARTITION_DIR)/place.odb $(PARTITION_DIR)/slc_partition.sdc \
+  flow/partition/timing_model.tcl flow/partition/parasitics.tcl $(PLATFORM_DIR)/setRC.tcl
+	$(call partition_view,place,$(PARTITION_DIR),slow)
 
+# Hand-off views of the routed partition
+VIEW_DIR := $(PARTITION_DIR)/views
+partition-views: $(VIEW_DIR)/slc_partition.lef $(foreach corner,slow typ fast,$(VIEW_DIR)/slc_partition_$(corner).lib) \
+  $(VIEW_DIR)/slc_partition.v $(VIEW_DIR)/slc_partition.gds
+
+$(VIEW_DIR)/slc_partition.lef: $(PARTITION_DIR)/final.odb flow/partition/abstract.tcl
+	$(call partition_view,final,$(VIEW_DIR),)
+
+$(VIEW_DIR)/slc_partition_%.lib: $(PARTITION_DIR)/final.odb $(VIEW_DIR)/slc_partition.sdc \
+  flow/partition/timing_model.tcl flow/partition/parasitics.tcl
+	$(call partition_view,final,$(VIEW_DIR),$*)
+
+$(VIEW_DIR)/slc_partition.v: $(PARTITION_DIR)/final.odb
+	@mkdir -p $(@D)
+	cp $(PARTITION_DIR)/final.v $@
+
+$(VIEW_DIR)/slc_partition.gds: $(PARTITION_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# GDS: the routed DEF with the kit's cell and SRAM layouts merged in
+STREAM ?= klayout -zz -r flow/partition/stream.py
+KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyt
+partition-final: $(PARTITION_DIR)/final.gds $(PNR_DIR)/slc_partition_final.png
+
+$(PARTITION_DIR)/final.gds: $(PARTITION_DIR)/final.odb flow/partition/stream.py
+	$(PNR_PIN) $(STREAM) -rd tech=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" \
+	  -rd layouts="$(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(m).gds)" \
+	  -rd source_def=$(PARTITION_DIR)/final.def -rd gds=$@
+
+# Pictures; a routed one shows the signal layers and the straps
+$(PNR_DIR)/slc_partition_final.png: PICTURE_LAYERS = Metal2 Metal3 Metal4 Metal5 TopMetal1
 $(PNR_DIR)/slc_partition_%.png: $(PARTITION_DIR)/%.odb flow/partition/picture.tcl
-	DEF_FILE=$(PARTITION_DIR)/$*.def IMAGE_FILE=$@ $(PICTURE) flow/partition/picture.tcl
+	DEF_FILE=$(PARTITION_DIR)/$*.def IMAGE_FILE=$@ PICTURE_LAYERS="$(PICTURE_LAYERS)" $(PICTURE) flow/partition/picture.tcl
 
 # Top stages
 top-floorplan: $(TOP_DIR)/floorplan.odb

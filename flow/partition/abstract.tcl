@@ -2,9 +2,9 @@
 
 set_thread_count $::env(NUM_CORES)
 
-read_db $::env(RESULTS_DIR)/place.odb
+read_db $::env(RESULTS_DIR)/$::env(VIEW_STAGE).odb
 
-set abstract $::env(RESULTS_DIR)/slc_partition.lef
+set abstract $::env(VIEW_DIR)/slc_partition.lef
 write_abstract_lef -bloat_occupied_layers $abstract
 
 # Metal1 to Metal5 stay closed over the whole partition, which routes on them. TopMetal1

@@ -35,6 +35,9 @@ global_placement -incremental -density $::env(PLACE_DENSITY)
 write_db $::env(RESULTS_DIR)/global_place.odb
 write_def $::env(RESULTS_DIR)/global_place.def
 
+# A buffer at every port that switches, as sign-off asks
+buffer_ports -inputs -outputs
+
 # Buffer trees, the scan enable's among them, and the Liberty limits
 estimate_parasitics -placement
 repair_design

@@ -1,16 +1,23 @@
-# slc_partition timing view at the slow corner, from the placed partition
+# slc_partition timing view at one corner, one corner a session
 
 set_thread_count $::env(NUM_CORES)
 
-foreach lib $::env(LIB_FILES) {
+set stage $::env(VIEW_STAGE)
+set corner $::env(VIEW_CORNER)
+foreach lib [dict get [dict create slow $::env(LIB_FILES) typ $::env(TYP_LIB_FILES) fast $::env(FAST_LIB_FILES)] $corner] {
   read_liberty $lib
 }
-read_db $::env(RESULTS_DIR)/place.odb
-read_sdc $::env(SDC_FILE)
+read_db $::env(RESULTS_DIR)/$stage.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-set_timing_derate -early [expr {1.0 - $::env(OCV_DERATE)}]
-set_timing_derate -late [expr {1.0 + $::env(OCV_DERATE)}]
-estimate_parasitics -placement
+source [file join [file dirname [info script]] parasitics.tcl]
+load_parasitics $stage $corner $::env(VIEW_DIR)/slc_partition_$corner.spef
 
-write_timing_model -library_name slc_partition_slow $::env(RESULTS_DIR)/slc_partition_slow.lib
+# The SDC names no driving cell, which the model would otherwise count into every arc
+set ::clock_tree_built [expr {$stage ne "place"}]
+read_sdc $::env(VIEW_SDC)
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+write_timing_model -library_name slc_partition_$corner $::env(VIEW_DIR)/slc_partition_$corner.lib

@@ -1,0 +1,213 @@
+# slc_partition clock tree and timing repair
+
+set_thread_count $::env(NUM_CORES)
+
+# Slow and fast corners, so that hold repair sees both
+define_corners slow fast
+foreach lib $::env(LIB_FILES) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(RESULTS_DIR)/place.odb
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+source [file join [file dirname [info script]] clock.tcl]
+
+set block [ord::get_db_block]
+set reports $::env(REPORTS_DIR)
+set target [expr {$::env(PARTITION_CLOCK_INSERTION) - $::env(CLOCK_ROUTE_ALLOWANCE)}]
+set lead $::env(SRAM_CLOCK_LEAD)
+
+# SRAMs off the tree. They get their own taps, earlier than the flops, once the tree stands.
+set sram_pins [clock_sram_pins]
+foreach iterm $sram_pins {
+  $iterm disconnect
+}
+
+# Tree. Options that only the layout tool knows, such as its bound on skew, come in
+# CTS_TOOL_ARGS. Liberty's fanout limit of 8 binds the tree too.
+set tool_args [expr {[info exists ::env(CTS_TOOL_ARGS)] ? $::env(CTS_TOOL_ARGS) : {}}]
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUF_LIST) \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) {*}$tool_args
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# A gated clock of a few registers can be left without a buffer, which sign-off counts as
+# no tree: give each such net one
+set mended 0
+set seen {}
+foreach pin [all_registers -clock_pins] {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net eq "NULL" || $net in $seen} {
+    continue
+  }
+  lappend seen $net
+  set driver [clock_driver $net]
+  if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    insert_buffer -net [$net getName] -buffer_cell $::env(CTS_LEAF_BUF) \
+      -buffer_name clock_leaf_$mended -net_name clock_leaf_output_$mended
+    incr mended
+  }
+}
+if {$mended} {
+  estimate_parasitics -placement
+}
+puts "cts: $mended gated clock nets given a buffer"
+
+set ::clock_tree_built 1
+set natural [mean_clock_arrival clk slow]
+puts [format "cts: tree mean insertion %.3f ns at the slow corner, %.3f ns aimed at before routing" $natural $target]
+if {$natural > $target + $::env(CLOCK_INSERTION_TOLERANCE)} {
+  error "cts: the tree needs [format %.3f $natural] ns before routing, over the [format %.3f $target] ns aimed at"
+}
+
+# Root padding up to the fixed target, which the top matches. Each step tries every buffer
+# size and keeps the one that lands nearest the target. The pads stand beside the root
+# buffer, not at the port: driving the long wire from the port, a small pad came out 0.1 ns
+# slower once routed than its estimate.
+set dbu [$block getDefUnits]
+set port_net [[$block findBTerm clk] getNet]
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set port_x [expr {[$port_box xMax] / double($dbu) + 2.0}]
+set port_y [expr {[$port_box yMin] / double($dbu)}]
+set mean $natural
+set pads {}
+
+# A pad moves every register alike, so one register stands for the mean. The pad's own input
+# does not: a pad beside the root sharpens the root's input edge.
+set probe [lindex [clock_register_pins clk] 0]
+for {set step 0} {$step < 8 && $target - $mean > $::env(CLOCK_INSERTION_TOLERANCE)} {incr step} {
+  set loads [clock_loads $port_net]
+  set before [clock_arrival $probe slow]
+  lassign [[[lindex $loads 0] getInst] getLocation] pad_x pad_y
+  set pad_x [expr {$pad_x / double($dbu)}]
+  set pad_y [expr {$pad_y / double($dbu)}]
+  set best {}
+  foreach master $::env(CTS_PAD_BUFS) {
+    set inst [clock_buffer_add $master clock_pad_$step $port_net $loads $pad_x $pad_y]
+    estimate_parasitics -placement
+    set after [expr {$mean + [clock_arrival $probe slow] - $before}]
+    clock_buffer_drop $inst
+    if {$best eq "" || abs($target - $after) < abs($target - [lindex $best 1])} {
+      set best [list $master $after]
+    }
+  }
+  if {abs($target - [lindex $best 1]) >= abs($target - $mean)} {
+    break
+  }
+  lappend pads [clock_buffer_add [lindex $best 0] clock_pad_$step $port_net $loads $pad_x $pad_y]
+  estimate_parasitics -placement
+  set mean [mean_clock_arrival clk slow]
+  puts [format "cts: pad %s %s, mean insertion %.3f ns" clock_pad_$step [lindex $best 0] $mean]
+}
+
+# SRAM taps. Each SRAM gets a buffer that drives its clock pins, beside the driver of the
+# free-running net whose timing brings the pins nearest the lead, so that the tapped net
+# itself, and its registers, see only a short stub. Nets behind clock gates are never taps.
+set wanted [expr {$mean - $lead}]
+set free_nets [clock_free_nets clk]
+set srams {}
+foreach iterm $sram_pins {
+  dict lappend srams [$iterm getInst] $iterm
+}
+set taps {}
+set index 0
+dict for {sram pins} $srams {
+  lassign [clock_center [lindex $pins 0]] pin_x pin_y
+
+  # Nets ranked by a rough guess, then the best few timed
+  set ranked {}
+  foreach net $free_nets {
+    if {[llength [clock_loads $net]] >= $::env(CTS_CLUSTER_SIZE)} {
+      continue
+    }
+    set driver [clock_driver $net]
+    if {$driver eq "NULL"} {
+      set start 0.0
+      lassign [list $port_x $port_y] x y
+    } else {
+      set start [clock_arrival [sta::db_to_sta_pin $driver] slow]
+      lassign [[$driver getInst] getLocation] x y
+      set x [expr {$x / double($dbu)}]
+      set y [expr {$y / double($dbu)}]
+    }
+    set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+    if {$distance > $::env(SRAM_TAP_REACH)} {
+      continue
+    }
+    set guess [expr {$start + 0.2 + 0.0003 * $distance}]
+    lappend ranked [list [expr {abs($guess - $wanted)}] $net $x $y]
+  }
+  if {![llength $ranked]} {
+    error "cts: no net of the tree within $::env(SRAM_TAP_REACH) um of [$sram getName]"
+  }
+  set best {}
+  foreach entry [lrange [lsort -real -index 0 $ranked] 0 15] {
+    lassign $entry guess net x y
+    foreach master $::env(CTS_PAD_BUFS) {
+      set inst [clock_buffer_add $master sram_clock_$index $net $pins $x $y]
+      detailed_placement
+      estimate_parasitics -placement
+      set arrival [clock_arrival [sta::db_to_sta_pin [lindex $pins 0]] slow]
+      clock_buffer_drop $inst
+      if {$best eq "" || abs($arrival - $wanted) < abs([lindex $best 4] - $wanted)} {
+        set best [list $net $x $y $master $arrival]
+      }
+    }
+  }
+  lassign $best net x y master arrival
+  lappend taps [clock_buffer_add $master sram_clock_$index $net $pins $x $y]
+  detailed_placement
+  puts [format "cts: %s tapped from %s by %s, %.3f ns for %.3f wanted" \
+    [$sram getName] [$net getName] $master $arrival $wanted]
+  incr index
+}
+estimate_parasitics -placement
+
+# Repairs keep the hand-made parts of the tree
+foreach inst [concat $pads $taps] {
+  set_dont_touch [get_cells [$inst getName]]
+  set_dont_touch [get_nets [[[$inst findITerm X] getNet] getName]]
+}
+
+detailed_placement
+estimate_parasitics -placement
+
+# Port budgets follow the tree from here on
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+puts "cts: before repair"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# Setup first, then hold with a margin that the SRAM inputs need at sign-off
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+write_db $::env(RESULTS_DIR)/cts.odb
+write_def $::env(RESULTS_DIR)/cts.def
+
+# Tree and timing at both corners
+report_cts -out_file $reports/cts_tree.rpt
+foreach corner {slow fast} {
+  clock_report clk $corner
+  report_clock_skew -scenes $corner -digits 3
+}
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+report_design_area
