@@ -586,6 +586,9 @@ class SlcModel:
         if self.pending is not None:
             self._abort_solve()
         bank = integration & 1
+        # A starting solve unmarks its bank first, so a late solve never leaves old flags
+        # over coefficients that it is rewriting
+        self.flags[bank] = [False] * CHANNELS
         solve = SolveRecord(self.run_count, integration, bank)
         for channel in range(CHANNELS):
             words = self.covariance(bank, channel)
