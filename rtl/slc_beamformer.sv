@@ -2,8 +2,8 @@
 // elements and the weights of its channel pair. The schedule starts a fixed time after
 // smp_start and runs element by element, each column taking one group of beams a cycle.
 // When the next channel-sample follows at once, a group's sums are final for one cycle
-// only, so every group is requantized into the beam register from that cycle, and the
-// tags move with the last group.
+// only, so every group is requantized into the beam register from that cycle. br_valid
+// and the tags come from smp_start by a fixed count, not from the schedule.
 module slc_beamformer
   import slc_pkg::*;
 #(
@@ -47,6 +47,10 @@ module slc_beamformer
   localparam int GROUPS = BEAMS / COLUMNS;
   localparam int GROUP_BITS = (GROUPS > 4) ? 3 : 2;
 
+  // From smp_start to br_valid: start delay 4, the pass, then read, operand, product and
+  // sum stages
+  localparam int READY_CYCLES = 4 + ELEMENTS * GROUPS + 4;
+
   // With three columns a group can take beams from two weight words
   localparam bit SPLIT_WORDS = (4 % COLUMNS) != 0;
 
@@ -61,21 +65,66 @@ module slc_beamformer
 
   assign start = smp_valid && smp_start;
 
-  // Tags and beam shift of the channel-sample being received. The shift is taken with
-  // smp_start, so one channel-sample is rounded and shifted alike even if CFG changes.
-  tags_t      sample_tags;
+  // Beam shift of the channel-sample being received. It is taken with smp_start, so one
+  // channel-sample is rounded and shifted alike even if CFG changes.
   logic [2:0] sample_shift;
   logic [6:0] round_offset;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sample_tags <= '0;
       sample_shift <= '0;
       round_offset <= '0;
     end else if (start) begin
-      sample_tags <= '{channel: smp_channel, first: smp_first, bank: smp_bank, cancel: smp_cancel};
       sample_shift <= cfg_beam_shift;
       round_offset <= 7'(8'd1 << cfg_beam_shift >> 1);
+    end
+  end
+
+  // Channel-samples in flight. Every smp_start is carried down this line and gives its
+  // br_valid exactly READY_CYCLES later, with its own tags. A start that comes before the
+  // previous schedule has finished restarts the schedule and the previous channel-sample
+  // loses its beams (OVERRUN), but it keeps its br_valid and tags, so the back half still
+  // gives it eight beats at the fixed latency and the beam stream stays in order.
+  logic [READY_CYCLES-2:0] ready_line;
+  logic                    ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_line <= '0;
+    end else begin
+      ready_line <= {ready_line[READY_CYCLES-3:0], start};
+    end
+  end
+
+  assign ready = ready_line[READY_CYCLES-2];
+
+  // Tags wait in slots taken in start order. Four slots are enough because a partition's
+  // channel-samples come at least 64 cycles apart (16 beats for each partition) and br_valid
+  // follows within 200. With more in flight, which only a broken stream can cause, a
+  // channel-sample takes the tags of the one four later, but it still gets its br_valid.
+  localparam int TAG_SLOTS = 4;
+
+  tags_t      tag_slot [TAG_SLOTS];
+  logic [1:0] tag_write;
+  logic [1:0] tag_read;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_write <= '0;
+      tag_read <= '0;
+    end else begin
+      if (start) begin
+        tag_write <= tag_write + 2'd1;
+      end
+      if (ready) begin
+        tag_read <= tag_read + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      tag_slot[tag_write] <= '{channel: smp_channel, first: smp_first, bank: smp_bank, cancel: smp_cancel};
     end
   end
 
@@ -309,16 +358,13 @@ module slc_beamformer
     end
   end
 
-  // Tags of the channel-sample in the columns, with a copy of its shift for each column
-  tags_t                   forming_tags;
+  // Shift of the channel-sample in the columns, one copy for each column
   logic [COLUMNS-1:0][2:0] column_shift;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      forming_tags <= '0;
       column_shift <= '0;
     end else if (sum_begin) begin
-      forming_tags <= sample_tags;
       column_shift <= {COLUMNS{sample_shift}};
     end
   end
@@ -373,7 +419,8 @@ module slc_beamformer
   assign br_re = beam_re;
   assign br_im = beam_im;
 
-  // Completion, tags and saturation of the whole channel-sample
+  // Saturation of the whole channel-sample, reported with its br_valid. A schedule that
+  // is cut short never completes and reports nothing.
   logic complete;
   logic clipped;
   logic clip_pending;
@@ -394,7 +441,7 @@ module slc_beamformer
       br_valid <= 1'b0;
       br_clipped <= 1'b0;
     end else begin
-      br_valid <= complete;
+      br_valid <= ready;
       br_clipped <= complete && (clip_pending || clipped);
     end
   end
@@ -405,11 +452,11 @@ module slc_beamformer
       br_first <= 1'b0;
       br_bank <= 1'b0;
       br_cancel <= 1'b0;
-    end else if (complete) begin
-      br_channel <= forming_tags.channel;
-      br_first <= forming_tags.first;
-      br_bank <= forming_tags.bank;
-      br_cancel <= forming_tags.cancel;
+    end else if (ready) begin
+      br_channel <= tag_slot[tag_read].channel;
+      br_first <= tag_slot[tag_read].first;
+      br_bank <= tag_slot[tag_read].bank;
+      br_cancel <= tag_slot[tag_read].cancel;
     end
   end
 

@@ -209,7 +209,7 @@ module slc_canceller
     forward_data_2 <= forward_data_1;
   end
 
-  // Step pipeline: 1 SRAM cycle, 2 capture, 3 operands, 4 byte products, 5 accumulator
+  // Step pipeline: 1 SRAM cycle, 2 capture, 3 operands, 4 products, 5 accumulator
   logic [5:1] stage_valid;
   logic [4:0] stage_step [1:5];
 
@@ -228,25 +228,38 @@ module slc_canceller
     end
   end
 
-  // Stage 3: coefficient (zero when the sample is not cancelled), auxiliary beam, and the science
-  // beam with the output rounding step 2^(OUT_SHIFT-1) added
+  // Stage 3: coefficient (zero when the sample is not cancelled), auxiliary beam, the sums that
+  // the three-product form of conj(c) b needs, and the science beam with the output rounding
+  // step 2^(OUT_SHIFT-1) added
   logic [31:0]        coefficient;
+  logic signed [15:0] cancel_re;
+  logic signed [15:0] cancel_im;
+  logic signed [15:0] pick_re;
+  logic signed [15:0] pick_im;
   logic signed [15:0] coef_re;
-  logic signed [15:0] coef_im;
+  logic signed [16:0] coef_sum;
+  logic signed [16:0] coef_difference;
   logic signed [15:0] aux_re;
   logic signed [15:0] aux_im;
+  logic signed [16:0] aux_sum;
   logic signed [16:0] round_step;
   logic signed [16:0] science_re;
   logic signed [16:0] science_im;
 
   assign coefficient = forward_2 ? forward_data_2 : b_capture;
+  assign cancel_re = tag_cancel ? coefficient[15:0] : 16'd0;
+  assign cancel_im = tag_cancel ? coefficient[31:16] : 16'd0;
+  assign pick_re = br_re[4'd8 + 4'(stage_step[2][1:0])];
+  assign pick_im = br_im[4'd8 + 4'(stage_step[2][1:0])];
   assign round_step = (cfg_out_shift == 4'd0) ? 17'sd0 : (17'sd1 <<< (cfg_out_shift - 4'd1));
 
   always_ff @(posedge clk) begin
-    coef_re <= tag_cancel ? coefficient[15:0] : 16'd0;
-    coef_im <= tag_cancel ? coefficient[31:16] : 16'd0;
-    aux_re <= br_re[4'd8 + 4'(stage_step[2][1:0])];
-    aux_im <= br_im[4'd8 + 4'(stage_step[2][1:0])];
+    coef_re <= cancel_re;
+    coef_sum <= 17'(cancel_re) + 17'(cancel_im);
+    coef_difference <= 17'(cancel_im) - 17'(cancel_re);
+    aux_re <= pick_re;
+    aux_im <= pick_im;
+    aux_sum <= 17'(pick_re) + 17'(pick_im);
   end
 
   always_ff @(posedge clk) begin
@@ -256,26 +269,16 @@ module slc_canceller
     end
   end
 
-  // Stage 4: conj(c) b by bytes of the auxiliary beam, re = cr br + ci bi, im = cr bi - ci br
-  logic signed [7:0]  aux_re_high;
-  logic signed [8:0]  aux_re_low;
-  logic signed [7:0]  aux_im_high;
-  logic signed [8:0]  aux_im_low;
-  logic signed [24:0] high_re;
-  logic signed [25:0] low_re;
-  logic signed [24:0] high_im;
-  logic signed [25:0] low_im;
-
-  assign aux_re_high = aux_re[15:8];
-  assign aux_re_low = {1'b0, aux_re[7:0]};
-  assign aux_im_high = aux_im[15:8];
-  assign aux_im_low = {1'b0, aux_im[7:0]};
+  // Stage 4: conj(c) b with three products, k1 = cr (br + bi), k2 = br (cr + ci) and
+  // k3 = bi (ci - cr), so that re = k1 + k3 and im = k1 - k2
+  logic signed [32:0] k1;
+  logic signed [32:0] k2;
+  logic signed [32:0] k3;
 
   always_ff @(posedge clk) begin
-    high_re <= coef_re * aux_re_high + coef_im * aux_im_high;
-    low_re <= coef_re * aux_re_low + coef_im * aux_im_low;
-    high_im <= coef_re * aux_im_high - coef_im * aux_re_high;
-    low_im <= coef_re * aux_im_low - coef_im * aux_re_low;
+    k1 <= coef_re * aux_sum;
+    k2 <= aux_re * coef_sum;
+    k3 <= aux_im * coef_difference;
   end
 
   // Accumulator start, (b_s << F) + 2^(n-1) written as (b_s + 2^(OUT_SHIFT-1)) << F, or with
@@ -304,8 +307,8 @@ module slc_canceller
 
   always_ff @(posedge clk) begin
     if (stage_valid[4]) begin
-      total_re <= (total_start ? 36'(base_re) : total_re) - (36'(high_re) <<< 8) - 36'(low_re);
-      total_im <= (total_start ? 36'(base_im) : total_im) - (36'(high_im) <<< 8) - 36'(low_im);
+      total_re <= (total_start ? 36'(base_re) : total_re) - 36'(k1) - 36'(k3);
+      total_im <= (total_start ? 36'(base_im) : total_im) - 36'(k1) + 36'(k2);
     end
   end
 

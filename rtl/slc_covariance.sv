@@ -134,7 +134,9 @@ module slc_covariance
     endcase
   end
 
-  // Control pipeline, stages 0 to 3
+  // Control pipeline, stages 0 to 3. A br_valid that comes before the last schedule has ended
+  // (OVERRUN) empties the pipeline as it restarts the schedule, so the older channel-sample's
+  // words still in flight are dropped rather than written under the newer one's tags.
   logic       s0_valid;
   logic       s1_valid;
   logic       s2_valid;
@@ -155,10 +157,10 @@ module slc_covariance
       s2_valid <= 1'b0;
       s3_valid <= 1'b0;
     end else begin
-      s0_valid <= seq_valid;
-      s1_valid <= s0_valid;
-      s2_valid <= s1_valid;
-      s3_valid <= s2_valid;
+      s0_valid <= seq_valid & ~br_valid;
+      s1_valid <= s0_valid & ~br_valid;
+      s2_valid <= s1_valid & ~br_valid;
+      s3_valid <= s2_valid & ~br_valid;
     end
   end
 

@@ -56,10 +56,11 @@ module slc_partition
   output logic        sts_clipped
 );
 
-  // The beamformer loads its beam register 104 cycles after the input register. The canceller's
-  // last beam is ready 33 cycles later, so 137 would do; 143 is the figure the top is built on.
-  localparam int BEAM_READY = 104;
-  localparam int PARTITION_LATENCY = 143;
+  // The beamformer loads its beam register one pass and 8 cycles after the input register (104
+  // cycles at four columns, 200 at two). The canceller's results would allow the first beat 33
+  // cycles later, but the top is built on 39, which gives 143 at four columns and 239 at two.
+  localparam int BEAM_READY = PARTITION_CYCLES + 8;
+  localparam int PARTITION_LATENCY = BEAM_READY + 39;
 
   // Chains are stitched after synthesis
   assign scan_out = '0;

@@ -5,7 +5,7 @@
 // words, the low half at the even address. Only one request is open at a time, and its result
 // goes to the partition output register in the cycle it is done.
 module slc_partition_mem #(
-  parameter int HOLD_CYCLES = 151
+  parameter int HOLD_CYCLES = 247
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -61,17 +61,19 @@ module slc_partition_mem #(
   localparam logic [1:0] SEL_COV_B = 2'd2;
   localparam logic [1:0] SEL_COEFFICIENTS = 2'd3;
 
+  localparam int HOLD_BITS = $clog2(HOLD_CYCLES + 1);
+
   // Idle: no sample beat for longer than the partition takes, and no unit busy
-  logic [7:0] hold;
-  logic       idle_now;
+  logic [HOLD_BITS-1:0] hold;
+  logic                 idle_now;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold <= '0;
     end else if (smp_valid) begin
-      hold <= 8'(HOLD_CYCLES);
+      hold <= HOLD_BITS'(HOLD_CYCLES);
     end else if (hold != '0) begin
-      hold <= hold - 8'd1;
+      hold <= hold - 1'b1;
     end
   end
 
@@ -128,19 +130,23 @@ module slc_partition_mem #(
   logic        answer_refused;
   logic [2:0]  weight_wait;
 
+  // The weight SRAM enable is cleared by a clock edge in reset, never asynchronously, so that a
+  // reset cannot move it inside the macro's setup or hold window.
+  always_ff @(posedge clk) begin
+    wt_acc_en <= rst_n & accept & to_weights;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       open <= 1'b0;
       answer <= 1'b0;
       answer_refused <= 1'b0;
-      wt_acc_en <= 1'b0;
       weight_wait <= '0;
       cov_req <= 1'b0;
       coef_req <= 1'b0;
     end else begin
       answer <= accept & answer_now;
       answer_refused <= accept & refuse;
-      wt_acc_en <= accept & to_weights;
       weight_wait <= {weight_wait[1:0], accept & to_weights};
       if (accept & to_covariance) begin
         cov_req <= 1'b1;

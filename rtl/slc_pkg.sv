@@ -2,7 +2,7 @@
 package slc_pkg;
 
   // Beamformer size
-  parameter int MAC_COLUMNS = 4;
+  parameter int MAC_COLUMNS = 2;
   parameter int ELEMENTS = 32;
   parameter int BEAMS = 12;
   parameter int SCIENCE = 8;

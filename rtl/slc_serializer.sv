@@ -28,28 +28,24 @@ module slc_serializer #(
     end
   end
 
-  // Delay from br_valid
-  logic       waiting;
-  logic [6:0] delay;
-  logic       launch;
-
-  assign launch = waiting & (delay == 7'(START_DELAY - 1));
+  // Every br_valid is carried down this line to its own launch, so channel-samples closer
+  // than the delay (OVERRUN) each still get their eight beats at the fixed latency.
+  logic [START_DELAY-2:0] waiting;
+  logic                   launch;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      waiting <= 1'b0;
-      delay <= '0;
-    end else if (start) begin
-      waiting <= 1'b1;
-      delay <= 7'd1;
-    end else if (waiting) begin
-      waiting <= ~launch;
-      delay <= delay + 7'd1;
+      waiting <= '0;
+    end else begin
+      waiting <= {waiting[START_DELAY-3:0], start};
     end
   end
 
+  assign launch = waiting[START_DELAY-2];
+
   // Beats; the data is zero between channel-samples, so the outputs of all partitions can be
-  // merged by OR
+  // merged by OR. A launch during the beats of the one before, which only channel-samples
+  // less than eight cycles apart can cause, starts over at beat 0.
   logic       sending;
   logic [2:0] beat;
 
@@ -75,6 +71,6 @@ module slc_serializer #(
     end
   end
 
-  assign busy = waiting | sending | beam_valid;
+  assign busy = (|waiting) | sending | beam_valid;
 
 endmodule

@@ -14,6 +14,9 @@ module slc_beamformer_tb;
   localparam int LATENCY = 8 + SPACING;
   localparam int WORDS_PER_PAIR = ELEMENTS * BEAMS / 4;
 
+  // Spacings of the overrun pairs, from smp_start to smp_start
+  localparam int OVERRUN_SPACING [4] = '{8, 50, SPACING - 1, BEATS};
+
   // Clock and reset
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -105,6 +108,7 @@ module slc_beamformer_tb;
     logic [15:0] im [BEAMS];
     logic        clipped;
     int          start;
+    bit          involved;
   } beams_t;
 
   function automatic logic [16:0] reference_requantize(longint value, int shift);
@@ -163,7 +167,8 @@ module slc_beamformer_tb;
     cycle <= cycle + 1;
   end
 
-  // Monitor: channel-samples in flight, group landings, tags and the busy flag
+  // Monitor: channel-samples in flight, group landings, tags and the busy flag. A channel-sample
+  // involved in an overrun has its br_valid and tags checked, but its beams are unknown.
   beams_t issued [$];
   beams_t forming [$];
   logic [15:0] expect_re [BEAMS];
@@ -173,6 +178,8 @@ module slc_beamformer_tb;
   int          dropped = 0;
   int          sent = 0;
   int          resets = 0;
+  int          overrun_formed = 0;
+  int          overrun_sent = 0;
 
   initial begin
     for (int k = 0; k < BEAMS; k++)
@@ -191,7 +198,7 @@ module slc_beamformer_tb;
             for (int k = j * COLUMNS; k < (j + 1) * COLUMNS; k++) begin
               expect_re[k] = forming[n].re[k];
               expect_im[k] = forming[n].im[k];
-              expect_known[k] = 1'b1;
+              expect_known[k] = !forming[n].involved;
             end
           end
         end
@@ -242,11 +249,12 @@ module slc_beamformer_tb;
                  br_first, br_bank, br_cancel, done.channel, done.first, done.bank, done.cancel);
           errors++;
         end
-        if (br_clipped !== done.clipped) begin
+        if (!done.involved && br_clipped !== done.clipped) begin
           $error("cycle %0d: br_clipped %b, expected %b", cycle, br_clipped, done.clipped);
           errors++;
         end
         formed++;
+        overrun_formed += int'(done.involved);
       end else if (br_valid !== 1'b0) begin
         $error("cycle %0d: br_valid unexpected", cycle);
         errors++;
@@ -344,9 +352,10 @@ module slc_beamformer_tb;
     repeat (3) step();
   endtask
 
-  // One channel-sample, beats at the given offsets from beat 0. A core reset ends it, and
-  // the next one starts in the first cycle after the reset.
-  task automatic send_sample(int offsets [BEATS], int element_kind);
+  // One channel-sample, the first count beats at the given offsets from beat 0. A core reset
+  // ends it, and the next one starts in the first cycle after the reset.
+  task automatic send_sample(int offsets [BEATS], int element_kind, int count = BEATS,
+                             bit involved = 1'b0);
     logic [15:0] elements [ELEMENTS];
     beams_t entry;
     logic [2:0] channel;
@@ -367,12 +376,14 @@ module slc_beamformer_tb;
     entry.first = 1'($urandom);
     entry.bank = 1'($urandom);
     entry.cancel = 1'($urandom);
+    entry.involved = involved;
     issued.push_back(entry);
     sent++;
+    overrun_sent += int'(involved);
 
     beat = 0;
     t = 0;
-    while (beat < BEATS) begin
+    while (beat < count) begin
       if (!rst_n) begin
         smp_valid = 1'b0;
         smp_start = 1'b0;
@@ -493,6 +504,32 @@ module slc_beamformer_tb;
     join
   endtask
 
+  // Channel-samples closer than the schedule (OVERRUN), each with the beats that fit before the
+  // next start. Every one but the last loses its beams.
+  task automatic send_burst(int count, int spacing);
+    int offsets [BEATS];
+    int beats;
+    beat_offsets(PACKED, offsets);
+    beats = (spacing < BEATS) ? spacing : BEATS;
+    for (int n = 0; n < count - 1; n++) begin
+      send_sample(offsets, 0, beats, 1'b1);
+      repeat (spacing - beats) step();
+    end
+    send_sample(offsets, 0);
+    repeat (SPACING - BEATS) step();
+  endtask
+
+  // Late beats (OVERRUN): the last two beats after the window, the last one anywhere up to
+  // the next channel-sample
+  task automatic send_late();
+    int offsets [BEATS];
+    beat_offsets(PACKED, offsets);
+    offsets[BEATS - 2] = BEAT_WINDOW + int'($urandom_range(8));
+    offsets[BEATS - 1] = $urandom_range(SPACING - 1, offsets[BEATS - 2] + 1);
+    send_sample(offsets, 0, BEATS, 1'b1);
+    repeat (SPACING - offsets[BEATS - 1] - 1) step();
+  endtask
+
   task automatic drain();
     repeat (LATENCY + 4) step();
     if (issued.size() != 0 || forming.size() != 0) begin
@@ -557,6 +594,33 @@ module slc_beamformer_tb;
     read_weight($urandom_range(511));
     repeat (3) step();
 
+    // Overruns between exact channel-samples. Bursts keep at most four channel-samples between
+    // smp_start and br_valid, as the stream never has more, so that every tag is known.
+    dut.u_buffer_checker.enabled = 1'b0;
+    cfg_beam_shift = 3'($urandom);
+    step();
+    send_run(2, 0, 0, -1);
+    foreach (OVERRUN_SPACING[n]) begin
+      send_burst(2, OVERRUN_SPACING[n]);
+      send_run(1, 0, 0, -1);
+    end
+    for (int n = 0; n < 6; n++) begin
+      send_burst(2, $urandom_range(SPACING - 1, 1));
+      send_run(1, 0, 0, -1);
+    end
+    send_burst(4, 8);
+    send_run(1, 0, 0, -1);
+    send_burst(8, (LATENCY + 3) / 4);
+    send_run(1, 0, 0, -1);
+    for (int n = 0; n < 4; n++) begin
+      send_late();
+      send_run(1, 0, 0, -1);
+    end
+    drain();
+    dut.u_buffer_checker.enabled = 1'b1;
+    send_run(SAMPLES / 8, 0, 0, -1);
+    drain();
+
     // New weights after traffic, rated spacing with mixed patterns
     load_weights(0);
     cfg_beam_shift = 3'd5;
@@ -568,14 +632,18 @@ module slc_beamformer_tb;
       $error("%0d channel-samples formed and %0d dropped by reset, %0d sent", formed, dropped, sent);
       errors++;
     end
+    if (overrun_formed != overrun_sent || overrun_sent == 0) begin
+      $error("%0d of %0d channel-samples in overruns gave br_valid", overrun_formed, overrun_sent);
+      errors++;
+    end
     if (access_checked == 0) begin
       $error("no weight read checked");
       errors++;
     end
     if (errors != 0)
       $fatal(1, "FAIL: %0d errors", errors);
-    $display("PASS: columns %0d, %0d channel-samples formed, %0d dropped by %0d resets, %0d weight reads, latency %0d",
-             COLUMNS, formed, dropped, resets, access_checked, LATENCY);
+    $display("PASS: columns %0d, %0d channel-samples formed (%0d in overruns), %0d dropped by %0d resets, %0d weight reads, latency %0d",
+             COLUMNS, formed, overrun_formed, dropped, resets, access_checked, LATENCY);
     $finish;
   end
 

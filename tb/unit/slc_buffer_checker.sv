@@ -14,6 +14,10 @@ module slc_buffer_checker #(
 
   localparam int SLOTS = 16;
 
+  // The reuse rule rests on the spacing and beat window of the stream, so the bench turns the
+  // checks off while it sends channel-samples that break them
+  bit enabled = 1'b1;
+
   // Channel-sample numbers, counted from 1 after reset
   int       received;
   int       formed;
@@ -64,7 +68,7 @@ module slc_buffer_checker #(
   assign slot_free = finished[write_slot] >= write_sample - 1;
 
   a_slot_read_before_overwrite: assert property (
-    @(posedge clk) disable iff (!rst_n) smp_valid |-> slot_free
+    @(posedge clk) disable iff (!rst_n || !enabled) smp_valid |-> slot_free
   ) else $error("slot %0d written by channel-sample %0d before its last read by channel-sample %0d",
                 write_slot, write_sample, write_sample - 1);
 
@@ -74,7 +78,7 @@ module slc_buffer_checker #(
   assign slot_current = written[read_slot] == read_sample;
 
   a_beat_before_read: assert property (
-    @(posedge clk) disable iff (!rst_n) read_valid |-> slot_current
+    @(posedge clk) disable iff (!rst_n || !enabled) read_valid |-> slot_current
   ) else $error("element %0d of channel-sample %0d read before its beat arrived",
                 read_element, read_sample);
 

@@ -113,6 +113,7 @@ module slc_canceller_tb;
     logic signed [15:0] beam_re [BEAMS];
     logic signed [15:0] beam_im [BEAMS];
     logic [31:0]        coef [32];
+    bit                 involved;
   } sample_t;
 
   sample_t flight [$];
@@ -198,15 +199,25 @@ module slc_canceller_tb;
     end
   end
 
-  // Results: index order, fixed offset, value
+  // Results: index order, fixed offset, value. A sample cut short by the next br_valid (OVERRUN)
+  // may give some of its results, or none, until the next sample's first result is due.
   int results = 0;
   int clip_expected = 0;
   int clip_seen = 0;
+  int overrun_results = 0;
+  int overrun_samples = 0;
 
   always @(posedge clk) begin
     automatic bit clip = 1'b0;
+    automatic bit unchecked = 1'b0;
     automatic logic [15:0] expected;
-    if (result_valid) begin
+    while (flight.size() > 1 && flight[0].involved && cycle >= flight[1].start + RESULT_OFFSET) begin
+      void'(flight.pop_front());
+    end
+    if (result_valid && flight.size() > 0 && flight[0].involved) begin
+      unchecked = 1'b1;
+      overrun_results++;
+    end else if (result_valid) begin
       if (flight.size() == 0) begin
         $error("result at cycle %0d with no sample", cycle);
         errors++;
@@ -232,7 +243,7 @@ module slc_canceller_tb;
     if (clipped) begin
       clip_seen++;
     end
-    if (rst_n && clipped !== clip) begin
+    if (rst_n && !unchecked && clipped !== clip) begin
       $error("clipped %b at cycle %0d, expected %b", clipped, cycle, clip);
       errors++;
     end
@@ -351,6 +362,11 @@ module slc_canceller_tb;
     sample.cancel = cancel;
     sample.coef_shift = int'(cfg_coef_shift);
     sample.out_shift = int'(cfg_out_shift);
+    sample.involved = 1'b0;
+    if (flight.size() > 0 && sample.start - flight[flight.size() - 1].start < RESULT_OFFSET + 29) begin
+      flight[flight.size() - 1].involved = 1'b1;
+      overrun_samples++;
+    end
     flight.push_back(sample);
     active_bank = bank;
     active_channel = channel;
@@ -437,6 +453,15 @@ module slc_canceller_tb;
       end
     end
 
+    // Overruns: each pair an exact sample and one that follows it too closely, which must be exact
+    for (int n = 0; n < 40; n++) begin
+      send_sample(PARTITION_CYCLES, $urandom_range(4) != 0, $urandom_range(1), $urandom_range(7),
+                  $urandom_range(5));
+      send_sample((n < 4) ? n * 8 + 1 : $urandom_range(RESULT_OFFSET + 34, 1), $urandom_range(4) != 0,
+                  $urandom_range(1), $urandom_range(7), $urandom_range(5));
+    end
+    repeat (PARTITION_CYCLES) @(negedge clk);
+
     if (flight.size() != 0) begin
       $error("%0d samples without results", flight.size());
       errors++;
@@ -448,8 +473,13 @@ module slc_canceller_tb;
     $display("results %0d, saturated %0d (clipped pulses %0d), solver writes %0d, same-word meetings %0d",
              results, clip_expected, clip_seen, solver_writes, conflicts);
     $display("register reads while running %0d, longest access %0d cycles", reg_reads, reg_worst);
-    if (results != 8 * SAMPLES_PER_SETTING * SETTINGS) begin
-      $error("expected %0d results", 8 * SAMPLES_PER_SETTING * SETTINGS);
+    $display("overruns: %0d samples cut short, %0d of their results left unchecked", overrun_samples,
+             overrun_results);
+    // A sample cut short may have given some results before the next br_valid
+    if (results < 8 * (SAMPLES_PER_SETTING * SETTINGS + 80 - overrun_samples) ||
+        results > 8 * (SAMPLES_PER_SETTING * SETTINGS + 80) || overrun_samples == 0) begin
+      $error("%0d results, expected %0d and up", results,
+             8 * (SAMPLES_PER_SETTING * SETTINGS + 80 - overrun_samples));
       errors++;
     end
     if (conflicts == 0) begin

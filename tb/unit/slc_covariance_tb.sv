@@ -203,6 +203,61 @@ module slc_covariance_tb;
     samples_done = 1'b1;
   endtask
 
+  // Overruns: a br_valid that comes before the last schedule has ended. The earlier channel-sample
+  // leaves the words of its channel (0 to 3) unknown. The later one adds to known words of a
+  // channel of 4 to 7 and must be exact, which it is not if a write of the earlier one strays.
+  bit overrun_phase = 1'b0;
+  int overrun_pairs = 0;
+
+  task automatic send_one(int channel, int bank, bit first, bit involved);
+    bit clip;
+    logic signed [15:0] new_re [BEAMS];
+    logic signed [15:0] new_im [BEAMS];
+    for (int k = 0; k < BEAMS; k++) begin
+      new_re[k] = pick_beam(0);
+      new_im[k] = pick_beam(0);
+      br_re[k] <= new_re[k];
+      br_im[k] <= new_im[k];
+    end
+    if (involved) begin
+      for (int w = 0; w < COV_WORDS; w++) begin
+        written[bank][channel * 64 + w] = 1'b0;
+      end
+    end else begin
+      model_sample(channel, bank, first, clip, new_re, new_im);
+    end
+    br_valid <= 1'b1;
+    br_channel <= 3'(channel);
+    br_bank <= 1'(bank);
+    br_first <= first;
+    last_start = cycle;
+    @(negedge clk);
+    br_valid <= 1'b0;
+  endtask
+
+  task automatic send_overruns();
+    int spacing;
+    int bank;
+    overrun_phase = 1'b1;
+    for (int n = 0; n < 24; n++) begin
+      bank = $urandom_range(1);
+      case (n)
+        0: spacing = 1;
+        1: spacing = 8;
+        2: spacing = 50;
+        default: spacing = $urandom_range(2 * COV_WORDS + 6, 1);
+      endcase
+      send_one(4 + n % 4, bank, 1'b1, 1'b0);
+      repeat (PARTITION_CYCLES - 1) @(negedge clk);
+      send_one(n % 4, bank, $urandom_range(1), 1'b1);
+      repeat (spacing - 1) @(negedge clk);
+      send_one(4 + n % 4, bank, 1'b0, 1'b0);
+      repeat (PARTITION_CYCLES - 1) @(negedge clk);
+      overrun_pairs++;
+    end
+    overrun_phase = 1'b0;
+  endtask
+
   // Clipping: one or more pulses while a sample with a saturating beam is read, none otherwise
   int clip_pulses = 0;
   int clip_samples = 0;
@@ -251,7 +306,7 @@ module slc_covariance_tb;
     automatic bit men;
     automatic bit wen;
     if (br_valid) begin
-      if (counting) begin
+      if (counting && !overrun_phase) begin
         if (sample_writes != COV_WORDS || sample_reads != (counted_first ? 0 : COV_WORDS)) begin
           $error("sample before cycle %0d: %0d reads and %0d writes (first %0d)", cycle, sample_reads,
                  sample_writes, counted_first);
@@ -431,14 +486,15 @@ module slc_covariance_tb;
       send_samples();
       random_register_reads();
     join
+    send_overruns();
     repeat (10) @(negedge clk);
     final_dump();
     if (solver_reads.size() != 0) begin
       $error("%0d solver reads outstanding", solver_reads.size());
       errors++;
     end
-    $display("samples %0d, solver reads %0d, register reads %0d (longest %0d cycles)", SAMPLES,
-             solver_count, reg_count, reg_worst);
+    $display("samples %0d, solver reads %0d, register reads %0d (longest %0d cycles), overrun pairs %0d",
+             SAMPLES, solver_count, reg_count, reg_worst, overrun_pairs);
     $display("schedule SRAM cycles per sample: at most %0d; clipped samples %0d of %0d checked",
              schedule_max, clip_samples, clip_checked);
     if (schedule_max != 2 * COV_WORDS) begin

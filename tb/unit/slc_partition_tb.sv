@@ -12,7 +12,9 @@ module slc_partition_tb;
 
   // Pins to pins: a beat sampled by the input register at edge E gives its first beam beat from
   // the output register at edge E + PARTITION_LATENCY, and solver data at edge E + SLV_RD_LATENCY.
-  localparam int PARTITION_LATENCY = 143;
+  // The beam register loads at E + BEAM_READY.
+  localparam int BEAM_READY = PARTITION_CYCLES + 8;
+  localparam int PARTITION_LATENCY = BEAM_READY + 39;
 
   logic clk = 1'b0;
   logic rst_n = 1'b1;
@@ -161,13 +163,15 @@ module slc_partition_tb;
     return longint'($signed(word[15:8]));
   endfunction
 
-  // Channel-samples in flight, oldest first
+  // Channel-samples in flight, oldest first. One involved in an overrun has its beats timed
+  // but not compared, and leaves the covariance words of its channel unknown.
   typedef struct {
     int          input_edge;
     int          channel;
     int          bank;
     bit          first;
     bit          cancel;
+    bit          involved;
     logic [15:0] beats [8];
     bit          clip;
   } sample_t;
@@ -176,6 +180,8 @@ module slc_partition_tb;
   int      samples_sent = 0;
   int      samples_lost = 0;
   int      beats_checked = 0;
+  int      overrun_beats = 0;
+  int      overrun_sent = 0;
   int      clipped_samples = 0;
 
   // The whole channel-sample through the model: beams, covariance words, output beats
@@ -234,13 +240,15 @@ module slc_partition_tb;
       address = sample.channel * 64 + w;
       covariance_before[sample.bank][address] = covariance[sample.bank][address];
       covariance_time[sample.bank][address] = sample.input_edge;
-      if (sample.first) begin
+      if (sample.involved) begin
+        covariance_written[sample.bank][address] = 1'b0;
+      end else if (sample.first) begin
         covariance[sample.bank][address] = {word_im, word_re};
+        covariance_written[sample.bank][address] = 1'b1;
       end else begin
         covariance[sample.bank][address][31:0] += word_re;
         covariance[sample.bank][address][63:32] += word_im;
       end
-      covariance_written[sample.bank][address] = 1'b1;
     end
 
     fraction = 13 - int'(cfg_coef_shift);
@@ -275,7 +283,7 @@ module slc_partition_tb;
                  flight[0].input_edge, cycle, cycle - 1 - flight[0].input_edge - beat_index);
           errors++;
         end
-        if (beam_data !== flight[0].beats[beat_index]) begin
+        if (!flight[0].involved && beam_data !== flight[0].beats[beat_index]) begin
           $error("sample at %0d channel %0d, beat %0d: %h, expected %h", flight[0].input_edge,
                  flight[0].channel, beat_index, beam_data, flight[0].beats[beat_index]);
           errors++;
@@ -285,6 +293,7 @@ module slc_partition_tb;
         if (beat_index == SCIENCE) begin
           beat_index = 0;
           clipped_samples += int'(flight[0].clip);
+          overrun_beats += SCIENCE * int'(flight[0].involved);
           void'(flight.pop_front());
         end
       end
@@ -299,13 +308,16 @@ module slc_partition_tb;
   int clip_pulses = 0;
   int sent_edge [$];
   bit sent_clip [$];
+  int sent_channel [$];
+  int sent_bank [$];
 
   always @(posedge clk) begin
     automatic bit explained = 1'b0;
     if (sts_clipped) begin
       clip_pulses++;
       foreach (sent_edge[n]) begin
-        if (sent_clip[n] && cycle - sent_edge[n] > 100 && cycle - sent_edge[n] < 200) begin
+        if (sent_clip[n] && cycle - sent_edge[n] > BEAM_READY - 4 &&
+            cycle - sent_edge[n] < BEAM_READY + 96) begin
           explained = 1'b1;
         end
       end
@@ -316,8 +328,10 @@ module slc_partition_tb;
     end
   end
 
-  // Stream of channel-samples with their beats spread over up to 24 cycles
-  task automatic send_sample(int channel, int bank, bit first, bit cancel, bit spread);
+  // Stream of channel-samples with their beats spread over up to 24 cycles. An overrun test may
+  // send only the first count beats, or the last beat late.
+  task automatic send_sample(int channel, int bank, bit first, bit cancel, bit spread,
+                             int count = BEATS, int late = 0, bit involved = 1'b0);
     sample_t sample;
     logic [15:0] elements [ELEMENTS];
     int offsets [BEATS];
@@ -338,18 +352,25 @@ module slc_partition_tb;
         offsets[n] = offsets[n - 1] + 1;
       end
     end
+    if (late > offsets[BEATS - 1]) begin
+      offsets[BEATS - 1] = late;
+    end
     sample.input_edge = cycle;
     sample.channel = channel;
     sample.bank = bank;
     sample.first = first;
     sample.cancel = cancel;
+    sample.involved = involved;
     model_sample(sample, elements);
     flight.push_back(sample);
     sent_edge.push_back(sample.input_edge);
-    sent_clip.push_back(sample.clip);
+    sent_clip.push_back(sample.clip || involved);
+    sent_channel.push_back(channel);
+    sent_bank.push_back(bank);
     samples_sent++;
+    overrun_sent += int'(involved);
     beat = 0;
-    for (int t = 0; t < BEAT_WINDOW && beat < BEATS; t++) begin
+    for (int t = 0; t <= offsets[BEATS - 1] && beat < count; t++) begin
       if (traffic_stopped) begin
         break;
       end
@@ -634,6 +655,15 @@ module slc_partition_tb;
     solver_on = 1'b0;
     writer_on = 1'b0;
     repeat (RESET_CYCLES) @(negedge clk);
+
+    // Covariance updates cut short by the reset
+    foreach (sent_edge[n]) begin
+      if (cycle - sent_edge[n] < BEAM_READY + 2 * COV_WORDS + 12) begin
+        for (int w = 0; w < COV_WORDS; w++) begin
+          covariance_written[sent_bank[n]][sent_channel[n] * 64 + w] = 1'b0;
+        end
+      end
+    end
     samples_lost += flight.size();
     flight.delete();
     solver_reads.delete();
@@ -729,6 +759,61 @@ module slc_partition_tb;
       $error("%0d channel-samples lost after the resets", flight.size());
       errors++;
     end
+  endtask
+
+  // Overruns: channel-samples closer than the schedule, and late beats, between exact ones.
+  // Every channel-sample must give its eight beats at the fixed latency. The earlier one of a
+  // close pair, or one with a late beat, loses its results; the rest stay exact.
+  localparam int OVERRUN_SPACING [4] = '{8, 50, PARTITION_CYCLES - 1, 64};
+
+  // A run of channel-samples closer than the schedule on channels 0 to 3, the last one exact
+  // on a channel of 4 to 7 whose words are known and which it adds to, so that a stray write
+  // of the ones before it would show
+  task automatic send_close(int count, int spacing, int last, int bank);
+    int begin_cycle;
+    int beats;
+    beats = (spacing < BEATS) ? spacing : BEATS;
+    send_spaced(last, bank, 1'b1, $urandom_range(1));
+    for (int n = 0; n < count - 1; n++) begin
+      begin_cycle = cycle;
+      send_sample(n % 4, bank, $urandom_range(1), $urandom_range(1), 1'b0, beats, 0, 1'b1);
+      while (cycle - begin_cycle < spacing) begin
+        @(negedge clk);
+      end
+    end
+    send_spaced(last, bank, 1'b0, $urandom_range(1));
+  endtask
+
+  task automatic overrun_tests();
+    int begin_cycle;
+    int bank;
+    bank = 1;
+    cfg_stopped <= 1'b0;
+    traffic_stopped = 1'b0;
+    for (int n = 0; n < 12; n++) begin
+      send_close(2, (n < 4) ? OVERRUN_SPACING[n] : $urandom_range(PARTITION_CYCLES - 1, BEATS / 2),
+                 4 + n % 4, bank);
+    end
+    send_close(4, 64, 4, bank);
+    send_close(3, 8, 5, bank);
+    for (int n = 0; n < 4; n++) begin
+      begin_cycle = cycle;
+      send_sample(n, bank, $urandom_range(1), $urandom_range(1), 1'b0, BEATS,
+                  $urandom_range(PARTITION_CYCLES - 1, BEAT_WINDOW), 1'b1);
+      while (cycle - begin_cycle < PARTITION_CYCLES) begin
+        @(negedge clk);
+      end
+      send_spaced(4 + n, bank, 1'b0, $urandom_range(1));
+    end
+    cfg_stopped <= 1'b1;
+    while (!sts_idle) begin
+      @(negedge clk);
+    end
+    if (flight.size() != 0) begin
+      $error("%0d channel-samples without beats after the overruns", flight.size());
+      errors++;
+    end
+    check_covariance("after the overruns");
   endtask
 
   // Integrations of FRAMES_PER_TEST_INTEGRATION frames, samples at the rated interval and slower,
@@ -854,6 +939,7 @@ module slc_partition_tb;
     expect_access(1'b0, 0, 3, '0, 1'b0, weights[1][63:32], "weight read");
 
     reset_tests();
+    overrun_tests();
 
     $display("channel-samples %0d (%0d discarded by resets), beats checked %0d, saturating samples %0d (sts_clipped pulses %0d)",
              samples_sent, samples_lost, beats_checked, clipped_samples, clip_pulses);
@@ -862,6 +948,11 @@ module slc_partition_tb;
     foreach (latency_seen[kind]) begin
       $display("  %-32s %0d to %0d cycles from mem_req to mem_ack at the pins", kind, latency_least[kind],
                latency_seen[kind]);
+    end
+    $display("channel-samples in overruns %0d, their beats %0d", overrun_sent, overrun_beats);
+    if (overrun_beats != SCIENCE * overrun_sent || overrun_sent == 0) begin
+      $error("%0d beats from %0d channel-samples in overruns", overrun_beats, overrun_sent);
+      errors++;
     end
     if (beats_checked != SCIENCE * (samples_sent - samples_lost)) begin
       $error("%0d beats checked of %0d", beats_checked, SCIENCE * (samples_sent - samples_lost));
