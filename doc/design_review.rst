@@ -6,8 +6,9 @@ part in it. They worked concrete cases through it and reported only faults they 
 with its failing case, and the plan was then fixed. Rows R1 to R12 are those findings. Rows S1
 to S3 came from a second reading of the fixed plan and were fixed the same way.
 
-Tests named in the last column are runs of the top-level testbench (``+test=NAME``). Unit
-testbenches and runs of the flow are named as such.
+Tests named in the last column by a bare name are runs of the top-level testbench,
+``tb/crinum_slc_tb.sv`` with ``+test=NAME``. Unit testbenches are named by their files in
+``tb/unit``, and runs of the flow by the title of their record in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +26,8 @@ testbenches and runs of the flow are named as such.
      - serious
      - Counting starts at the first beat after a core reset, which the channelizer makes channel
        0, beat 0. ``RUN`` acts only at frame boundaries.
-     - ``run_toggle``
+     - ``run_toggle``, ``tb/unit/slc_top_units_tb.sv`` (``RUN`` at random cycles and at the frame
+       boundary)
    * - R2
      - At the rated input each accumulator group is final for one cycle, so loading the beam
        register at cycle 108 takes beams 0 to 3 after the next channel-sample's first product.
@@ -34,7 +36,9 @@ testbenches and runs of the flow are named as such.
      - serious
      - Each group is loaded in the cycle its last product lands, the tags move with the last
        group, and the register holds for 384/C cycles.
-     - ``workload`` at exactly 96/C spacing, unit testbench ``slc_beamformer_tb``
+     - ``workload`` at exactly 96/C spacing, ``tb/unit/slc_beamformer_tb.sv`` with the buffer
+       assertion of ``tb/unit/slc_buffer_checker.sv``, ``tb/unit/slc_partition_tb.sv`` (latency
+       at the pins)
    * - R3
      - A control reset while a partition still serves a covariance read (up to about 100
        cycles). The late acknowledge answers the next request, which then reports a write that
@@ -42,7 +46,8 @@ testbenches and runs of the flow are named as such.
      - serious
      - The core side finishes an access it has taken, drops the result and acknowledges nothing
        until then. A request pending at a control reset may or may not take effect.
-     - ``reg_reset``, ``reset_sweep``
+     - ``reg_reset``, ``reset_sweep``, ``tb/unit/slc_top_units_tb.sv`` (each reset in every
+       phase of a transfer)
    * - R4
      - With a floor of 0 an all-zero channel divides by zero. Above the floor, an auxiliary beam
        of 16 LSB correlated with a science beam of 2047 LSB gives c = 128, far outside 16 bits
@@ -50,15 +55,15 @@ testbenches and runs of the flow are named as such.
      - serious
      - The floor is held at 1 or more, a pivot at or below it is dropped, every value saturates
        and sets ``SATURATED``, and ``COEF_SHIFT`` sets the coefficient range.
-     - ``workload`` (all-zero, near-singular and science-dominated channels), unit testbench
-       ``slc_solver_tb``
+     - ``workload`` (all-zero, near-singular and science-dominated channels),
+       ``tb/unit/slc_solver_tb.sv``
    * - R5
      - The covariance input rounded from 16 to 12 bits without saturation. +32767 rounds to 2048,
        which wraps to -2048, so saturated beams, the interference case the block exists for,
        enter the sums with the wrong sign.
      - serious
      - Rounded and saturated.
-     - ``workload`` (full-scale channel)
+     - ``workload`` (full-scale channel), ``tb/unit/slc_covariance_tb.sv``
    * - R6
      - A 160 um west column. The top's 14,000 cells would fill 79% to 94% of it (the solver's
        half over 100%), and 420 to 550 vertical nets would cross it beside the input unit, 63%
@@ -66,60 +71,64 @@ testbenches and runs of the flow are named as such.
      - serious
      - Column widened to 270 um, die 3,015 x 2,154 um, partitions 2,655 x 508 um. The request
        buses to the partitions are shared.
-     - top placement and global route, utilization and overflow in the column (run record)
+     - the top placement run record in ``runs/`` (utilization and routing overflow in the
+       column)
    * - R7
      - ``RUN`` = 0 taken as idle. A weight write just after ``RUN`` clears meets the beamformer,
        which reads for about 100 more cycles, and a quick restart lets a stale solve mark a bank
        valid and cancel integration 0 with mixed data.
      - serious
-     - Weight accesses and coefficient writes wait until the block is stopped and idle. Ending
-       processing aborts the solver and clears every bank flag, and only solves of integrations
-       counted since the start mark a bank.
-     - ``stop`` (weight write right after ``RUN`` clears), ``workload`` (restart in mid-solve)
+     - Weight accesses and coefficient writes wait until ``STATUS.STOPPED`` is 1. Ending
+       processing aborts the solver and clears every bank flag, a starting solve clears its own
+       bank's flags, and only solves of integrations counted since the start mark a bank.
+     - ``stop`` (weight write right after ``RUN`` clears), ``workload`` (restart in mid-solve),
+       ``tb/unit/slc_top_units_tb.sv`` (restart in mid-solve with a stale flag pulse)
    * - R8
      - A beat later than cycle 23 of its channel-sample is multiplied before it is written, and
        nothing flags it.
      - minor
      - ``OVERRUN`` also flags late beats.
-     - ``overrun``
+     - ``overrun``, ``tb/unit/slc_top_units_tb.sv``
    * - R9
      - The two-port SRAM had no rule for a register write on port A to the word that port B reads
        in the same cycle.
      - minor
-     - Register coefficient writes only while stopped and idle. A port-A write never shares a
-       cycle with a port-B read of its word, because the read is dropped and the word forwarded.
-     - ``workload`` (coefficient reads while the canceller and the solver use the SRAM)
+     - Register coefficient writes only while ``STATUS.STOPPED`` is 1. A port-A write never
+       shares a cycle with a port-B read of its word, because the read is dropped and the word
+       forwarded.
+     - ``workload`` (coefficient reads while the canceller and the solver use the SRAM),
+       ``tb/unit/slc_canceller_tb.sv`` (solver writes to the word being read)
    * - R10
      - An asynchronous reset during a weight write moves the SRAM's enable and address inside
        their setup or hold window.
      - minor
      - SRAM enables are cleared synchronously.
-     - ``weight_reset``, review of the SRAM enables, gate-level simulation with a reset in
-       mid-write
+     - ``weight_reset`` (each reset in every cycle of a weight write)
    * - R11
      - The ``slv_`` link had no coefficient write enable and no read request or return valid.
      - minor
      - Added.
-     - ``workload`` (solver traffic), unit testbench ``slc_solver_tb``
+     - ``workload`` (solver traffic), ``tb/unit/slc_solver_tb.sv``
    * - R12
      - The plan called the early SRAM clock the read path's only slack, but the read leaves about
        1.1 ns without it.
      - minor
      - Statement corrected. The early clock stays for margin and for hold into the SRAM.
-     - placed timing at the slow corner (run record)
+     - run record *Partition at four columns, floorplan to sign-off timing* (setup at the slow
+       corner with the early SRAM clock)
    * - S1
      - The channelizer sends beat 0 before the block has left its core reset. The first beats
        are lost and every later frame is misaligned.
      - serious
      - At least 8 cycles from ``rst_n`` rising to the first beat, agreed with the channelizer.
-     - ``core_reset``, with the first beat at exactly that gap
+     - ``core_reset``, with the first beat at exactly that gap, ``tb/unit/slc_top_units_tb.sv``
    * - S2
      - A slow input with ``RUN`` cleared. A partition is momentarily empty between
        channel-samples, and a weight write is accepted in the middle of the last frame.
      - serious
      - Accesses only when ``STATUS.STOPPED`` is 1, that is when the input unit has ended the
        stopping frame and every partition is idle.
-     - ``stop`` (slow input)
+     - ``stop`` (slow input), ``tb/unit/slc_top_units_tb.sv`` (refusal rules)
    * - S3
      - Clearing ``RUN`` had effects at the write and at the frame boundary that conflicted within
        the frame, and clearing and setting it quickly was undefined.

@@ -20,6 +20,15 @@ is timed with 0.25 ns of setup and 50 ps of hold uncertainty on each clock, whic
 the chip's jitter. The block builds its own trees from the two pins and presents one clock pin
 per clock.
 
+Stream
+~~~~~~
+
+The block is built with two MAC columns, so the channelizer may send a channel-sample at most
+every 48 cycles (2.45 M/s), with the beat rules given in :doc:`interface`, section Sample stream.
+The stream must also keep running whenever the block has to stop. ``CTRL.RUN`` acts only at frame
+boundaries, so a halted stream leaves the block running, and ``STATUS.STOPPED`` never rises until
+the stream resumes or a core reset stops the block.
+
 Pin timing
 ~~~~~~~~~~
 
@@ -107,15 +116,16 @@ Software talks to the block only through the register port. A first run goes lik
 5. Clear the sticky bits by writing 0x1F to ``STATUS``.
 6. Set ``CTRL.RUN``. Processing starts at the next frame boundary, and ``INTEGRATION`` bit 16 goes
    high.
-7. Wait two integrations, 98,304 cycles or about 0.84 ms. Integrations 0 and 1 pass the science
-   beams unchanged, and cancellation starts in integration 2 once the first solve has written its
-   coefficients.
+7. Wait two integrations, 196,608 cycles or about 1.67 ms at the rated input. Integrations 0 and 1
+   pass the science beams unchanged, and cancellation starts in integration 2 once the first solve
+   has written its coefficients.
 8. Watch ``STATUS``. ``OVERRUN`` points at the stream, ``SINGULAR`` and ``SATURATED`` at the scene
    or ``SOLVE.FLOOR``, and ``CLIPPED`` at the shifts in ``CFG``. ``SOLVE_CYCLES`` shows how close the
    solver runs to its deadline.
 
 To change weights or settings later, clear ``CTRL.RUN``, wait for ``STATUS.STOPPED``, make the
 changes and set ``RUN`` again. The block stops only at the start of the next frame, so the stream
-must keep running while it stops. After the restart, integration 0 begins again and cancellation
+must keep running while it stops, and ``STATUS.STOPPED`` stays 0 for as long as the stream is
+halted. After the restart, integration 0 begins again and cancellation
 returns two integrations later. A weight access or coefficient write while the block is not
 stopped is refused and sets ``STATUS.REFUSED``, so software should check that bit after loading.

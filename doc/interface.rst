@@ -6,7 +6,7 @@ on its east edge, both on ``clk`` and neither with back-pressure. Software loads
 results and starts and stops processing through a request and acknowledge port on ``reg_clk`` on
 the south edge, which also reaches the partitions' SRAMs. A testbench written from this page and
 the number formats and latency in :doc:`specification` should need nothing else. C stands for
-``MAC_COLUMNS`` (4 as built).
+``MAC_COLUMNS``, which is 2 as built.
 
 Ports
 -----
@@ -151,15 +151,22 @@ may be lost. The testbench sends the first beat at exactly edge 8.
 
 The rate rules are these, with beat 0 of a channel-sample sampled at edge t:
 
-* Beat 0 of the next channel-sample must not be sampled before edge t + 96/C (t + 24 at four
-  columns).
+* Beat 0 of the next channel-sample must not be sampled before edge t + 96/C (t + 48 at two
+  columns, a channel-sample rate of 2.45 M/s).
 * Every beat of the channel-sample must be sampled by edge t + 23. The beats come in order, and
   gaps between them are allowed within that window.
 
 Gaps between channel-samples and between frames may be any length. A channel-sample that breaks
-either rule sets ``STATUS.OVERRUN`` and is processed anyway, and the results of the channel-samples
-involved are undefined. The rules are checked whether or not the block is processing, and the
-first channel-sample after a core reset has no earlier one to be checked against.
+either rule sets ``STATUS.OVERRUN`` and is processed anyway. The rules are checked whether or not
+the block is processing, and the first channel-sample after a core reset has no earlier one to be
+checked against.
+
+An overrun never moves or drops output. Every processed channel-sample, overruns included, gives
+its 8 beats at the fixed latency. Two channel-samples are involved in an overrun: the one that came
+too early or had a late beat, and the earlier one of the same partition whose schedule it cut
+short, if there is one. Their beats and their covariance products are undefined, and so are the
+coefficients that the solver forms from that integration of their channels. Every other
+channel-sample is processed exactly.
 
 Processing
 ----------
@@ -202,29 +209,36 @@ When processing ends the solver is aborted and every coefficient bank flag is cl
 request is cleared at every boundary. So clearing ``RUN`` and setting it again within one frame
 restarts at integration 0 at the next boundary, and setting it and clearing it again while stopped
 starts nothing and leaves no request behind. A frame that has begun is always finished with its
-own tags. Processing ends only when the next frame's first beat arrives, so the channelizer must
-keep the stream going for the block to stop.
+own tags.
+
+Stopping needs the stream. Processing ends only at the next frame boundary, which is the next
+frame's first beat, so the channelizer must keep sending for the block to stop. If the stream
+halts, the block stays running and ``STATUS.STOPPED`` stays 0, so weights cannot be loaded, until
+the stream resumes or a core reset stops the block.
 
 Integration k covers frames 64k to 64k+63 after processing starts. ``INTEGRATION`` gives k while
 running and the last k while stopped. The solve of integration k starts at the boundary of frame
-64(k+1)+1, one frame into integration k+1, and runs while ``STATUS.SOLVING`` is high. A
-channel-sample of integration k is cancelled when the solve of integration k-2 has flagged its
-channel before the channel-sample's first beat. Integrations 0 and 1 are therefore never cancelled,
-and from integration 2 on every channel is cancelled while the solver keeps its deadline, given in
+64(k+1)+1, one frame into integration k+1, and runs while ``STATUS.SOLVING`` is high. It first
+clears the flags of bank k mod 2, so only its own writes mark that bank. A channel-sample of
+integration k is cancelled when the solve of integration k-2 has flagged its channel before the
+channel-sample's first beat. Integrations 0 and 1 are therefore never cancelled, and from
+integration 2 on every channel is cancelled while the solver keeps its deadline, given in
 :doc:`specification`, section Solver.
 
 ``STATUS.STOPPED`` is high when the block is stopped and every partition is idle, which is once
 every channel-sample of the last frame has left the partitions. ``CFG`` and ``SOLVE`` are static
 settings, which software changes only while ``STATUS.STOPPED`` is 1. A change while running takes
-effect at an unspecified later channel-sample (``CFG``) or solve (``SOLVE.FLOOR``).
+effect at an unspecified later channel-sample (``CFG``) or solve (``SOLVE.FLOOR``). A solve takes
+``FLOOR`` and ``COEF_SHIFT`` when it starts and keeps them to its end.
 
 Beam stream
 -----------
 
 Every processed channel-sample gives exactly 8 beats on consecutive cycles, science beams 0 to 7
-in that order, with ``out_valid`` high. The groups leave in the order of the channel-samples at
-the input, each at the fixed latency given in :doc:`specification`, section Pipeline and latency,
-so they never overlap. The stream carries no channel number, and the receiver tells the channel
+in that order, with ``out_valid`` high. This holds for overruns too (section Sample stream). The
+groups leave in the order of the channel-samples at the input, each at the fixed latency given in
+:doc:`specification`, section Pipeline and latency (251 cycles at two columns), so they never
+overlap. The stream carries no channel number, and the receiver tells the channel
 from the order. The first group after processing starts is channel 0 of the first processed
 frame. ``out_data`` is 0 whenever ``out_valid`` is low.
 
@@ -239,11 +253,11 @@ The port is a four-phase handshake on ``reg_clk``:
 3. The host drops ``reg_req``.
 4. The block drops ``reg_ack``. The host raises the next request only after ``reg_ack`` is low.
 
-Every request gets exactly one acknowledgement, and a refused or unmapped access is acknowledged
-like any other. The request crosses to ``clk`` and back through two-flop synchronizers, so the
-time to ``reg_ack`` varies by a cycle with the phase between the clocks. Memory window accesses
-take longer, since they go to a partition, and a read that waits for a free SRAM cycle adds up to
-100 ``clk`` cycles.
+Outside resets every request gets exactly one acknowledgement, and a refused or unmapped access
+is acknowledged like any other. The request crosses to ``clk`` and back through two-flop
+synchronizers, so the time to ``reg_ack`` varies by a cycle with the phase between the clocks.
+Memory window accesses take longer, since they go to a partition (:doc:`specification`, section
+Partition timing), and a read that waits for a free SRAM cycle adds up to 100 ``clk`` cycles.
 
 For example, a read of ``ID`` with a host that answers on the next edge runs as follows. Edge 1 is
 the first ``reg_clk`` edge at which the block sees ``reg_req`` high.
@@ -334,7 +348,7 @@ registers and bits have no effect. Every register is in the core domain and is r
      - ``SOLVE``
      - RW
      - 1
-     - bits 23:0 ``FLOOR``, a write of 0 stores 1
+     - bits 23:0 ``FLOOR`` in covariance accumulator units, a write of 0 stores 1
    * - 0x0005
      - ``SOLVE_CYCLES``
      - RO
@@ -366,11 +380,11 @@ registers and bits have no effect. Every register is in the core domain and is r
    * - 1
      - ``SINGULAR``
      - sticky
-     - the solver dropped a pivot at or below ``SOLVE.FLOOR``
+     - a solved channel had a pivot at or below ``SOLVE.FLOOR`` dropped
    * - 2
      - ``SATURATED``
      - sticky
-     - a solver value or coefficient saturated
+     - a solver value or coefficient of a solved channel saturated
    * - 3
      - ``REFUSED``
      - sticky
@@ -388,9 +402,11 @@ registers and bits have no effect. Every register is in the core domain and is r
      - live
      - a solve is in progress
 
-A sticky bit is cleared by writing 1 to it. ``RUN`` reads back as written. ``SOLVE_CYCLES``
-counts from the solve's start to its last coefficient write, holds its value until the next
-complete solve, and saturates at 65,535 (bits 31:16 read 0). ``INTEGRATION`` bit 16 is the
+A sticky bit is cleared by writing 1 to it. The solver reports ``SINGULAR`` and ``SATURATED`` once
+for each channel, as it flags the channel's coefficients. ``RUN`` reads back as written.
+``SOLVE_CYCLES`` counts from the solve's start to its last coefficient write and holds its value
+until the next complete solve. It is 16 bits wide (bits 31:16 read 0) and saturates at 65,535,
+which no solve reaches, since one takes at most 26,048 cycles. ``INTEGRATION`` bit 16 is the
 processing state, which follows ``RUN`` only at frame boundaries, and the count wraps after 65,535.
 
 Memory window
@@ -422,12 +438,15 @@ addressed half. The coefficient SRAM is 32 bits wide, and offset n is word n.
 The accesses are carried out as follows:
 
 * Weight reads and writes, and coefficient writes, are carried out only while
-  ``STATUS.STOPPED`` is 1. Otherwise they are refused.
+  ``STATUS.STOPPED`` is 1, that is while the block is stopped and every partition is idle.
+  Otherwise they are refused. The rule follows this block-wide bit, never the state of one
+  partition alone.
 * Covariance and coefficient reads are carried out at any time. Each waits for a cycle that its
   SRAM port has free, which comes within 100 ``clk`` cycles.
 * Covariance writes are always refused.
-* Coefficient offsets 512 to 1023 are acknowledged, have no effect and read 0, except that a write
-  there while not stopped is refused like any other coefficient write.
+* Coefficient offsets 512 to 1023 are acknowledged, have no effect and read 0. A write there
+  while ``STATUS.STOPPED`` is 0 is refused like any other coefficient write and so also sets
+  ``REFUSED``.
 
 A refused access is acknowledged, has no effect, reads 0 and sets ``STATUS.REFUSED``. A broadcast
 write is acknowledged when all four partitions have finished it.
@@ -556,7 +575,8 @@ Each reset pin must be held low for at least 160 ns (4 ``reg_clk`` cycles), alon
 with the other. That covers the reset synchronizer of its own domain and the synchronizer that
 carries its state into the other domain. No port accepts a transfer while the logic behind it is
 in reset. Beats are ignored while the core is in reset, and no register request is acknowledged
-while either side of the crossing is in reset.
+while either side of the crossing is in reset. ``reg_ack`` is held low from the moment a core
+reset asserts until the core is out of it.
 
 A core reset (``rst_n``) alone does this:
 
@@ -567,16 +587,22 @@ A core reset (``rst_n``) alone does this:
   beats, and ``out_valid`` is low during the reset.
 * It keeps the contents of every SRAM (weights, covariance and coefficients).
 * The first valid beat after it is channel 0, beat 0, as given in Sample stream.
-* The control side goes on working. A register request that is in progress is acknowledged once,
-  after the core reset ends. Its access took effect before the reset, after it, or both (a repeated
-  write has the same result), and a register written before the reset is cleared by it.
+* The control side goes on working, and a register request in progress is acknowledged once,
+  after the core reset ends. If its acknowledge had already crossed to ``reg_clk``, the access was
+  done before the reset, and the block raises ``reg_ack`` once the core is out of reset, with the
+  read data from before it. A register written that way returns to its reset value. Otherwise the
+  access is carried out after the reset, whether or not it was done before it, so a write may
+  take effect twice. A repeated write leaves the same result in every register and memory word,
+  and for the write-1-to-clear bits of ``STATUS`` it does because the core reset has already
+  cleared them.
 
 A control reset (``reg_rst_n``) alone resets only the control half of the register crossing. It
 drops ``reg_ack`` and leaves every register, the streams and the SRAMs alone. A request pending at
 the reset may or may not take effect and is never acknowledged. If the core side had already
-taken it, the core side finishes that access, drops its result, and only then takes the next
-request. The next request after the reset therefore gets its own acknowledgement. A request
-raised in the first ``reg_clk`` cycle after the reset ends is carried out normally.
+taken it, for example a memory read that a partition is still serving, the core side finishes
+that access, discards its result, and only then takes the next request. The next request after
+the reset therefore gets its own acknowledgement. A request raised in the first ``reg_clk`` cycle
+after the reset ends is carried out normally.
 
 Both resets together have both effects. In test mode each reset pin drives its flops directly,
 for scan.

@@ -356,14 +356,15 @@ Cycles per channel
      - 814
 
 A channel takes 814 cycles with every pivot kept, and fewer for each dropped
-pivot. A solve of 32 channels therefore takes at most 26,048 cycles, 53% of an
-integration of 49,152 cycles at four columns, against the budget of about
-49,200 in the specification, section Solver budget. ``SOLVE_CYCLES`` counts
-from the cycle of the start pulse to the cycle in which the last coefficient
-write enable is high. The reference model gives the exact count of a solve
-from the pivots that it drops (``solve_cycles``), and the unit testbench checks
-it. These figures assume SLV_RD_LATENCY = 4. Each cycle more of read latency
-adds 6 cycles a channel, one for each of its six rounds of reads.
+pivot. A solve of 32 channels therefore takes at most 26,048 cycles, about 26%
+of an integration of 98,304 cycles at two columns (53% of 49,152 at four),
+against the deadline in the specification, section Solver. ``SOLVE_CYCLES``
+counts from the cycle of the start pulse to the cycle in which the last
+coefficient write enable is high. The reference model gives the exact count of
+a solve from the pivots that it drops (``solve_cycles``), and the unit
+testbench checks it. These figures assume the partition's SLV_RD_LATENCY of 4.
+Each cycle more of read latency adds 6 cycles a channel, one for each of its
+six rounds of reads.
 
 Link and control
 ~~~~~~~~~~~~~~~~
@@ -403,7 +404,8 @@ bits 15:0.
        cycle of channel 31's flag pulse or the cycle after an abort.
 
 The arithmetic registers run on a clock gated by ``solving`` (through
-``slc_clock_gate``), so they stop between solves, about 47% of the time.
+``slc_clock_gate``), so they stop between solves, about three quarters of the
+time at two columns.
 The control registers, the link's capture of the returned valid bits and all
 outputs stay on ``clk``.
 

@@ -11,9 +11,8 @@ interference, and removing it leaves the science beam cleaner. The backend tiles
 chips per polarization across a 300 MHz band.
 
 The block is built on IHP SG13G2 with the yield-approved cell list and timed for 117.6 MHz
-(8.5 ns). The
-top level, ``crinum_slc``, holds the input distribution, the output merge, the register port and
-a solver shared by all channels. It also holds four placements of one hardened partition,
+(8.5 ns). The top level, ``crinum_slc``, holds the input distribution, the output merge, the
+register port and a solver shared by all channels. It also holds four placements of one hardened partition,
 ``slc_partition``, and each partition carries four SRAMs, 16 in all. Everything seen at the
 ports and registers is specified in :doc:`interface`.
 
@@ -36,16 +35,16 @@ partition's own order.
 Inside a partition each channel-sample passes three units:
 
 * The beamformer writes the 32 elements into a sample buffer and then runs one schedule, element
-  by element. Each of the C MAC columns (C is ``MAC_COLUMNS``, 4 as built) multiplies the element
+  by element. Each of the C MAC columns (C is ``MAC_COLUMNS``, 2 as built) multiplies the element
   by one weight a cycle for 12/C cycles, and column k forms beams k, k+C, k+2C and so on. A
-  channel-sample therefore takes 32 x 12/C = 384/C cycles, which is exactly the interval at which
-  a partition receives channel-samples at the rated input, so at that rate the columns never
-  rest. One read of
-  the weight SRAM gives the four weights that the columns need in a cycle. Beams 0 to 7 are the
-  science beams and beams 8 to 11 the auxiliary beams.
+  channel-sample therefore takes 32 x 12/C = 384/C cycles (192 at two columns), which is exactly
+  the interval at which a partition receives channel-samples at the rated input, so at that rate
+  the columns never rest. A word of the weight SRAM holds the weights of four beams for one
+  element, and at two columns each word is read in two consecutive cycles, once for each group of
+  two beams. Beams 0 to 7 are the science beams and beams 8 to 11 the auxiliary beams.
 * The covariance unit adds 42 products into the integrating covariance bank, 10 for the upper
   triangle of the auxiliary covariance R(i,j) and 32 for the auxiliary-science products P(a,s).
-  It does one read-modify-write every two cycles, 84 SRAM cycles of each 96 at four columns.
+  It does one read-modify-write every two cycles, 84 SRAM cycles of each 192 at two columns.
 * The canceller forms y_s = b_s - sum over a of conj(c_sa) b_a for the 8 science beams, with one
   complex multiply-accumulate a cycle (32 a channel-sample), reading the coefficients from port B
   of the coefficient SRAM. The 8 results leave as 8 consecutive beats.
@@ -55,6 +54,14 @@ for one cycle only. Each group therefore moves into the beam register in the cyc
 product lands, and the channel-sample's tags move with the last group. The beam register then
 holds the beams for 384/C cycles, enough for the canceller's 32 cycles and the covariance unit's
 84.
+
+The block is built with two columns. The plan allowed 2 to 4 and left the choice to the first
+synthesis, which was to set ``MAC_COLUMNS`` to the value that brings a partition nearest 18,000
+cells. That synthesis counted a partition at 23,208 cells with four columns and 19,501 with two,
+and 19,008 once the canceller formed each complex product with three real multiplies. Two columns
+also bring the partition back to about 2,655 um long (section Floorplan). The price is input
+rate. The block takes a channel-sample every 48 cycles at the pins (2.45 M/s), half the rate of
+four columns, and the latency and the solver's deadline grow as given below.
 
 An integration is 64 frames of processing. Integration k (counted from 0 each time processing
 starts) accumulates into covariance bank k mod 2 (bank A for even k), while the other bank holds
@@ -169,57 +176,108 @@ as reported in :doc:`study_cancellation`.
 Pipeline and latency
 --------------------
 
-The table follows the first channel-sample of a frame (channel 0, partition 0) at four columns.
-Cycle 0 is the cycle in which its first beat is in the input register, so that beat was sampled at
-the pins by the clock edge that starts cycle 0.
+The table follows the first channel-sample of a frame (channel 0, partition 0) at two columns,
+with the figures for four columns beside them. Cycle 0 is the cycle in which its first beat is in
+the input register, so that beat was sampled at the pins by the clock edge that starts cycle 0.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 56 22 22
 
-   * - Cycle
-     - Event
-   * - 0
-     - input register in the west column
-   * - 1
-     - distribution register of the partition
-   * - 2
-     - partition input register, schedule started
-   * - 6
-     - first weight address at the SRAM
-   * - 8
-     - first multiply (element 0, beams 0 to 3)
-   * - 103
-     - last multiply (element 31, beams 8 to 11)
-   * - 104 to 106
-     - beam register loaded one group a cycle, canceller and covariance unit start at 106
-   * - 145 to 152
-     - eight beats in the partition output register
-   * - 146 to 153
-     - beam capture registers in the east column
-   * - 147 to 154
-     - output register, ``out_valid`` high
+   * - Event
+     - Cycle, two columns
+     - Cycle, four columns
+   * - input register in the west column
+     - 0
+     - 0
+   * - distribution register of the partition
+     - 1
+     - 1
+   * - partition input register, schedule started
+     - 2
+     - 2
+   * - first weight address at the SRAM
+     - 6
+     - 6
+   * - first multiply (element 0, first group)
+     - 8
+     - 8
+   * - last multiply (element 31, last group)
+     - 199
+     - 103
+   * - beam register loaded one group a cycle
+     - 197 to 202
+     - 104 to 106
+   * - canceller and covariance unit start
+     - 202
+     - 106
+   * - eight beats in the partition output register
+     - 241 to 248
+     - 145 to 152
+   * - beam capture registers in the east column
+     - 242 to 249
+     - 146 to 153
+   * - output register, ``out_valid`` high
+     - 243 to 250
+     - 147 to 154
 
-The receiver samples the last beat at the edge that ends cycle 154, 155 edges after the edge that
-sampled the first input beat. This latency is fixed whatever the beat pattern, because every
-step after the first beat runs on a fixed count. The limit is 176 cycles at four columns, and we
-keep the margin of 21 cycles for registers that closure may add. Fewer columns lengthen the schedule
-and add 384/C - 96 cycles (32 at three columns, 96 at two).
+The receiver samples the last beat at the edge that ends cycle 250, 251 edges after the edge that
+sampled the first input beat, and the top-level testbench measures exactly 251. This latency is
+fixed whatever the beat pattern, because every step after the first beat runs on a fixed count.
+The limit is 176 cycles at four columns, and fewer columns add the 384/C - 96 cycles by which
+their schedule is longer, so the limit at two columns is 272. At either size we keep 21 cycles of
+margin for registers that closure may add.
 
 The schedule starts at a fixed time, so it must never read an element before it arrives. The
 16 beats of a channel-sample come in order within 24 cycles of the first, so beat i is in the
-input register by cycle 8 + i and can be read from the sample buffer from cycle 11 + i. At four
-columns the schedule reads beat i's first element in cycle 7 + 6i, which is no earlier for every i
-from 1 up, and beat 0 is there from cycle 3. One sample buffer is enough because the next channel-sample of the partition
-starts at least 96 cycles later, and it writes slot i no earlier than cycle 98 + i, after the last
-read of that slot in cycle 12 + 6i. A testbench assertion checks this reuse.
+input register by cycle 8 + i and can be read from the sample buffer from cycle 11 + i. At two
+columns the schedule reads beat i's first element in cycle 7 + 12i (7 + 6i at four), which is no
+earlier for every i from 1 up, and beat 0 is there from cycle 3. One sample buffer is enough
+because the next channel-sample of the partition starts at least 384/C cycles later (192 at two
+columns). It writes slot i no earlier than cycle 194 + i, after the last read of that slot in
+cycle 18 + 12i (98 + i and 12 + 6i at four columns). A testbench assertion checks this reuse.
+
+Partition timing
+~~~~~~~~~~~~~~~~
+
+Each figure below counts from the edge that loads a request, or ``smp_start``, into the partition
+input register to the edge that loads the answer into the partition output register. Only the
+first two depend on C.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Path
+     - Cycles
+   * - ``smp_start`` to the first beam beat (``PARTITION_LATENCY``)
+     - 239 (143 at four columns)
+   * - ``smp_start`` to the full beam register (``br_valid``)
+     - 200 (104 at four columns)
+   * - solver covariance read (``SLV_RD_LATENCY``)
+     - 4
+   * - ``mem_`` weight read or write
+     - 4
+   * - ``mem_`` coefficient write
+     - 5
+   * - ``mem_`` coefficient read
+     - 5, plus one for each solver write to the partition that it meets
+   * - ``mem_`` covariance read
+     - 5 to about 85, waiting for a cycle that its bank has free
+   * - ``mem_`` access refused, or to coefficient offsets 512 to 1023
+     - 2
+
+The solver's reads of the held bank go ahead of register reads and never wait. A register read of
+the bank that the covariance unit is integrating waits longest, for up to about 80 cycles of the
+unit's read-modify-write schedule.
 
 Solver
 ------
 
 The solver in the top serves every channel in turn. The solve of integration k starts one frame
-into integration k+1, when every channel of integration k has closed. It clears the flags of
-coefficient bank k mod 2, then for channels 0 to 31 in order it reads the channel's covariance
+into integration k+1, when every channel of integration k has closed. It first clears the flags
+of coefficient bank k mod 2, so a solve that runs late never leaves old flags over coefficients
+that it is rewriting. Then for channels 0 to 31 in order it reads the channel's covariance
 words from the held bank, factors the 4x4 auxiliary covariance by sequential Gram-Schmidt
 (LDL^H) with one reciprocal a pivot, solves for the 8x4 coefficients and writes them. After the
 channel's 32nd write it sets the channel's flag for that bank, and from then on the channel's
@@ -227,22 +285,26 @@ samples of integration k+2 are cancelled. A pivot at or below ``SOLVE.FLOOR`` dr
 auxiliary beam from the channel's solution and sets ``STATUS.SINGULAR``. The arithmetic, the
 scaling and the cycle count are in :doc:`solver`.
 
-The deadline follows from the stream. At four columns an integration is 64 frames of 32
-channel-samples 24 cycles apart, 64 x 768 = 49,152 cycles. Channel c must be flagged before its
-first channel-sample of integration k+2, which comes 63 frames and 24c cycles after the solve
-starts, 48,384 + 24c cycles. If the channels are solved in order at a steady rate, the last
-channel sets the bound, 32 solves in 49,128 cycles or 1,535 cycles a channel. The sign-off goal
-for ``SOLVE_CYCLES`` is one integration, 49,152 cycles, which is 24 cycles looser than that bound.
-At C columns every one of these figures scales by 4/C. The plan is 1,200 cycles a channel with one
-24x24 real multiplier, one iterative reciprocal and the working values in flops. The reciprocal
-of pivot j gates every step of pivot j+1, so a deeper pipeline lengthens that chain and does not
-shorten it.
+The deadline follows from the stream. At two columns an integration is 64 frames of 32
+channel-samples 48 cycles apart, 64 x 1,536 = 98,304 cycles. Channel c must be flagged before its
+first channel-sample of integration k+2, which comes 63 frames and 48c cycles after the solve
+starts, 96,768 + 48c cycles. If the channels are solved in order at a steady rate, the last
+channel sets the bound, 32 solves in 98,256 cycles or 3,070 cycles a channel. The sign-off goal
+for ``SOLVE_CYCLES`` is one integration, 98,304 cycles, which is 48 cycles looser than that bound.
+At C columns every one of these figures scales by 2/C, so an integration is 49,152 cycles at four
+columns.
+
+The solver has one 24x24 real multiplier, one iterative reciprocal and the working values in
+flops. It takes 814 cycles a channel with every pivot kept, so a solve takes at most 26,048
+cycles, which the top-level testbench also measures. That is about a quarter of the integration
+at two columns and about half at four. The reciprocal of pivot j gates every step of pivot j+1,
+so a deeper pipeline lengthens that chain and does not shorten it.
 
 A solve still running when the next one is due is abandoned, and the new one starts. The solver
-is also aborted when processing ends (:doc:`interface`, section Processing). A solve that overruns into
-integration k+2 can meet the covariance unit on the bank it reads and the canceller on the bank it
-writes, so its results are undefined, and clearing the bank's flags at its start keeps them from
-being used.
+is also aborted when processing ends (:doc:`interface`, section Processing). A solve that
+overruns into integration k+2 can meet the covariance unit on the bank it reads and the canceller
+on the bank it writes, so its results are undefined, and clearing the bank's flags at its start
+keeps them from being used.
 
 Memories
 --------
@@ -256,7 +318,7 @@ Each partition holds four SRAMs, each behind a wrapper.
    * - Memory
      - Kit macro
      - Words used
-     - Port use at four columns
+     - Port use at two columns
    * - Weights
      - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
      - 384 of 512
@@ -264,16 +326,16 @@ Each partition holds four SRAMs, each behind a wrapper.
    * - Covariance A, B
      - ``RM_IHPSG13_1P_512x64_c2_bm_bist`` (2)
      - 336 of 512
-     - integrating bank read-modify-write in 84 of 96 cycles, held bank read by the solver, register reads in free cycles
+     - integrating bank read-modify-write in 84 of 192 cycles, held bank read by the solver, register reads in free cycles
    * - Coefficients
      - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
      - 512
-     - port B canceller reads (32 of 96 cycles), port A solver writes first and register accesses in the other cycles
+     - port B canceller reads (32 of 192 cycles), port A solver writes first and register accesses in the other cycles
 
-A weight word holds the four weights of one group of beams for one element of one weight pair,
-so one read feeds the four columns for one cycle. The layout does not depend on C. A covariance
-word holds one 32+32-bit sum, and each local channel has a block of 64 words of which it uses
-42. A coefficient word holds one 16+16-bit coefficient, and the address carries the bank, the
+A weight word holds the weights of four beams (4j to 4j+3) for one element of one weight pair.
+It feeds two columns for two cycles, or four columns for one, and the layout does not depend on
+C. A covariance word holds one 32+32-bit sum, and each local channel has a block of 64 words of
+which it uses 42. A coefficient word holds one 16+16-bit coefficient, and the address carries the bank, the
 local channel, the science beam and the auxiliary beam. The addresses and bit fields of all
 three are given in :doc:`interface`, section Memory window.
 
@@ -284,7 +346,8 @@ asynchronous reset never moves an SRAM input inside its setup or hold window and
 survive a core reset. SRAM outputs go straight into a register with no logic before it.
 
 A single-port weight SRAM has no free cycle while samples flow at the rated interval, so weight
-accesses from the register port are carried out only while the block is stopped. If port A of
+accesses from the register port, and coefficient writes with them, are carried out only while
+``STATUS.STOPPED`` is 1. If port A of
 the coefficient SRAM writes the word that port B reads in the same cycle, the read is dropped and
 the written word is forwarded to the canceller.
 
@@ -298,12 +361,15 @@ held fields are bounded by one core period with a written reason in the constrai
 between the two clocks is not checked.
 
 The top builds one ``clk`` tree from the west pin to its own flops and the four partition clock
-pins. Each partition builds its own tree to a fixed insertion target. The top delivers ``clk`` to
-the four partition pins together and delays its own flops by that target, so every flop-to-flop
-path across a partition edge sees balanced clocks. Every partition port except the clock, reset
-and scan pins meets a flop on both sides, so such a path has a whole cycle for the wire.
+pins. Each partition builds its own tree to a fixed insertion target of 1.70 ns at the slow
+corner, set in the first layout trial, in which a four-column partition 3.2 mm long needed about
+1.47 ns without padding. The top delivers ``clk`` to the four partition pins together and delays
+its own flops by that target, so every flop-to-flop path across a partition edge sees balanced
+clocks. Every partition port except the clock, reset and scan pins meets a flop on both sides,
+so such a path has a whole cycle for the wire.
 
-Inside a partition the SRAM clock pins get about 0.4 ns less insertion than the flops. The read
+Inside a partition the SRAM clock pins are driven from an earlier tap of the tree, which in the
+first layout trial put them 0.46 to 0.50 ns ahead of the flops at the slow corner. The read
 takes 6.5 ns at the slow corner and 6.84 ns with the 5% derate. Of the 8.25 ns that the 0.25 ns
 uncertainty leaves, that is 1.41 ns, and about 1.1 ns once the capture flop's setup and the derate
 on the clock paths are counted. The SRAM outputs therefore go into a register within about 100 um
@@ -380,7 +446,7 @@ full. The top's 14,000 cells, about 0.27 mm² at the partitions' average cell si
 about half of its 0.57 mm².
 
 Inside a partition the order is also west to east. The weight SRAM lies on the north edge at the
-west end, pins facing south, over the sample buffer and the four columns. The two covariance SRAMs
+west end, pins facing south, over the sample buffer and the MAC columns. The two covariance SRAMs
 face each other across a band in the middle, A on the north edge (R0) and B on the south edge
 (MX), and the covariance unit sits in that band between their pins. The coefficient SRAM lies on
 the south edge at the east end (MX), under the beam register and the canceller, and ``beam_``
@@ -402,8 +468,9 @@ them:
 * Utilization. The core is 2,655 x 506.52 um (1.345 mm²). The SRAMs take 0.601 mm² and their
   halos 0.043 mm², which leaves 0.701 mm² for standard cells. At the starting utilization of 52%
   that holds 0.365 mm² of cells, about 18,800 cells at the estimate of 0.33 mm² for 17,000 cells
-  with scan. The flow sets the width from the synthesized cell area, so 2,655 um is the planning
-  figure.
+  with scan. The flow sets the width from the synthesized cell area. With four columns the first
+  layout trial came out about 3.2 mm long, and two columns (19,008 cells) bring it back to about
+  2,655 um.
 * Cell rows. Under the weight SRAM 305 um of height is left for the sample buffer and columns,
   and over the coefficient SRAM 277 um for the beam register and canceller.
 
