@@ -331,7 +331,7 @@ module slc_solver (
         cycle_q <= cycle_q + 16'd1;
       end
       if (coef_write && coef_count_q == 5'd31 && channel_q == 5'd31) begin
-        solve_cycles_q <= cycle_q + 16'd1;
+        solve_cycles_q <= (cycle_q == 16'hFFFF) ? 16'hFFFF : cycle_q + 16'd1;
       end
     end
   end
