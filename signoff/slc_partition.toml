@@ -48,3 +48,8 @@ input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's only reset comes from the top's synchronizer, which test_mode already bypasses; the pin stays for the plan's scan interface"

@@ -315,7 +315,7 @@ module crinum_slc_tb;
   int     stream_frame = -1;
   longint sample_start = 0;
   bit     sample_late = 0;
-  longint recent [4];
+  longint recent [PARTITIONS];
   int     recent_count = 0;
   int     overrun_events = 0;
   int     frame_serial = 0;
@@ -327,14 +327,16 @@ module crinum_slc_tb;
     bit known;
     bit short_interval;
     short_interval = recent_count > 0 && now - recent[0] < sample_cycles;
-    // A short interval involves this channel-sample, the one before it and the one four back,
-    // which went to the same partition and whose schedule this one now overlaps.
-    if (short_interval) begin
+    if (short_interval)
       overrun_events++;
-      board.release_sample(recent[0]);
-      if (recent_count >= 4)
-        board.release_sample(recent[3]);
-    end
+
+    // A partition needs PARTITIONS * sample_cycles cycles for each of its channel-samples. One that
+    // starts sooner after the previous one of its partition restarts the schedule, and the earlier
+    // one loses its beams. A short interval also brings the next three channel-samples forward
+    // against their partitions although their own intervals keep the rule, so every one is checked.
+    if (recent_count == PARTITIONS && now - recent[PARTITIONS - 1] < PARTITIONS * sample_cycles)
+      board.release_sample(recent[PARTITIONS - 1]);
+
     record.start = now;
     record.frame_id = frame_serial;
     record.frame = stream_frame;
@@ -346,10 +348,10 @@ module crinum_slc_tb;
     if (!known && frame_fate != FATE_NOT)
       fail($sformatf("no expected beams for frame %0d channel %0d in this run", stream_frame, stream_channel));
     board.expect_sample(record);
-    for (int i = 3; i > 0; i--)
+    for (int i = PARTITIONS - 1; i > 0; i--)
       recent[i] = recent[i - 1];
     recent[0] = now;
-    if (recent_count < 4)
+    if (recent_count < PARTITIONS)
       recent_count++;
     sample_start = now;
     sample_late = 0;
@@ -376,6 +378,8 @@ module crinum_slc_tb;
         end
         new_sample(now);
       end else if (now - sample_start > BEAT_WINDOW - 1 && !sample_late) begin
+        // The previous schedule of this partition has ended before any beat of this channel-sample
+        // unless this one already cut it short, so a late beat involves this channel-sample alone.
         sample_late = 1;
         overrun_events++;
         board.release_sample(sample_start);
@@ -1147,6 +1151,11 @@ module crinum_slc_tb;
     stream.last_beat_max = BEATS - 1;
     stream.interval_max = sample_cycles;
 
+    // The stream never starts a channel-sample before the last beat of the one before it. One
+    // planned with spread beats may end 23 cycles after its start, which at four columns already
+    // keeps the rated interval, so we wait for one planned without them.
+    wait (!stream.active);
+    wait (stream.active);
     stream.short_interval = BEATS;
     expect_overrun(1, "channel-samples back to back");
     stream.late_beat = 40;
@@ -1276,7 +1285,8 @@ module crinum_slc_tb;
       default:        fail($sformatf("no run named %s", test_name));
     endcase
 
-    total = errors + host.errors + board.errors;
+    // Results of an overrun are undefined, but every channel-sample must still give its beats
+    total = errors + host.errors + board.errors + board.optional_lost;
     $display("NOTE %0t %0d cycles, %0d output groups (%0d compared, %0d overrun-involved missing), %0d register accesses, longest %0d reg_clk cycles",
              $realtime, cycle, board.groups, board.compared, board.optional_lost, host.accesses, host.longest);
     if (total == 0)

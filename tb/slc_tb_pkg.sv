@@ -27,6 +27,7 @@ package slc_tb_pkg;
 
   // Stream
   localparam int CHANNELS    = 32;
+  localparam int PARTITIONS  = 4;
   localparam int BEATS       = 16;
   localparam int BEAT_WINDOW = 24;
   localparam int FRAMES_PER_INTEGRATION = 64;
