@@ -164,8 +164,12 @@ checked against.
 An overrun never moves or drops output. Every processed channel-sample, overruns included, gives
 its 8 beats at the fixed latency. Two channel-samples are involved in an overrun: the one that came
 too early or had a late beat, and the earlier one of the same partition whose schedule it cut
-short, if there is one. Their beats and their covariance products are undefined, and so are the
-coefficients that the solver forms from that integration of their channels. Every other
+short, if there is one. A partition's channel-samples are four apart in the stream, so a schedule
+is cut short when a channel-sample starts less than 384/C cycles (192 at two columns) after the
+channel-sample four before it. One short interval can therefore cut short up to four earlier
+channel-samples, even when the intervals after it keep the rule, because it moves the later ones
+forward against their partitions. Their beats and their covariance products are undefined, and so
+are the coefficients that the solver forms from that integration of their channels. Every other
 channel-sample is processed exactly.
 
 Processing
