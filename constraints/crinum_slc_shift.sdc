@@ -90,3 +90,8 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_max_delay 8.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 # Hold between the asynchronous clocks has no meaning, and the synchronizers and held data make it safe.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+
+# Core reset pin into the control domain
+# In test mode the rst_n pin also drives the control side's copy of the core reset through its synchronizer's bypass.
+# The tester holds it through the shift, so it gets the port budget of one 40 ns shift period, not the core-to-control bound above.
+set_max_delay 40.0 -ignore_clock_latency -from $core_reset -to [get_clocks reg_clk]

@@ -33,8 +33,25 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after placement"
 
-# The register port's request and data cross from reg_clk to clk
+# Register port crossing between reg_clk and clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["reg_rst_n", "rst_n"]
-reason = "asynchronous reset pins, each synchronized into both domains"
+from = ["u_reg_bridge.ack_level", "u_reg_bridge.req_level"]
+reason = "four-phase handshake: the request and acknowledge levels each pass a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.released", "u_reg_bridge.control_alive"]
+reason = "each domain's synchronized reset is synchronized again into the other domain, so neither side acknowledges while the other is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.held_we", "u_reg_bridge.held_addr", "u_reg_bridge.held_wdata"]
+to = ["u_reg_bridge.access_we", "u_reg_bridge.access_addr", "u_reg_bridge.access_wdata"]
+reason = "request fields held by the control side while the request level is high, taken by the core only after that level has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.held_rdata"]
+to = ["u_reg_bridge.reg_rdata"]
+reason = "read data held by the core while the acknowledge level is high, captured by the control side only after that level has passed its synchronizer"
