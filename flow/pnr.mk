@@ -51,7 +51,7 @@ export OCV_DERATE := 0.05
 # it, less CLOCK_ROUTE_ALLOWANCE, by which the routed tree came out later than its placement
 # estimate. Buffers spaced under 1 mm apart made the tree deeper on this long partition:
 # 100 um gave 26 levels and 3.2 ns.
-export PARTITION_CLOCK_INSERTION := 1.70
+export PARTITION_CLOCK_INSERTION := 1.90
 export CLOCK_ROUTE_ALLOWANCE := 0.07
 export CLOCK_INSERTION_TOLERANCE := 0.02
 export SRAM_CLOCK_LEAD := 0.40
@@ -110,7 +110,7 @@ endef
 
 .PHONY: partition-floorplan partition-pdn partition-place partition-abstract partition-picture \
   partition-cts partition-groute partition-route partition-final partition-views \
-  top-floorplan top-pdn top-place top-picture check-floorplan check-floorplan-bad
+  check-floorplan check-floorplan-bad
 
 # Run-time copy of the platform's parasitics settings
 $(PLATFORM_DIR)/setRC.tcl: $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
@@ -210,24 +210,129 @@ $(PNR_DIR)/slc_partition_final.png: PICTURE_LAYERS = Metal2 Metal3 Metal4 Metal5
 $(PNR_DIR)/slc_partition_%.png: $(PARTITION_DIR)/%.odb flow/partition/picture.tcl
 	DEF_FILE=$(PARTITION_DIR)/$*.def IMAGE_FILE=$@ PICTURE_LAYERS="$(PICTURE_LAYERS)" $(PICTURE) flow/partition/picture.tcl
 
-# Top stages
+# Top stages, on the routed partition's hand-off views. The top routes up to TopMetal1 and
+# keeps Metal2 and Metal3 emptier in global route, as the partition does.
+TOP_VIEWS := $(VIEW_DIR)/slc_partition.lef $(foreach corner,slow fast,$(VIEW_DIR)/slc_partition_$(corner).lib)
+TOP_MAX_ROUTING_LAYER := TopMetal1
+TOP_GRT_LAYER_ADJUSTMENTS := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15
+
+# The west column holds nearly all of the top's cells at about 60%. At the partition's
+# density the placer spills them through the channels into the east column.
+TOP_PLACE_DENSITY := 0.75
+
+# Extraction reads the solver's deepest paths about 0.3 ns slower than the global-route
+# estimate that repairs them
+TOP_SETUP_SLACK_MARGIN := 0.3
+
+# The routed tree lets the top's registers lag the partition pins by this much more than the
+# placement estimate, mostly on the long wires to the east column
+TOP_CLOCK_ROUTE_ALLOWANCE := 0.10
+
+# One stage of the top: $(1) stage
+define top_stage
+	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
+	DESIGN_NAME=crinum_slc RESULTS_DIR=$(TOP_DIR) REPORTS_DIR=$(TOP_DIR)/reports \
+	SYNTH_NETLIST_FILES=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) PARTITION_LEF=$(VIEW_DIR)/slc_partition.lef \
+	PARTITION_LIB=$(VIEW_DIR)/slc_partition_slow.lib PARTITION_FAST_LIB=$(VIEW_DIR)/slc_partition_fast.lib \
+	MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) GRT_LAYER_ADJUSTMENTS="$(TOP_GRT_LAYER_ADJUSTMENTS)" \
+	CLOCK_ROUTE_ALLOWANCE=$(TOP_CLOCK_ROUTE_ALLOWANCE) PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
+	SETUP_SLACK_MARGIN=$(TOP_SETUP_SLACK_MARGIN) \
+	$(PNR_PIN) $(PNR) -threads $(PNR_THREADS) -log $(TOP_DIR)/logs/$(1).log flow/top/$(1).tcl
+endef
+
+# Timing of one stage of the top at one corner, the partitions by their view of that corner
+TOP_TIMING_SCRIPTS := flow/top/timing.tcl flow/top/clock.tcl flow/partition/clock.tcl flow/partition/parasitics.tcl
+define top_timing
+	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
+	DESIGN_NAME=crinum_slc RESULTS_DIR=$(TOP_DIR) REPORTS_DIR=$(TOP_DIR)/reports \
+	SDC_FILE=$(TOP_SDC) TIMING_STAGE=$(1) TIMING_CORNER=$(2) \
+	LIB_FILES="$(LIB_FILES) $(VIEW_DIR)/slc_partition_slow.lib" \
+	TYP_LIB_FILES="$(TYP_LIB_FILES) $(VIEW_DIR)/slc_partition_typ.lib" \
+	FAST_LIB_FILES="$(FAST_LIB_FILES) $(VIEW_DIR)/slc_partition_fast.lib" \
+	$(PNR_PIN) $(PNR) -threads $(PNR_THREADS) -log $(TOP_DIR)/logs/timing_$(1)_$(2).log flow/top/timing.tcl
+endef
+
+.PHONY: top-floorplan top-pdn top-place top-cts top-groute top-route top-final top-views top-picture
+
 top-floorplan: $(TOP_DIR)/floorplan.odb
 top-pdn: $(TOP_DIR)/pdn.odb
 top-place: $(TOP_DIR)/place.odb
+top-cts: $(TOP_DIR)/cts.odb $(TOP_DIR)/reports/cts_slow.rpt $(TOP_DIR)/reports/cts_fast.rpt
+top-groute: $(TOP_DIR)/groute.odb
+top-route: $(TOP_DIR)/final.odb $(TOP_DIR)/reports/final_slow.rpt $(TOP_DIR)/reports/final_fast.rpt
+top-final: $(TOP_DIR)/final.gds $(PNR_DIR)/crinum_slc_final.png
 top-picture: $(PNR_DIR)/crinum_slc_place.png
 
-$(TOP_DIR)/floorplan.odb: flow/top/floorplan.tcl $(PARTITION_DIR)/slc_partition.lef \
-  $(PARTITION_DIR)/slc_partition_slow.lib $(TOP_NETLIST) $(TOP_SDC)
-	$(call run_stage,top,crinum_slc,floorplan,$(TOP_NETLIST),$(TOP_SDC))
+$(TOP_DIR)/floorplan.odb: flow/top/floorplan.tcl flow/partition/scan.tcl $(TOP_VIEWS) $(TOP_NETLIST) $(TOP_SDC)
+	$(call top_stage,floorplan)
 
 $(TOP_DIR)/pdn.odb: $(TOP_DIR)/floorplan.odb flow/top/pdn.tcl
-	$(call run_stage,top,crinum_slc,pdn,$(TOP_NETLIST),$(TOP_SDC))
+	$(call top_stage,pdn)
 
 $(TOP_DIR)/place.odb: $(TOP_DIR)/pdn.odb flow/top/place.tcl flow/partition/scan.tcl $(PLATFORM_DIR)/setRC.tcl
-	$(call run_stage,top,crinum_slc,place,$(TOP_NETLIST),$(TOP_SDC))
+	$(call top_stage,place)
 
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/place.odb flow/top/cts.tcl flow/top/clock.tcl flow/partition/clock.tcl
+	$(call top_stage,cts)
+
+$(TOP_DIR)/groute.odb: $(TOP_DIR)/cts.odb flow/top/groute.tcl
+	$(call top_stage,groute)
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/groute.odb flow/top/route.tcl
+	$(call top_stage,route)
+
+$(TOP_DIR)/reports/cts_%.rpt: $(TOP_DIR)/cts.odb $(TOP_TIMING_SCRIPTS)
+	$(call top_timing,cts,$*)
+
+$(TOP_DIR)/reports/final_%.rpt: $(TOP_DIR)/final.odb $(TOP_TIMING_SCRIPTS)
+	$(call top_timing,final,$*)
+
+# GDS with the routed partition's own layout as the partition cell
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(PARTITION_DIR)/final.gds flow/partition/stream.py
+	$(PNR_PIN) $(STREAM) -rd tech=$(KLAYOUT_TECH) \
+	  -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(VIEW_DIR)/slc_partition.lef" \
+	  -rd layouts="$(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(m).gds) $(PARTITION_DIR)/final.gds" \
+	  -rd source_def=$(TOP_DIR)/final.def -rd gds=$@
+
+$(PNR_DIR)/crinum_slc_final.png: PICTURE_LAYERS = Metal2 Metal3 Metal4 Metal5 TopMetal1
 $(PNR_DIR)/crinum_slc_%.png: $(TOP_DIR)/%.odb flow/partition/picture.tcl
-	DEF_FILE=$(TOP_DIR)/$*.def IMAGE_FILE=$@ EXTRA_LEFS=$(PARTITION_DIR)/slc_partition.lef $(PICTURE) flow/partition/picture.tcl
+	DEF_FILE=$(TOP_DIR)/$*.def IMAGE_FILE=$@ EXTRA_LEFS=$(VIEW_DIR)/slc_partition.lef \
+	  PICTURE_LAYERS="$(PICTURE_LAYERS)" $(PICTURE) flow/partition/picture.tcl
+
+# Hand-off views of the routed top, each timing view in a session of its own: $(1) corner
+TOP_VIEW_DIR := $(TOP_DIR)/views
+define top_view
+	@mkdir -p $(TOP_DIR)/logs $(TOP_VIEW_DIR)
+	DESIGN_NAME=crinum_slc RESULTS_DIR=$(TOP_DIR) VIEW_DIR=$(TOP_VIEW_DIR) VIEW_CORNER=$(1) \
+	VIEW_SDC=$(TOP_VIEW_DIR)/crinum_slc.sdc \
+	LIB_FILES="$(LIB_FILES) $(VIEW_DIR)/slc_partition_slow.lib" \
+	TYP_LIB_FILES="$(TYP_LIB_FILES) $(VIEW_DIR)/slc_partition_typ.lib" \
+	FAST_LIB_FILES="$(FAST_LIB_FILES) $(VIEW_DIR)/slc_partition_fast.lib" \
+	$(PNR_PIN) $(PNR) -threads $(PNR_THREADS) -log $(TOP_DIR)/logs/view_$(or $(1),abstract).log \
+	  flow/top/$(if $(1),timing_model,abstract).tcl
+endef
+
+top-views: $(TOP_VIEW_DIR)/crinum_slc.lef $(foreach corner,slow typ fast,$(TOP_VIEW_DIR)/crinum_slc_$(corner).lib) \
+  $(TOP_VIEW_DIR)/crinum_slc.v $(TOP_VIEW_DIR)/crinum_slc.gds
+
+$(TOP_VIEW_DIR)/crinum_slc.sdc: $(TOP_SDC)
+	@mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(TOP_VIEW_DIR)/crinum_slc.lef: $(TOP_DIR)/final.odb flow/top/abstract.tcl
+	$(call top_view,)
+
+$(TOP_VIEW_DIR)/crinum_slc_%.lib: $(TOP_DIR)/final.odb $(TOP_VIEW_DIR)/crinum_slc.sdc \
+  flow/top/timing_model.tcl flow/partition/parasitics.tcl
+	$(call top_view,$*)
+
+$(TOP_VIEW_DIR)/crinum_slc.v: $(TOP_DIR)/final.odb
+	@mkdir -p $(@D)
+	cp $(TOP_DIR)/final.v $@
+
+$(TOP_VIEW_DIR)/crinum_slc.gds: $(TOP_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
 
 # Floorplan and scan targets of the placed partition
 check-floorplan: $(PARTITION_DIR)/place.odb

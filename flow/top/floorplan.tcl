@@ -87,6 +87,16 @@ foreach entry $partitions {
 }
 cut_rows -halo_width_x $gap -halo_width_y $row_height
 
+# The channels carry the east-west wires between the columns. The placer otherwise spreads
+# the west column's logic along them and global routing overflows there. Soft blockages keep
+# it out and still leave the rows to repeaters.
+for {set index 1} {$index < [llength $partitions]} {incr index} {
+  set below [[lindex $partitions [expr {$index - 1}] 1] getBBox]
+  set above [[lindex $partitions $index 1] getBBox]
+  set blockage [odb::dbBlockage_create $block [$below xMin] [$below yMax] [$above xMax] [$above yMin]]
+  $blockage setSoft
+}
+
 # Pins: clock, reset and samples west at mid height, beams east at mid height, the
 # register port at the west end of the south edge with scan and test beside it
 set middle [expr {$die_height / 2}]
