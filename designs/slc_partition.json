@@ -66,7 +66,8 @@
       "+test=run_toggle +seed=5 +verilator+rand+reset+2 +verilator+seed+15",
       "+test=stop +seed=6",
       "+test=overrun +seed=7",
-      "+test=weight_reset +seed=8 +verilator+rand+reset+2 +verilator+seed+18"
+      "+test=weight_reset +seed=8 +verilator+rand+reset+2 +verilator+seed+18",
+      "+test=clipped +seed=9"
     ],
     "timescale": "1ns/1ps"
   },

@@ -32,8 +32,16 @@ module crinum_slc_tb;
   localparam int SETUP_RESTART = 14;
   localparam int SETUP_TOTAL_FRAMES = 15;
   localparam int SETUP_ALL_WEIGHT_WRITES = 16;
+  localparam int SETUP_COVARIANCE1_READS = 17;
+  localparam int SETUP_CLIPPED_FRAMES = 18;
+  localparam int SETUP_COEF2_READS = 19;
+  localparam int SETUP_STOP_FRAME = 20;
+  localparam int SETUP_CFG_AFTER_STOP = 21;
 
   localparam logic [31:0] SOLVER_FLAGS = (1 << STATUS_SINGULAR) | (1 << STATUS_SATURATED);
+
+  // Solver cycles a channel with every pivot kept
+  localparam int SOLVER_CHANNEL_CYCLES = 814;
 
   // Clocks and resets
   real    period_ns = 8.5;
@@ -144,13 +152,15 @@ module crinum_slc_tb;
   endfunction
 
   // Scene tables
-  logic [31:0]  setup [17];
+  logic [31:0]  setup [22];
   logic [47:0]  weight_writes [1024];
   logic [127:0] pass_table [96 * CHANNELS];
   logic [127:0] cancel_table [128 * CHANNELS];
-  logic [47:0]  covariance_reads [256];
+  logic [47:0]  covariance0_reads [256];
+  logic [47:0]  covariance1_reads [256];
   logic [47:0]  coef0_reads [256];
   logic [47:0]  coef1_reads [256];
+  logic [47:0]  coef2_reads [256];
   int           mac_columns = 4;
   int           sample_cycles = 24;
 
@@ -321,6 +331,7 @@ module crinum_slc_tb;
   int     frame_serial = 0;
   int     frame_fate = FATE_NOT;
   longint first_beat_edge = 0;
+  longint frame_edge = 0;
 
   function automatic void new_sample(longint now);
     record_t record;
@@ -374,6 +385,7 @@ module crinum_slc_tb;
             model_prune(board.outcome(frame_serial));
           stream_frame++;
           frame_serial++;
+          frame_edge = now;
           frame_fate = model_boundary();
         end
         new_sample(now);
@@ -517,9 +529,11 @@ module crinum_slc_tb;
     $readmemh({CASES, name, "_pass.hex"}, pass_table);
     if (setup[SETUP_CANCEL_FRAMES] > 0) begin
       $readmemh({CASES, name, "_cancel.hex"}, cancel_table);
-      $readmemh({CASES, name, "_covariance.hex"}, covariance_reads);
+      $readmemh({CASES, name, "_covariance0.hex"}, covariance0_reads);
+      $readmemh({CASES, name, "_covariance1.hex"}, covariance1_reads);
       $readmemh({CASES, name, "_coef0.hex"}, coef0_reads);
       $readmemh({CASES, name, "_coef1.hex"}, coef1_reads);
+      $readmemh({CASES, name, "_coef2.hex"}, coef2_reads);
     end
     stream.load({CASES, name, "_stim.hex"}, int'(setup[SETUP_TABLE_FRAMES]), int'(setup[SETUP_BLOCKS]));
     mac_columns = int'(setup[SETUP_MAC_COLUMNS]);
@@ -573,17 +587,55 @@ module crinum_slc_tb;
       fail($sformatf("%0d channel-samples never gave their outputs", board.owed()));
   endtask
 
-  // Register reads with expected values: 0 covariance, 1 and 2 the coefficients of the two solves
+  // Register reads with expected values: 0 and 1 the covariance of integrations 0 and 1, 2 to 4
+  // the coefficients of the two solves and of the first after the restart
+  function automatic logic [47:0] list_entry(int list, int index);
+    case (list)
+      0: return covariance0_reads[index];
+      1: return covariance1_reads[index];
+      2: return coef0_reads[index];
+      3: return coef1_reads[index];
+      default: return coef2_reads[index];
+    endcase
+  endfunction
+
   task automatic read_list(int list, int count, string what);
     logic [47:0] entry;
     for (int i = 0; i < count; i++) begin
-      case (list)
-        0: entry = covariance_reads[i];
-        1: entry = coef0_reads[i];
-        default: entry = coef1_reads[i];
-      endcase
+      entry = list_entry(list, i);
       reg_expect(entry[47:32], entry[31:0], '1, $sformatf("%s read %0d", what, i));
     end
+  endtask
+
+  // Reads list entries in the partition whose channel the solver is on, until the solve that
+  // started at edge solve_start has had time for every channel. Some of them then meet a solver
+  // write on the coefficient SRAM's port A and have to wait a cycle for it.
+  task automatic read_beside_solver(int list, int count, longint solve_start, string what);
+    int entries [PARTITIONS][$];
+    int next [PARTITIONS];
+    int reads;
+    logic [47:0] entry;
+    for (int i = 0; i < count; i++) begin
+      entry = list_entry(list, i);
+      entries[int'(entry[46:45])].push_back(i);
+    end
+    next = '{default: 0};
+    reads = 0;
+    while (cycle < solve_start + CHANNELS * SOLVER_CHANNEL_CYCLES) begin
+      int partition;
+      int index;
+      partition = int'((cycle - solve_start) / SOLVER_CHANNEL_CYCLES) % PARTITIONS;
+      if (entries[partition].size() == 0) begin
+        fail($sformatf("bench: no %s entries in partition %0d", what, partition));
+        break;
+      end
+      index = entries[partition][next[partition]];
+      next[partition] = (next[partition] + 1) % entries[partition].size();
+      entry = list_entry(list, index);
+      reg_expect(entry[47:32], entry[31:0], '1, $sformatf("%s read %0d beside the solver", what, index));
+      reads++;
+    end
+    $display("NOTE %0t %0d reads of %s beside the solver", $realtime, reads, what);
   endtask
 
   // Polls STATUS until the solver is idle, by the given frame at the latest.
@@ -610,10 +662,14 @@ module crinum_slc_tb;
 
   task automatic test_workload();
     logic [31:0] cycles;
+    logic [31:0] data;
+    logic [47:0] entry;
+    bit ok;
+    longint solve_start;
     int restart;
     int total;
     real interval;
-    watchdog_ns = 4.0e6;
+    watchdog_ns = 5.0e6;
     power_on();
     load_scene("workload");
     program_scene();
@@ -643,13 +699,16 @@ module crinum_slc_tb;
     reg_expect(REG_STATUS, 0, SOLVER_FLAGS, "SINGULAR and SATURATED after write-1-to-clear");
 
     // Integration 2 cancels, with coefficient reads beside the canceller and the next solve
+    wait_frame(2 * FRAMES_PER_INTEGRATION + 1, 0);
+    solve_start = frame_edge;
     wait_frame(2 * FRAMES_PER_INTEGRATION + 2, 100);
     check_integration("integration 2");
     reg_expect(REG_STATUS, 1 << STATUS_SOLVING, 1 << STATUS_SOLVING, "solve of integration 1 running");
-    read_list(1, int'(setup[SETUP_COEF0_READS]), "coefficients of integration 0");
+    read_beside_solver(2, int'(setup[SETUP_COEF0_READS]), solve_start, "coefficients of integration 0");
     await_solve(3 * FRAMES_PER_INTEGRATION - 1, setup[SETUP_STATUS_SOLVE1], cycles);
     if (cycles > solver_cycles)
       solver_cycles = cycles;
+    read_list(1, int'(setup[SETUP_COVARIANCE1_READS]), "covariance of integration 1");
 
     // Restart within one frame, in the middle of the third solve
     wait_frame(restart - 1, 100);
@@ -660,7 +719,14 @@ module crinum_slc_tb;
     wait_frame(restart + 1, 100);
     check_integration("after the restart");
     reg_expect(REG_STATUS, 0, 1 << STATUS_SOLVING, "solver aborted by the restart");
-    read_list(2, int'(setup[SETUP_COEF1_READS]), "coefficients of integration 1");
+    read_list(3, int'(setup[SETUP_COEF1_READS]), "coefficients of integration 1");
+
+    // The first channels of the next solve, whose reads must not be taken for those of the
+    // aborted one
+    wait_frame(restart + FRAMES_PER_INTEGRATION + 2, 100);
+    check_integration("integration 1 after the restart");
+    reg_expect(REG_STATUS, 1 << STATUS_SOLVING, 1 << STATUS_SOLVING, "solve after the restart running");
+    read_list(4, int'(setup[SETUP_COEF2_READS]), "coefficients of integration 0 after the restart");
 
     wait (stream.frame >= total);
     drain();
@@ -675,6 +741,20 @@ module crinum_slc_tb;
     $display("FIGURE solver_cycles %0d", solver_cycles);
     if (board.measured != longint'(total) * CHANNELS)
       fail($sformatf("%0d output groups in the workload, expected %0d", board.measured, total * CHANNELS));
+
+    // Core reset in the middle of that solve and of a coefficient read
+    reg_expect(REG_STATUS, 1 << STATUS_SOLVING, 1 << STATUS_SOLVING, "solve running before the core reset");
+    entry = coef2_reads[0];
+    host.launch(0, entry[47:32], 0);
+    wait (reg_req);
+    #(6 * REG_PERIOD_NS + OFF_EDGE_NS);
+    pulse_reset(1, 0, RESET_NS);
+    host.wait_done(data, ok);
+    if (!ok || data !== entry[31:0])
+      fail($sformatf("coefficient read %04h across a core reset: expected %08h got %08h, done %0d", entry[47:32], entry[31:0], data, ok));
+    check_reset_values("after a core reset during a solve");
+    read_list(4, int'(setup[SETUP_COEF2_READS]) / 2, "coefficients after the core reset");
+    read_list(3, int'(setup[SETUP_COEF1_READS]) / 2, "coefficients of integration 1 after the core reset");
   endtask
 
   task automatic test_core_reset();
@@ -1171,6 +1251,47 @@ module crinum_slc_tb;
     drain();
   endtask
 
+  // The clip scene saturates at one point in some frames and nowhere in the others, so CLIPPED
+  // is read after every frame and cleared where it was set. Processing stops for one frame, in
+  // which CFG changes, and the frames after it have OUT_SHIFT at 0.
+  task automatic test_clipped();
+    logic [31:0] status;
+    int frames;
+    int stop_frame;
+    watchdog_ns = 1.0e6;
+    power_on();
+    load_scene("clip");
+    program_scene();
+    frames = int'(setup[SETUP_TABLE_FRAMES]);
+    stop_frame = int'(setup[SETUP_STOP_FRAME]);
+    write_run(1);
+    for (int frame = 0; frame < frames; frame++) begin
+      bit expected;
+      expected = setup[SETUP_CLIPPED_FRAMES][frame];
+      if (frame == stop_frame)
+        write_run(0);
+      start_stream(sample_cycles, sample_cycles, BEATS - 1, frame + 1);
+      wait (stream.frame == frame + 1 && !stream.active);
+      wait_cycles(2 * board.latency_limit);
+      if (frame == stop_frame) begin
+        wait_stopped(frame);
+        reg_write(REG_CFG, setup[SETUP_CFG_AFTER_STOP]);
+        reg_expect(REG_CFG, setup[SETUP_CFG_AFTER_STOP], '1, "CFG written while stopped");
+        write_run(1);
+      end
+      reg_read(REG_STATUS, status);
+      if (status[STATUS_CLIPPED] !== expected)
+        fail($sformatf("CLIPPED is %0d after frame %0d of the clip scene, expected %0d", status[STATUS_CLIPPED], frame, expected));
+      if (status[4:0] & ~5'(1 << STATUS_CLIPPED))
+        fail($sformatf("STATUS after frame %0d of the clip scene: %08h", frame, status));
+      if (status[STATUS_CLIPPED]) begin
+        clear_status(1 << STATUS_CLIPPED);
+        reg_expect(REG_STATUS, 0, 1 << STATUS_CLIPPED, $sformatf("CLIPPED cleared after frame %0d", frame));
+      end
+    end
+    drain();
+  endtask
+
   // Weight writes cut by a reset leave every other word as it was
   logic [31:0] known_weights [4][768];
 
@@ -1282,6 +1403,7 @@ module crinum_slc_tb;
       "stop":         test_stop();
       "overrun":      test_overrun();
       "weight_reset": test_weight_reset();
+      "clipped":      test_clipped();
       default:        fail($sformatf("no run named %s", test_name));
     endcase
 

@@ -125,9 +125,10 @@ module slc_tb_reg_host (
     end
   end
 
-  // No request is acknowledged while either side is in reset.
+  // No request is acknowledged while either side is in reset. A netlist from a random start can
+  // show reg_ack high at time 0, before the reset has acted, which is not judged.
   always @(posedge reg_ack)
-    if (!rst_n || !reg_rst_n)
+    if ((!rst_n || !reg_rst_n) && $realtime > 0)
       error($sformatf("reg_ack rose while the %0s reset was asserted", rst_n ? "control" : "core"));
 
   // Requests

@@ -35,11 +35,13 @@ SETUP_FIELDS = [
     "cfg", "floor", "weight_writes", "table_frames", "blocks", "cancel_first", "cancel_frames",
     "covariance_reads", "coef0_reads", "coef1_reads", "status_solve0", "status_solve1",
     "status_end", "mac_columns", "restart_frame", "total_frames", "all_weight_writes",
+    "covariance1_reads", "clipped_frames", "coef2_reads", "stop_frame", "cfg_after_stop",
 ]
 
-# Workload: three integrations, a restart inside the solve of the third, then a short tail
-WORKLOAD_FRAMES = 210
+# Workload: three integrations, a restart inside the solve of the third, then one integration and
+# the start of its solve, which must not take the aborted solve's words
 WORKLOAD_RESTART = 194
+WORKLOAD_FRAMES = WORKLOAD_RESTART + FRAMES_PER_INTEGRATION + 4
 WORKLOAD_BLOCKS = 3
 WORKLOAD_BLOCK_FRAMES = 32
 
@@ -49,12 +51,25 @@ NEAR_SINGULAR_CHANNEL = 13
 SCIENCE_DOMINATED_CHANNEL = 22
 FULL_SCALE_CHANNEL = 30
 COVARIANCE_READ_CHANNELS = [FULL_SCALE_CHANNEL, ZERO_CHANNEL]
-COEF0_READ_CHANNELS = [ZERO_CHANNEL, NEAR_SINGULAR_CHANNEL, SCIENCE_DOMINATED_CHANNEL, FULL_SCALE_CHANNEL]
+# Channels 8 and 27 give the coefficient reads beside the next solve words in partitions 0 and 3 too
+COEF0_READ_CHANNELS = [ZERO_CHANNEL, NEAR_SINGULAR_CHANNEL, SCIENCE_DOMINATED_CHANNEL, FULL_SCALE_CHANNEL, 8, 27]
 COEF1_READ_CHANNELS = [NEAR_SINGULAR_CHANNEL, FULL_SCALE_CHANNEL]
+COEF2_READ_CHANNELS = [0, 1]
 
 # Control scene: only elements 0, 1, 30 and 31 carry data, so few weight words need loading
 CONTROL_ELEMENTS = [0, 1, 30, 31]
 CONTROL_FRAMES = 8
+
+# Clip scene: one frame for each saturation point, between frames that saturate nowhere. Processing
+# then stops for a frame, and quiet frames follow with OUT_SHIFT at 0, whose rounding differs.
+CLIP_QUIET = "quiet"
+CLIP_COVARIANCE = "covariance"
+CLIP_OUTPUT = "output"
+CLIP_BEAM = "beam"
+CLIP_STOP = "stop"
+CLIP_FRAMES = [CLIP_QUIET, CLIP_COVARIANCE, CLIP_QUIET, CLIP_OUTPUT, CLIP_BEAM, CLIP_QUIET,
+               CLIP_STOP, CLIP_QUIET, CLIP_QUIET]
+CLIP_CHANNELS = {CLIP_COVARIANCE: 9, CLIP_OUTPUT: 18, CLIP_BEAM: 11}
 
 
 def table_frame(frame, blocks, block_frames):
@@ -215,6 +230,8 @@ def run_workload(args):
     if len(written) != 2 or model.solves[2].outcome != "aborted":
         raise SystemExit("workload: expected two complete solves and one aborted")
     status_solve = [solve.status_bits() for solve in written]
+    if model.pending is None or model.pending.run != 2 or model.pending.integration != 0:
+        raise SystemExit("workload: expected the solve of integration 0 after the restart to be running")
 
     # Pass-through table, and the cancelling frames by stream frame
     pass_table = []
@@ -242,18 +259,23 @@ def run_workload(args):
             if got != pass_table[index * m.CHANNELS:(index + 1) * m.CHANNELS]:
                 raise SystemExit(f"workload frame {frame}: output differs from the pass-through table")
 
-    # Register reads: integration 0 covariance, then both solves' coefficients
+    # Register reads: the covariance of integrations 0 (bank A) and 1 (bank B), then both solves'
+    # coefficients
     covariance_reads = []
-    snapshot = model.integrations[0].covariance
-    for channel in COVARIANCE_READ_CHANNELS:
-        partition, local, _ = m.channel_place(channel)
-        for word in range(m.COV_WORDS):
-            value = snapshot[partition][m.covariance_address(local, word)]
-            for half in range(2):
-                address = window_address(partition, 1, 2 * m.covariance_address(local, word) + half)
-                covariance_reads.append(pack_read(address, value >> (32 * half)))
+    for record in model.integrations[:2]:
+        if record.run != 1 or record.bank != record.integration:
+            raise SystemExit("workload: integrations 0 and 1 of the first run expected")
+        reads = []
+        for channel in COVARIANCE_READ_CHANNELS:
+            partition, local, _ = m.channel_place(channel)
+            for word in range(m.COV_WORDS):
+                value = record.covariance[partition][m.covariance_address(local, word)]
+                for half in range(2):
+                    address = window_address(partition, 1 + record.bank, 2 * m.covariance_address(local, word) + half)
+                    reads.append(pack_read(address, value >> (32 * half)))
+        covariance_reads.append(reads)
     coef_reads = []
-    for solve, channels in zip(written, [COEF0_READ_CHANNELS, COEF1_READ_CHANNELS]):
+    for solve, channels in zip(written + [model.pending], [COEF0_READ_CHANNELS, COEF1_READ_CHANNELS, COEF2_READ_CHANNELS]):
         reads = []
         for channel in channels:
             partition, local, _ = m.channel_place(channel)
@@ -270,8 +292,9 @@ def run_workload(args):
     setup.update(cfg=model.cfg, floor=floor, weight_writes=len(writes), all_weight_writes=len(writes),
                  table_frames=WORKLOAD_BLOCK_FRAMES,
                  blocks=WORKLOAD_BLOCKS, cancel_first=cancel_first, cancel_frames=WORKLOAD_RESTART - cancel_first,
-                 covariance_reads=len(covariance_reads), coef0_reads=len(coef_reads[0]),
-                 coef1_reads=len(coef_reads[1]), status_solve0=status_solve[0], status_solve1=status_solve[1],
+                 covariance_reads=len(covariance_reads[0]), covariance1_reads=len(covariance_reads[1]),
+                 coef0_reads=len(coef_reads[0]),
+                 coef1_reads=len(coef_reads[1]), coef2_reads=len(coef_reads[2]), status_solve0=status_solve[0], status_solve1=status_solve[1],
                  status_end=model.status & m.STATUS_CLIPPED, mac_columns=MAC_COLUMNS,
                  restart_frame=WORKLOAD_RESTART, total_frames=WORKLOAD_FRAMES)
 
@@ -280,9 +303,11 @@ def run_workload(args):
     write_hex("workload_stim.hex", stim, 32)
     write_hex("workload_pass.hex", pass_table, 128)
     write_hex("workload_cancel.hex", cancel, 128)
-    write_hex("workload_covariance.hex", covariance_reads, 48)
+    write_hex("workload_covariance0.hex", covariance_reads[0], 48)
+    write_hex("workload_covariance1.hex", covariance_reads[1], 48)
     write_hex("workload_coef0.hex", coef_reads[0], 48)
     write_hex("workload_coef1.hex", coef_reads[1], 48)
+    write_hex("workload_coef2.hex", coef_reads[2], 48)
 
     if args.verbose:
         report_workload(model, outputs, written, pass_table)
@@ -374,6 +399,129 @@ def run_control(args):
         print(f"control: {len(pass_table)} channel-samples, {saturated} saturated real parts")
 
 
+# Clip scene
+
+def clip_weights(rng):
+    """Science beams see elements 30 and 31 only, and beam 0 takes both at 100. Auxiliary beams
+    see elements 0 and 1, and auxiliary beam 0 takes both at 127 and element 31 at 4, so that
+    127 on all three brings its real part to 32766, just short of the beam register's limit and
+    above the covariance input's."""
+    pairs = []
+    for _ in range(m.PAIRS):
+        beams = []
+        for beam in range(m.BEAMS):
+            weights = [(0, 0)] * m.ELEMENTS
+            if beam == 0:
+                weights[30] = (100, 0)
+                weights[31] = (100, 0)
+            elif beam < m.SCIENCE:
+                for element in (30, 31):
+                    weights[element] = tuple(int(v) for v in rng.integers(-60, 61, 2))
+            elif beam == m.SCIENCE:
+                weights[0] = (127, 0)
+                weights[1] = (127, 0)
+                weights[31] = (4, 0)
+            else:
+                for element in (0, 1):
+                    weights[element] = tuple(int(v) for v in rng.integers(-60, 61, 2))
+            beams.append(weights)
+        pairs.append(beams)
+    return pairs
+
+
+def clip_channel(rng, kind):
+    elements = [(0, 0)] * m.ELEMENTS
+    for element in CONTROL_ELEMENTS:
+        elements[element] = tuple(int(v) for v in rng.integers(-8, 9, 2))
+    if kind == CLIP_COVARIANCE:
+        elements[0] = elements[1] = elements[31] = (127, 0)
+        elements[30] = (0, 0)
+    elif kind == CLIP_OUTPUT:
+        elements[0] = elements[1] = (0, 0)
+        elements[30] = elements[31] = (127, 0)
+    elif kind == CLIP_BEAM:
+        elements[0] = elements[1] = elements[31] = (-128, 0)
+        elements[30] = (0, 0)
+    return elements
+
+
+def clip_points(words, elements, cfg):
+    """Where a channel-sample saturates: the beam register, the covariance input, an output beam."""
+    beam_shift, _, out_shift = cfg
+    points = set()
+    pairs = m.unpack_weights(words)
+    for channel, data in enumerate(elements):
+        _, _, pair = m.channel_place(channel)
+        for beam, weights in enumerate(pairs[pair]):
+            total_re = sum(wr * xr - wi * xi for (wr, wi), (xr, xi) in zip(weights, data))
+            total_im = sum(wr * xi + wi * xr for (wr, wi), (xr, xi) in zip(weights, data))
+            for total in (total_re, total_im):
+                value, clipped = m.requantize(total, beam_shift, 16)
+                if clipped:
+                    points.add(CLIP_BEAM)
+                if m.requantize(value, 4, 12)[1]:
+                    points.add(CLIP_COVARIANCE)
+                if beam < m.SCIENCE and m.requantize(value, out_shift, 8)[1]:
+                    points.add(CLIP_OUTPUT)
+    return points
+
+
+def run_clip(args):
+    rng = numpy.random.default_rng(args.seed + 2)
+    pairs = clip_weights(rng)
+    words = m.pack_weights(pairs)
+    cfg = (0, 0, 7)
+    cfg_after_stop = (5, 2, 0)
+    table = []
+    for kind in CLIP_FRAMES:
+        frame = []
+        for channel in range(m.CHANNELS):
+            frame.append(clip_channel(rng, kind if CLIP_CHANNELS.get(kind) == channel else CLIP_QUIET))
+        table.append(frame)
+
+    model = m.SlcModel()
+    for partition in range(m.PARTITIONS):
+        model.load_weights(partition, words)
+    model.write_cfg(*cfg)
+    model.write_run(1)
+    cfg_word = model.cfg
+    pass_table = []
+    clipped_frames = 0
+    for index, (kind, data) in enumerate(zip(CLIP_FRAMES, table)):
+        model.clear_status(m.STATUS_CLIPPED)
+        if kind == CLIP_STOP:
+            model.write_run(0)
+            if model.frame(data):
+                raise SystemExit(f"clip frame {index}: processed after RUN was cleared")
+            pass_table.extend([0] * m.CHANNELS)
+            model.write_cfg(*cfg_after_stop)
+            model.write_run(1)
+            cfg = cfg_after_stop
+            continue
+        pass_table.extend(pack_outputs(sample) for sample in model.frame(data))
+        points = clip_points(words, data, cfg)
+        if points != ({kind} if kind != CLIP_QUIET else set()):
+            raise SystemExit(f"clip frame {index}: saturates at {sorted(points)}, not at {kind} alone")
+        if bool(model.status & m.STATUS_CLIPPED) != (kind != CLIP_QUIET):
+            raise SystemExit(f"clip frame {index}: the model's CLIPPED disagrees with the scene")
+        if model.status & m.STATUS_CLIPPED:
+            clipped_frames |= 1 << index
+
+    used, writes = weight_writes(words, CONTROL_ELEMENTS)
+    stim = [beat for data in table for beat in m.frame_beats(data)]
+    setup = dict.fromkeys(SETUP_FIELDS, 0)
+    setup.update(cfg=cfg_word, floor=1, weight_writes=len(used), all_weight_writes=len(writes),
+                 table_frames=len(CLIP_FRAMES), blocks=1, status_end=model.status & m.STATUS_CLIPPED,
+                 mac_columns=MAC_COLUMNS, clipped_frames=clipped_frames,
+                 stop_frame=CLIP_FRAMES.index(CLIP_STOP), cfg_after_stop=model.cfg)
+    write_hex("clip_setup.hex", [setup[name] for name in SETUP_FIELDS], 32)
+    write_hex("clip_weights.hex", [(address << 32) | value for address, value in writes], 48)
+    write_hex("clip_stim.hex", stim, 32)
+    write_hex("clip_pass.hex", pass_table, 128)
+    if args.verbose:
+        print(f"clip: CLIPPED after frames {clipped_frames:0{len(CLIP_FRAMES)}b} (frame 0 on the right)")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--seed", type=int, default=20261223)
@@ -381,6 +529,7 @@ def main():
     args = parser.parse_args()
     os.makedirs(OUTPUT, exist_ok=True)
     run_control(args)
+    run_clip(args)
     run_workload(args)
 
 
