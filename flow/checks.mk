@@ -13,15 +13,15 @@ PARTITION_CHECK_DB ?= $(CHECK_PARTITION_DIR)/final.odb
 TOP_CHECK_DB ?= $(CHECK_TOP_DIR)/final.odb
 TOP_CHECK_DEF ?= $(CHECK_TOP_DIR)/floorplan.def
 PARTITION_CHECK_LEF ?= $(CHECK_PARTITION_DIR)/slc_partition.lef
-partition_check_lib = $(CHECK_PARTITION_DIR)/slc_partition_$(1).lib
+partition_check_lib = $(CHECK_PARTITION_DIR)/views/slc_partition_$(1).lib
 CHECK_RC_SCRIPT ?= build/pnr/platform/setRC.tcl
 RESET_SOURCES ?= build/synth/crinum_slc.sources
 
 # Extracted parasitics by level and corner, which the flow's timing step writes beside the
 # database (final_slow.spef). Where there are none, estimates from placement stand in.
-PARTITION_SPEF_slow ?= $(wildcard $(basename $(PARTITION_CHECK_DB))_slow.spef)
-PARTITION_SPEF_typ ?= $(wildcard $(basename $(PARTITION_CHECK_DB))_typ.spef)
-PARTITION_SPEF_fast ?= $(wildcard $(basename $(PARTITION_CHECK_DB))_fast.spef)
+PARTITION_SPEF_slow ?= $(wildcard build/pnr/slc_partition/views/slc_partition_slow.spef)
+PARTITION_SPEF_typ ?= $(wildcard build/pnr/slc_partition/views/slc_partition_typ.spef)
+PARTITION_SPEF_fast ?= $(wildcard build/pnr/slc_partition/views/slc_partition_fast.spef)
 TOP_SPEF_slow ?= $(wildcard $(basename $(TOP_CHECK_DB))_slow.spef)
 TOP_SPEF_typ ?= $(wildcard $(basename $(TOP_CHECK_DB))_typ.spef)
 TOP_SPEF_fast ?= $(wildcard $(basename $(TOP_CHECK_DB))_fast.spef)

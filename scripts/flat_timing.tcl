@@ -38,6 +38,8 @@ foreach {mode sdc} $::env(MODE_SDCS) {
   foreach instance $::env(PARTITION_INSTANCES) {
     read_spef -path $instance $::env(PARTITION_SPEF)
   }
+  # With a built tree the port budgets follow the mean clock arrival, as in sign-off
+  set ::clock_tree_built [expr {$::env(CLOCKS) eq "propagated"}]
   read_sdc $sdc
   if {$::env(CLOCKS) eq "propagated"} {
     set_propagated_clock [all_clocks]
