@@ -21,7 +21,7 @@ model-test:
 lib: approved-lib
 
 # What CI runs on every landing
-SIGNOFF_FUNCTION ?= lock,design,bench
+SIGNOFF_FUNCTION ?= lock,design,bench,mutants
 export SIGNOFF_FUNCTION
 
 .PHONY: ci

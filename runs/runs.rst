@@ -1,0 +1,46 @@
+Runs
+====
+
+One row a run that decided something. Slack is sign-off's where the run reached sign-off, and the
+flow's own figure otherwise; hold is the worst over the slow and fast corners. Area is placed
+standard-cell area without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - :doc:`001-first-synthesis-columns`
+     - both
+     - synthesis, 4, 3 and 2 columns
+     - -0.97 (partition, before repair)
+     - -18.3
+     - n/a
+     - n/a
+     - n/a
+     - 369,071 (2 columns, before scan)
+   * - :doc:`002-partition-four-columns-routed`
+     - partition
+     - routed, sign-off timing
+     - +0.974
+     - 0
+     - +0.116
+     - 0
+     - 0 (router)
+     - 488,085 (at placement)
+   * - :doc:`003-partition-two-columns-signoff`
+     - partition
+     - whole sign-off
+     - +0.372
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 439,029
