@@ -21,9 +21,16 @@ model-test:
 lib: approved-lib
 
 # What CI runs on every landing
-SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 export SIGNOFF_FUNCTION
 
 .PHONY: ci
 ci:
 	bash scripts/ci_steps.sh
+
+# Every level from the committed files to GDS and views, then sign-off and the own checks
+.PHONY: signoff
+signoff: partition-views partition-final top-views top-final
+	signoff run signoff/slc_partition.toml --out build/signoff/slc_partition
+	signoff run signoff/crinum_slc.toml --out build/signoff/crinum_slc
+	$(MAKE) checks check-bad

@@ -496,3 +496,11 @@ these cells:
 Without four-input gates, wide decodes cost logic depth, so the RTL keeps about 20 to 25 levels
 of simple cells in a stage. Without delay cells, hold is repaired with ``sg13g2_buf_2`` and larger,
 and hold buffers must stay under 10% of standard-cell area at each level.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit c202c67, after the partition and the top both passed sign-off's
+function checks with coverage above 90% of lines and branches and the mutant bars met. A later
+change to ``rtl/`` needs a reason from a report, a review or a failing test, named in its commit
+message and in the run record that follows it.
