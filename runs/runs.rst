@@ -44,3 +44,21 @@ standard-cell area without fill.
      - 0
      - 0
      - 439,029
+   * - :doc:`004-partition-signoff-pass`
+     - partition
+     - SIGNOFF PASS
+     - +0.372
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 439,029
+   * - :doc:`005-top-signoff`
+     - top
+     - SIGNOFF PASS
+     - +0.990
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 327,427

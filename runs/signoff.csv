@@ -1,4 +1,24 @@
 name,figure,value
+crinum_slc,bench_latency_cycles,251
+crinum_slc,bench_mac_columns,2
+crinum_slc,bench_sample_interval_cycles,48
+crinum_slc,bench_solver_cycles,26048
+crinum_slc,cell_area_um2,327427
+crinum_slc,columns_times_sample_interval,96
+crinum_slc,columns_times_solver_cycles,52096
+crinum_slc,core_area_um2,6.73428e+06
+crinum_slc,die_area_um2,6.89639e+06
+crinum_slc,excepted_endpoints,349
+crinum_slc,exceptions,13
+crinum_slc,hold_slack_ns,0.094042
+crinum_slc,latency_beyond_beamforming,59
+crinum_slc,max_delays_ns,48.5
+crinum_slc,period_ns,8.5
+crinum_slc,power_mw,153.705
+crinum_slc,setup_slack_ns,0.989753
+crinum_slc,synth_cells,13707
+crinum_slc,timed_endpoints,13506
+crinum_slc,wire_length_um,1.56672e+06
 slc_partition,bench_latency_cycles,251
 slc_partition,bench_mac_columns,2
 slc_partition,bench_sample_interval_cycles,48

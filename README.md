@@ -9,18 +9,49 @@ beams go to the packetizer. It is built on IHP SG13G2 with the yield-approved ce
 port and a shared Gram-Schmidt solver, and four placements of one hardened partition
 `slc_partition`, each with four SRAMs.
 
-![Routed partition](runs/003-partition-two-columns-signoff.png)
+![Routed top level](runs/005-top-signoff.png)
 
-The routed partition (two MAC columns, 2,845 x 508 um), from run 003.
+The routed top level, 3,206 x 2,151 um: the west column with the solver and register port, four partitions, and the east column with the output merge (run 005).
 
 ## Status
 
-FIGURES_TABLE
+| Target (the specification's) | Partition | Top | Run |
+|---|---|---|---|
+| Clock 8.5 ns, setup at slow with 5% OCV and 0.25 ns uncertainty | +0.372 ns | +0.990 ns | 004, 005 |
+| Hold at fast (and slow), 50 ps uncertainty | +0.070 ns | +0.094 ns | 004, 005 |
+| Both modes (`func`, `shift`) at every corner | met | met | 004, 005 |
+| Flat timing across the hierarchy, setup slow / hold fast | | +0.100 / +0.045 ns | own check, 005 |
+| Cells: 18,000 a partition, 14,000 top | 19,004 (open) | 13,707 | 001 |
+| MAC columns 2 to 4 | 2 | | 001 |
+| Throughput: a channel-sample every 96/C cycles | | 48 cycles at C = 2 | bench |
+| Latency at most 176 + 384/C - 96 = 272 cycles | | 251 cycles, fixed | bench |
+| Solver within one integration (98,304 cycles at C = 2) | | 26,048 cycles | bench |
+| Outline near 1.4:1 | 2,845 x 508 um | 3,206 x 2,151 um, 1.49:1 (open) | 005 |
+| Utilization 52% at placement | 51.6% (own script) | | 004 |
+| Channels between partitions at most 30 um | | 28.56 um | own check |
+| Static drop within 1.5% per level | 0.08% | 0.17%, fed at every TopMetal1 pin (open: chip feed points) | 004, 005 |
+| Only approved cells | audit passes | audit passes | own check |
+| Hold buffers under 10% of cell area | 3.2% | 1.6% | own check |
+| Scan: 20 chains, shift through every chain | 4 of 4 | 20 of 20 | own check |
+| Four-state reset: no control output unknown | 14 of 14 known | | own check |
+| DRC and LVS | clean | clean | 004, 005 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | 004, 005 |
+| Clock-tree slew, the project's limit of 0.150 ns at every pin and corner | 0.320 ns slow at an SRAM clock pin (open) | 0.200 ns typical (open) | own check |
+| Power on the sustained workload | 35.8 mW | 153.7 mW in all | 004, 005 |
 
-Figures come from the runs named in the table, on commit COMMIT. The runs and their records are
+
+Figures come from the runs named in the table, on commit b0a8582 (run 004 was made with the bench as it stood while the last checks of that commit were being added; CI on the commit after it passed the partition's bench, coverage and mutant checks again). The runs and their records are
 in `runs/`; open items with their figures are in `signoff/pending`.
 
-STATUS_TEXT
+Both levels pass sign-off: `signoff run` gave SIGNOFF PASS for `slc_partition` (run 004) and for
+`crinum_slc` (run 005), and the project's own scan, reset, hold-buffer, channel, audit and flat
+timing checks pass on the same layouts. The design is not yet signed off as a whole, because
+these items stay open, each with its figure in `signoff/pending`: the clock-tree slew against
+the project's own limit of 0.150 ns at every pin and corner (0.320 ns at the partition's
+coefficient SRAM clock pin), the partition's 19,004 cells against 18,000, the top's aspect
+ratio of 1.49:1, and the top's static drop with the chip's real feed points, which are not
+given yet. `make signoff` has not yet been run whole from a clean checkout; runs 004 and 005 were
+made stage by stage from the same committed scripts. The RTL is frozen at commit c202c67.
 
 ## Using the repository
 
