@@ -40,7 +40,7 @@ The routed top level, 3,206 x 2,151 um: the west column with the solver and regi
 | Power on the sustained workload | 35.8 mW | 153.7 mW in all | 004, 005 |
 
 
-Figures come from the runs named in the table, on commit b0a8582 (run 004 was made with the bench as it stood while the last checks of that commit were being added; CI on the commit after it passed the partition's bench, coverage and mutant checks again). The runs and their records are
+Figures come from the runs named in the table, on commit b0a8582 (run 004 was made with the bench as it stood while the last checks of that commit were being added; CI on the commit after it passed the partition's bench and mutant checks again). The runs and their records are
 in `runs/`; open items with their figures are in `signoff/pending`.
 
 Both levels pass sign-off: `signoff run` gave SIGNOFF PASS for `slc_partition` (run 004) and for
