@@ -1,4 +1,4 @@
-# Partition clock pins and insertion at the top, beside the partition's clock helpers
+# Partition clock pins and insertion at the top, beside the partition's clock procedures
 
 # Clock pins of the partitions, as odb pins, u_partition0 first
 proc top_partition_pins {} {

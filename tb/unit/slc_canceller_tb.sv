@@ -141,7 +141,7 @@ module slc_canceller_tb;
     return (value + (64'sd1 <<< (shift - 1))) >>> shift;
   endfunction
 
-  // Contract: Y = (b_s << F) - sum_a conj(c) b_a, o = sat8(round(Y, F + OUT_SHIFT))
+  // Reference, from the specification: Y = (b_s << F) - sum_a conj(c) b_a, o = sat8(round(Y, F + OUT_SHIFT))
   function automatic logic [15:0] expected_beam(sample_t sample, int science, ref bit clip);
     longint y_re;
     longint y_im;

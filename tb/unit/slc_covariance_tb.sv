@@ -73,7 +73,7 @@ module slc_covariance_tb;
     cycle <= cycle + 1;
   end
 
-  // Reference: contract formats, v = sat12(round(b, 4)), word = sum v_i conj(v_j)
+  // Reference, the specification's formats: v = sat12(round(b, 4)), word = sum v_i conj(v_j)
   logic [63:0] model [2][512];
   logic [63:0] model_before [2][512];
   bit          written [2][512];
