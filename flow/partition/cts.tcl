@@ -21,7 +21,7 @@ source [file join [file dirname [info script]] clock.tcl]
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
 set target [expr {$::env(PARTITION_CLOCK_INSERTION) - $::env(CLOCK_ROUTE_ALLOWANCE)}]
-set lead $::env(SRAM_CLOCK_LEAD)
+set sram_advance $::env(SRAM_CLOCK_LEAD)
 
 # SRAMs off the tree. They get their own taps, earlier than the flops, once the tree stands.
 set sram_pins [clock_sram_pins]
@@ -108,9 +108,9 @@ for {set step 0} {$step < 8 && $target - $mean > $::env(CLOCK_INSERTION_TOLERANC
 }
 
 # SRAM taps. Each SRAM gets a buffer that drives its clock pins, beside the driver of the
-# free-running net whose timing brings the pins nearest the lead, so that the tapped net
+# free-running net whose timing brings the pins nearest that advance, so that the tapped net
 # itself, and its registers, see only a short stub. Nets behind clock gates are never taps.
-set wanted [expr {$mean - $lead}]
+set wanted [expr {$mean - $sram_advance}]
 set free_nets [clock_free_nets clk]
 set srams {}
 foreach iterm $sram_pins {
