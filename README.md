@@ -23,20 +23,20 @@ The routed top level, 3,206 x 2,151 um: the west column with the solver and regi
 | Flat timing across the hierarchy, setup slow / hold fast | | +0.100 / +0.045 ns | own check, 005 |
 | Cells: 18,000 a partition, 14,000 top | 19,004 (open) | 13,707 | 001 |
 | MAC columns 2 to 4 | 2 | | 001 |
-| Throughput: a channel-sample every 96/C cycles | | 48 cycles at C = 2 | bench |
-| Latency at most 176 + 384/C - 96 = 272 cycles | | 251 cycles, fixed | bench |
-| Solver within one integration (98,304 cycles at C = 2) | | 26,048 cycles | bench |
+| Throughput: a channel-sample every 96/C cycles | | 48 cycles at C = 2 | 005 (bench) |
+| Latency at most 176 + 384/C - 96 = 272 cycles | | 251 cycles, fixed | 005 (bench) |
+| Solver within one integration (98,304 cycles at C = 2) | | 26,048 cycles | 005 (bench) |
 | Outline near 1.4:1 | 2,845 x 508 um | 3,206 x 2,151 um, 1.49:1 (open) | 005 |
 | Utilization 52% at placement | 51.6% (own script) | | 004 |
-| Channels between partitions at most 30 um | | 28.56 um | own check |
+| Channels between partitions at most 30 um | | 28.56 um | own check, 005 |
 | Static drop within 1.5% per level | 0.08% | 0.17%, fed at every TopMetal1 pin (open: chip feed points) | 004, 005 |
-| Only approved cells | audit passes | audit passes | own check |
-| Hold buffers under 10% of cell area | 3.2% | 1.6% | own check |
-| Scan: 20 chains, shift through every chain | 4 of 4 | 20 of 20 | own check |
-| Four-state reset: no control output unknown | 14 of 14 known | | own check |
+| Only approved cells | audit passes | audit passes | own check, 005 |
+| Hold buffers under 10% of cell area | 3.2% | 1.6% | own check, 005 |
+| Scan: 20 chains, shift through every chain | 4 of 4 | 20 of 20 | own check, 005 |
+| Four-state reset: no control output unknown | | 14 of 14 known, RTL and netlist | own check, 005 |
 | DRC and LVS | clean | clean | 004, 005 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | 004, 005 |
-| Clock-tree slew, the project's limit of 0.150 ns at every pin and corner | 0.320 ns slow at an SRAM clock pin (open) | 0.200 ns typical (open) | own check |
+| Clock-tree slew, the project's limit of 0.150 ns at every pin and corner | 0.320 ns slow at an SRAM clock pin (open) | 0.200 ns typical (open) | own check, 005 |
 | Power on the sustained workload | 35.8 mW | 153.7 mW in all | 004, 005 |
 
 
