@@ -86,6 +86,12 @@ pins are TopMetal1 straps, VDD and VSS in turn, that run the whole height of the
 length. The block's static drop limit is counted from these straps, so the chip's own drop comes
 on top of it.
 
+The top's drop is measured with the least feed that any such grid gives: each full-height strap
+fed only at its two ends, 5 um inside the die's north and south edges (82 points for each net,
+listed under ``[power]`` in the top's sign-off configuration). A chip grid that meets the straps
+there, or more often, gives less drop. ``scripts/feed_points.py`` writes the points from the
+routed top and checks that the configuration still matches the straps.
+
 Hand-off views
 ~~~~~~~~~~~~~~
 

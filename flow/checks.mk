@@ -64,10 +64,11 @@ $(TOP_CHECK_NETLIST): $(TOP_CHECK_DB) scripts/scan_shift_sim.tcl
 	@mkdir -p $(@D)
 	DB=$< NETLIST=$@ $(CHECK_LAYOUT) scripts/scan_shift_sim.tcl > $@.log 2>&1 || (tail -20 $@.log; exit 1)
 
-.PHONY: checks check-scan check-reset check-hold-buffers check-clocks check-channels check-flat \
-  check-bad check-bad-scan check-bad-reset check-bad-hold-buffers check-bad-clocks check-bad-channels check-bad-flat
+.PHONY: checks check-scan check-reset check-hold-buffers check-clocks check-channels check-flat check-feed-points \
+  check-bad check-bad-scan check-bad-reset check-bad-hold-buffers check-bad-clocks check-bad-channels check-bad-flat \
+  check-bad-feed-points
 
-checks: check-scan check-reset check-hold-buffers check-clocks check-channels check-flat
+checks: check-scan check-reset check-hold-buffers check-clocks check-channels check-flat check-feed-points
 
 # Scan shift through the partition's 4 chains and the top's 20
 SCAN_TOP_ARGUMENTS := --top crinum_slc --clocks clk reg_clk --high scan_en test_mode rst_n reg_rst_n
@@ -127,6 +128,11 @@ check-channels: $(TOP_CHECK_DEF) $(PARTITION_CHECK_LEF)
 	$(PYTHON) scripts/channels.py --def $(TOP_CHECK_DEF) --lef $(PARTITION_CHECK_LEF) \
 	  --count $(PARTITION_COUNT) --max-channel $(CHANNEL_LIMIT_UM)
 
+# The top's feed points in its sign-off configuration, against the routed top's straps
+TOP_CHECK_FINAL_DEF ?= $(CHECK_TOP_DIR)/final.def
+check-feed-points: $(TOP_CHECK_FINAL_DEF)
+	$(PYTHON) scripts/feed_points.py $< --check signoff/crinum_slc.toml
+
 # Flat timing: setup at slow and hold at fast, both modes. FLAT_CLOCKS=ideal judges a database
 # that has no clock tree yet.
 FLAT_CLOCKS ?= propagated
@@ -172,7 +178,8 @@ define expect_failure
 	@echo "$(1): failed on its bad input, as it must"
 endef
 
-check-bad: check-bad-scan check-bad-reset check-bad-hold-buffers check-bad-clocks check-bad-channels check-bad-flat
+check-bad: check-bad-scan check-bad-reset check-bad-hold-buffers check-bad-clocks check-bad-channels check-bad-flat \
+  check-bad-feed-points
 	@echo "check-bad: every check failed on its bad input"
 
 $(BAD_DIR)/broken_scan_link.v: $(PARTITION_CHECK_NETLIST) tests/cases/checks/broken_scan_link.py
@@ -211,3 +218,10 @@ check-bad-channels: $(BAD_DIR)/moved_partition.def $(PARTITION_CHECK_LEF)
 
 check-bad-flat: $(PARTITION_CHECK_NETLIST) $(TOP_CHECK_NETLIST) $(PARTITION_ESTIMATE) $(TOP_ESTIMATE)
 	$(call expect_failure,flat,$(call flat_run,slow,setup,shift tests/cases/checks/tight_clock.sdc,ideal,$(BAD_DIR)/flat),FAIL flat_timing: setup slow shift)
+
+$(BAD_DIR)/dropped_feed_point.toml: signoff/crinum_slc.toml tests/cases/checks/dropped_feed_point.py
+	@mkdir -p $(@D)
+	$(PYTHON) tests/cases/checks/dropped_feed_point.py $< $@
+
+check-bad-feed-points: $(BAD_DIR)/dropped_feed_point.toml $(TOP_CHECK_FINAL_DEF)
+	$(call expect_failure,feed_points,$(PYTHON) scripts/feed_points.py $(TOP_CHECK_FINAL_DEF) --check $<,FAIL feed_points: VDD)

@@ -29,7 +29,7 @@ The routed top level, 3,206 x 2,151 um: the west column with the solver and regi
 | Outline near 1.4:1 | 2,845 x 508 um | 3,206 x 2,151 um, 1.49:1 (open) | 005 |
 | Utilization 52% at placement | 51.6% (own script) | | 004 |
 | Channels between partitions at most 30 um | | 28.56 um | own check, 005 |
-| Static drop within 1.5% per level | 0.08% | 0.17%, fed at every TopMetal1 pin (open: chip feed points) | 004, 005 |
+| Static drop within 1.5% per level | 0.08% | 0.75%, fed only at the ends of the TopMetal1 straps | 004, 005 (top: `power,ir` rerun on 005's layout) |
 | Only approved cells | audit passes | audit passes | own check, 005 |
 | Hold buffers under 10% of cell area | 3.2% | 1.6% | own check, 005 |
 | Scan: 20 chains, shift through every chain | 4 of 4 | 20 of 20 | own check, 005 |
@@ -48,9 +48,10 @@ Both levels pass sign-off: `signoff run` gave SIGNOFF PASS for `slc_partition` (
 timing checks pass on the same layouts. The design is not yet signed off as a whole, because
 these items stay open, each with its figure in `signoff/pending`: the clock-tree slew against
 the project's own limit of 0.150 ns at every pin and corner (0.320 ns at the partition's
-coefficient SRAM clock pin), the partition's 19,004 cells against 18,000, the top's aspect
-ratio of 1.49:1, and the top's static drop with the chip's real feed points, which are not
-given yet. `make signoff` has not yet been run whole from a clean checkout; runs 004 and 005 were
+coefficient SRAM clock pin), the partition's 19,004 cells against 18,000 and the top's aspect
+ratio of 1.49:1. The top's static drop is measured with the supply straps fed only at their
+ends on the die's edges, the least feed that the chip's grid can give (0.75% on VDD, section
+Layers and power of the integration notes). `make signoff` has not yet been run whole from a clean checkout; runs 004 and 005 were
 made stage by stage from the same committed scripts. The RTL is frozen at commit c202c67.
 
 ## Using the repository
