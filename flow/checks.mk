@@ -17,14 +17,14 @@ partition_check_lib = $(CHECK_PARTITION_DIR)/views/slc_partition_$(1).lib
 CHECK_RC_SCRIPT ?= build/pnr/platform/setRC.tcl
 RESET_SOURCES ?= build/synth/crinum_slc.sources
 
-# Extracted parasitics by level and corner, which the flow's timing step writes beside the
-# database (final_slow.spef). Where there are none, estimates from placement stand in.
-PARTITION_SPEF_slow ?= $(wildcard build/pnr/slc_partition/views/slc_partition_slow.spef)
-PARTITION_SPEF_typ ?= $(wildcard build/pnr/slc_partition/views/slc_partition_typ.spef)
-PARTITION_SPEF_fast ?= $(wildcard build/pnr/slc_partition/views/slc_partition_fast.spef)
-TOP_SPEF_slow ?= $(wildcard $(basename $(TOP_CHECK_DB))_slow.spef)
-TOP_SPEF_typ ?= $(wildcard $(basename $(TOP_CHECK_DB))_typ.spef)
-TOP_SPEF_fast ?= $(wildcard $(basename $(TOP_CHECK_DB))_fast.spef)
+# Extracted parasitics by level and corner, those of the hand-off views. Where there are none,
+# as for a placed database, estimates from placement stand in, and the checks say so.
+PARTITION_SPEF_slow ?= $(wildcard $(CHECK_PARTITION_DIR)/views/slc_partition_slow.spef)
+PARTITION_SPEF_typ ?= $(wildcard $(CHECK_PARTITION_DIR)/views/slc_partition_typ.spef)
+PARTITION_SPEF_fast ?= $(wildcard $(CHECK_PARTITION_DIR)/views/slc_partition_fast.spef)
+TOP_SPEF_slow ?= $(wildcard $(CHECK_TOP_DIR)/views/crinum_slc_slow.spef)
+TOP_SPEF_typ ?= $(wildcard $(CHECK_TOP_DIR)/views/crinum_slc_typ.spef)
+TOP_SPEF_fast ?= $(wildcard $(CHECK_TOP_DIR)/views/crinum_slc_fast.spef)
 
 # Targets of the specification
 HOLD_LIMIT_PCT := 10
@@ -112,8 +112,15 @@ CLOCK_CORNERS ?= slow typ fast
 clock_run = CORNER=$(2) CORNER_LIBS="$(call corner_libs,$(2)) $(3)" DB=$(1) SDC_FILE=$(4) SPEF="$(5)" \
   RC_SCRIPT=$(CHECK_RC_SCRIPT) SLEW_LIMIT_NS=$(6) $(CHECK_LAYOUT) scripts/clock_report.tcl
 
+# A routed database is judged only on extracted wires
+CHECK_EXTRACTED := $(foreach corner,$(CLOCK_CORNERS),\
+  $(if $(filter %final.odb,$(PARTITION_CHECK_DB)),$(or $(PARTITION_SPEF_$(corner)),missing:slc_partition_$(corner).spef)) \
+  $(if $(filter %final.odb,$(TOP_CHECK_DB)),$(or $(TOP_SPEF_$(corner)),missing:crinum_slc_$(corner).spef)))
+
 check-clocks: $(PARTITION_CHECK_DB) $(TOP_CHECK_DB) $(CHECK_RC_SCRIPT)
 	@mkdir -p $(CHECK_DIR)/clocks
+	@if [ -n "$(filter missing:%,$(CHECK_EXTRACTED))" ]; then \
+	  echo "FAIL clock_report: no extracted parasitics: $(patsubst missing:%,%,$(filter missing:%,$(CHECK_EXTRACTED)))"; exit 1; fi
 	@status=0; \
 	$(foreach corner,$(CLOCK_CORNERS),\
 	  $(call clock_run,$(PARTITION_CHECK_DB),$(corner),,constraints/slc_partition_func.sdc,$(PARTITION_SPEF_$(corner)),$(CLOCK_SLEW_LIMIT_NS)) \

@@ -48,23 +48,33 @@ export OCV_DERATE := 0.05
 
 # Clock tree. The top delays its own flops by PARTITION_CLOCK_INSERTION, the mean insertion
 # at the partition's flops at the slow corner once routed and extracted. The tree is padded to
-# it, less CLOCK_ROUTE_ALLOWANCE, by which the routed tree came out later than its placement
-# estimate. Buffers spaced under 1 mm apart made the tree deeper on this long partition:
-# 100 um gave 26 levels and 3.2 ns.
+# it on the placement estimate, less CLOCK_ROUTE_ALLOWANCE, and the route's ECO stage sizes the
+# pads again on extracted wires; the routed tree came out 0.05 ns early to 0.11 ns late against
+# the estimate. Buffers are spaced at most 700 um apart: at 1.5 mm the trunk's long wires reached
+# a slew of 0.21 ns at the slow corner, and at 100 um the tree had 26 levels and 3.2 ns. Tree
+# nets are then repaired to CLOCK_SLEW_AIM on the estimate, whose clock wires are set to the
+# extracted ones, and once more to ECO_CLOCK_SLEW_AIM on extracted wires after routing.
 export PARTITION_CLOCK_INSERTION := 1.90
-export CLOCK_ROUTE_ALLOWANCE := 0.07
+export CLOCK_ROUTE_ALLOWANCE := 0.0
 export CLOCK_INSERTION_TOLERANCE := 0.02
 export SRAM_CLOCK_LEAD := 0.40
 export SRAM_TAP_REACH := 1000
+export SRAM_TAP_REPEAT := 150
+export SRAM_TAP_REPEAT_BUF := sg13g2_buf_4
+export CLOCK_SLEW_AIM := 0.13
+export ECO_CLOCK_SLEW_AIM := 0.14
 export CTS_CLUSTER_SIZE := 8
-export CTS_BUF_DISTANCE := 1500
+export CTS_BUF_DISTANCE := 700
 export CTS_ROOT_BUF := sg13g2_buf_16
 export CTS_BUF_LIST := sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_LEAF_BUF := sg13g2_buf_4
 export CTS_PAD_BUFS := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 
-# Timing repair; the hold margin is what the SRAM inputs need at sign-off
-export SETUP_SLACK_MARGIN := 0.0
+# Timing repair; the hold margin is what the SRAM inputs need at sign-off. Extraction reads
+# long nets slower than the global-route estimate that the tree and route stages repair with,
+# so those keep a setup margin; the last repair, on extracted wires, keeps a small one.
+export SETUP_SLACK_MARGIN := 0.3
+export ECO_SETUP_MARGIN := 0.05
 export HOLD_SLACK_MARGIN := 0.1
 export HOLD_BUFFER_PERCENT := 10
 
@@ -112,10 +122,11 @@ endef
   partition-cts partition-groute partition-route partition-final partition-views \
   check-floorplan check-floorplan-bad
 
-# Run-time copy of the platform's parasitics settings
-$(PLATFORM_DIR)/setRC.tcl: $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+# Run-time copy of the platform's parasitics settings, with the layer capacitances fitted to
+# extraction after them
+$(PLATFORM_DIR)/setRC.tcl: $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl flow/layer_rc.tcl
 	@mkdir -p $(@D)
-	cp $< $@
+	cat $^ > $@
 
 # Partition stages
 partition-floorplan: $(PARTITION_DIR)/floorplan.odb
@@ -142,8 +153,14 @@ $(PARTITION_DIR)/cts.odb: $(PARTITION_DIR)/place.odb flow/partition/cts.tcl flow
 $(PARTITION_DIR)/groute.odb: $(PARTITION_DIR)/cts.odb flow/partition/groute.tcl
 	$(call run_stage,partition,slc_partition,groute,$(PARTITION_NETLIST),$(PARTITION_SDC))
 
-$(PARTITION_DIR)/final.odb: $(PARTITION_DIR)/groute.odb flow/partition/route.tcl
+$(PARTITION_DIR)/route.odb: $(PARTITION_DIR)/groute.odb flow/partition/route.tcl
 	$(call run_stage,partition,slc_partition,route,$(PARTITION_NETLIST),$(PARTITION_SDC))
+
+$(PARTITION_DIR)/final.odb: $(PARTITION_DIR)/route.odb flow/eco.tcl flow/partition/parasitics.tcl flow/partition/clock.tcl
+	@mkdir -p $(PARTITION_DIR)/logs
+	DESIGN_NAME=slc_partition RESULTS_DIR=$(PARTITION_DIR) REPORTS_DIR=$(PARTITION_DIR)/reports \
+	SDC_FILE=$(PARTITION_SDC) PARTITION_LIBS= PARTITION_FAST_LIBS= CLOCK_TARGET=$(PARTITION_CLOCK_INSERTION) CLOCK_PORTS=clk \
+	$(PNR_PIN) $(PNR) -threads $(PNR_THREADS) -log $(PARTITION_DIR)/logs/eco.log flow/eco.tcl
 
 # Timing of a stage, one corner a session
 $(PARTITION_DIR)/reports/cts_%.rpt: $(PARTITION_DIR)/cts.odb $(PARTITION_TIMING_SCRIPTS)
@@ -220,10 +237,6 @@ TOP_GRT_LAYER_ADJUSTMENTS := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopM
 # density the placer spills them through the channels into the east column.
 TOP_PLACE_DENSITY := 0.75
 
-# Extraction reads the solver's deepest paths about 0.3 ns slower than the global-route
-# estimate that repairs them
-TOP_SETUP_SLACK_MARGIN := 0.3
-
 # The routed tree lets the top's registers lag the partition pins by this much more than the
 # placement estimate, mostly on the long wires to the east column
 TOP_CLOCK_ROUTE_ALLOWANCE := 0.10
@@ -236,7 +249,6 @@ define top_stage
 	PARTITION_LIB=$(VIEW_DIR)/slc_partition_slow.lib PARTITION_FAST_LIB=$(VIEW_DIR)/slc_partition_fast.lib \
 	MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) GRT_LAYER_ADJUSTMENTS="$(TOP_GRT_LAYER_ADJUSTMENTS)" \
 	CLOCK_ROUTE_ALLOWANCE=$(TOP_CLOCK_ROUTE_ALLOWANCE) PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
-	SETUP_SLACK_MARGIN=$(TOP_SETUP_SLACK_MARGIN) \
 	$(PNR_PIN) $(PNR) -threads $(PNR_THREADS) -log $(TOP_DIR)/logs/$(1).log flow/top/$(1).tcl
 endef
 
@@ -278,8 +290,15 @@ $(TOP_DIR)/cts.odb: $(TOP_DIR)/place.odb flow/top/cts.tcl flow/top/clock.tcl flo
 $(TOP_DIR)/groute.odb: $(TOP_DIR)/cts.odb flow/top/groute.tcl
 	$(call top_stage,groute)
 
-$(TOP_DIR)/final.odb: $(TOP_DIR)/groute.odb flow/top/route.tcl
+$(TOP_DIR)/route.odb: $(TOP_DIR)/groute.odb flow/top/route.tcl
 	$(call top_stage,route)
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/route.odb flow/eco.tcl flow/partition/parasitics.tcl flow/partition/clock.tcl
+	@mkdir -p $(TOP_DIR)/logs
+	DESIGN_NAME=crinum_slc RESULTS_DIR=$(TOP_DIR) REPORTS_DIR=$(TOP_DIR)/reports SDC_FILE=$(TOP_SDC) \
+	PARTITION_LIBS=$(VIEW_DIR)/slc_partition_slow.lib PARTITION_FAST_LIBS=$(VIEW_DIR)/slc_partition_fast.lib CLOCK_TARGET= CLOCK_PORTS="clk reg_clk" \
+	MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) GRT_LAYER_ADJUSTMENTS="$(TOP_GRT_LAYER_ADJUSTMENTS)" \
+	$(PNR_PIN) $(PNR) -threads $(PNR_THREADS) -log $(TOP_DIR)/logs/eco.log flow/eco.tcl
 
 $(TOP_DIR)/reports/cts_%.rpt: $(TOP_DIR)/cts.odb $(TOP_TIMING_SCRIPTS)
 	$(call top_timing,cts,$*)

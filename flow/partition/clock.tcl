@@ -112,6 +112,166 @@ proc clock_buffer_drop {inst} {
   odb::dbNet_destroy $out
 }
 
+# An SRAM tap: a buffer at x y on the tapped net, and where asked a second one at the pins
+# (px py) behind it; returns the buffers, the pins' own driver last
+proc sram_tap_add {master name net pins x y repeat px py} {
+  if {!$repeat} {
+    return [list [clock_buffer_add $master $name $net $pins $x $y]]
+  }
+  set near [clock_buffer_add $::env(SRAM_TAP_REPEAT_BUF) ${name}_pins $net $pins $px $py]
+  set far [clock_buffer_add $master $name $net [list [$near findITerm A]] $x $y]
+  return [list $far $near]
+}
+
+proc sram_tap_drop {tap} {
+  foreach inst [lreverse $tap] {
+    clock_buffer_drop $inst
+  }
+}
+
+# Worst slew at the tap's buffer inputs and at the SRAM pins
+proc sram_tap_slew {tap pins} {
+  set worst 0.0
+  foreach iterm [concat [lmap inst $tap {$inst findITerm A}] $pins] {
+    set worst [expr {max($worst, [get_property [sta::db_to_sta_pin $iterm] slew_max])}]
+  }
+  return $worst
+}
+
+# Nets of a clock's tree, behind buffers and clock gates alike
+proc clock_tree_nets {port} {
+  set root [[[ord::get_db_block] findBTerm $port] getNet]
+  set nets [list $root]
+  set queue [list $root]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [clock_loads $net] {
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || ![regexp {^sg13g2_(buf_|s?lgcp_)} [$master getName]]} {
+        continue
+      }
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [$output getNet] ni $nets} {
+          lappend nets [$output getNet]
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc clock_worst_load_slew {net} {
+  set worst 0.0
+  foreach iterm [clock_loads $net] {
+    set worst [expr {max($worst, [get_property [sta::db_to_sta_pin $iterm] slew_max])}]
+  }
+  return $worst
+}
+
+# A buffer beside a clock gate, to drive the gate's long wire. Of the sizes that meet the slew
+# aim, the one that keeps the branch's registers nearest their arrival is taken, since a
+# strong buffer brought a gated branch 0.12 ns ahead of the rest of the tree.
+proc clock_gate_buffer {gate net loads name aim} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  set probe [clock_first_register $net]
+  set before [clock_arrival $probe slow]
+  lassign [$gate getLocation] x y
+  set x [expr {$x / double($dbu)}]
+  set y [expr {$y / double($dbu)}]
+  set best {}
+  foreach master $::env(CTS_PAD_BUFS) {
+    set inst [clock_buffer_add $master $name $net $loads $x $y]
+    detailed_placement
+    estimate_parasitics -placement
+    set out [[$inst findITerm X] getNet]
+    set slew [expr {max([clock_worst_load_slew $net], [clock_worst_load_slew $out])}]
+    set shift [expr {[clock_arrival $probe slow] - $before}]
+    clock_buffer_drop $inst
+    set score [expr {abs($shift) + ($slew > $aim ? 10.0 + $slew : 0.0)}]
+    if {$best eq "" || $score < [lindex $best 0]} {
+      set best [list $score $master $shift $slew]
+    }
+  }
+  lassign $best score master shift slew
+  clock_buffer_add $master $name $net $loads $x $y
+  puts [format "clock: %s %s after %s, registers %+.3f ns, slew %.3f ns" $name $master [$gate getName] $shift $slew]
+}
+
+# A register clock pin behind a net of the tree
+proc clock_first_register {net} {
+  while 1 {
+    set next ""
+    foreach iterm [clock_loads $net] {
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      if {[$iterm isClocked] && ![string match *gcp_* [$master getName]]} {
+        return [sta::db_to_sta_pin $iterm]
+      }
+      set output [[$iterm getInst] findITerm X]
+      if {$next eq "" && $output ne "NULL" && [$output getNet] ne "NULL"} {
+        set next [$output getNet]
+      }
+    }
+    if {$next eq ""} {
+      error "clock: no register behind [$net getName]"
+    }
+    set net $next
+  }
+}
+
+# Sharper edges where a tree net's loads see more than the aim at the slow corner. A buffer
+# that drives such a net takes the next size of the list, and the largest gets a repeater
+# halfway to each of its loads, which keeps the branches alike. A clock gate, which comes in
+# one size, gets a buffer beside it. A single round, on extracted wires, only resizes.
+proc clock_slew_repair {port aim sizes {rounds 4}} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  set changes 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set changed 0
+    foreach net [clock_tree_nets $port] {
+      set driver [clock_driver $net]
+      if {$driver eq "NULL" || [clock_worst_load_slew $net] <= $aim} {
+        continue
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      set size [lsearch -exact $sizes $master]
+      set loads [clock_loads $net]
+      if {$size >= 0 && $size < [llength $sizes] - 1} {
+        $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$size + 1}]]]
+        puts [format "clock: %s %s to %s" [$inst getName] $master [lindex $sizes [expr {$size + 1}]]]
+        incr changed
+      } elseif {$rounds == 1} {
+        puts [format "clock: %s over %.3f ns, left as it is" [$net getName] $aim]
+      } elseif {$size < 0} {
+        clock_gate_buffer $inst $net $loads clock_gate_buffer_${round}_$changed $aim
+        incr changed
+      } else {
+        lassign [$inst getLocation] x y
+        foreach iterm $loads {
+          lassign [[$iterm getInst] getLocation] load_x load_y
+          set name clock_repeater_${round}_$changed
+          clock_buffer_add [lindex $sizes end] $name $net [list $iterm] \
+            [expr {($x + $load_x) / 2.0 / $dbu}] [expr {($y + $load_y) / 2.0 / $dbu}]
+          puts "clock: $name between [$inst getName] and [[$iterm getInst] getName]"
+          incr changed
+        }
+      }
+    }
+    incr changes $changed
+    if {!$changed || $rounds == 1} {
+      break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  puts "clock: $changes changes for a slew of at most [format %.3f $aim] ns on the tree of $port"
+}
+
 # Register clock pins of a clock, leaving out SRAMs and clock gates
 proc clock_register_pins {clock} {
   set pins {}
@@ -122,6 +282,12 @@ proc clock_register_pins {clock} {
     }
   }
   return $pins
+}
+
+# Mean insertion at a clock's registers, at one corner
+proc clock_mean_arrival {clock corner} {
+  set arrivals [lmap pin [clock_register_pins $clock] {clock_arrival $pin $corner}]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
 }
 
 # Insertion at the registers and at the SRAM clock pins, at one corner

@@ -20,9 +20,10 @@ proc restore_lef_resistances {lef} {
   close $file
 }
 
-# A routed stage is extracted with the kit's nominal rules and its capacitance scaled to the
-# corner, as sign-off does; the SPEF is kept. Earlier stages are estimated from placement.
-proc load_parasitics {stage corner spef} {
+# A routed stage is extracted with the kit's nominal rules and its capacitance scaled to each
+# corner, as sign-off does; the SPEFs are kept and read, each for its corner where the session
+# has several. Earlier stages are estimated from placement.
+proc load_parasitics {stage corners spef_prefix} {
   if {$stage in {place cts}} {
     estimate_parasitics -placement
     return
@@ -30,18 +31,24 @@ proc load_parasitics {stage corner spef} {
   restore_lef_resistances $::env(TECH_LEF)
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef.nominal
-  set scale [dict get $::env(RC_SPREAD) $corner]
-  set input [open $spef.nominal]
-  set output [open $spef w]
-  while {[gets $input line] >= 0} {
-    if {[regexp {^\*C_UNIT 1 PF} $line]} {
-      set line "*C_UNIT $scale PF"
+  write_spef $spef_prefix.nominal
+  foreach corner $corners {
+    set scale [dict get $::env(RC_SPREAD) $corner]
+    set input [open $spef_prefix.nominal]
+    set output [open ${spef_prefix}_$corner.spef w]
+    while {[gets $input line] >= 0} {
+      if {[regexp {^\*C_UNIT 1 PF} $line]} {
+        set line "*C_UNIT $scale PF"
+      }
+      puts $output $line
     }
-    puts $output $line
+    close $input
+    close $output
+    if {[llength $corners] > 1} {
+      read_spef -corner $corner ${spef_prefix}_$corner.spef
+    } else {
+      read_spef ${spef_prefix}_$corner.spef
+    }
   }
-  close $input
-  close $output
-  file delete $spef.nominal
-  read_spef $spef
+  file delete $spef_prefix.nominal
 }

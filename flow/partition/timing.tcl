@@ -12,7 +12,7 @@ read_db $::env(RESULTS_DIR)/$stage.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 source [file join [file dirname [info script]] parasitics.tcl]
-load_parasitics $stage $corner $::env(RESULTS_DIR)/${stage}_$corner.spef
+load_parasitics $stage $corner $::env(RESULTS_DIR)/$stage
 
 source [file join [file dirname [info script]] clock.tcl]
 

@@ -11,7 +11,7 @@ read_db $::env(RESULTS_DIR)/$stage.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 source [file join [file dirname [info script]] parasitics.tcl]
-load_parasitics $stage $corner $::env(VIEW_DIR)/slc_partition_$corner.spef
+load_parasitics $stage $corner $::env(VIEW_DIR)/slc_partition
 
 # The SDC names no driving cell, which the model would otherwise count into every arc
 set ::clock_tree_built [expr {$stage ne "place"}]

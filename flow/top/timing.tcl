@@ -12,7 +12,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 set partition_scripts [file join [file dirname [info script]] .. partition]
 source [file join $partition_scripts parasitics.tcl]
-load_parasitics $stage $corner $::env(RESULTS_DIR)/${stage}_$corner.spef
+load_parasitics $stage $corner $::env(RESULTS_DIR)/$stage
 
 source [file join $partition_scripts clock.tcl]
 source [file join [file dirname [info script]] clock.tcl]

@@ -10,7 +10,7 @@ read_db $::env(RESULTS_DIR)/final.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 source [file join [file dirname [info script]] .. partition parasitics.tcl]
-load_parasitics final $corner $::env(VIEW_DIR)/crinum_slc_$corner.spef
+load_parasitics final $corner $::env(VIEW_DIR)/crinum_slc
 
 # The SDC names no driving cell, which the model would otherwise count into every arc
 set ::clock_tree_built 1
