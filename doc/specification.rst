@@ -361,15 +361,22 @@ held fields are bounded by one core period with a written reason in the constrai
 between the two clocks is not checked.
 
 The top builds one ``clk`` tree from the west pin to its own flops and the four partition clock
-pins. Each partition builds its own tree to a fixed insertion target of 1.70 ns at the slow
-corner, set in the first layout trial, in which a four-column partition 3.2 mm long needed about
-1.47 ns without padding. The top delivers ``clk`` to the four partition pins together and delays
-its own flops by that target, so every flop-to-flop path across a partition edge sees balanced
-clocks. Every partition port except the clock, reset and scan pins meets a flop on both sides,
-so such a path has a whole cycle for the wire.
+pins. Each partition builds its own tree to a fixed insertion target of 1.90 ns at the slow
+corner, with extracted wires. The two-column partition, 2.8 mm long, needs about 1.75 ns without
+padding, and the target leaves room for the tree's spread from one placement to the next. The
+top delivers ``clk`` to the four partition pins together and delays its own flops by that
+target, so every flop-to-flop path across a partition edge sees balanced clocks. Every partition
+port except the clock, reset and scan pins meets a flop on both sides, so such a path has a whole
+cycle for the wire.
 
-Inside a partition the SRAM clock pins are driven from an earlier tap of the tree, which in the
-first layout trial put them 0.46 to 0.50 ns ahead of the flops at the slow corner. The read
+Every pin of both trees, clock gates and SRAM clock pins included, is held to a slew of 0.150 ns
+at every corner. The trees are built to 0.120 ns at the slow corner on the placement estimate,
+which reads 0.01 to 0.03 ns under the routed slew. A clock gate, which the approved list has in
+one size, gets a buffer beside it wherever its wire to the gated branch is too long.
+
+Inside a partition the SRAM clock pins are driven from an earlier tap of the tree, about 0.4 ns
+ahead of the flops at the slow corner. Where the tap lies more than 150 um from the SRAM, a
+second buffer beside the pins drives them. The read
 takes 6.5 ns at the slow corner and 6.84 ns with the 5% derate. Of the 8.25 ns that the 0.25 ns
 uncertainty leaves, that is 1.41 ns, and about 1.1 ns once the capture flop's setup and the derate
 on the clock paths are counted. The SRAM outputs therefore go into a register within about 100 um

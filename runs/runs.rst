@@ -62,3 +62,12 @@ standard-cell area without fill.
      - 0
      - 0
      - 327,427
+   * - :doc:`006-clock-slew-and-extraction`
+     - both
+     - routed trials; top ``clocks`` and ``slack`` checks
+     - +0.958 (partition, own); +0.641 (top)
+     - 0
+     - +0.105 (partition, own); +0.135 (top)
+     - 0
+     - 0 (router)
+     - 443,385 (partition, routed)
