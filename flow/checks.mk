@@ -64,11 +64,11 @@ $(TOP_CHECK_NETLIST): $(TOP_CHECK_DB) scripts/scan_shift_sim.tcl
 	@mkdir -p $(@D)
 	DB=$< NETLIST=$@ $(CHECK_LAYOUT) scripts/scan_shift_sim.tcl > $@.log 2>&1 || (tail -20 $@.log; exit 1)
 
-.PHONY: checks check-scan check-reset check-hold-buffers check-clocks check-channels check-flat check-feed-points \
+.PHONY: checks check-scan check-reset check-hold-buffers check-clocks check-channels check-flat check-feed-points check-audit \
   check-bad check-bad-scan check-bad-reset check-bad-hold-buffers check-bad-clocks check-bad-channels check-bad-flat \
   check-bad-feed-points
 
-checks: check-scan check-reset check-hold-buffers check-clocks check-channels check-flat check-feed-points
+checks: check-scan check-reset check-hold-buffers check-clocks check-channels check-flat check-feed-points check-audit
 
 # Scan shift through the partition's 4 chains and the top's 20
 SCAN_TOP_ARGUMENTS := --top crinum_slc --clocks clk reg_clk --high scan_en test_mode rst_n reg_rst_n
@@ -135,6 +135,11 @@ check-channels: $(TOP_CHECK_DEF) $(PARTITION_CHECK_LEF)
 	$(PYTHON) scripts/channels.py --def $(TOP_CHECK_DEF) --lef $(PARTITION_CHECK_LEF) \
 	  --count $(PARTITION_COUNT) --max-channel $(CHANNEL_LIMIT_UM)
 
+# Approved cells in each routed layout, fill and diodes included; audit-selftest is its bad input
+check-audit: $(PARTITION_CHECK_DB) $(TOP_CHECK_DB) $(APPROVED)
+	$(PYTHON) scripts/audit_cells.py --approved $(APPROVED) $(basename $(PARTITION_CHECK_DB)).def
+	$(PYTHON) scripts/audit_cells.py --approved $(APPROVED) $(basename $(TOP_CHECK_DB)).def
+
 # The top's feed points in its sign-off configuration, against the routed top's straps
 TOP_CHECK_FINAL_DEF ?= $(CHECK_TOP_DIR)/final.def
 check-feed-points: $(TOP_CHECK_FINAL_DEF)
@@ -185,7 +190,7 @@ define expect_failure
 	@echo "$(1): failed on its bad input, as it must"
 endef
 
-check-bad: check-bad-scan check-bad-reset check-bad-hold-buffers check-bad-clocks check-bad-channels check-bad-flat \
+check-bad: check-bad-scan check-bad-reset check-bad-hold-buffers check-bad-clocks check-bad-channels check-bad-flat audit-selftest \
   check-bad-feed-points
 	@echo "check-bad: every check failed on its bad input"
 

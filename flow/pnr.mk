@@ -241,6 +241,12 @@ TOP_PLACE_DENSITY := 0.75
 # placement estimate, mostly on the long wires to the east column
 TOP_CLOCK_ROUTE_ALLOWANCE := 0.10
 
+# The top's tree stays as the tree builder makes it with buffers up to 1.5 mm apart, and only
+# the route's ECO stage enlarges drivers on extracted wires. With buffers 700 um apart and the
+# partition's repair on the estimate, a routed top still reached 0.167 ns, and its registers
+# spread over 0.52 ns (run 007).
+TOP_CTS_BUF_DISTANCE := 1500
+
 # One stage of the top: $(1) stage
 define top_stage
 	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
@@ -249,6 +255,7 @@ define top_stage
 	PARTITION_LIB=$(VIEW_DIR)/slc_partition_slow.lib PARTITION_FAST_LIB=$(VIEW_DIR)/slc_partition_fast.lib \
 	MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) GRT_LAYER_ADJUSTMENTS="$(TOP_GRT_LAYER_ADJUSTMENTS)" \
 	CLOCK_ROUTE_ALLOWANCE=$(TOP_CLOCK_ROUTE_ALLOWANCE) PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
+	CTS_BUF_DISTANCE=$(TOP_CTS_BUF_DISTANCE) \
 	$(PNR_PIN) $(PNR) -threads $(PNR_THREADS) -log $(TOP_DIR)/logs/$(1).log flow/top/$(1).tcl
 endef
 

@@ -55,10 +55,6 @@ if {$mended} {
 }
 puts "cts: $mended gated clock nets given a buffer"
 
-foreach port {clk reg_clk} {
-  clock_slew_repair $port $::env(CLOCK_SLEW_AIM) $::env(CTS_BUF_LIST)
-}
-
 # The views give the insertion of the partition's latest register, and the partition pads its
 # tree so that the mean is PARTITION_CLOCK_INSERTION. Pads, the same cell at each place, go
 # before the four pins where the registers lag them too much, or on the branches to the
