@@ -71,3 +71,12 @@ standard-cell area without fill.
      - 0
      - 0 (router)
      - 443,385 (partition, routed)
+   * - :doc:`007-first-clean-signoff`
+     - both
+     - clean ``make signoff``; partition SIGNOFF PASS with ``--record``, top own checks
+     - +1.147 (partition)
+     - 0
+     - +0.135 (partition)
+     - 0
+     - 0
+     - 443,380 (partition); 340,097 (top)
