@@ -79,4 +79,13 @@ standard-cell area without fill.
      - +0.135 (partition)
      - 0
      - 0
-     - 443,380 (partition); 340,097 (top)
+     - 443,385 (partition); 340,097 (top, 700 um tree)
+   * - :doc:`008-clean-signoff-pass`
+     - both
+     - clean ``make signoff``, SIGNOFF PASS at both levels and own checks
+     - +1.147 (partition); +0.844 (top)
+     - 0
+     - +0.135 (partition); +0.123 (top)
+     - 0
+     - 0
+     - 443,385 (partition); 340,320 (top)

@@ -9,50 +9,48 @@ beams go to the packetizer. It is built on IHP SG13G2 with the yield-approved ce
 port and a shared Gram-Schmidt solver, and four placements of one hardened partition
 `slc_partition`, each with four SRAMs.
 
-![Routed top level](runs/005-top-signoff.png)
+![Routed top level](runs/008-clean-signoff-pass.png)
 
-The routed top level, 3,206 x 2,151 um: the west column with the solver and register port, four partitions, and the east column with the output merge (run 005).
+The routed top level, 3,206 x 2,151 um: the west column with the solver and register port, four partitions, and the east column with the output merge (run 008).
 
 ## Status
 
 | Target (the specification's) | Partition | Top | Run |
 |---|---|---|---|
-| Clock 8.5 ns, setup at slow with 5% OCV and 0.25 ns uncertainty | +0.372 ns | +0.990 ns | 004, 005 |
-| Hold at fast (and slow), 50 ps uncertainty | +0.070 ns | +0.094 ns | 004, 005 |
-| Both modes (`func`, `shift`) at every corner | met | met | 004, 005 |
-| Flat timing across the hierarchy, setup slow / hold fast | | +0.100 / +0.045 ns | own check, 005 |
-| Cells: 18,000 a partition, 14,000 top | 19,004 (open) | 13,707 | 001 |
+| Clock 8.5 ns, setup at slow with 5% OCV and 0.25 ns uncertainty | +1.147 ns | +0.844 ns | 008 |
+| Hold at fast (and slow), 50 ps uncertainty | +0.135 ns | +0.123 ns | 008 |
+| Both modes (`func`, `shift`) at every corner | met | met | 008 |
+| Flat timing across the hierarchy, setup slow / hold fast | | +0.827 / +0.100 ns | own check, 008 |
+| Cells: 18,000 a partition, 14,000 top | 19,004 (open) | 13,707 | 008 |
 | MAC columns 2 to 4 | 2 | | 001 |
-| Throughput: a channel-sample every 96/C cycles | | 48 cycles at C = 2 | 005 (bench) |
-| Latency at most 176 + 384/C - 96 = 272 cycles | | 251 cycles, fixed | 005 (bench) |
-| Solver within one integration (98,304 cycles at C = 2) | | 26,048 cycles | 005 (bench) |
-| Outline near 1.4:1 | 2,845 x 508 um | 3,206 x 2,151 um, 1.49:1 (open) | 005 |
-| Utilization 52% at placement | 51.6% (own script) | | 004 |
-| Channels between partitions at most 30 um | | 28.56 um | own check, 005 |
-| Static drop within 1.5% per level | 0.08% | 0.75%, fed only at the ends of the TopMetal1 straps | 004, 005 (top: `power,ir` rerun on 005's layout) |
-| Only approved cells | audit passes | audit passes | own check, 005 |
-| Hold buffers under 10% of cell area | 3.2% | 1.6% | own check, 005 |
-| Scan: 20 chains, shift through every chain | 4 of 4 | 20 of 20 | own check, 005 |
-| Four-state reset: no control output unknown | | 14 of 14 known, RTL and netlist | own check, 005 |
-| DRC and LVS | clean | clean | 004, 005 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | 004, 005 |
-| Clock-tree slew, the project's limit of 0.150 ns at every pin and corner | 0.320 ns slow at an SRAM clock pin (open) | 0.200 ns typical (open) | own check, 005 |
-| Power on the sustained workload | 35.8 mW | 153.7 mW in all | 004, 005 |
+| Throughput: a channel-sample every 96/C cycles | | 48 cycles at C = 2 | 008 (bench) |
+| Latency at most 176 + 384/C - 96 = 272 cycles | | 251 cycles, fixed | 008 (bench) |
+| Solver within one integration (98,304 cycles at C = 2) | | 26,048 cycles | 008 (bench) |
+| Outline near 1.4:1 | 2,845 x 508 um | 3,206 x 2,151 um, 1.49:1 (open) | 008 |
+| Utilization 52% at placement | 51.5% (own script) | | CI on 8d7eb1b, same placement |
+| Channels between partitions at most 30 um | | 28.56 um | own check, 008 |
+| Static drop within 1.5% per level | 0.08% | 0.74%, fed only at the ends of the TopMetal1 straps | 008 |
+| Only approved cells | audit passes | audit passes | own check, 008 |
+| Hold buffers under 10% of cell area | 3.86% | 5.04% | own check, 008 |
+| Scan: 20 chains, shift through every chain | 4 of 4 | 20 of 20 | own check, 008 |
+| Four-state reset: no control output unknown | | 14 of 14 known, RTL and netlist | own check, 008 |
+| Clock-tree slew at most 0.150 ns at every pin and corner (the project's limit) | 0.131 ns (slow) | 0.136 ns (slow) | own check, 008 |
+| DRC and LVS | clean | clean | 008 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | 008 |
+| Power on the sustained workload | 36.2 mW | 155.0 mW in all | 008 |
 
-
-Figures come from the runs named in the table, on commit b0a8582 (run 004 was made with the bench as it stood while the last checks of that commit were being added; CI on the commit after it passed the partition's bench and mutant checks again). The runs and their records are
+Figures come from run 008, a whole `make signoff` from a clean checkout of commit 302685b,
+whose sign-off figures are those recorded in `runs/signoff.csv`. The runs and their records are
 in `runs/`; open items with their figures are in `signoff/pending`.
 
-Both levels pass sign-off: `signoff run` gave SIGNOFF PASS for `slc_partition` (run 004) and for
-`crinum_slc` (run 005), and the project's own scan, reset, hold-buffer, channel, audit and flat
-timing checks pass on the same layouts. The design is not yet signed off as a whole, because
-these items stay open, each with its figure in `signoff/pending`: the clock-tree slew against
-the project's own limit of 0.150 ns at every pin and corner (0.320 ns at the partition's
-coefficient SRAM clock pin), the partition's 19,004 cells against 18,000 and the top's aspect
-ratio of 1.49:1. The top's static drop is measured with the supply straps fed only at their
-ends on the die's edges, the least feed that the chip's grid can give (0.75% on VDD, section
-Layers and power of the integration notes). `make signoff` has not yet been run whole from a clean checkout; runs 004 and 005 were
-made stage by stage from the same committed scripts. The RTL is frozen at commit c202c67.
+Both levels pass sign-off (SIGNOFF PASS for `slc_partition` and for `crinum_slc`, the `levels`
+check included), and every own check passes on the same layouts. Three items stay open, each
+with its figure in `signoff/pending`: the partition's 19,004 cells against 18,000 (18,218
+without the buffers that synthesis adds for fanout), the top's aspect ratio of 1.49:1, and the
+locked cell limits, which are twice the specification's. The top's static drop is measured with
+the supply straps fed only at their ends on the die's edges, the least feed that the chip's
+grid can give (section Layers and power of the integration notes). The RTL is frozen at commit
+c202c67.
 
 ## Using the repository
 
@@ -68,7 +66,7 @@ constraint checks on both levels.
 | `make synth` | synthesis of both levels into `build/synth/` |
 | `make partition-views` | the partition from floorplan to routing, GDS and timing views |
 | `make top-final` | the top from floorplan to routing and GDS, with the partition's views |
-| `make checks` | the project's own checks on the final layouts (scan shift, four-state reset, hold buffers, clocks, channels, flat timing) |
+| `make checks` | the project's own checks on the final layouts (scan shift, four-state reset, hold buffers, clocks, channels, flat timing, feed points, cell audit) |
 | `make check-bad` | each own check on its deliberate bad input, which must fail |
 | `make signoff` | every level from a clean build to GDS, then sign-off and the own checks |
 
