@@ -6,6 +6,14 @@ levels through floorplan, grid, placement, scan, clock trees, routing, the repai
 wires, GDS and hand-off views, then sign-off of the partition and of the top, then
 ``make checks check-bad``. It ended with exit 0 after 50 minutes 48 seconds on this machine.
 
+.. image:: 008-clean-signoff-pass.png
+
+.. image:: 008-partition-routed.png
+
+The routed top, and the routed partition (2,845 x 508 um) with its weight SRAM at the west end,
+the two covariance SRAMs facing each other across the middle band and the coefficient SRAM at
+the east end.
+
 Lines of the run::
 
     SIGNOFF PASS slc_partition: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
