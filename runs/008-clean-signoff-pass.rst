@@ -54,4 +54,7 @@ partition pin drivers to the registers that it sees, and the flat timing above i
 difference. The top's registers spread over 0.41 ns at the slow corner, the east column's
 earliest, against 0.15 ns in run 005; sign-off's port skew passes with it. The hold repair on
 extracted wires raised the hold buffers from 3.2% and 1.6% to 3.86% and 5.04%. Metal density
-was not checked, and the strict antenna deck was not run on this layout.
+was not checked.
+
+The strict antenna deck of run 006 ran on this top GDS, partitions included, in 20 minutes and
+reported no item. As there, it was not tried on a layout with a known antenna fault.
