@@ -25,7 +25,8 @@ set_propagated_clock [all_clocks]
 
 # Extracted wires at both corners. Global-route estimates missed long nets by up to three
 # times their capacitance, which cost the partition 0.78 ns and the top 0.87 ns once routed.
-source [file join [file dirname [info script]] partition parasitics.tcl]
+set scripts [file dirname [info script]]
+source [file join $scripts partition parasitics.tcl]
 load_parasitics route {slow fast} $::env(RESULTS_DIR)/eco
 puts "eco: extracted, before repair"
 report_worst_slack -max -digits 3
@@ -36,7 +37,6 @@ report_worst_slack -min -digits 3
 # came out 0.05 ns early to 0.11 ns late against its placement estimate, so the root pads take
 # the size that lands the mean nearest, on extracted wires. A pad moves every register alike,
 # so one register stands for the mean.
-set scripts [file dirname [info script]]
 source [file join $scripts partition clock.tcl]
 if {$::env(CLOCK_TARGET) ne ""} {
   set target $::env(CLOCK_TARGET)

@@ -56,9 +56,9 @@ proc clock_loads {net} {
   return $loads
 }
 
-# Nets that carry the free-running clock: the port's net and every net behind plain buffers
-# from it, never one behind a clock gate
-proc clock_free_nets {port} {
+# Nets of a clock's tree: the port's net and every net behind the cells that match, by
+# default buffers and clock gates
+proc clock_tree_nets {port {cells {^sg13g2_(buf_|s?lgcp_)}}} {
   set root [[[ord::get_db_block] findBTerm $port] getNet]
   set nets [list $root]
   set queue [list $root]
@@ -66,18 +66,24 @@ proc clock_free_nets {port} {
     set net [lindex $queue 0]
     set queue [lrange $queue 1 end]
     foreach iterm [clock_loads $net] {
-      set inst [$iterm getInst]
-      if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || ![regexp $cells [$master getName]]} {
         continue
       }
-      set out [[$inst findITerm X] getNet]
-      if {$out ne "NULL" && $out ni $nets} {
-        lappend nets $out
-        lappend queue $out
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [$output getNet] ni $nets} {
+          lappend nets [$output getNet]
+          lappend queue [$output getNet]
+        }
       }
     }
   }
   return $nets
+}
+
+# Nets that carry the free-running clock, behind plain buffers only, never behind a clock gate
+proc clock_free_nets {port} {
+  return [clock_tree_nets $port {^sg13g2_buf_}]
 }
 
 # A buffer between a net and some of its loads, placed at x y (um). Its output net must not
@@ -129,45 +135,22 @@ proc sram_tap_drop {tap} {
   }
 }
 
-# Worst slew at the tap's buffer inputs and at the SRAM pins
-proc sram_tap_slew {tap pins} {
+# Worst slew, the worse of rise and fall, at some odb pins
+proc clock_worst_slew {iterms} {
   set worst 0.0
-  foreach iterm [concat [lmap inst $tap {$inst findITerm A}] $pins] {
+  foreach iterm $iterms {
     set worst [expr {max($worst, [get_property [sta::db_to_sta_pin $iterm] slew_max])}]
   }
   return $worst
 }
 
-# Nets of a clock's tree, behind buffers and clock gates alike
-proc clock_tree_nets {port} {
-  set root [[[ord::get_db_block] findBTerm $port] getNet]
-  set nets [list $root]
-  set queue [list $root]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach iterm [clock_loads $net] {
-      set master [[$iterm getInst] getMaster]
-      if {[$master isBlock] || ![regexp {^sg13g2_(buf_|s?lgcp_)} [$master getName]]} {
-        continue
-      }
-      foreach output [[$iterm getInst] getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [$output getNet] ni $nets} {
-          lappend nets [$output getNet]
-          lappend queue [$output getNet]
-        }
-      }
-    }
-  }
-  return $nets
+# Worst slew at the tap's buffer inputs and at the SRAM pins
+proc sram_tap_slew {tap pins} {
+  return [clock_worst_slew [concat [lmap inst $tap {$inst findITerm A}] $pins]]
 }
 
 proc clock_worst_load_slew {net} {
-  set worst 0.0
-  foreach iterm [clock_loads $net] {
-    set worst [expr {max($worst, [get_property [sta::db_to_sta_pin $iterm] slew_max])}]
-  }
-  return $worst
+  return [clock_worst_slew [clock_loads $net]]
 }
 
 # A buffer beside a clock gate, to drive the gate's long wire. Of the sizes that meet the slew
