@@ -22,7 +22,7 @@ The routed top level, 3,206 x 2,151 um: the west column with the solver and regi
 | Both modes (`func`, `shift`) at every corner | met | met | 008 |
 | Flat timing across the hierarchy, setup slow / hold fast | | +0.827 / +0.100 ns | own check, 008 |
 | Cells: 18,000 a partition, 14,000 top | 19,004 (open) | 13,707 | 008 |
-| MAC columns 2 to 4 | 2 | | 001 |
+| MAC columns 2 to 4 | 2 | | 001 (choice), 008 |
 | Throughput: a channel-sample every 96/C cycles | | 48 cycles at C = 2 | 008 (bench) |
 | Latency at most 176 + 384/C - 96 = 272 cycles | | 251 cycles, fixed | 008 (bench) |
 | Solver within one integration (98,304 cycles at C = 2) | | 26,048 cycles | 008 (bench) |
