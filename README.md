@@ -40,7 +40,9 @@ The routed top level, 3,206 x 2,151 um: the west column with the solver and regi
 | Power on the sustained workload | 36.2 mW | 155.0 mW in all | 008 |
 
 Figures come from run 008, a whole `make signoff` from a clean checkout of commit 302685b,
-whose sign-off figures are those recorded in `runs/signoff.csv`. The runs and their records are
+whose sign-off figures are those recorded in `runs/signoff.csv`. The later commits change no
+layout: after the clean-up of the clock procedures (7bcb8d6) both levels were routed again
+from run 008's placement and gave the same DEFs. The runs and their records are
 in `runs/`; open items with their figures are in `signoff/pending`.
 
 Both levels pass sign-off (SIGNOFF PASS for `slc_partition` and for `crinum_slc`, the `levels`
