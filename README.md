@@ -41,8 +41,9 @@ The routed top level, 3,206 x 2,151 um: the west column with the solver and regi
 
 Figures come from run 008, a whole `make signoff` from a clean checkout of commit 302685b,
 whose sign-off figures are those recorded in `runs/signoff.csv`. The later commits change no
-layout: after the clean-up of the clock procedures (7bcb8d6) both levels were routed again
-from run 008's placement and gave the same DEFs. The runs and their records are
+layout: after the clean-up of the clock procedures (7bcb8d6) the partition was taken again
+from run 008's placement to its final DEF, and the top's last stage was run again on run 008's
+routed top, and both gave the same DEFs as run 008. The runs and their records are
 in `runs/`; open items with their figures are in `signoff/pending`.
 
 Both levels pass sign-off (SIGNOFF PASS for `slc_partition` and for `crinum_slc`, the `levels`
