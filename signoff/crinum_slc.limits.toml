@@ -85,3 +85,9 @@ max = 80
 figure = "columns_times_solver_cycles"
 value = "bench_solver_cycles * bench_mac_columns"
 max = 196608
+
+# Outline: four partitions at 52% utilization, the west and east columns and channels of at
+# most 30 um, drawn near 1.4:1 (about 6,905,000 um2), with row and site rounding
+[[goal]]
+figure = "die_area_um2"
+max = 7000000

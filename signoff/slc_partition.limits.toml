@@ -24,3 +24,9 @@ ir_drop_pct = 1.5
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+# Outline: the die that 52% utilization outside the SRAMs and their halos gives, with row and
+# site rounding (1,446,050 um2 as built at RTL freeze)
+[[goal]]
+figure = "die_area_um2"
+max = 1470000
