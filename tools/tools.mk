@@ -17,7 +17,7 @@ export CTS_TOOL_ARGS
 # PARTITION_LIBS names the partition's Liberty view once it exists; until then the top sees it as a black box
 PARTITION_LIBS ?=
 
-.PHONY: synth-partition synth-top synth eqcheck-partition
+.PHONY: synth-partition synth-top synth equivalence-partition tools-present
 
 synth: synth-partition synth-top
 
@@ -66,8 +66,12 @@ $(SYNTH_DIR)/$(VARIANT)crinum_slc/synth.v: $(SYNTH_DIR)/$(VARIANT)crinum_slc.sou
 # folder with its inputs one level below, libraries copied beside them
 EQUIV_DIR = $(realpath $(SYNTH_DIR))/$(VARIANT)slc_partition
 
-eqcheck-partition: $(SYNTH_DIR)/$(VARIANT)slc_partition/synth.v
+equivalence-partition: $(SYNTH_DIR)/$(VARIANT)slc_partition/synth.v
 	cp $(LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(EQUIV_DIR)/eq/cells.lib
 	cp $(word 1,$(SRAM_LIBS)) $(EQUIV_DIR)/eq/sram_single_port.lib
 	cp $(word 2,$(SRAM_LIBS)) $(EQUIV_DIR)/eq/sram_two_port.lib
 	cd $(EQUIV_DIR) && $(EQUIV) --config $(CURDIR)/tools/eqcheck_partition.yaml
+
+# Every command that the flow, the checks and CI call, as the machine image provides them
+tools-present:
+	command -v signoff gatesyn laypnr eqcheck poppy verilator openroad klayout
