@@ -11,6 +11,5 @@ SG13G2 with the yield-approved cell list at 117.6 MHz.
    interface
    solver
    budgets
-   study_cancellation
    design_review
    integration

@@ -169,9 +169,44 @@ In plain numbers the output is (1250 - 625, -200 - 0) / 16 = (39.06, -12.5), and
 up to -12. The output beat is ``0xF427`` (imaginary byte high). A beam register of +32767 gives a
 covariance input of (32767 + 8) >> 4 = 2048, which saturates to 2047 and sets ``CLIPPED``.
 
-The reference model follows these rules bit for bit, the solver included. On a scene with one
-interferer 40 dB above the noise it cancels 47.3 dB, within 0.1 dB of a double-precision chain,
-as reported in :doc:`study_cancellation`.
+The reference model follows these rules bit for bit, the solver included.
+
+The accumulators and the canceller sum are exact, so precision is lost only in the beam register,
+the covariance input, the solver's own steps, the coefficient and the output. Their widths are
+set so that this loss stays well below the error that the block cannot avoid, which comes from
+estimating each channel's covariance from 64 samples. The reference model's precision check
+(``model/precision_check.py``, about 5 s) shows this on one scene, run through the bit-exact model
+and through the same chain in double precision with the same 8-bit elements and weights. A line
+of 32 elements at half-wavelength spacing carries complex noise of 1 LSB² on each element and one
+interferer 40 dB above it at u = sin(angle) = 0.40625, on a sidelobe of every beam. The science
+beams point at u = -0.25 to 0.1875 in steps of 0.0625 and the auxiliary beams at u = ±0.5 and
+±0.75, with steering-vector weights of amplitude 127, and the settings are ``BEAM_SHIFT`` = 3,
+``COEF_SHIFT`` = 0, ``OUT_SHIFT`` = 4 and ``SOLVE.FLOOR`` = 1. The interference is the part of
+each science beam that is coherent with the interferer, in dB above the beam noise, averaged over
+32 channels and 8 beams in integrations 2 to 5 of six (seed 1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Chain
+     - Before (dB)
+     - After (dB)
+     - Cancelled (dB)
+   * - Fixed point, as built
+     - 30.4
+     - -17.0
+     - 47.3
+   * - Double precision
+     - 30.4
+     - -17.0
+     - 47.4
+
+Both chains stop at the same residual, so it is set by the 64-sample estimate and not by the word
+widths. The fixed-point coefficients differ from the double-precision ones by an amount that would
+leave interference 35.9 dB below the beam noise, about 19 dB under the residual, and their largest
+part (0.430) uses about a tenth of the ±4 range that ``COEF_SHIFT`` = 0 gives. ``SINGULAR`` and
+``SATURATED`` stay clear. The outputs clip only in integrations 0 and 1, which are not cancelled.
 
 Pipeline and latency
 --------------------

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Cancellation of one interferer 40 dB above the noise: fixed-point chain against double precision."""
+"""Precision check of the reference model: one interferer 40 dB above the noise, cancelled by the
+bit-exact model and by the same chain in double precision."""
 
 import argparse
 import os

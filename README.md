@@ -84,7 +84,7 @@ equivalence tools, and the commands that call them, are described in `tools/READ
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level testbench; `tb/unit/` unit benches |
-| `model/` | bit-exact reference model, solver model, cancellation study |
+| `model/` | bit-exact reference model, solver model, precision check |
 | `tests/cases/` | scenes and vectors written by the project's generators, and deliberate bad inputs |
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, grid, placement, clock tree, routing and view stages, and make rules |
