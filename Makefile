@@ -6,6 +6,7 @@ include flow/synth.mk
 include tools/tools.mk
 include flow/pnr.mk
 include flow/checks.mk
+include flow/handoff.mk
 
 .PHONY: help model-test lib
 
@@ -14,6 +15,7 @@ help:
 	@echo "make synth         synthesis of both levels"
 	@echo "make partition-place top-place   floorplan, grid and placement"
 	@echo "make signoff       every level from a clean build to GDS, then sign-off and the project's own checks"
+	@echo "make handoff       GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff; check-views checks them"
 
 model-test:
 	$(PYTHON) model/test_model.py
@@ -30,7 +32,7 @@ ci:
 
 # Every level from the committed files to GDS and views, then sign-off and the own checks
 .PHONY: signoff
-signoff: partition-views partition-final top-views top-final
+signoff: partition-views partition-final top-views top-final handoff
 	signoff run signoff/slc_partition.toml --out build/signoff/slc_partition
 	signoff run signoff/crinum_slc.toml --out build/signoff/crinum_slc
 	$(MAKE) checks check-bad

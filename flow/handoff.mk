@@ -1,0 +1,133 @@
+# Hand-off set of both levels from the routed databases, and the checks of its views; included
+# after flow/checks.mk
+
+HANDOFF_DIR := build/handoff
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func shift
+HANDOFF_LEVELS := slc_partition crinum_slc
+HANDOFF_PARTITIONS := u_partition0 u_partition1 u_partition2 u_partition3
+
+# GDS, abstract, routed netlist, Liberty and SPEF at each corner, SDC of each mode: $(1) level
+handoff_set = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v \
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+
+.PHONY: handoff check-views check-liberty-views check-lef-views check-views-bad check-views-bad-liberty \
+  check-views-bad-lef
+
+handoff: $(HANDOFF_DIR)/SHA256SUMS
+
+$(HANDOFF_DIR)/SHA256SUMS: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_set,$(level)))
+	@cd $(HANDOFF_DIR) && sha256sum $(patsubst $(HANDOFF_DIR)/%,%,$^) > SHA256SUMS
+	@ls -l $^ $@
+
+# The views come from the flow's own rules. Each timing view is written in a session of its
+# corner alone, from the functional constraints without driving cells, and that session also
+# extracts the routed layout and leaves the corner's SPEF beside the view.
+$(HANDOFF_DIR)/slc_partition/slc_partition.%: $(VIEW_DIR)/slc_partition.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/slc_partition/slc_partition_%.lib: $(VIEW_DIR)/slc_partition_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/slc_partition/slc_partition_%.spef: $(VIEW_DIR)/slc_partition_%.lib
+	@mkdir -p $(@D)
+	cp $(VIEW_DIR)/slc_partition_$*.spef $@
+
+$(HANDOFF_DIR)/slc_partition/slc_partition_%.sdc: constraints/slc_partition_%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/crinum_slc/crinum_slc.%: $(TOP_VIEW_DIR)/crinum_slc.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/crinum_slc/crinum_slc_%.lib: $(TOP_VIEW_DIR)/crinum_slc_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/crinum_slc/crinum_slc_%.spef: $(TOP_VIEW_DIR)/crinum_slc_%.lib
+	@mkdir -p $(@D)
+	cp $(TOP_VIEW_DIR)/crinum_slc_$*.spef $@
+
+$(HANDOFF_DIR)/crinum_slc/crinum_slc_%.sdc: constraints/crinum_slc_%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Liberty views against the routed netlists with their parasitics, at each level and corner, in
+# the functional mode. At the breakpoints (no driving cell, no load) a view agrees with its layout
+# exactly wherever the path stays inside the level. In the top's view a path through a partition
+# is timed through the partition's view, whose tables are interpolated at the slews and loads of
+# the top's wires (up to 22 ps off at the slow corner in run 008). With the mode's driving cells
+# and loads the top's tables are interpolated too, and every pin is one lumped capacitance where
+# the layout has a wire, which moves the arcs by up to 15 ps at the slow corner.
+VIEW_CHECK_DIR := $(CHECK_DIR)/views
+VIEW_CHECK_CORNERS ?= $(HANDOFF_CORNERS)
+VIEW_TOLERANCE_NS := breakpoints 0.03 constrained 0.05
+
+# $(1) level, $(2) corner, $(3) side (layout or view), $(4) view, $(5) folder for the view's side
+liberty_check = SIDE=$(3) CORNER=$(2) TOP=$(1) WORK=$(or $(5),$(VIEW_CHECK_DIR)/$(1)) \
+  MODE_SDC=$(HANDOFF_DIR)/$(1)/$(1)_func.sdc CORNER_LIBS="$(call corner_libs,$(2))" \
+  NETLISTS="$(HANDOFF_DIR)/$(1)/$(1).v $(if $(filter crinum_slc,$(1)),$(HANDOFF_DIR)/slc_partition/slc_partition.v)" \
+  TOP_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(2).spef PARTITION_SPEF=$(HANDOFF_DIR)/slc_partition/slc_partition_$(2).spef \
+  PARTITION_INSTANCES="$(if $(filter crinum_slc,$(1)),$(HANDOFF_PARTITIONS))" \
+  VIEW_LIB=$(or $(4),$(HANDOFF_DIR)/$(1)/$(1)_$(2).lib) LAYOUT_TABLE=$(VIEW_CHECK_DIR)/$(1)/$(2)_layout.tsv \
+  TOLERANCE_NS="$(VIEW_TOLERANCE_NS)" $(PNR_PIN) $(CHECK_LAYOUT) scripts/check_liberty_views.tcl
+
+LAYOUT_TABLES := $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(VIEW_CHECK_CORNERS),$(VIEW_CHECK_DIR)/$(level)/$(corner)_layout.tsv))
+
+$(VIEW_CHECK_DIR)/slc_partition/%_layout.tsv: $(HANDOFF_DIR)/slc_partition/slc_partition.v \
+  $(HANDOFF_DIR)/slc_partition/slc_partition_%.spef $(HANDOFF_DIR)/slc_partition/slc_partition_func.sdc \
+  scripts/check_liberty_views.tcl
+	@mkdir -p $(@D)
+	$(call liberty_check,slc_partition,$*,layout) > $(@D)/$*_layout.log 2>&1 || (tail -20 $(@D)/$*_layout.log; exit 1)
+
+$(VIEW_CHECK_DIR)/crinum_slc/%_layout.tsv: $(HANDOFF_DIR)/crinum_slc/crinum_slc.v $(HANDOFF_DIR)/slc_partition/slc_partition.v \
+  $(HANDOFF_DIR)/crinum_slc/crinum_slc_%.spef $(HANDOFF_DIR)/slc_partition/slc_partition_%.spef \
+  $(HANDOFF_DIR)/crinum_slc/crinum_slc_func.sdc scripts/check_liberty_views.tcl
+	@mkdir -p $(@D)
+	$(call liberty_check,crinum_slc,$*,layout) > $(@D)/$*_layout.log 2>&1 || (tail -20 $(@D)/$*_layout.log; exit 1)
+
+# Each arc that is off shows in the view's log; the summary has every view's spread and verdict
+VIEW_LOGS := $(LAYOUT_TABLES:_layout.tsv=_view.log)
+
+check-liberty-views: $(LAYOUT_TABLES) \
+  $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(VIEW_CHECK_CORNERS),$(HANDOFF_DIR)/$(level)/$(level)_$(corner).lib))
+	@status=0; \
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(VIEW_CHECK_CORNERS),\
+	  $(call liberty_check,$(level),$(corner),view) > $(VIEW_CHECK_DIR)/$(level)/$(corner)_view.log 2>&1 || status=1;)) \
+	grep -h '^check_liberty_views\|^PASS\|^FAIL' $(VIEW_LOGS) | grep -v '^FAIL check_liberty_views: [a-z]* .* ns off$$'; \
+	exit $$status
+
+# Abstracts against the routed DEF of their level
+check-lef-views: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/$(level).lef) \
+  $(PARTITION_DIR)/final.odb $(TOP_DIR)/final.odb
+	@status=0; \
+	$(foreach level,$(HANDOFF_LEVELS),\
+	  $(PYTHON) scripts/check_lef_view.py --lef $(HANDOFF_DIR)/$(level)/$(level).lef --def $(PNR_DIR)/$(level)/final.def \
+	    --tech-lef $(TECH_LEF) || status=1;) \
+	exit $$status
+
+check-views: check-liberty-views check-lef-views
+
+# Each view check on its deliberate bad input must fail, with the lines that name the faults
+check-views-bad: check-views-bad-liberty check-views-bad-lef
+	@echo "check-views-bad: both view checks failed on their bad inputs"
+
+$(BAD_DIR)/skewed_crinum_slc_slow.lib: $(HANDOFF_DIR)/crinum_slc/crinum_slc_slow.lib tests/cases/checks/skewed_liberty_view.py
+	@mkdir -p $(@D)
+	$(PYTHON) tests/cases/checks/skewed_liberty_view.py $< $@
+
+check-views-bad-liberty: $(BAD_DIR)/skewed_crinum_slc_slow.lib $(VIEW_CHECK_DIR)/crinum_slc/slow_layout.tsv
+	$(call expect_failure,liberty_views,$(call liberty_check,crinum_slc,slow,view,$<,$(BAD_DIR)/liberty_views),FAIL check_liberty_views: [a-z]* out_data)
+	@grep -q 'in_valid setup .* the view has no arc' $(BAD_DIR)/liberty_views.log || { echo "liberty_views: the lost setup arc went unseen"; exit 1; }
+
+$(BAD_DIR)/shifted_slc_partition.lef: $(HANDOFF_DIR)/slc_partition/slc_partition.lef tests/cases/checks/shifted_lef_pin.py
+	@mkdir -p $(@D)
+	$(PYTHON) tests/cases/checks/shifted_lef_pin.py $< $@
+
+check-views-bad-lef: $(BAD_DIR)/shifted_slc_partition.lef $(PARTITION_DIR)/final.odb
+	$(call expect_failure,lef_view,$(PYTHON) scripts/check_lef_view.py --lef $< --def $(PARTITION_DIR)/final.def \
+	  --tech-lef $(TECH_LEF),FAIL check_lef_view: pin beam_data\[0\])
+	@grep -q 'Metal2 has .* routed shapes under no obstruction' $(BAD_DIR)/lef_view.log || { echo "lef_view: the missing Metal2 obstruction went unseen"; exit 1; }
