@@ -33,50 +33,7 @@ report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3
 
-# The partition's tree to its fixed insertion, which the top is balanced to. The routed tree
-# came out 0.05 ns early to 0.11 ns late against its placement estimate, so the root pads take
-# the size that lands the mean nearest, on extracted wires. A pad moves every register alike,
-# so one register stands for the mean.
 source [file join $scripts partition clock.tcl]
-if {$::env(CLOCK_TARGET) ne ""} {
-  set target $::env(CLOCK_TARGET)
-  set mean [clock_mean_arrival clk slow]
-  set probe [lindex [clock_register_pins clk] 0]
-  set pads {}
-  foreach inst [$block getInsts] {
-    if {[string match clock_pad_* [$inst getName]]} {
-      lappend pads [$inst getName]
-    }
-  }
-  foreach name [lsort -dictionary $pads] {
-    set pad [$block findInst $name]
-    if {abs($mean - $target) <= $::env(CLOCK_INSERTION_TOLERANCE)} {
-      break
-    }
-    set original [$pad getMaster]
-    set start [clock_arrival $probe slow]
-    set best [list $original $mean]
-    $pad setDoNotTouch 0
-    foreach master $::env(CTS_PAD_BUFS) {
-      $pad swapMaster [[ord::get_db] findMaster $master]
-      set trial [expr {$mean + [clock_arrival $probe slow] - $start}]
-      if {abs($trial - $target) < abs([lindex $best 1] - $target)} {
-        set best [list [$pad getMaster] $trial]
-      }
-    }
-    $pad swapMaster [lindex $best 0]
-    $pad setDoNotTouch 1
-    set mean [lindex $best 1]
-    puts [format "eco: %s %s to %s, mean insertion %.3f ns" [$pad getName] [$original getName] \
-      [[lindex $best 0] getName] $mean]
-  }
-  puts [format "eco: clock mean insertion %.3f ns at the slow corner, %.3f ns wanted" $mean $target]
-}
-
-# Clock nets still near the slew limit on extracted wires get a larger driver
-foreach port $::env(CLOCK_PORTS) {
-  clock_slew_repair $port $::env(ECO_CLOCK_SLEW_AIM) $::env(CTS_BUF_LIST) 1
-}
 
 # Each signal net's pins and their places, to find the nets that the repair touches
 proc net_pins {} {
@@ -98,6 +55,18 @@ proc net_pins {} {
 remove_fillers
 set before [net_pins]
 global_route -start_incremental
+
+# Clock nets still near the slew limit get a larger driver, then the top's registers are
+# brought onto the partitions' own, with the tighter slew aim of the tree stage, since the
+# nets are routed again after it
+foreach port $::env(CLOCK_PORTS) {
+  clock_slew_repair $port $::env(ECO_CLOCK_SLEW_AIM) $::env(CTS_BUF_LIST) 1
+}
+if {$::env(CLOCK_BALANCE) ne ""} {
+  source [file join $scripts top clock.tcl]
+  top_clock_balance clk $::env(CLOCK_BALANCE) $::env(CTS_PAD_BUFS) $::env(CLOCK_SLEW_AIM)
+}
+
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)

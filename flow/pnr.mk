@@ -35,6 +35,16 @@ export PLACE_SITE := CoreSite
 export CORE_UTILIZATION := 52
 export MACRO_PLACE_HALO := 10 10
 export COVARIANCE_BAND := 125
+
+# The top's outline, which sets the partition's height: columns, gaps and margins in um or in
+# sites and rows, and the aspect wanted, long side west-east
+export TOP_ASPECT := 1.40
+export TOP_WEST_COLUMN := 270
+export TOP_EAST_COLUMN := 40
+export TOP_GAP := 10
+export TOP_CHANNEL := 30
+export TOP_MARGIN_SITES := 32
+export TOP_MARGIN_ROWS := 4
 export IO_PLACER_H := Metal3 Metal5
 export IO_PLACER_V := Metal2 Metal4
 export NUM_CORES := $(PNR_THREADS)
@@ -46,16 +56,12 @@ export MAX_ROUTING_LAYER := Metal5
 export SCAN_CHAINS := 4
 export OCV_DERATE := 0.05
 
-# Clock tree. The top delays its own flops by PARTITION_CLOCK_INSERTION, the mean insertion
-# at the partition's flops at the slow corner once routed and extracted. The tree is padded to
-# it on the placement estimate, less CLOCK_ROUTE_ALLOWANCE, and the route's ECO stage sizes the
-# pads again on extracted wires; the routed tree came out 0.05 ns early to 0.11 ns late against
-# the estimate. Buffers are spaced at most 700 um apart: at 1.5 mm the trunk's long wires reached
-# a slew of 0.21 ns at the slow corner, and at 100 um the tree had 26 levels and 3.2 ns. Tree
-# nets are then repaired to CLOCK_SLEW_AIM on the estimate, whose clock wires are set to the
-# extracted ones, and once more to ECO_CLOCK_SLEW_AIM on extracted wires after routing.
-export PARTITION_CLOCK_INSERTION := 1.90
-export CLOCK_ROUTE_ALLOWANCE := 0.0
+# Clock tree. Buffers are spaced at most 700 um apart: at 1.5 mm the trunk's long wires
+# reached a slew of 0.21 ns at the slow corner, and at 100 um the tree had 26 levels and
+# 3.2 ns. Tree nets are then repaired to CLOCK_SLEW_AIM on the estimate, whose clock wires are
+# set to the extracted ones, and once more to ECO_CLOCK_SLEW_AIM on extracted wires after
+# routing. The partition's timing views carry the routed tree's mean insertion at each
+# corner, to which the top balances its own registers.
 export CLOCK_INSERTION_TOLERANCE := 0.02
 export SRAM_CLOCK_LEAD := 0.40
 export SRAM_TAP_REACH := 1000
@@ -120,7 +126,7 @@ endef
 
 .PHONY: partition-floorplan partition-pdn partition-place partition-abstract partition-picture \
   partition-cts partition-groute partition-route partition-final partition-views \
-  check-floorplan check-floorplan-bad
+  check-floorplan check-floorplan-top check-floorplan-bad
 
 # Run-time copy of the platform's parasitics settings, with the layer capacitances fitted to
 # extraction after them
@@ -138,7 +144,7 @@ partition-route: $(PARTITION_DIR)/final.odb $(PARTITION_DIR)/reports/final_slow.
 partition-abstract: $(PARTITION_DIR)/slc_partition.lef $(PARTITION_DIR)/slc_partition_slow.lib
 partition-picture: $(PNR_DIR)/slc_partition_place.png
 
-$(PARTITION_DIR)/floorplan.odb: flow/partition/floorplan.tcl flow/partition/scan.tcl $(PARTITION_NETLIST) $(PARTITION_SDC)
+$(PARTITION_DIR)/floorplan.odb: flow/partition/floorplan.tcl flow/top/outline.tcl flow/partition/scan.tcl $(PARTITION_NETLIST) $(PARTITION_SDC)
 	$(call run_stage,partition,slc_partition,floorplan,$(PARTITION_NETLIST),$(PARTITION_SDC))
 
 $(PARTITION_DIR)/pdn.odb: $(PARTITION_DIR)/floorplan.odb flow/partition/pdn.tcl
@@ -159,7 +165,7 @@ $(PARTITION_DIR)/route.odb: $(PARTITION_DIR)/groute.odb flow/partition/route.tcl
 $(PARTITION_DIR)/final.odb: $(PARTITION_DIR)/route.odb flow/eco.tcl flow/partition/parasitics.tcl flow/partition/clock.tcl
 	@mkdir -p $(PARTITION_DIR)/logs
 	DESIGN_NAME=slc_partition RESULTS_DIR=$(PARTITION_DIR) REPORTS_DIR=$(PARTITION_DIR)/reports \
-	SDC_FILE=$(PARTITION_SDC) PARTITION_LIBS= PARTITION_FAST_LIBS= CLOCK_TARGET=$(PARTITION_CLOCK_INSERTION) CLOCK_PORTS=clk \
+	SDC_FILE=$(PARTITION_SDC) PARTITION_LIBS= PARTITION_FAST_LIBS= CLOCK_BALANCE= CLOCK_PORTS=clk \
 	$(PNR_PIN) $(PNR) -threads $(PNR_THREADS) -log $(PARTITION_DIR)/logs/eco.log flow/eco.tcl
 
 # Timing of a stage, one corner a session
@@ -195,6 +201,7 @@ $(PARTITION_DIR)/slc_partition_slow.lib: $(PARTITION_DIR)/place.odb $(PARTITION_
 # Hand-off views of the routed partition
 VIEW_DIR := $(PARTITION_DIR)/views
 partition-views: $(VIEW_DIR)/slc_partition.lef $(foreach corner,slow typ fast,$(VIEW_DIR)/slc_partition_$(corner).lib) \
+  $(foreach corner,slow typ fast,$(VIEW_DIR)/slc_partition_$(corner).insertion) \
   $(VIEW_DIR)/slc_partition.v $(VIEW_DIR)/slc_partition.gds
 
 $(VIEW_DIR)/slc_partition.lef: $(PARTITION_DIR)/final.odb flow/partition/abstract.tcl
@@ -203,6 +210,10 @@ $(VIEW_DIR)/slc_partition.lef: $(PARTITION_DIR)/final.odb flow/partition/abstrac
 $(VIEW_DIR)/slc_partition_%.lib: $(PARTITION_DIR)/final.odb $(VIEW_DIR)/slc_partition.sdc \
   flow/partition/timing_model.tcl flow/partition/parasitics.tcl
 	$(call partition_view,final,$(VIEW_DIR),$*)
+
+# The mean insertion comes with each corner's timing view
+$(VIEW_DIR)/slc_partition_%.insertion: $(VIEW_DIR)/slc_partition_%.lib
+	@test -f $@
 
 $(VIEW_DIR)/slc_partition.v: $(PARTITION_DIR)/final.odb
 	@mkdir -p $(@D)
@@ -229,7 +240,8 @@ $(PNR_DIR)/slc_partition_%.png: $(PARTITION_DIR)/%.odb flow/partition/picture.tc
 
 # Top stages, on the routed partition's hand-off views. The top routes up to TopMetal1 and
 # keeps Metal2 and Metal3 emptier in global route, as the partition does.
-TOP_VIEWS := $(VIEW_DIR)/slc_partition.lef $(foreach corner,slow fast,$(VIEW_DIR)/slc_partition_$(corner).lib)
+TOP_VIEWS := $(VIEW_DIR)/slc_partition.lef $(foreach corner,slow fast,$(VIEW_DIR)/slc_partition_$(corner).lib) \
+  $(VIEW_DIR)/slc_partition_slow.insertion
 TOP_MAX_ROUTING_LAYER := TopMetal1
 TOP_GRT_LAYER_ADJUSTMENTS := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15
 
@@ -241,11 +253,16 @@ TOP_PLACE_DENSITY := 0.75
 # placement estimate, mostly on the long wires to the east column
 TOP_CLOCK_ROUTE_ALLOWANCE := 0.10
 
-# The top's tree stays as the tree builder makes it with buffers up to 1.5 mm apart, and only
-# the route's ECO stage enlarges drivers on extracted wires. With buffers 700 um apart and the
-# partition's repair on the estimate, a routed top still reached 0.167 ns, and its registers
-# spread over 0.52 ns (run 007).
+# The top's tree has buffers up to 1.5 mm apart, and its nets are repaired on the estimate as
+# the partition's are, to a lower slew: the top's long trunk nets came out up to 0.045 ns
+# slower once extracted. With buffers 700 um apart a routed top reached 0.167 ns and its
+# registers spread over 0.52 ns (run 007); the route's ECO stage now sizes the branches onto
+# the partitions' insertion on extracted wires.
 TOP_CTS_BUF_DISTANCE := 1500
+TOP_CLOCK_SLEW_AIM := 0.12
+
+# The routed partition's mean insertion at the slow corner, from its timing view
+PARTITION_INSERTION := $(VIEW_DIR)/slc_partition_slow.insertion
 
 # One stage of the top: $(1) stage
 define top_stage
@@ -255,7 +272,8 @@ define top_stage
 	PARTITION_LIB=$(VIEW_DIR)/slc_partition_slow.lib PARTITION_FAST_LIB=$(VIEW_DIR)/slc_partition_fast.lib \
 	MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) GRT_LAYER_ADJUSTMENTS="$(TOP_GRT_LAYER_ADJUSTMENTS)" \
 	CLOCK_ROUTE_ALLOWANCE=$(TOP_CLOCK_ROUTE_ALLOWANCE) PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
-	CTS_BUF_DISTANCE=$(TOP_CTS_BUF_DISTANCE) \
+	CTS_BUF_DISTANCE=$(TOP_CTS_BUF_DISTANCE) CLOCK_SLEW_AIM=$(TOP_CLOCK_SLEW_AIM) \
+	PARTITION_CLOCK_INSERTION=$$(cat $(PARTITION_INSERTION)) \
 	$(PNR_PIN) $(PNR) -threads $(PNR_THREADS) -log $(TOP_DIR)/logs/$(1).log flow/top/$(1).tcl
 endef
 
@@ -264,7 +282,7 @@ TOP_TIMING_SCRIPTS := flow/top/timing.tcl flow/top/clock.tcl flow/partition/cloc
 define top_timing
 	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
 	DESIGN_NAME=crinum_slc RESULTS_DIR=$(TOP_DIR) REPORTS_DIR=$(TOP_DIR)/reports \
-	SDC_FILE=$(TOP_SDC) TIMING_STAGE=$(1) TIMING_CORNER=$(2) \
+	SDC_FILE=$(TOP_SDC) TIMING_STAGE=$(1) TIMING_CORNER=$(2) PARTITION_CLOCK_INSERTION=$$(cat $(PARTITION_INSERTION)) \
 	LIB_FILES="$(LIB_FILES) $(VIEW_DIR)/slc_partition_slow.lib" \
 	TYP_LIB_FILES="$(TYP_LIB_FILES) $(VIEW_DIR)/slc_partition_typ.lib" \
 	FAST_LIB_FILES="$(FAST_LIB_FILES) $(VIEW_DIR)/slc_partition_fast.lib" \
@@ -282,7 +300,7 @@ top-route: $(TOP_DIR)/final.odb $(TOP_DIR)/reports/final_slow.rpt $(TOP_DIR)/rep
 top-final: $(TOP_DIR)/final.gds $(PNR_DIR)/crinum_slc_final.png
 top-picture: $(PNR_DIR)/crinum_slc_place.png
 
-$(TOP_DIR)/floorplan.odb: flow/top/floorplan.tcl flow/partition/scan.tcl $(TOP_VIEWS) $(TOP_NETLIST) $(TOP_SDC)
+$(TOP_DIR)/floorplan.odb: flow/top/floorplan.tcl flow/top/outline.tcl flow/partition/scan.tcl $(TOP_VIEWS) $(TOP_NETLIST) $(TOP_SDC)
 	$(call top_stage,floorplan)
 
 $(TOP_DIR)/pdn.odb: $(TOP_DIR)/floorplan.odb flow/top/pdn.tcl
@@ -300,10 +318,10 @@ $(TOP_DIR)/groute.odb: $(TOP_DIR)/cts.odb flow/top/groute.tcl
 $(TOP_DIR)/route.odb: $(TOP_DIR)/groute.odb flow/top/route.tcl
 	$(call top_stage,route)
 
-$(TOP_DIR)/final.odb: $(TOP_DIR)/route.odb flow/eco.tcl flow/partition/parasitics.tcl flow/partition/clock.tcl
+$(TOP_DIR)/final.odb: $(TOP_DIR)/route.odb flow/eco.tcl flow/partition/parasitics.tcl flow/partition/clock.tcl flow/top/clock.tcl
 	@mkdir -p $(TOP_DIR)/logs
 	DESIGN_NAME=crinum_slc RESULTS_DIR=$(TOP_DIR) REPORTS_DIR=$(TOP_DIR)/reports SDC_FILE=$(TOP_SDC) \
-	PARTITION_LIBS=$(VIEW_DIR)/slc_partition_slow.lib PARTITION_FAST_LIBS=$(VIEW_DIR)/slc_partition_fast.lib CLOCK_TARGET= CLOCK_PORTS="clk reg_clk" \
+	PARTITION_LIBS=$(VIEW_DIR)/slc_partition_slow.lib PARTITION_FAST_LIBS=$(VIEW_DIR)/slc_partition_fast.lib CLOCK_BALANCE=$$(cat $(PARTITION_INSERTION)) CLOCK_PORTS="clk reg_clk" \
 	MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) GRT_LAYER_ADJUSTMENTS="$(TOP_GRT_LAYER_ADJUSTMENTS)" \
 	$(PNR_PIN) $(PNR) -threads $(PNR_THREADS) -log $(TOP_DIR)/logs/eco.log flow/eco.tcl
 
@@ -364,9 +382,21 @@ $(TOP_VIEW_DIR)/crinum_slc.gds: $(TOP_DIR)/final.gds
 check-floorplan: $(PARTITION_DIR)/place.odb
 	DEF_FILE=$(PARTITION_DIR)/place.def $(PNR) scripts/check_floorplan.tcl
 
-# A turned SRAM must fail the check
+# The same on the routed top as well, for its outline and channels
+check-floorplan-top: $(PARTITION_DIR)/place.odb $(TOP_DIR)/final.odb
+	DEF_FILE=$(PARTITION_DIR)/place.def TOP_DEF=$(TOP_DIR)/final.def $(PNR) scripts/check_floorplan.tcl
+
+# A turned SRAM and a lower partition, which stretches the top, must each fail the check
 check-floorplan-bad: $(PARTITION_DIR)/place.odb
 	@mkdir -p $(PNR_DIR)/checks
+	DEF_FILE=$(PARTITION_DIR)/place.def BAD_DEF=$(PNR_DIR)/checks/short_partition.def \
+	  $(PNR) tests/cases/floorplan/short_partition.tcl
+	@if DEF_FILE=$(PNR_DIR)/checks/short_partition.def $(PNR) scripts/check_floorplan.tcl \
+	    > $(PNR_DIR)/checks/short_partition.log 2>&1; then \
+	  echo "check_floorplan passed a top drawn around a lower partition"; exit 1; \
+	fi
+	grep -q 'FAIL top: top drawn' $(PNR_DIR)/checks/short_partition.log
+	@echo "check_floorplan failed on the lower partition, as it must"
 	DEF_FILE=$(PARTITION_DIR)/place.def BAD_DEF=$(PNR_DIR)/checks/turned_macro.def \
 	  $(PNR) tests/cases/floorplan/turned_macro.tcl
 	@if DEF_FILE=$(PNR_DIR)/checks/turned_macro.def $(PNR) scripts/check_floorplan.tcl \

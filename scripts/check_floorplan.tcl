@@ -42,11 +42,16 @@ set target_chains 4
 set signal_layers {Metal1 Metal5}
 set pin_layers {Metal2 Metal5}
 set supply_pin_layer TopMetal1
+set target_aspect 1.40
+set aspect_tolerance 0.03
+set max_channel 30.0
 
 # Flow settings
 result settings [expr {$::env(CORE_UTILIZATION) == $target_utilization}] \
   "CORE_UTILIZATION $::env(CORE_UTILIZATION), target $target_utilization"
 result settings [expr {$::env(SCAN_CHAINS) == $target_chains}] "SCAN_CHAINS $::env(SCAN_CHAINS), target $target_chains"
+result settings [expr {$::env(TOP_ASPECT) == $target_aspect}] "TOP_ASPECT $::env(TOP_ASPECT), target $target_aspect"
+result settings [expr {$::env(TOP_CHANNEL) <= $max_channel}] "TOP_CHANNEL $::env(TOP_CHANNEL), at most $max_channel"
 foreach name {MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
   set level [layer_index $::env($name)]
   result settings [expr {$level >= [layer_index [lindex $signal_layers 0]] && $level <= [layer_index [lindex $signal_layers 1]]}] \
@@ -166,8 +171,42 @@ set utilization [expr {100.0 * $cell_area / $free}]
 result utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
   [format "%.1f%% of %.0f um2, target %.0f%% within %.0f points" $utilization $free $target_utilization $utilization_tolerance]
 
-# Pins: each interface on its edge, signals on the pin layers, supplies on TopMetal1
+# The top around four of these: near 1.4:1, long side west-east, channels of at most 30 um.
+# The outline follows from the partition's die as the top's floorplan draws it, and where the
+# top's DEF is given, its own die and partitions are measured too.
+source [file join [file dirname [info script]] .. flow top outline.tcl]
+set site [lindex [[lindex [$block getRows] 0] getSite] 0]
+set site_width [expr {[$site getWidth] / $dbu}]
+set row_height [expr {[$site getHeight] / $dbu}]
 lassign [box_um [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
+set top [top_outline [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] $site_width $row_height]
+set outlines [list "drawn from the partition" [dict get $top die_width] [dict get $top die_height] \
+  [expr {[dict get $top partition_pitch] - ($die_y1 - $die_y0)}]]
+if {[info exists ::env(TOP_DEF)] && $::env(TOP_DEF) ne ""} {
+  set file [open $::env(TOP_DEF)]
+  set text [read $file]
+  close $file
+  regexp {UNITS DISTANCE MICRONS ([0-9]+)} $text -> units
+  regexp {DIEAREA \( ([-0-9]+) ([-0-9]+) \) \( ([-0-9]+) ([-0-9]+) \)} $text -> x0 y0 x1 y1
+  set bottoms [lsort -integer [lmap {match y} [regexp -all -inline -- {- u_partition[0-9]+ slc_partition \+ (?:FIXED|PLACED) \( [-0-9]+ ([-0-9]+) \)} $text] {set y}]]
+  set widest 0.0
+  for {set index 1} {$index < [llength $bottoms]} {incr index} {
+    set gap [expr {([lindex $bottoms $index] - [lindex $bottoms [expr {$index - 1}]]) / double($units) - ($die_y1 - $die_y0)}]
+    set widest [expr {max($widest, $gap)}]
+  }
+  result top [expr {[llength $bottoms] == 4}] "[llength $bottoms] partitions in $::env(TOP_DEF)"
+  lappend outlines "in $::env(TOP_DEF)" [expr {($x1 - $x0) / double($units)}] [expr {($y1 - $y0) / double($units)}] $widest
+}
+foreach {source width height channel} $outlines {
+  set aspect [expr {$width / $height}]
+  result top [expr {abs($aspect - $target_aspect) <= $aspect_tolerance}] \
+    [format "top %s %.2f x %.2f um, %.3f:1 against %.2f:1 within %.2f" $source $width $height $aspect \
+      $target_aspect $aspect_tolerance]
+  result top [expr {$channel <= $max_channel}] \
+    [format "top %s channels %.2f um, at most %.2f" $source $channel $max_channel]
+}
+
+# Pins: each interface on its edge, signals on the pin layers, supplies on TopMetal1
 set misplaced {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]

@@ -20,7 +20,6 @@ source [file join [file dirname [info script]] clock.tcl]
 
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
-set target [expr {$::env(PARTITION_CLOCK_INSERTION) - $::env(CLOCK_ROUTE_ALLOWANCE)}]
 set sram_advance $::env(SRAM_CLOCK_LEAD)
 
 # SRAMs off the tree. They get their own taps, earlier than the flops, once the tree stands.
@@ -63,51 +62,8 @@ puts "cts: $mended gated clock nets given a buffer"
 clock_slew_repair clk $::env(CLOCK_SLEW_AIM) $::env(CTS_BUF_LIST)
 
 set ::clock_tree_built 1
-set natural [clock_mean_arrival clk slow]
-puts [format "cts: tree mean insertion %.3f ns at the slow corner, %.3f ns aimed at before routing" $natural $target]
-if {$natural > $target + $::env(CLOCK_INSERTION_TOLERANCE)} {
-  error "cts: the tree needs [format %.3f $natural] ns before routing, over the [format %.3f $target] ns aimed at"
-}
-
-# Root padding up to the fixed target, which the top matches. Each step tries every buffer
-# size and keeps the one that lands nearest the target. The pads stand beside the root
-# buffer, not at the port: driving the long wire from the port, a small pad came out 0.1 ns
-# slower once routed than its estimate.
-set dbu [$block getDefUnits]
-set port_net [[$block findBTerm clk] getNet]
-set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set port_x [expr {[$port_box xMax] / double($dbu) + 2.0}]
-set port_y [expr {[$port_box yMin] / double($dbu)}]
-set mean $natural
-set pads {}
-
-# A pad moves every register alike, so one register stands for the mean. The pad's own input
-# does not: a pad beside the root sharpens the root's input edge.
-set probe [lindex [clock_register_pins clk] 0]
-for {set step 0} {$step < 8 && $target - $mean > $::env(CLOCK_INSERTION_TOLERANCE)} {incr step} {
-  set loads [clock_loads $port_net]
-  set before [clock_arrival $probe slow]
-  lassign [[[lindex $loads 0] getInst] getLocation] pad_x pad_y
-  set pad_x [expr {$pad_x / double($dbu)}]
-  set pad_y [expr {$pad_y / double($dbu)}]
-  set best {}
-  foreach master $::env(CTS_PAD_BUFS) {
-    set inst [clock_buffer_add $master clock_pad_$step $port_net $loads $pad_x $pad_y]
-    estimate_parasitics -placement
-    set after [expr {$mean + [clock_arrival $probe slow] - $before}]
-    clock_buffer_drop $inst
-    if {$best eq "" || abs($target - $after) < abs($target - [lindex $best 1])} {
-      set best [list $master $after]
-    }
-  }
-  if {abs($target - [lindex $best 1]) >= abs($target - $mean)} {
-    break
-  }
-  lappend pads [clock_buffer_add [lindex $best 0] clock_pad_$step $port_net $loads $pad_x $pad_y]
-  estimate_parasitics -placement
-  set mean [clock_mean_arrival clk slow]
-  puts [format "cts: pad %s %s, mean insertion %.3f ns" clock_pad_$step [lindex $best 0] $mean]
-}
+set mean [clock_mean_arrival clk slow]
+puts [format "cts: tree mean insertion %.3f ns at the slow corner" $mean]
 
 # SRAM taps. Each SRAM gets a buffer that drives its clock pins, beside the driver of the
 # free-running net whose timing brings the pins nearest that advance, so that the tapped net
@@ -116,6 +72,10 @@ for {set step 0} {$step < 8 && $target - $mean > $::env(CLOCK_INSERTION_TOLERANC
 # the pins takes the long wire, whose slew at the pins was 0.32 ns with one buffer. Only taps
 # whose pins stay within CLOCK_SLEW_AIM at the slow corner are taken.
 set wanted [expr {$mean - $sram_advance}]
+set dbu [$block getDefUnits]
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set port_x [expr {[$port_box xMax] / double($dbu)}]
+set port_y [expr {[$port_box yMin] / double($dbu)}]
 set slew_aim $::env(CLOCK_SLEW_AIM)
 set free_nets [clock_free_nets clk]
 set srams {}
@@ -184,7 +144,7 @@ dict for {sram pins} $srams {
 estimate_parasitics -placement
 
 # Repairs keep the hand-made parts of the tree
-foreach inst [concat $pads $taps] {
+foreach inst $taps {
   set_dont_touch [get_cells [$inst getName]]
   set_dont_touch [get_nets [[[$inst findITerm X] getNet] getName]]
 }

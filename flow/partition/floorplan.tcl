@@ -78,11 +78,6 @@ set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 
-# Height: the covariance SRAMs on opposite edges with the covariance band between them
-lassign [size_um $covariance_a] covariance_width covariance_height
-set rows [expr {round((2 * $covariance_height + $::env(COVARIANCE_BAND)) / $row_height)}]
-set height [expr {$rows * $row_height}]
-
 # A margin of two tracks keeps rails, cells and the SRAMs' straps off the die's edge, where
 # the grid would make pins of them
 set margin_x [expr {2 * $site_width}]
@@ -130,7 +125,28 @@ foreach net [$block getNets] {
 }
 
 set core_needed [expr {($cell_area + $repair_area) * 100.0 / $::env(CORE_UTILIZATION) + $sram_area + $halo_area}]
+
+# Height: the covariance SRAMs on opposite edges with the covariance band between them. The
+# band is at least COVARIANCE_BAND and takes the rows that bring the top, four of these
+# stacked between its columns, nearest TOP_ASPECT.
+source [file join [file dirname [info script]] .. top outline.tcl]
+lassign [size_um $covariance_a] covariance_width covariance_height
+set least_rows [expr {round((2 * $covariance_height + $::env(COVARIANCE_BAND)) / $row_height)}]
+set best {}
+for {set rows $least_rows} {$rows < $least_rows + 100} {incr rows} {
+  set height [expr {$rows * $row_height}]
+  set width [expr {ceil($core_needed / $height / $site_width) * $site_width}]
+  set top [top_outline [expr {$width + 2 * $margin_x}] [expr {$height + 2 * $margin_y}] $site_width $row_height]
+  set aspect [expr {[dict get $top die_width] / [dict get $top die_height]}]
+  if {$best eq "" || abs($aspect - $::env(TOP_ASPECT)) < abs([lindex $best 1] - $::env(TOP_ASPECT))} {
+    set best [list $rows $aspect]
+  }
+}
+lassign $best rows aspect
+set height [expr {$rows * $row_height}]
 set width [expr {ceil($core_needed / $height / $site_width) * $site_width}]
+puts [format "floorplan: covariance band %.2f um, top %.3f:1 for %.2f:1 wanted" \
+  [expr {$height - 2 * $covariance_height}] $aspect $::env(TOP_ASPECT)]
 set free [expr {$width * $height - $sram_area - $halo_area}]
 puts [format "floorplan: cells %.0f um2 and %.0f um2 of ties and buffers to come, SRAMs %.0f um2, halos %.0f um2" \
   $cell_area $repair_area $sram_area $halo_area]

@@ -21,3 +21,14 @@ if {$::clock_tree_built} {
 }
 
 write_timing_model -library_name slc_partition_$corner $::env(VIEW_DIR)/slc_partition_$corner.lib
+
+# Mean insertion at the registers, to which the top balances its own. The top drives the pin
+# with a slew of up to ECO_CLOCK_SLEW_AIM, which makes the insertion 0.09 ns longer at the
+# slow corner than from an ideal edge.
+if {$::clock_tree_built} {
+  set_input_transition $::env(ECO_CLOCK_SLEW_AIM) [get_ports clk]
+  source [file join [file dirname [info script]] clock.tcl]
+  set file [open $::env(VIEW_DIR)/slc_partition_$corner.insertion w]
+  puts $file [format %.4f [clock_mean_arrival clk $corner]]
+  close $file
+}

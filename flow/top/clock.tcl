@@ -95,3 +95,126 @@ proc top_clock_pad {master name loads} {
   }
   return $pads
 }
+
+# Buffers behind a load of the tree, each with the register clock pins behind it, and those
+# registers; clock gates are passed through
+proc top_branch {iterm} {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {[$iterm isClocked] && ![string match *gcp_* [$master getName]]} {
+    return [list {} [list [sta::db_to_sta_pin $iterm]]]
+  }
+  set output [$inst findITerm [expr {[string match *gcp_* [$master getName]] ? "GCLK" : "X"}]]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return [list {} {}]
+  }
+  set buffers {}
+  set registers {}
+  foreach load [clock_loads [$output getNet]] {
+    if {[[$load getInst] getMaster] ne "NULL" && [[[$load getInst] getMaster] isBlock]} {
+      continue
+    }
+    lassign [top_branch $load] more_buffers more_registers
+    lappend buffers {*}$more_buffers
+    lappend registers {*}$more_registers
+  }
+  if {[string match sg13g2_buf_* [$master getName]]} {
+    set buffers [linsert $buffers 0 [list $inst $registers]]
+  }
+  return [list $buffers $registers]
+}
+
+# The top's registers are sized onto the partitions' own on extracted wires: the partition
+# pins' mean plus the partitions' insertion. The tree builder balanced them on the placement
+# estimate, and routing moved its branches by up to 0.2 ns either way (the long wire to the
+# east column early, the west column's long buffer chains late). Each step takes the buffer
+# resize that most lowers the registers' squared distance from that aim, among the sixteen
+# buffers whose registers stray furthest (or further down the list until one helps), and only
+# sizes that keep the slew at the buffer's input and loads within the aim. A resize moves every register behind the buffer alike, so one of them
+# stands for the rest, and all are timed again every few steps.
+proc top_clock_balance {clock insertion sizes aim {steps 60}} {
+  set pins [lmap iterm [top_partition_pins] {clock_arrival [sta::db_to_sta_pin $iterm] slow}]
+  set target [expr {[top_mean $pins] + $insertion}]
+  set buffers {}
+  set registers {}
+  foreach branch [top_register_branches] {
+    lassign [top_branch $branch] more_buffers more_registers
+    lappend buffers {*}$more_buffers
+    lappend registers {*}$more_registers
+  }
+  set arrival {}
+  foreach pin $registers {
+    dict set arrival $pin [clock_arrival $pin slow]
+  }
+  set before [top_mean [dict values $arrival]]
+  set spread_before [expr {[tcl::mathfunc::max {*}[dict values $arrival]] - [tcl::mathfunc::min {*}[dict values $arrival]]}]
+  set resized 0
+  for {set step 0} {$step < $steps} {incr step} {
+    set ranked {}
+    foreach entry $buffers {
+      lassign $entry inst below
+      set sum 0.0
+      foreach pin $below {
+        set sum [expr {$sum + [dict get $arrival $pin] - $target}]
+      }
+      lappend ranked [list [expr {$sum * $sum / max(1, [llength $below])}] $inst $below $sum]
+    }
+    set best {}
+    set tried 0
+    foreach entry [lsort -real -decreasing -index 0 $ranked] {
+      if {$tried >= 16 && $best ne ""} {
+        break
+      }
+      incr tried
+      lassign $entry bound inst below sum
+      set probe [lindex $below 0]
+      set start [dict get $arrival $probe]
+      set original [$inst getMaster]
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      set nets [list [[$inst findITerm A] getNet] [[$inst findITerm X] getNet]]
+      foreach name $sizes {
+        set master [[ord::get_db] findMaster $name]
+        if {$master eq $original} {
+          continue
+        }
+        $inst swapMaster $master
+        set shift [expr {[clock_arrival $probe slow] - $start}]
+        set slew [tcl::mathfunc::max {*}[lmap net $nets {clock_worst_load_slew $net}]]
+        set gain [expr {-$shift * (2 * $sum + [llength $below] * $shift)}]
+        if {$slew <= $aim && $gain > 0 && ($best eq "" || $gain > [lindex $best 0])} {
+          set best [list $gain $inst $master $below $shift]
+        }
+      }
+      $inst swapMaster $original
+      $inst setDoNotTouch $kept
+    }
+    if {$best eq ""} {
+      break
+    }
+    lassign $best gain inst master below shift
+    puts [format "clock: %s %s to %s, %d registers %+.3f ns" [$inst getName] [[$inst getMaster] getName] \
+      [$master getName] [llength $below] $shift]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster $master
+    $inst setDoNotTouch $kept
+    incr resized
+    if {$resized % 8 == 0} {
+      foreach pin $registers {
+        dict set arrival $pin [clock_arrival $pin slow]
+      }
+    } else {
+      foreach pin $below {
+        dict set arrival $pin [expr {[dict get $arrival $pin] + $shift}]
+      }
+    }
+  }
+  foreach pin $registers {
+    dict set arrival $pin [clock_arrival $pin slow]
+  }
+  set after [top_mean [dict values $arrival]]
+  set spread [expr {[tcl::mathfunc::max {*}[dict values $arrival]] - [tcl::mathfunc::min {*}[dict values $arrival]]}]
+  puts [format "clock: %d registers from %.3f ns (spread %.3f) to %.3f ns (spread %.3f) for %.3f wanted, %d buffers resized" \
+    [llength $registers] $before $spread_before $after $spread $target $resized]
+}

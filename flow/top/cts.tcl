@@ -55,11 +55,14 @@ if {$mended} {
 }
 puts "cts: $mended gated clock nets given a buffer"
 
-# The views give the insertion of the partition's latest register, and the partition pads its
-# tree so that the mean is PARTITION_CLOCK_INSERTION. Pads, the same cell at each place, go
+clock_slew_repair clk $::env(CLOCK_SLEW_AIM) $::env(CTS_BUF_LIST)
+
+# The views give the insertion of the partition's latest register, and the routed partition's
+# mean insertion comes as PARTITION_CLOCK_INSERTION. Pads, the same cell at each place, go
 # before the four pins where the registers lag them too much, or on the branches to the
-# registers where too little; each step keeps the one that lands nearest. The lag grows once
-# routed, so the estimate aims CLOCK_ROUTE_ALLOWANCE short of the mean.
+# registers where too little; each step keeps the one that lands nearest with its loads' slew
+# within CLOCK_SLEW_AIM. The lag grows once routed, so the estimate aims CLOCK_ROUTE_ALLOWANCE
+# short of the mean.
 set target [expr {$::env(PARTITION_CLOCK_INSERTION) - $::env(CLOCK_ROUTE_ALLOWANCE)}]
 set tolerance $::env(CLOCK_INSERTION_TOLERANCE)
 lassign [top_clock_means clk slow] registers pins
@@ -74,14 +77,21 @@ for {set step 0} {$step < 8 && abs($lag - $target) > $tolerance} {incr step} {
       set trial [top_clock_pad $master clock_pad_$step $loads]
       estimate_parasitics -placement
       lassign [top_clock_means clk slow] registers pins
+      set slew [clock_worst_slew [concat $loads [lmap inst $trial {$inst findITerm A}]]]
       foreach inst $trial {
         clock_buffer_drop $inst
       }
       set after [expr {$registers - $pins}]
+      if {$slew > $::env(CLOCK_SLEW_AIM)} {
+        continue
+      }
       if {$best eq "" || abs($after - $target) < abs([lindex $best 2] - $target)} {
         set best [list $loads $master $after]
       }
     }
+  }
+  if {$best eq ""} {
+    break
   }
   lassign $best loads master after
   if {abs($after - $target) >= abs($lag - $target)} {

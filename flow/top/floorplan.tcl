@@ -44,20 +44,11 @@ foreach lib [$db getLibs] {
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 
-# Columns and channels, west to east: margin, west column, gap, partitions, gap, east
-# column, margin. The partitions stand on the row grid with channels of at most 30 um.
-set margin_x [expr {32 * $site_width}]
-set margin_y [expr {4 * $row_height}]
-set west_column 270.0
-set east_column 40.0
-set gap 10.0
-set channel 30.0
-set partition_pitch [expr {floor(($partition_height + $channel) / $row_height) * $row_height}]
-set partition_x [expr {round(($west_column + $gap) / $site_width) * $site_width}]
-set core_width [expr {ceil(($partition_x + $partition_width + $gap + $east_column) / $site_width) * $site_width}]
-set core_height [expr {ceil((3 * $partition_pitch + $partition_height) / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+# Columns, channels and margins as the partition's floorplan sized the partition for them
+source [file join [file dirname [info script]] outline.tcl]
+set outline [top_outline $partition_width $partition_height $site_width $row_height]
+dict with outline {}
+set west_column $::env(TOP_WEST_COLUMN)
 puts [format "floorplan: die %.2f x %.2f um, partitions %.2f x %.2f um at x %.2f, channels %.2f um" \
   $die_width $die_height $partition_width $partition_height [expr {$margin_x + $partition_x}] \
   [expr {$partition_pitch - $partition_height}]]

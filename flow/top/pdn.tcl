@@ -54,13 +54,14 @@ puts [format "pdn: TopMetal1 straps %.2f um wide at %.2f um pitch, %s first at %
   $width $pitch $first $offset]
 
 # Metal5 straps repeat with the partitions, a VDD and a VSS strap in the middle of each
-# channel, so that none lies across a partition's edge
+# channel, so that none lies across a partition's edge. The pitch keeps to a 10 nm grid, which
+# moves the straps in the last channel by less than 0.3 um.
 set bottom [expr {[[[lindex $partitions 0] getBBox] yMin] / $dbu}]
 set partition_pitch [expr {[[[lindex $partitions 1] getBBox] yMin] / $dbu - $bottom}]
 set partition_height [expr {[[[lindex $partitions 0] getMaster] getHeight] / $dbu}]
 set channel_middle [expr {$partition_height + ($partition_pitch - $partition_height) / 2}]
-set metal5_pitch [expr {$partition_pitch / round($partition_pitch / 30.0)}]
-set metal5_offset [expr {fmod($bottom - [[$block getCoreArea] yMin] / $dbu + $channel_middle - $metal5_pitch / 4, $metal5_pitch)}]
+set metal5_pitch [expr {round($partition_pitch / round($partition_pitch / 30.0) / 0.01) * 0.01}]
+set metal5_offset [expr {round(fmod($bottom - [[$block getCoreArea] yMin] / $dbu + $channel_middle - $metal5_pitch / 4, $metal5_pitch) / 0.01) * 0.01}]
 
 # Rails; Metal4 and Metal5 straps in the columns and channels, stopped by the partitions;
 # TopMetal1 straps over the whole height on the partitions' pins. The top's own pins are
@@ -121,6 +122,39 @@ foreach pin {VDD VSS} {
       }
     }
   }
+}
+
+# Each full-height strap is one supply pin, over the partitions too, so that the abstract shows
+# the chip every place where TopMetal2 may land on it. pdngen made pins only of the pieces
+# between the partitions.
+foreach pin {VDD VSS} {
+  set bterm [$block findBTerm $pin]
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set spans {}
+  foreach swire [[$block findNet $pin] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $layer} {
+        continue
+      }
+      set key "[$box xMin] [$box xMax]"
+      if {[dict exists $spans $key]} {
+        lassign [dict get $spans $key] y0 y1
+        dict set spans $key [list [expr {min($y0, [$box yMin])}] [expr {max($y1, [$box yMax])}]]
+      } else {
+        dict set spans $key [list [$box yMin] [$box yMax]]
+      }
+    }
+  }
+  dict for {key span} $spans {
+    lassign $key x0 x1
+    lassign $span y0 y1
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer $x0 $y0 $x1 $y1
+    $bpin setPlacementStatus FIRM
+  }
+  puts "pdn: $pin has [dict size $spans] TopMetal1 pins"
 }
 
 write_db $::env(RESULTS_DIR)/pdn.odb

@@ -31,7 +31,7 @@ foreach inst [$block getInsts] {
     set outline [$inst getBBox]
   }
 }
-set gap [expr {round(10.0 * [$block getDefUnits])}]
+set gap [expr {round($::env(TOP_GAP) * [$block getDefUnits])}]
 set columns {}
 foreach {name x0 x1} [list west_column [$core xMin] [expr {[$outline xMin] - $gap}] \
                           east_column [expr {[$outline xMax] + $gap}] [$core xMax]] {
