@@ -84,6 +84,7 @@ def main():
             else:
                 print(f"PASS feed_points: {net} fed at both ends of its {len(found[net])} straps ({len(given)} points)")
         sys.exit(status)
+    for net in args.nets:
         print(f"sources.{net} = [")
         for x, low, high in sorted(found[net]):
             ends = [f'["{args.layer}", {x / units:.2f}, {y:.2f}]' for y in (low / units + args.inset, high / units - args.inset)]
