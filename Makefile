@@ -35,4 +35,4 @@ ci:
 signoff: partition-views partition-final top-views top-final handoff
 	signoff run signoff/slc_partition.toml --out build/signoff/slc_partition
 	signoff run signoff/crinum_slc.toml --out build/signoff/crinum_slc
-	$(MAKE) checks check-bad
+	$(MAKE) checks check-bad report-cells

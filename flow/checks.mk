@@ -68,7 +68,8 @@ $(TOP_CHECK_NETLIST): $(TOP_CHECK_DB) scripts/scan_shift_sim.tcl
   check-bad check-bad-scan check-bad-reset check-bad-hold-buffers check-bad-clocks check-bad-channels check-bad-flat \
   check-bad-feed-points
 
-checks: check-scan check-reset check-hold-buffers check-clocks check-channels check-flat check-feed-points check-audit
+checks: check-scan check-reset check-hold-buffers check-clocks check-channels check-flat check-feed-points check-audit \
+  check-floorplan-top check-views
 
 # Scan shift through the partition's 4 chains and the top's 20
 SCAN_TOP_ARGUMENTS := --top crinum_slc --clocks clk reg_clk --high scan_en test_mode rst_n reg_rst_n
@@ -191,7 +192,7 @@ define expect_failure
 endef
 
 check-bad: check-bad-scan check-bad-reset check-bad-hold-buffers check-bad-clocks check-bad-channels check-bad-flat audit-selftest \
-  check-bad-feed-points
+  check-bad-feed-points check-views-bad
 	@echo "check-bad: every check failed on its bad input"
 
 $(BAD_DIR)/broken_scan_link.v: $(PARTITION_CHECK_NETLIST) tests/cases/checks/broken_scan_link.py
@@ -237,3 +238,12 @@ $(BAD_DIR)/dropped_feed_point.toml: signoff/crinum_slc.toml tests/cases/checks/d
 
 check-bad-feed-points: $(BAD_DIR)/dropped_feed_point.toml $(TOP_CHECK_FINAL_DEF)
 	$(call expect_failure,feed_points,$(PYTHON) scripts/feed_points.py $(TOP_CHECK_FINAL_DEF) --check $<,FAIL feed_points: VDD)
+
+# Cells that each level's layout adds to its netlist, by class
+.PHONY: report-cells
+report-cells: $(PARTITION_CHECK_DB) $(TOP_CHECK_DB)
+	@mkdir -p $(CHECK_DIR)/cells
+	$(PYTHON) scripts/cell_classes.py --floorplan $(CHECK_PARTITION_DIR)/floorplan.def \
+	  --final $(CHECK_PARTITION_DIR)/final.def | tee $(CHECK_DIR)/cells/slc_partition.txt
+	$(PYTHON) scripts/cell_classes.py --floorplan $(CHECK_TOP_DIR)/floorplan.def \
+	  --final $(CHECK_TOP_DIR)/final.def | tee $(CHECK_DIR)/cells/crinum_slc.txt
