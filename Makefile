@@ -7,6 +7,7 @@ include tools/tools.mk
 include flow/pnr.mk
 include flow/checks.mk
 include flow/handoff.mk
+include flow/bench.mk
 
 .PHONY: help model-test lib
 
@@ -15,6 +16,7 @@ help:
 	@echo "make synth         synthesis of both levels"
 	@echo "make partition-place top-place   floorplan, grid and placement"
 	@echo "make signoff       every level from a clean build to GDS, then sign-off and the project's own checks"
+	@echo "make bench-internal   the top-level testbench with the checks inside the design; bench-internal-bad runs it on bad RTL"
 	@echo "make handoff       GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff; check-views checks them"
 
 model-test:

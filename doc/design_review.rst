@@ -4,11 +4,16 @@ Design review
 Before any design work the plan was reviewed against the requirements by reviewers who had no
 part in it. They worked concrete cases through it and reported only faults they could show, each
 with its failing case, and the plan was then fixed. Rows R1 to R12 are those findings. Rows S1
-to S3 came from a second reading of the fixed plan and were fixed the same way.
+to S4 came from a second reading of the fixed plan and were fixed the same way.
 
 Tests named in the last column by a bare name are runs of the top-level testbench,
 ``tb/crinum_slc_tb.sv`` with ``+test=NAME``. Unit testbenches are named by their files in
-``tb/unit``, and runs of the flow by the title of their record in ``runs/``.
+``tb/unit``, and runs of the flow by the title of their record in ``runs/``. ``make
+bench-internal`` builds the top-level testbench together with the checks bound inside the design
+(``tb/slc_tb_internal_checks.sv``) and runs it, and ``make bench-internal-bad`` shows that those
+checks fail on bad copies of the RTL. These checks stand outside the sign-off testbench because
+that testbench must not reach inside the design, while port B's enable, the forwarding term and
+the held request fields show at no port of the block.
 
 .. list-table::
    :header-rows: 1
@@ -97,7 +102,10 @@ Tests named in the last column by a bare name are runs of the top-level testbenc
        shares a cycle with a port-B read of its word, because the read is dropped and the word
        forwarded.
      - ``workload`` (coefficient reads while the canceller and the solver use the SRAM),
-       ``tb/unit/slc_canceller_tb.sv`` (solver writes to the word being read)
+       ``tb/unit/slc_canceller_tb.sv``, and ``make bench-internal`` with ``coef_meeting`` (a
+       solver write forced onto the word that the canceller reads in that cycle) and the check of
+       every SRAM port's cycles. ``make bench-internal-bad`` fails with port B's enable held on
+       and with the forwarding term stuck at 0.
    * - R10
      - An asynchronous reset during a weight write moves the SRAM's enable and address inside
        their setup or hold window.
@@ -136,3 +144,23 @@ Tests named in the last column by a bare name are runs of the top-level testbenc
      - The stop request is latched and acted on at the frame boundary. If ``RUN`` is set again by
        then, integration 0 starts with that frame.
      - ``run_toggle``, ``workload`` (restart in mid-solve)
+   * - S4
+     - A control reset while the core side is about to take the held request fields (direction,
+       address and write data). If ``reg_rst_n`` cleared them, the clear would reach the core
+       side's capture flops at any point of a ``clk`` cycle, and the access could be taken with a
+       mix of old and cleared bits. A write of 1 to ``CFG`` (0x0003) that loses address bit 1
+       becomes a write of 1 to ``CTRL`` and sets ``RUN``. Fields that a new request loaded while
+       the core side could still take the old one would mix two requests in the same way.
+     - serious
+     - The fields have no reset and change only when a request starts, which needs the earlier
+       request's handshake to have ended (request, capture and acknowledge low, and the
+       acknowledge level back across). A control reset lasts at least 160 ns (4 ``reg_clk``
+       cycles), so the core side's copy of the request level has fallen before a new request
+       can load the fields. A request pending at the reset takes effect as it was made or not at
+       all.
+     - ``reset_sweep`` and ``reg_reset`` (control reset in every ``reg_clk`` cycle of a transfer,
+       the write at every ``clk`` cycle, then an access in the first cycle after it). Under ``make
+       bench-internal`` the crossing check also holds that the fields never change in a ``clk``
+       cycle ending at an edge where the synchronized request level is high, and that the sweep
+       puts a control reset in such a cycle. ``make bench-internal-bad`` fails with the fields
+       reset by ``control_rst_n``.

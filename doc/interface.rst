@@ -543,8 +543,12 @@ address, SRAM or register, and where two of the block's own activities meet.
      - They cannot meet, because register writes need the block stopped and the solver's last
        write lands before ``STATUS.STOPPED`` can rise. The solver's write would go first.
    * - Canceller read and a solver write of the same coefficient in one cycle
-     - The canceller uses the new word. This happens only if a solve overruns its deadline, whose
-       results are then undefined.
+     - They never meet in the block. The solve of integration k writes bank k mod 2 during
+       integration k+1 while the canceller reads the other bank, and it ends within 26,048 cycles,
+       against at least 32,256 before the canceller reads bank k mod 2 again. The port rule is
+       there for a write that does meet the read: port B's read is dropped and the canceller uses
+       the new word. Only the testbench's internal checks can make such a write, by forcing it
+       onto the partition's ``slv_`` port.
    * - Solver read of the bank that the covariance unit integrates
      - Happens only if a solve overruns its deadline, and the word read is then undefined.
    * - Solver flag and the end of processing in one cycle
@@ -602,9 +606,10 @@ A core reset (``rst_n``) alone does this:
 
 A control reset (``reg_rst_n``) alone resets only the control half of the register crossing. It
 drops ``reg_ack`` and leaves every register, the streams and the SRAMs alone. A request pending at
-the reset may or may not take effect and is never acknowledged. If the core side had already
-taken it, for example a memory read that a partition is still serving, the core side finishes
-that access, discards its result, and only then takes the next request. The next request after
+the reset may or may not take effect and is never acknowledged, and if it takes effect, it does so
+with its own direction, address and data. If the core side had already taken it, for example a
+memory read that a partition is still serving, the core side finishes that access, discards its
+result, and only then takes the next request. The next request after
 the reset therefore gets its own acknowledgement. A request raised in the first ``reg_clk`` cycle
 after the reset ends is carried out normally.
 

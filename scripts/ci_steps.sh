@@ -26,6 +26,7 @@ step() {
 step lock_design_bench_partition signoff run signoff/slc_partition.toml --only "$SIGNOFF_FUNCTION" --out build/signoff/ci_partition_function
 step lock_design_bench_top signoff run signoff/crinum_slc.toml --only "$SIGNOFF_FUNCTION" --out build/signoff/ci_top_function
 step model_self_test make model-test
+step internal_bench make bench-internal
 
 # Partition flow through placement, then its checks
 step approved_library make approved-lib

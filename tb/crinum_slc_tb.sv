@@ -65,8 +65,10 @@ module crinum_slc_tb;
     forever #(REG_PERIOD_NS / 2.0) reg_clk = ~reg_clk;
   end
 
-  always @(posedge clk)
+  always @(posedge clk) begin
     cycle <= cycle + 1;
+    clk_edges++;
+  end
 
   // Design and bench parts
   logic        in_valid;
@@ -333,6 +335,10 @@ module crinum_slc_tb;
   longint first_beat_edge = 0;
   longint frame_edge = 0;
 
+  // Outputs of one channel that a run compares itself from a given frame on
+  int     capture_channel = -1;
+  int     capture_from = 0;
+
   function automatic void new_sample(longint now);
     record_t record;
     bit known;
@@ -356,6 +362,11 @@ module crinum_slc_tb;
     record.expected = expected_value(stream_frame, stream_channel, known);
     record.check = known && !short_interval;
     record.optional = short_interval;
+    record.capture = 0;
+    if (stream_channel == capture_channel && stream_frame >= capture_from) begin
+      record.check = 0;
+      record.capture = 1;
+    end
     if (!known && frame_fate != FATE_NOT)
       fail($sformatf("no expected beams for frame %0d channel %0d in this run", stream_frame, stream_channel));
     board.expect_sample(record);
@@ -958,6 +969,10 @@ module crinum_slc_tb;
       sweep_transfer(kind, 2, read_steps, REG_PERIOD_NS);
     end
 
+    // The crossing check, where it is built in, now judges whether the sweep reached the cycles
+    // in which the core side can take the held request.
+    sweep_done = 1;
+
     // Normal operation afterwards
     load_scene("control");
     program_scene();
@@ -1381,6 +1396,99 @@ module crinum_slc_tb;
     drain();
   endtask
 
+  // A solver write meeting the canceller's read of the same coefficient word. The top never
+  // brings the two together: a solve writes bank k mod 2 during integration k+1, while the
+  // canceller reads the other bank, and a later solve rewrites that bank only after every
+  // channel-sample that read it has left the partition. The meeting is a rule of the partition's
+  // ports, so the partition probe of the internal checks forces one solver write onto one
+  // partition's slv_ port while the solver is idle, and everything else is the design's own
+  // traffic. The channel-sample that met the write must give the beams of the same input
+  // 32 frames later, with the word in the SRAM, and differ from the scene's beams with the old
+  // word. Without the internal checks the run fails at once.
+  localparam int MEET_FRAME = 2 * FRAMES_PER_INTEGRATION;
+  localparam int MEET_CHANNEL = 9;
+  localparam int MEET_SCIENCE = 5;
+  localparam int MEET_AUX = 2;
+
+  task automatic test_coef_meeting();
+    logic [31:0] old_word;
+    logic [31:0] new_word;
+    logic [31:0] data;
+    logic [15:0] address;
+    logic [127:0] met;
+    logic [127:0] later;
+    logic [127:0] scene;
+    int partition;
+    int local_channel;
+    int step;
+    int repeat_frame;
+    watchdog_ns = 3.0e6;
+    power_on();
+    if (partition_probes == 0) begin
+      fail("coef_meeting needs the partition probe of the internal checks to drive its solver write");
+      return;
+    end
+    load_scene("workload");
+    program_scene();
+    partition = MEET_CHANNEL % PARTITIONS;
+    local_channel = MEET_CHANNEL / PARTITIONS;
+    step = 4 * MEET_SCIENCE + MEET_AUX;
+    repeat_frame = MEET_FRAME + int'(setup[SETUP_TABLE_FRAMES]);
+    if (setup[SETUP_CANCEL_FIRST] > MEET_FRAME || table_frame(repeat_frame) != table_frame(MEET_FRAME))
+      fail("bench: the workload scene has no cancelled frame that repeats within integration 2");
+
+    write_run(1);
+    start_stream(sample_cycles, sample_cycles, BEATS - 1, repeat_frame + 1);
+
+    // Integration 2 reads coefficient bank 0, which the solve of integration 0 wrote
+    wait_frame(MEET_FRAME - 1, 100);
+    reg_expect(REG_STATUS, 0, 1 << STATUS_SOLVING, "solver idle before the meeting");
+    address = window_address(partition, SEL_COEFFICIENTS, 32 * local_channel + step);
+    reg_read(address, old_word);
+    new_word = {old_word[31:16] - 16'sd2048, old_word[15:0] + 16'sd2048};
+    capture_channel = MEET_CHANNEL;
+    capture_from = MEET_FRAME;
+    meet_partition = partition;
+    meet_channel = local_channel;
+    meet_step = step;
+    meet_data = new_word;
+    meet_done = 0;
+    meet_armed = 1;
+
+    wait (meet_done || stream_frame > MEET_FRAME);
+    if (!meet_done)
+      fail($sformatf("the solver write was not driven in frame %0d", MEET_FRAME));
+    else
+      $display("NOTE %0t solver write %08h (was %08h) to coefficient %0d of partition %0d meets the canceller's read in cycle %0d",
+               $realtime, new_word, old_word, 32 * local_channel + step, partition, meet_cycle);
+    reg_expect(address, new_word, '1, "coefficient after the meeting");
+
+    wait (stream.frame >= repeat_frame + 1);
+    drain();
+
+    if (!board.captured.exists(MEET_FRAME) || !board.captured.exists(repeat_frame)) begin
+      fail($sformatf("no beams of channel %0d in frames %0d and %0d", MEET_CHANNEL, MEET_FRAME, repeat_frame));
+      return;
+    end
+    met = board.captured[MEET_FRAME];
+    later = board.captured[repeat_frame];
+    scene = board.captured_expected[MEET_FRAME];
+    if (board.captured_expected[repeat_frame] !== scene)
+      fail("bench: the scene gives different beams for the same input and coefficients");
+    for (int beam = 0; beam < 8; beam++) begin
+      if (met[16 * beam +: 16] !== later[16 * beam +: 16])
+        fail($sformatf("beam %0d of the channel-sample that met the write is %04h, with the written word in the SRAM %04h",
+                       beam, met[16 * beam +: 16], later[16 * beam +: 16]));
+      if (beam != MEET_SCIENCE && met[16 * beam +: 16] !== scene[16 * beam +: 16])
+        fail($sformatf("beam %0d, which the written word does not touch, is %04h, expected %04h",
+                       beam, met[16 * beam +: 16], scene[16 * beam +: 16]));
+    end
+    if (later[16 * MEET_SCIENCE +: 16] === scene[16 * MEET_SCIENCE +: 16])
+      fail("bench: the written word does not change the beam, so the meeting cannot be told from a read of the old word");
+    $display("NOTE beam %0d: %04h with the old word, %04h where the write met the read, %04h 32 frames later",
+             MEET_SCIENCE, scene[16 * MEET_SCIENCE +: 16], met[16 * MEET_SCIENCE +: 16], later[16 * MEET_SCIENCE +: 16]);
+  endtask
+
   // Verdict
   initial begin
     longint unsigned seed;
@@ -1404,11 +1512,16 @@ module crinum_slc_tb;
       "overrun":      test_overrun();
       "weight_reset": test_weight_reset();
       "clipped":      test_clipped();
+      "coef_meeting": test_coef_meeting();
       default:        fail($sformatf("no run named %s", test_name));
     endcase
 
     // Results of an overrun are undefined, but every channel-sample must still give its beats
-    total = errors + host.errors + board.errors + board.optional_lost;
+    total = errors + host.errors + board.errors + board.optional_lost + probe_errors;
+    if (pin_recorders + partition_probes + crossing_probes > 0)
+      $display("NOTE SRAM port cycles compared in %0d of %0d partitions (%0d, %0d, %0d, %0d cycles), register crossing probed: %0s (%0d request windows)",
+               partition_probes, pin_recorders / 4, port_cycles_checked[0], port_cycles_checked[1],
+               port_cycles_checked[2], port_cycles_checked[3], crossing_probes > 0 ? "yes" : "no", crossing_windows);
     $display("NOTE %0t %0d cycles, %0d output groups (%0d compared, %0d overrun-involved missing), %0d register accesses, longest %0d reg_clk cycles",
              $realtime, cycle, board.groups, board.compared, board.optional_lost, host.accesses, host.longest);
     if (total == 0)

@@ -45,6 +45,7 @@ package slc_tb_pkg;
     logic [127:0] expected;
     logic         check;
     logic         optional;
+    logic         capture;
     logic [1:0]   fate;
   } record_t;
 
@@ -67,5 +68,99 @@ package slc_tb_pkg;
     mixed = state * 64'h2545_F491_4F6C_DD1D;
     return mixed[63:32];
   endfunction
+
+  // The internal checks, which are bound into the design and built only outside sign-off, report
+  // here, and the verdict counts their errors.
+  localparam int PROBE_PRINT_LIMIT = 30;
+
+  int probe_errors = 0;
+
+  function automatic void probe_error(string where, string text);
+    probe_errors++;
+    if (probe_errors <= PROBE_PRINT_LIMIT)
+      $display("ERROR %0t %s: %s", $realtime, where, text);
+  endfunction
+
+  function automatic int find_text(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++)
+      if (text.substr(i, i + part.len() - 1) == part)
+        return i;
+    return -1;
+  endfunction
+
+  // Partition of an instance path (u_partition0 to u_partition3), or -1
+  function automatic int path_partition(string path);
+    int at;
+    at = find_text(path, "u_partition");
+    if (at < 0 || at + 11 >= path.len())
+      return -1;
+    if (path[at + 11] < 8'd48 || path[at + 11] > 8'd51)
+      return -1;
+    return int'(path[at + 11]) - 48;
+  endfunction
+
+  // SRAM ports of a partition: the weight SRAM, covariance banks A and B, and ports A and B of
+  // the coefficient SRAM
+  localparam int SRAM_PORTS = 5;
+  localparam int PORT_WEIGHTS = 0;
+  localparam int PORT_COVARIANCE_A = 1;
+  localparam int PORT_COVARIANCE_B = 2;
+  localparam int PORT_COEF_A = 3;
+  localparam int PORT_COEF_B = 4;
+
+  function automatic string port_name(int port);
+    case (port)
+      PORT_WEIGHTS:      return "weight SRAM";
+      PORT_COVARIANCE_A: return "covariance bank A";
+      PORT_COVARIANCE_B: return "covariance bank B";
+      PORT_COEF_A:       return "coefficient port A";
+      default:           return "coefficient port B";
+    endcase
+  endfunction
+
+  // Memory of a macro instance path, as the first of its ports, or -1
+  function automatic int path_memory(string path);
+    if (find_text(path, "u_weights") >= 0)
+      return PORT_WEIGHTS;
+    if (find_text(path, "u_bank_a") >= 0)
+      return PORT_COVARIANCE_A;
+    if (find_text(path, "u_bank_b") >= 0)
+      return PORT_COVARIANCE_B;
+    if (find_text(path, "u_coefficients") >= 0)
+      return PORT_COEF_A;
+    return -1;
+  endfunction
+
+  // What each SRAM port did in the last cycles, by clk cycle (rising edges since time 0, which
+  // the testbench counts)
+  localparam int PIN_SLOTS = 16;
+
+  longint      clk_edges = 0;
+
+  longint      pin_cycle [PARTITIONS][SRAM_PORTS][PIN_SLOTS];
+  logic        pin_enable [PARTITIONS][SRAM_PORTS][PIN_SLOTS];
+  logic        pin_write [PARTITIONS][SRAM_PORTS][PIN_SLOTS];
+  logic [8:0]  pin_addr [PARTITIONS][SRAM_PORTS][PIN_SLOTS];
+  logic [63:0] pin_data [PARTITIONS][SRAM_PORTS][PIN_SLOTS];
+  logic [63:0] pin_mask [PARTITIONS][SRAM_PORTS][PIN_SLOTS];
+  int     pin_recorders = 0;
+  int     partition_probes = 0;
+  longint port_cycles_checked [PARTITIONS];
+  int     crossing_probes = 0;
+  longint crossing_windows = 0;
+  longint crossing_resets = 0;
+
+  // Set by the reset_sweep run once its sweeps are over
+  bit     sweep_done = 0;
+
+  // A solver write that the partition probe drives onto one partition's slv_ port, timed to meet
+  // the canceller's read of the same coefficient word
+  bit          meet_armed = 0;
+  int          meet_partition = 0;
+  int          meet_channel = 0;
+  int          meet_step = 0;
+  logic [31:0] meet_data = 0;
+  bit          meet_done = 0;
+  longint      meet_cycle = 0;
 
 endpackage

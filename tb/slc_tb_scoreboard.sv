@@ -30,6 +30,10 @@ module slc_tb_scoreboard
   longint      last_end = 0;
   int          optional_lost = 0;
 
+  // Groups of the channel-samples marked for capture, by frame
+  logic [127:0] captured [int];
+  logic [127:0] captured_expected [int];
+
   bit          measuring = 0;
   longint      measured = 0;
   longint      measure_first = 0;
@@ -142,6 +146,11 @@ module slc_tb_scoreboard
     resolve(record, 1);
     if (record.check)
       compare(record);
+    if (record.capture) begin
+      for (int beam = 0; beam < 8; beam++)
+        captured[record.frame][16 * beam +: 16] = group[beam];
+      captured_expected[record.frame] = record.expected;
+    end
     if (measuring) begin
       if (measured == 0)
         measure_first = last - 7;

@@ -1,0 +1,91 @@
+# Top-level testbench with the internal checks, which sign-off's bench may not carry, and its runs on bad RTL
+
+PYTHON ?= python3
+BENCH_DIR := build/bench
+BENCH_TOP := crinum_slc_tb
+BENCH_INTERNAL := tb/slc_tb_internal_checks.sv
+BENCH_KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+
+# The partition's files and its bench's, as sign-off reads them
+BENCH_SOURCES := $(shell $(PYTHON) -c "import json; d = json.load(open('designs/slc_partition.json')); print(' '.join(d['files'] + d['bench']['files']))")
+
+# The kit's SRAM models, and the clock gate cell that sign-off models from its Liberty
+BENCH_MODELS := $(BENCH_KIT_SRAM)/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(BENCH_KIT_SRAM)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+  $(BENCH_KIT_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(BENCH_KIT_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  tb/sg13g2_slgcp_1.sv
+
+# Jobs of one build; the bad copies build side by side with make -j 4 BENCH_JOBS=1
+BENCH_JOBS ?= 4
+BENCH_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  --x-assign unique --x-initial unique --top-module $(BENCH_TOP) -j $(BENCH_JOBS) -o bench
+
+# Runs as their plusargs, with a comma for each space
+BENCH_INTERNAL_RUNS := test=coef_meeting test=overrun,seed=7 \
+  test=reset_sweep,seed=3,verilator+rand+reset+2,verilator+seed+13 test=reg_reset,seed=2 test=workload
+BENCH_PERIOD_NS := 8.5
+
+# Bad RTL copies from tests/cases/mutants, each with the run that must fail on it
+BENCH_BAD := port_b_enable forward_term first_read held_reset
+BENCH_BAD_RUN_port_b_enable := test=overrun,seed=7
+BENCH_BAD_RUN_forward_term := test=coef_meeting
+BENCH_BAD_RUN_first_read := test=overrun,seed=7
+BENCH_BAD_RUN_held_reset := test=reset_sweep,seed=3,verilator+rand+reset+2,verilator+seed+13
+
+# bench_build: folder, RTL folder
+define bench_build
+	@mkdir -p $(1)
+	verilator $(BENCH_VERILATOR_FLAGS) --Mdir $(1) $(BENCH_MODELS) \
+	  $(patsubst rtl/%,$(2)/%,$(BENCH_SOURCES)) $(BENCH_INTERNAL) > $(1)/build.log 2>&1 \
+	  || { tail -n 30 $(1)/build.log; exit 1; }
+endef
+
+# bench_run: folder, run name. It passes when the run's last line is BENCH PASS, leaving out the
+# simulator's own lines that begin with "- ".
+bench_run = plusargs="+$$(echo $(2) | sed 's/,/ +/g')"; \
+  log=$(1)/$$(echo $(2) | tr ',=+' '___').log; \
+  timeout 120 $(1)/bench $$plusargs +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+  last="$$(grep -v '^- ' $$log | tail -n 1)"; \
+  [ "$$last" = "BENCH PASS" ]
+
+.PHONY: bench-internal bench-internal-bad
+
+$(BENCH_DIR)/internal/bench: $(BENCH_SOURCES) $(BENCH_INTERNAL) flow/bench.mk
+	$(call bench_build,$(BENCH_DIR)/internal,rtl)
+
+bench-internal: $(BENCH_DIR)/internal/bench
+	@failed=0; \
+	for run in $(BENCH_INTERNAL_RUNS); do \
+	  start=$$SECONDS; \
+	  if $(call bench_run,$(BENCH_DIR)/internal,$$run); then \
+	    echo "PASS $$run ($$((SECONDS - start)) s)"; \
+	  else \
+	    echo "FAIL $$run ($$((SECONDS - start)) s): $$last"; \
+	    grep -m 5 '^ERROR' $$log | sed 's/^/    /'; \
+	    failed=1; \
+	  fi; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# Copies of rtl/ with one patch applied
+$(BENCH_DIR)/bad/%/rtl/.patched: tests/cases/mutants/%.patch $(filter rtl/%,$(BENCH_SOURCES))
+	rm -rf $(BENCH_DIR)/bad/$*/rtl
+	mkdir -p $(BENCH_DIR)/bad/$*
+	cp -r rtl $(BENCH_DIR)/bad/$*/rtl
+	patch -s -d $(BENCH_DIR)/bad/$* -p1 < $<
+	touch $@
+
+$(BENCH_DIR)/bad/%/bench: $(BENCH_DIR)/bad/%/rtl/.patched $(BENCH_SOURCES) $(BENCH_INTERNAL) flow/bench.mk
+	$(call bench_build,$(BENCH_DIR)/bad/$*,$(BENCH_DIR)/bad/$*/rtl)
+
+bench-internal-bad: $(foreach bad,$(BENCH_BAD),$(BENCH_DIR)/bad/$(bad)/bench)
+	@passed=0; \
+	$(foreach bad,$(BENCH_BAD),\
+	  run=$(BENCH_BAD_RUN_$(bad)); \
+	  if $(call bench_run,$(BENCH_DIR)/bad/$(bad),$$run); then \
+	    echo "BAD RTL PASSED $(bad): $$run passed"; \
+	    passed=1; \
+	  else \
+	    echo "caught $(bad): $$run failed, $$last"; \
+	    grep -m 2 '^ERROR' $$log | sed 's/^/    /'; \
+	  fi;) \
+	[ $$passed -eq 0 ]
