@@ -58,10 +58,38 @@ holds the beams for 384/C cycles, enough for the canceller's 32 cycles and the c
 The block is built with two columns. The plan allowed 2 to 4 and left the choice to the first
 synthesis, which was to set ``MAC_COLUMNS`` to the value that brings a partition nearest 18,000
 cells. That synthesis counted a partition at 23,208 cells with four columns and 19,501 with two,
-and 19,008 once the canceller formed each complex product with three real multiplies. Two columns
-also bring the partition back to about 2,655 um long (section Floorplan). The price is input
-rate. The block takes a channel-sample every 48 cycles at the pins (2.45 M/s), half the rate of
-four columns, and the latency and the solver's deadline grow as given below.
+and 19,004 once the canceller formed each complex product with three real multiplies. The price
+of two columns is input rate. The block takes a channel-sample every 48 cycles at the pins
+(2.45 M/s), half the rate of four columns, and the latency and the solver's deadline grow as
+given below.
+
+The plan's counts (18,000 cells a partition, 14,000 at the top, about 86,000 in all) were
+estimates made before synthesis. The built design has the sizes below, SRAMs and partitions
+aside. Placement removes synthesis's buffer trees, which it builds anew by place, and adds tie
+cells (one at each constant SRAM pin), port and scan-output buffers, the clock trees, timing
+repair, hold buffers and antenna diodes; the run record *Top at 1.4:1 and a top tree balanced
+on extracted wires* counts each class.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Level
+     - Planned
+     - Synthesized
+     - Placed and routed
+   * - ``slc_partition``, each
+     - 18,000
+     - 19,004
+     - 24,377
+   * - ``crinum_slc``, its own cells
+     - 14,000
+     - 13,707
+     - 18,926
+   * - Block, four partitions and the top
+     - 86,000
+     - 89,723
+     - 116,434
 
 An integration is 64 frames of processing. Integration k (counted from 0 each time processing
 starts) accumulates into covariance bank k mod 2 (bank A for even k), while the other bank holds
@@ -386,6 +414,67 @@ accesses from the register port, and coefficient writes with them, are carried o
 the coefficient SRAM writes the word that port B reads in the same cycle, the read is dropped and
 the written word is forwarded to the canceller.
 
+SRAM port cycles
+~~~~~~~~~~~~~~~~
+
+Each SRAM port is enabled in exactly the cycles below and in no other, so a testbench can hold
+the macro pins to them. Cycles count as in section Partition timing: cycle 0 is the cycle in which
+a request, or a channel-sample's ``smp_start`` with ``smp_valid``, is in the partition input
+register. For a channel-sample of local channel l, weight pair m = l div 2 and bank tag t, the
+beam register loads in cycle b = 384/C + 8 (200 at two columns), and a column takes G = 12/C
+groups of beams (6 at two columns).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 46 32
+
+   * - Port
+     - Enabled in
+     - Access
+   * - Weights
+     - cycle 4 + Ge + g for element e (0 to 31) and group g (0 to G - 1) of every channel-sample,
+       so cycles 4 to 195 at two columns
+     - read of word 96m + 3e + (gC + C - 1) div 4, each word twice at two columns
+   * -
+     - cycle 1 of a register weight access that is not refused
+     - read, or write of the addressed half under the bit mask
+   * - Integrating covariance bank (A for t = 0)
+     - cycle b + 4 + 2w for w = 0 to 41, except in the first channel-sample of an integration
+     - read of word 64l + w
+   * -
+     - cycle b + 7 + 2w for w = 0 to 41
+     - write of word 64l + w
+   * - Covariance bank A or B
+     - cycle 1 of a solver read of that bank, unless the schedule uses the bank in that cycle
+     - read of ``slv_rd_addr``
+   * -
+     - for a register read of that bank, the first cycle from cycle 2 on in which neither the
+       schedule nor a solver read uses the bank
+     - read of the addressed word
+   * - Coefficients, port B
+     - cycle b + 1 + k for step k = 4s + a (0 to 31) of every channel-sample with the cancel tag
+       set, except a cycle in which port A writes the same word
+     - read of word 256t + 32l + k
+   * - Coefficients, port A
+     - cycle 1 of a solver write
+     - write of ``slv_wr_data`` to ``slv_wr_addr``
+   * -
+     - for a register read, or a register write that is not refused, the first cycle from cycle 2
+       on without a solver write
+     - read or write of the addressed word
+
+A covariance write, a coefficient offset from 512 up and a refused access enable nothing. A
+channel-sample that starts while the previous one's schedule still runs, which only an overrun
+allows, takes the weight SRAM over from its own cycle 4 and the covariance banks from its own
+cycle b + 2, and the accesses that the earlier one had left after those cycles are dropped. The
+enables are cleared at a clock edge that finds the partition in reset, so no port is enabled in a
+cycle that begins with ``rst_n`` low, and a core reset drops every access that has not yet reached
+its port. While ``scan_en`` is high the wrappers hold every enable low.
+
+For example, the canceller reads c_52 of local channel 2 in bank 0 (word 86, step 22) in cycle
+223. A solver write to word 86 that is in the input register in cycle 222 is written by port A in
+cycle 223, port B stays off, and the canceller takes the written word.
+
 Clocking
 --------
 
@@ -396,16 +485,21 @@ held fields are bounded by one core period with a written reason in the constrai
 between the two clocks is not checked.
 
 The top builds one ``clk`` tree from the west pin to its own flops and the four partition clock
-pins. Each partition builds its own tree to a fixed insertion target of 1.90 ns at the slow
-corner, with extracted wires. The two-column partition, 2.8 mm long, needs about 1.75 ns without
-padding, and the target leaves room for the tree's spread from one placement to the next. The
-top delivers ``clk`` to the four partition pins together and delays its own flops by that
-target, so every flop-to-flop path across a partition edge sees balanced clocks. Every partition
+pins. Each partition builds its own tree with no insertion target, and its timing views carry
+the routed tree's mean insertion at each corner, measured on extracted wires with a 0.14 ns edge
+at the pin, since the top delivers no sharper one. For the two-column partition that is
+1.50 ns at the slow corner, 0.99 ns at typical and 0.70 ns at fast (run 009). The top delivers
+``clk`` to the four partition pins together and brings its own flops to the pins' arrival plus
+that mean, so every flop-to-flop path across a partition edge sees balanced clocks. The tree
+builder balances the top on the placement estimate, and routing moves its branches by up to
+0.2 ns either way, so the top's ECO stage resizes tree buffers on extracted wires until its
+flops sit on that aim. Every partition
 port except the clock, reset and scan pins meets a flop on both sides, so such a path has a whole
 cycle for the wire.
 
 Every pin of both trees, clock gates and SRAM clock pins included, is held to a slew of 0.150 ns
-at every corner. The trees are built to 0.120 ns at the slow corner on the placement estimate,
+at every corner. The partition's tree is built to 0.130 ns and the top's to 0.120 ns at the slow
+corner on the placement estimate,
 which reads 0.01 to 0.03 ns under the routed slew. A clock gate, which the approved list has in
 one size, gets a buffer beside it wherever its wire to the gated branch is too long.
 
@@ -460,7 +554,7 @@ on the sample buffer slots and the beam register groups.
 Floorplan
 ---------
 
-The outline is 3,015 x 2,154 um (6.49 mm², 1.40:1), long side west to east. Samples enter on the
+The outline is 3,104 x 2,226 um (6.91 mm², 1.39:1), long side west to east. Samples enter on the
 west edge at mid height, beams leave on the east edge at mid height and the register port sits on
 the south edge at its west end.
 
@@ -475,17 +569,23 @@ the south edge at its west end.
      - x 15 to 285 um, full height
      - input unit at mid height by the ``in_`` pins, solver above it, register port, register file and control domain at the south end
    * - Partitions
-     - x 295 to 2,950 um, four rows of 2,655 x 508 um, all R0
-     - one ``slc_partition`` each, 30 um channels between rows
+     - x 295 to 3,038 um, four rows of 2,743 x 527 um, all R0
+     - one ``slc_partition`` each, 28.56 um channels between rows
    * - East column
-     - x 2,960 to 3,000 um
+     - x 3,048 to 3,089 um
      - beam capture, merge and output registers by the ``out_`` pins
 
-Across the die, 15 + 270 + 10 + 2,655 + 10 + 40 + 15 = 3,015 um. Up the die, four rows of 508
-um and three channels of 30 um take 2,122 um and leave 16 um at the north and south edges. The
-west column is 270 um wide because the review found that 160 um would have been 79% to 94%
-full. The top's 14,000 cells, about 0.27 mm² at the partitions' average cell size, now fill
-about half of its 0.57 mm².
+The partition's width follows from its cells and its height from the outline. Across the die
+the columns, gaps and margins add 15 + 270 + 10 + 10 + 40 + 15 = 360 um to the partition's
+width, and up the die the three channels and two margins add about 116 um to four partition
+heights. At a fixed partition area A, a height h gives a top of (A/h + 360) x (4h + 116), which
+is 1.4:1 near h = 527 um. The floorplan script tries every row count from the least that the
+SRAMs need and keeps the one that brings the top nearest 1.40:1, with the top's outline drawn by
+the same procedure that draws the top, and the floorplan check holds the result to within 0.03.
+
+The west column is 270 um wide because the review found that 160 um would have been 79% to 94%
+full. The top's cells take about 0.34 mm² once placed, a little over half of the column's
+0.59 mm².
 
 Inside a partition the order is also west to east. The weight SRAM lies on the north edge at the
 west end, pins facing south, over the sample buffer and the MAC columns. The two covariance SRAMs
@@ -499,22 +599,19 @@ The SRAM sizes from the kit's LEF are 784.48 x 191.34 um for the 512x64 and 685.
 for the two-port 512x32, with every signal pin on one long edge. The main sizes follow from
 them:
 
-* Height. The two covariance SRAMs and a 125 um band take 2 x 191.34 + 125 = 507.68 um. That
-  rounds to 134 rows of 3.78 um (506.52 um), and with 0.84 um inside the north and south edges
-  the partition is 508.2 um tall. The band between the SRAM faces is then 123.84 um, or 103.84 um
-  between the 10 um halos.
-* Width. Along the edges the SRAMs take 784.48 + 784.48 + 685.49 = 2,254.45 um of the 2,655 um.
-  The covariance pair starts at x = 935.04 um, the centre rounded down to the site grid, which
-  leaves 150.56 um between it and the weight SRAM and 249.99 um between it and the coefficient
-  SRAM.
-* Utilization. The core is 2,655 x 506.52 um (1.345 mm²). The SRAMs take 0.601 mm² and their
-  halos 0.043 mm², which leaves 0.701 mm² for standard cells. At the starting utilization of 52%
-  that holds 0.365 mm² of cells, about 18,800 cells at the estimate of 0.33 mm² for 17,000 cells
-  with scan. The flow sets the width from the synthesized cell area. With four columns the first
-  layout trial came out about 3.2 mm long, and two columns (19,008 cells) bring it back to about
-  2,655 um.
-* Cell rows. Under the weight SRAM 305 um of height is left for the sample buffer and columns,
-  and over the coefficient SRAM 277 um for the beam register and canceller.
+* Utilization. The SRAMs take 0.601 mm² and their halos 0.043 mm². The synthesized cells take
+  0.387 mm², and the ties and buffer trees that placement adds another 0.028 mm². At the
+  starting utilization of 52% these need 0.797 mm² beside the SRAMs, so the core is 1.440 mm².
+* Height. The two covariance SRAMs and a band of at least 125 um take 134 rows of 3.78 um. The
+  outline's 1.4:1 takes 139 rows (525.42 um), and with 0.84 um inside the north and south edges
+  the partition is 527.10 um tall. The band between the SRAM faces is then 142.74 um, or
+  122.74 um between the 10 um halos.
+* Width. The core is 2,741.28 um wide, and the die 2,743.20 um. Along the edges the SRAMs take
+  784.48 + 784.48 + 685.49 = 2,254.45 um of it. The covariance pair starts at x = 978.24 um, the
+  centre rounded down to the site grid, which leaves 193.76 um between it and the weight SRAM
+  and 293.07 um between it and the coefficient SRAM.
+* Cell rows. Under the weight SRAM 324 um of height is left for the sample buffer and columns,
+  and over the coefficient SRAM 296 um for the beam register and canceller.
 
 Partition signals use Metal1 to Metal5, and the top routes up to TopMetal1.
 

@@ -89,3 +89,12 @@ standard-cell area without fill.
      - 0
      - 0
      - 443,385 (partition); 340,320 (top)
+   * - :doc:`009-top-at-1.4`
+     - both
+     - clean build, SIGNOFF PASS with ``--record`` and ``--release``, own checks
+     - +0.987 (partition); +1.072 (top)
+     - 0
+     - +0.117 (partition); +0.140 (top)
+     - 0
+     - 0
+     - 441,959 (partition); 336,727 (top)

@@ -3,35 +3,35 @@ crinum_slc,bench_latency_cycles,251
 crinum_slc,bench_mac_columns,2
 crinum_slc,bench_sample_interval_cycles,48
 crinum_slc,bench_solver_cycles,26048
-crinum_slc,cell_area_um2,340320
+crinum_slc,cell_area_um2,336727
 crinum_slc,columns_times_sample_interval,96
 crinum_slc,columns_times_solver_cycles,52096
-crinum_slc,core_area_um2,6.73428e+06
-crinum_slc,die_area_um2,6.89639e+06
+crinum_slc,core_area_um2,6.74983e+06
+crinum_slc,die_area_um2,6.91116e+06
 crinum_slc,excepted_endpoints,349
 crinum_slc,exceptions,13
-crinum_slc,hold_slack_ns,0.123112
+crinum_slc,hold_slack_ns,0.140491
 crinum_slc,latency_beyond_beamforming,59
 crinum_slc,max_delays_ns,48.5
 crinum_slc,period_ns,8.5
-crinum_slc,power_mw,154.987
-crinum_slc,setup_slack_ns,0.844018
+crinum_slc,power_mw,156.043
+crinum_slc,setup_slack_ns,1.07215
 crinum_slc,synth_cells,13707
 crinum_slc,timed_endpoints,13506
-crinum_slc,wire_length_um,1.59968e+06
+crinum_slc,wire_length_um,1.66773e+06
 slc_partition,bench_latency_cycles,251
 slc_partition,bench_mac_columns,2
 slc_partition,bench_sample_interval_cycles,48
 slc_partition,bench_solver_cycles,26048
-slc_partition,cell_area_um2,443385
-slc_partition,core_area_um2,1.4403e+06
-slc_partition,die_area_um2,1.44605e+06
+slc_partition,cell_area_um2,441959
+slc_partition,core_area_um2,1.44032e+06
+slc_partition,die_area_um2,1.44594e+06
 slc_partition,excepted_endpoints,0
 slc_partition,exceptions,4
-slc_partition,hold_slack_ns,0.135374
+slc_partition,hold_slack_ns,0.116716
 slc_partition,period_ns,8.5
-slc_partition,power_mw,36.1522
-slc_partition,setup_slack_ns,1.14737
+slc_partition,power_mw,36.4206
+slc_partition,setup_slack_ns,0.987211
 slc_partition,synth_cells,19004
 slc_partition,timed_endpoints,15882
-slc_partition,wire_length_um,1.51918e+06
+slc_partition,wire_length_um,1.49059e+06

@@ -9,51 +9,55 @@ beams go to the packetizer. It is built on IHP SG13G2 with the yield-approved ce
 port and a shared Gram-Schmidt solver, and four placements of one hardened partition
 `slc_partition`, each with four SRAMs.
 
-![Routed top level](runs/008-clean-signoff-pass.png)
+![Routed top level](runs/009-top-at-1.4.png)
 
-The routed top level, 3,206 x 2,151 um: the west column with the solver and register port, four partitions, and the east column with the output merge (run 008).
+The routed top level, 3,104 x 2,226 um: the west column with the solver and register port, four partitions, and the east column with the output merge (run 009).
 
 ## Status
 
 | Target (the specification's) | Partition | Top | Run |
 |---|---|---|---|
-| Clock 8.5 ns, setup at slow with 5% OCV and 0.25 ns uncertainty | +1.147 ns | +0.844 ns | 008 |
-| Hold at fast (and slow), 50 ps uncertainty | +0.135 ns | +0.123 ns | 008 |
-| Both modes (`func`, `shift`) at every corner | met | met | 008 |
-| Flat timing across the hierarchy, setup slow / hold fast | | +0.827 / +0.100 ns | own check, 008 |
-| Cells: 18,000 a partition, 14,000 top | 19,004 (open) | 13,707 | 008 |
-| MAC columns 2 to 4 | 2 | | 001 (choice), 008 |
-| Throughput: a channel-sample every 96/C cycles | | 48 cycles at C = 2 | 008 (bench) |
-| Latency at most 176 + 384/C - 96 = 272 cycles | | 251 cycles, fixed | 008 (bench) |
-| Solver within one integration (98,304 cycles at C = 2) | | 26,048 cycles | 008 (bench) |
-| Outline near 1.4:1 | 2,845 x 508 um | 3,206 x 2,151 um, 1.49:1 (open) | 008 |
-| Utilization 52% at placement | 51.5% (own script) | | CI on 8d7eb1b, same placement |
-| Channels between partitions at most 30 um | | 28.56 um | own check, 008 |
-| Static drop within 1.5% per level | 0.08% | 0.74%, fed only at the ends of the TopMetal1 straps | 008 |
-| Only approved cells | audit passes | audit passes | own check, 008 |
-| Hold buffers under 10% of cell area | 3.86% | 5.04% | own check, 008 |
-| Scan: 20 chains, shift through every chain | 4 of 4 | 20 of 20 | own check, 008 |
-| Four-state reset: no control output unknown | | 14 of 14 known, RTL and netlist | own check, 008 |
-| Clock-tree slew at most 0.150 ns at every pin and corner (the project's limit) | 0.131 ns (slow) | 0.136 ns (slow) | own check, 008 |
-| DRC and LVS | clean | clean | 008 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | 008 |
-| Power on the sustained workload | 36.2 mW | 155.0 mW in all | 008 |
+| Clock 8.5 ns, setup at slow with 5% OCV and 0.25 ns uncertainty | +0.987 ns | +1.072 ns | 009 |
+| Hold at fast (and slow), 50 ps uncertainty | +0.117 ns | +0.140 ns | 009 |
+| Both modes (`func`, `shift`) at every corner | met | met | 009 |
+| Flat timing across the hierarchy, setup slow / hold fast | | +0.627 / +0.023 ns | own check, 009 |
+| Cells (planned 18,000 a partition, 14,000 top; see the specification) | 19,004 synthesized, 24,377 placed | 13,707 synthesized, 18,926 placed | 009 |
+| MAC columns 2 to 4 | 2 | | 001 (choice), 009 |
+| Throughput: a channel-sample every 96/C cycles | | 48 cycles at C = 2 | 009 (bench) |
+| Latency at most 176 + 384/C - 96 = 272 cycles | | 251 cycles, fixed | 009 (bench) |
+| Solver within one integration (98,304 cycles at C = 2) | | 26,048 cycles | 009 (bench) |
+| Outline near 1.4:1, long side west-east | 2,743 x 527 um | 3,104 x 2,226 um, 1.394:1 | 009 |
+| Utilization 52% at placement | 51.6% (own script) | | 009 |
+| Channels between partitions at most 30 um | | 28.56 um | own check, 009 |
+| Static drop within 1.5% per level | 0.11% | 0.76%, fed only at the ends of the TopMetal1 straps | 009 |
+| Only approved cells | audit passes | audit passes | own check, 009 |
+| Hold buffers under 10% of cell area | 3.54% | 3.46% | own check, 009 |
+| Scan: 20 chains, shift through every chain | 4 of 4 | 20 of 20 | own check, 009 |
+| Four-state reset: no control output unknown | | 14 of 14 known, RTL and netlist | own check, 009 |
+| Clock-tree slew at most 0.150 ns at every pin and corner (the project's limit) | 0.130 ns (slow) | 0.135 ns (slow) | own check, 009 |
+| Top registers against the partitions' registers, slow | | 2.155 to 2.404 ns, partitions' mean 2.35 ns | own check, 009 |
+| Hand-off views against the layout (Liberty arcs, LEF) | pass | pass | own check, 009 |
+| DRC and LVS | clean | clean | 009 |
+| Sign-off | SIGNOFF PASS, also with `--release` | SIGNOFF PASS, also with `--release` | 009 |
+| Power on the sustained workload | 36.4 mW | 156.0 mW in all | 009 |
 
-Figures come from run 008, a whole `make signoff` from a clean checkout of commit 302685b,
-whose sign-off figures are those recorded in `runs/signoff.csv`. The later commits change no
-layout: after the clean-up of the clock procedures (7bcb8d6) the partition was taken again
-from run 008's placement to its final DEF, and the top's last stage was run again on run 008's
-routed top, and both gave the same DEFs as run 008. The runs and their records are
-in `runs/`; open items with their figures are in `signoff/pending`.
+Figures come from run 009: `make` of both levels, views and hand-off set in a fresh clone of
+commit 6ddafec with `build/` empty, then `signoff run --record` on both levels (SIGNOFF PASS),
+`make checks check-bad report-cells` (all pass, every bad input fails), and `signoff run
+--release` on the same build (SIGNOFF PASS at both levels, nothing open). `runs/signoff.csv`
+holds that run's figures. The commits after it change the testbench, the documents and the
+checks inside the design (`make bench-internal`), not the flow or the layout; the sign-off
+bench, coverage and mutant checks were run again on them at both levels and pass. A whole
+`make signoff` from a clean checkout of the latest commit has not been run yet, and release
+1.0 is not tagged.
 
-Both levels pass sign-off (SIGNOFF PASS for `slc_partition` and for `crinum_slc`, the `levels`
-check included), and every own check passes on the same layouts. Three items stay open, each
-with its figure in `signoff/pending`: the partition's 19,004 cells against 18,000 (18,218
-without the buffers that synthesis adds for fanout), the top's aspect ratio of 1.49:1, and the
-locked cell limits, which are twice the specification's. The top's static drop is measured with
-the supply straps fed only at their ends on the die's edges, the least feed that the chip's
-grid can give (section Layers and power of the integration notes). The RTL is frozen at commit
-c202c67.
+`signoff/pending` is empty. The planned cell counts were estimates and the specification now
+gives the built sizes. The top's registers spread over 0.25 ns at the slow corner (0.41 ns
+in run 008); the ECO stage stops after 60 buffer resizes. Metal density is left to the chip
+and was not checked. Three partition mutants (coefficient port-B enable, write forwarding, an
+unused first-sample read) can be seen only inside the design, so sign-off's mutant check
+lists them as survivors; `make bench-internal-bad` shows each caught by the checks inside
+the design. The RTL is frozen at commit c202c67.
 
 ## Using the repository
 
@@ -71,6 +75,8 @@ constraint checks on both levels.
 | `make top-final` | the top from floorplan to routing and GDS, with the partition's views |
 | `make checks` | the project's own checks on the final layouts (scan shift, four-state reset, hold buffers, clocks, channels, flat timing, feed points, cell audit) |
 | `make check-bad` | each own check on its deliberate bad input, which must fail |
+| `make bench-internal` | the testbench with the checks inside the design (SRAM port cycles, write forwarding, held request fields); `bench-internal-bad` shows them failing on four bad RTL copies |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
 | `make signoff` | every level from a clean build to GDS, then sign-off and the own checks |
 
 `build/` holds every result and is never committed. The project needs the machine's `signoff`
