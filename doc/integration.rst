@@ -157,10 +157,11 @@ through the reset bypass, and that path is bounded at 40 ns.
 
 Each delay counts from the clock as it arrives at the block's own registers. The constraints
 take a register clock pin near the mean insertion as the reference pin, through
-``at_mean_arrival`` from the sign-off command's SDC helper, which both SDC files source. The
+``at_mean_arrival`` from the sign-off command's SDC procedures (``sdc.tcl``), which both SDC files
+source. The
 budgets therefore hold as written when the chip's registers at the other end of a path see the
 clock at the same time as the block's, which is what balancing by the insertion below gives.
-Outside this project the SDC files read only where that helper is installed.
+Outside this project the SDC files read only where those procedures are installed.
 
 Inside the block each partition is timed on its own against a boundary budget that splits the
 core period at half (:doc:`budgets`, section Partition ports). Its pins are all on its west edge
@@ -303,7 +304,7 @@ writes them from the routed top, and ``make check-feed-points`` checks that the 
 still matches the straps (passed in run 008). A chip grid that meets the straps there, or more
 often, gives less drop.
 
-The drop limit of 3% per rail is shared between the levels, because their drops add. Each level
+The drop limit of 3% per rail is split between the levels, because their drops add. Each level
 gets 1.5%, which is 18 mV at 1.2 V, and the locked limits of both levels hold that figure. The
 block's limit counts from the straps, so the chip's own drop comes on top of it.
 
@@ -493,7 +494,7 @@ Known limitations
      - 8 of 82 feed points of each net on a pin shape (section Layers and power)
      - measured for these notes
    * - SDC files
-     - source the sign-off command's SDC helper
+     - source the sign-off command's SDC procedures
      - constraints
 
 Hand-off views
