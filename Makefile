@@ -32,9 +32,11 @@ export SIGNOFF_FUNCTION
 ci:
 	bash scripts/ci_steps.sh
 
-# Every level from the committed files to GDS and views, then sign-off and the own checks
+# Every level from the committed files to GDS and views, then sign-off and the own checks.
+# SIGNOFF_FLAGS=--release applies the release bars.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: partition-views partition-final top-views top-final handoff
-	signoff run signoff/slc_partition.toml --out build/signoff/slc_partition
-	signoff run signoff/crinum_slc.toml --out build/signoff/crinum_slc
+	signoff run signoff/slc_partition.toml $(SIGNOFF_FLAGS) --out build/signoff/slc_partition
+	signoff run signoff/crinum_slc.toml $(SIGNOFF_FLAGS) --out build/signoff/crinum_slc
 	$(MAKE) checks check-bad report-cells

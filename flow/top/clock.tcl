@@ -132,6 +132,28 @@ proc top_branch {iterm} {
 # buffers whose registers stray furthest (or further down the list until one helps), and only
 # sizes that keep the slew at the buffer's input and loads within the aim. A resize moves every register behind the buffer alike, so one of them
 # stands for the rest, and all are timed again every few steps.
+# A cell's master swapped, its do-not-touch flag kept
+proc top_swap {inst master} {
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst swapMaster $master
+  $inst setDoNotTouch $kept
+}
+
+# Each register clock pin's arrival at the slow corner, and their spread
+proc top_register_arrivals {registers} {
+  set arrival {}
+  foreach pin $registers {
+    dict set arrival $pin [clock_arrival $pin slow]
+  }
+  return $arrival
+}
+
+proc top_spread {arrival} {
+  set values [dict values $arrival]
+  return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+}
+
 proc top_clock_balance {clock insertion sizes aim {steps 60}} {
   set pins [lmap iterm [top_partition_pins] {clock_arrival [sta::db_to_sta_pin $iterm] slow}]
   set target [expr {[top_mean $pins] + $insertion}]
@@ -142,12 +164,9 @@ proc top_clock_balance {clock insertion sizes aim {steps 60}} {
     lappend buffers {*}$more_buffers
     lappend registers {*}$more_registers
   }
-  set arrival {}
-  foreach pin $registers {
-    dict set arrival $pin [clock_arrival $pin slow]
-  }
+  set arrival [top_register_arrivals $registers]
   set before [top_mean [dict values $arrival]]
-  set spread_before [expr {[tcl::mathfunc::max {*}[dict values $arrival]] - [tcl::mathfunc::min {*}[dict values $arrival]]}]
+  set spread_before [top_spread $arrival]
   set resized 0
   for {set step 0} {$step < $steps} {incr step} {
     set ranked {}
@@ -170,15 +189,13 @@ proc top_clock_balance {clock insertion sizes aim {steps 60}} {
       set probe [lindex $below 0]
       set start [dict get $arrival $probe]
       set original [$inst getMaster]
-      set kept [$inst isDoNotTouch]
-      $inst setDoNotTouch 0
       set nets [list [[$inst findITerm A] getNet] [[$inst findITerm X] getNet]]
       foreach name $sizes {
         set master [[ord::get_db] findMaster $name]
         if {$master eq $original} {
           continue
         }
-        $inst swapMaster $master
+        top_swap $inst $master
         set shift [expr {[clock_arrival $probe slow] - $start}]
         set slew [tcl::mathfunc::max {*}[lmap net $nets {clock_worst_load_slew $net}]]
         set gain [expr {-$shift * (2 * $sum + [llength $below] * $shift)}]
@@ -186,8 +203,7 @@ proc top_clock_balance {clock insertion sizes aim {steps 60}} {
           set best [list $gain $inst $master $below $shift]
         }
       }
-      $inst swapMaster $original
-      $inst setDoNotTouch $kept
+      top_swap $inst $original
     }
     if {$best eq ""} {
       break
@@ -195,26 +211,19 @@ proc top_clock_balance {clock insertion sizes aim {steps 60}} {
     lassign $best gain inst master below shift
     puts [format "clock: %s %s to %s, %d registers %+.3f ns" [$inst getName] [[$inst getMaster] getName] \
       [$master getName] [llength $below] $shift]
-    set kept [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    $inst swapMaster $master
-    $inst setDoNotTouch $kept
+    top_swap $inst $master
     incr resized
     if {$resized % 8 == 0} {
-      foreach pin $registers {
-        dict set arrival $pin [clock_arrival $pin slow]
-      }
+      set arrival [top_register_arrivals $registers]
     } else {
       foreach pin $below {
         dict set arrival $pin [expr {[dict get $arrival $pin] + $shift}]
       }
     }
   }
-  foreach pin $registers {
-    dict set arrival $pin [clock_arrival $pin slow]
-  }
+  set arrival [top_register_arrivals $registers]
   set after [top_mean [dict values $arrival]]
-  set spread [expr {[tcl::mathfunc::max {*}[dict values $arrival]] - [tcl::mathfunc::min {*}[dict values $arrival]]}]
+  set spread [top_spread $arrival]
   puts [format "clock: %d registers from %.3f ns (spread %.3f) to %.3f ns (spread %.3f) for %.3f wanted, %d buffers resized" \
     [llength $registers] $before $spread_before $after $spread $target $resized]
 }
