@@ -22,7 +22,8 @@ $(HANDOFF_DIR)/SHA256SUMS: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_set,
 
 # The views come from the flow's own rules. Each timing view is written in a session of its
 # corner alone, from the functional constraints without driving cells, and that session also
-# extracts the routed layout and leaves the corner's SPEF beside the view.
+# extracts the routed layout and leaves the corner's SPEF beside the view. That SPEF scales the
+# nominal extraction through *C_UNIT, so the hand-off copy multiplies the values out instead.
 $(HANDOFF_DIR)/slc_partition/slc_partition.%: $(VIEW_DIR)/slc_partition.%
 	@mkdir -p $(@D)
 	cp $< $@
@@ -31,9 +32,9 @@ $(HANDOFF_DIR)/slc_partition/slc_partition_%.lib: $(VIEW_DIR)/slc_partition_%.li
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/slc_partition/slc_partition_%.spef: $(VIEW_DIR)/slc_partition_%.lib
+$(HANDOFF_DIR)/slc_partition/slc_partition_%.spef: $(VIEW_DIR)/slc_partition_%.lib scripts/spef_units.py
 	@mkdir -p $(@D)
-	cp $(VIEW_DIR)/slc_partition_$*.spef $@
+	$(PYTHON) scripts/spef_units.py $(VIEW_DIR)/slc_partition_$*.spef $@
 
 $(HANDOFF_DIR)/slc_partition/slc_partition_%.sdc: constraints/slc_partition_%.sdc
 	@mkdir -p $(@D)
@@ -47,9 +48,9 @@ $(HANDOFF_DIR)/crinum_slc/crinum_slc_%.lib: $(TOP_VIEW_DIR)/crinum_slc_%.lib
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/crinum_slc/crinum_slc_%.spef: $(TOP_VIEW_DIR)/crinum_slc_%.lib
+$(HANDOFF_DIR)/crinum_slc/crinum_slc_%.spef: $(TOP_VIEW_DIR)/crinum_slc_%.lib scripts/spef_units.py
 	@mkdir -p $(@D)
-	cp $(TOP_VIEW_DIR)/crinum_slc_$*.spef $@
+	$(PYTHON) scripts/spef_units.py $(TOP_VIEW_DIR)/crinum_slc_$*.spef $@
 
 $(HANDOFF_DIR)/crinum_slc/crinum_slc_%.sdc: constraints/crinum_slc_%.sdc
 	@mkdir -p $(@D)
