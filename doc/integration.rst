@@ -1,100 +1,49 @@
 Integration notes
 =================
 
-crinum-slc is delivered as one hard block, ``crinum_slc``, of 3,206.4 x 2,150.82 um. It sits
-between the channelizer on its west edge and the beam packetizer beyond its east edge, and the
-register port and the test pins are on its south edge. Inside it are four placements of the hard
-partition ``slc_partition``, which the chip never sees on its own. The behaviour at the pins is
-given in :doc:`interface`.
+crinum-slc is delivered as one hard block, ``crinum_slc``, of 3,104.16 x 2,226.42 um (1.394:1,
+long side west to east). The channelizer sits on its west edge and the beam packetizer beyond its
+east edge, and the register port and the test pins are on its south edge. Inside it are four
+placements of the hard partition ``slc_partition`` (2,743.20 x 527.10 um, all R0, at x 295.20 um
+and y 15.12, 570.78, 1,126.44 and 1,682.10 um), which the chip never sees on its own. The
+behaviour at the pins is given in :doc:`interface`.
 
-Unless a figure is marked otherwise, it comes from run 008, the whole ``make signoff`` of commit
-302685b that passed sign-off at both levels, and from the views that run built. Figures marked
-"measured for these notes" were taken from that run's views and are not in its record. The tables
-are laid out to be refreshed after each sign-off run.
+These notes go out with release 1.0. Every figure in them comes from run 009, the build of commit
+6ddafec from an empty build folder that passed sign-off at both levels, and from the hand-off set
+that run built (the run record *Top at 1.4:1 and a top tree balanced on extracted wires*). A few
+figures are in no report of that run, and those are marked "measured for these notes from run
+009's views".
 
 Pins
 ----
 
-Signal pins lie on Metal2 to Metal5 at the die edge, 0.72 x 0.2 um on the west and east edges and
-0.2 x 0.72 um on the south edge. The positions below are read from the block's LEF view of run
-008 and give the centre of each pin along its edge.
+Signal pins lie at the die edge on Metal2 to Metal5, 0.72 x 0.2 um on the west and east edges and
+0.2 x 0.72 um on the south edge. The table gives the centre of each pin along its edge, read from
+run 009's LEF view of the block.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 26 10 26 38
-
-   * - Pins
-     - Edge
-     - Layers (bits)
-     - Position along the edge (um)
-   * - ``clk``
-     - west
-     - Metal3
-     - y 1,048.74
-   * - ``rst_n``
-     - west
-     - Metal3
-     - y 1,046.22
-   * - ``in_valid``
-     - west
-     - Metal5
-     - y 1,046.22
-   * - ``in_data[31:0]``
-     - west
-     - Metal3 (24), Metal5 (8)
-     - y 1,047.06 to 1,105.02
-   * - ``out_valid``
-     - east
-     - Metal5
-     - y 1,056.30
-   * - ``out_data[15:0]``
-     - east
-     - Metal3 (8), Metal5 (8)
-     - y 1,089.06 to 1,094.94
-   * - ``reg_clk``
-     - south
-     - Metal2
-     - x 162.72
-   * - ``reg_rst_n``
-     - south
-     - Metal2
-     - x 127.20
-   * - ``reg_req``, ``reg_ack``
-     - south
-     - Metal2
-     - x 131.04 and 143.52
-   * - ``reg_we``
-     - south
-     - Metal4
-     - x 163.68
-   * - ``reg_addr[15:0]``
-     - south
-     - Metal2 (6), Metal4 (10)
-     - x 173.28 to 189.60
-   * - ``reg_wdata[31:0]``
-     - south
-     - Metal2 (19), Metal4 (13)
-     - x 162.72 to 183.84
-   * - ``reg_rdata[31:0]``
-     - south
-     - Metal2 (19), Metal4 (13)
-     - x 133.92 to 168.48
-   * - ``test_mode``, ``scan_en``
-     - south
-     - Metal2
-     - x 225.12 and 232.80
-   * - ``scan_in[19:0]``
-     - south
-     - Metal2 (10), Metal4 (10)
-     - x 195.36 to 279.84
-   * - ``scan_out[19:0]``
-     - south
-     - Metal2 (10), Metal4 (10)
-     - x 242.40 to 272.16
-   * - ``VDD``, ``VSS``
-     - whole die
-     - TopMetal1
-     - straps, see Layers and power
+=====================  =========  ========================  ============================
+Pins                   Edge       Layer (bits)              Centre along the edge (um)
+=====================  =========  ========================  ============================
+``clk``                west       Metal5                    y 1,087.38
+``rst_n``              west       Metal3                    y 1,087.38
+``in_valid``           west       Metal5                    y 1,086.54
+``in_data[31:0]``      west       Metal3 (19), Metal5 (13)  y 1,084.02 to 1,142.82
+``out_valid``          east       Metal3                    y 1,101.66
+``out_data[15:0]``     east       Metal3 (8), Metal5 (8)    y 1,126.86 to 1,132.74
+``reg_rst_n``          south      Metal2                    x 128.16
+``reg_req``            south      Metal2                    x 131.04
+``reg_ack``            south      Metal2                    x 143.52
+``reg_clk``            south      Metal2                    x 162.72
+``reg_we``             south      Metal4                    x 163.68
+``reg_rdata[31:0]``    south      Metal2 (19), Metal4 (13)  x 133.92 to 166.56
+``reg_wdata[31:0]``    south      Metal2 (18), Metal4 (14)  x 167.52 to 183.84
+``reg_addr[15:0]``     south      Metal2 (6), Metal4 (10)   x 174.24 to 189.60
+``scan_in[19:0]``      south      Metal2 (10), Metal4 (10)  x 195.36 to 279.84
+``test_mode``          south      Metal2                    x 225.12
+``scan_en``            south      Metal2                    x 232.80
+``scan_out[19:0]``     south      Metal2 (10), Metal4 (10)  x 237.60 to 272.16
+``VDD``, ``VSS``       whole die  TopMetal1                 full-height straps (Layers and power)
+=====================  =========  ========================  ============================
 
 Port budgets
 ------------
@@ -102,261 +51,168 @@ Port budgets
 The block was timed in two modes, ``func`` and ``shift``, at the slow (1.08 V, 125 °C), typical
 (1.20 V, 25 °C) and fast (1.32 V, -40 °C) corners, with a derate of 5% on cells and wires, early
 and late. The table gives the maximum input and output delays of the constraints. Every minimum
-delay is 0 ns. The drivers and loads are the same in both modes.
+delay is 0 ns, and the drivers and loads are the same in both modes.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 34 10 14 14 28
+===================================================================  ===========  ========  =========  ================
+Pins                                                                 Clock        ``func``  ``shift``  Driver or load
+===================================================================  ===========  ========  =========  ================
+``in_valid``, ``in_data``                                            ``clk``      3.8 in    16.0 in    ``sg13g2_buf_4``
+``out_valid``, ``out_data``                                          ``clk``      4.6 out   16.0 out   20 fF
+``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[18:0]``             ``clk``      3.4 in    16.0 in    ``sg13g2_buf_4``
+``scan_out[18:0]``                                                   ``clk``      3.4 out   16.0 out   10 fF
+``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``  ``reg_clk``  16.0 in   16.0 in    ``sg13g2_buf_4``
+``scan_in[19]``                                                      ``reg_clk``  16.0 in   16.0 in    ``sg13g2_buf_4``
+``reg_ack``, ``reg_rdata``, ``scan_out[19]``                         ``reg_clk``  16.0 out  16.0 out   10 fF
+``clk``, ``reg_clk``                                                                                   ``sg13g2_buf_8``
+===================================================================  ===========  ========  =========  ================
 
-   * - Pins
-     - Clock
-     - ``func`` (ns)
-     - ``shift`` (ns)
-     - Driver or load
-   * - ``in_valid``, ``in_data``
-     - ``clk``
-     - 3.8 in
-     - 16.0 in
-     - ``sg13g2_buf_4``
-   * - ``out_valid``, ``out_data``
-     - ``clk``
-     - 4.6 out
-     - 16.0 out
-     - 20 fF
-   * - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[18:0]``
-     - ``clk``
-     - 3.4 in
-     - 16.0 in
-     - ``sg13g2_buf_4``
-   * - ``scan_out[18:0]``
-     - ``clk``
-     - 3.4 out
-     - 16.0 out
-     - 10 fF
-   * - ``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``scan_in[19]``
-     - ``reg_clk``
-     - 16.0 in
-     - 16.0 in
-     - ``sg13g2_buf_4``
-   * - ``reg_ack``, ``reg_rdata``, ``scan_out[19]``
-     - ``reg_clk``
-     - 16.0 out
-     - 16.0 out
-     - 10 fF
-   * - ``clk``, ``reg_clk``
-     -
-     -
-     -
-     - ``sg13g2_buf_8``
+The sample and beam budgets are the requirement's, because the channelizer is adjacent and the
+packetizer is across the die. The register port gets 16 ns, and every other pin 40% of its
+clock's period (3.4 ns in ``func``, 16 ns in ``shift``). ``scan_en`` and ``test_mode`` are held at
+0 in ``func`` and at 1 in ``shift``. In ``shift`` the ``rst_n`` pin also reaches the control
+domain through the reset bypass, and that path is bounded at 40 ns.
 
-The sample and beam budgets are the requirement's (the channelizer is adjacent, the packetizer
-across the die), and the register port's is 16 ns. Every other pin gets 40% of its clock's
-period, 3.4 ns in ``func`` and 16 ns in ``shift``. ``scan_en`` and ``test_mode`` are held at 0 in
-``func`` and at 1 in ``shift``. In ``shift`` the ``rst_n`` pin also reaches the control domain
-through the reset bypass, and that path is bounded at 40 ns.
-
-Each delay counts from the clock as it arrives at the block's own registers. The constraints
-take a register clock pin near the mean insertion as the reference pin, through
-``at_mean_arrival`` from the sign-off command's SDC procedures (``sdc.tcl``), which both SDC files
-source. The
+Each delay counts from the clock as it arrives at the block's registers. The SDC files of both
+levels source the sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``) and take, through
+``at_mean_arrival``, a register clock pin near the mean insertion as the reference pin. The
 budgets therefore hold as written when the chip's registers at the other end of a path see the
-clock at the same time as the block's, which is what balancing by the insertion below gives.
-Outside this project the SDC files read only where those procedures are installed.
+clock together with the block's, which balancing by the insertion under Clocks gives. Sign-off met
+every budget in both modes at all three corners in run 009, with a worst setup slack of +1.072 ns
+(slow) and a worst hold slack of +0.140 ns (fast) at the top.
 
-Inside the block each partition is timed on its own against a boundary budget that splits the
-core period at half (:doc:`budgets`, section Partition ports). Its pins are all on its west edge
-except ``beam_valid`` and ``beam_data``, which are on its east edge, on Metal3 and Metal5.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 16 30 18 20
-
-   * - Mode
-     - Period (ns)
-     - Input and output delay (ns)
-     - Driver
-     - Load
-   * - ``func``
-     - 8.5
-     - 4.25 maximum, 0 minimum
-     - ``sg13g2_buf_4``
-     - 20 fF
-   * - ``shift``
-     - 40.0
-     - 20.0 maximum, 0 minimum
-     - ``sg13g2_buf_4``
-     - 20 fF
-
-The partition's ``clk`` pin is driven by ``sg13g2_buf_8`` in both modes, as at the top.
+Inside the block each partition is timed on its own against a boundary budget that splits the core
+period at half, 4.25 ns in ``func`` and 20 ns in ``shift`` on every pin, with ``sg13g2_buf_4``
+drivers, 20 fF loads and ``sg13g2_buf_8`` on its ``clk`` pin (:doc:`budgets`, section Partition
+ports). Its pins are on its west edge except ``beam_valid`` and ``beam_data``, which are on its
+east edge, all on Metal3 and Metal5.
 
 Clocks
 ------
 
-``clk`` enters on the west edge and ``reg_clk`` on the south edge. They are asynchronous, and
-the only crossing is the register port's, through two-flop synchronizers. The paths between the
-clocks are bounded at 8.5 ns and hold between them is not checked, so the chip need not relate
-the two clocks.
+``clk`` enters on the west edge and ``reg_clk`` on the south edge. They are asynchronous, and the
+only crossing is the register port's, through two-flop synchronizers. The paths between the clocks
+are bounded at 8.5 ns and hold between them is not checked, so the chip need not relate the two
+clocks.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 14 22 22 26 16
+===========  ==================  ==================  ===========================  ================
+Clock        ``func`` period     ``shift`` period    Uncertainty, setup and hold  Driver
+===========  ==================  ==================  ===========================  ================
+``clk``      8.5 ns (117.6 MHz)  40 ns (25 MHz)      0.25 ns and 0.05 ns          ``sg13g2_buf_8``
+``reg_clk``  40 ns (25 MHz)      40 ns (25 MHz)      0.25 ns and 0.05 ns          ``sg13g2_buf_8``
+===========  ==================  ==================  ===========================  ================
 
-   * - Clock
-     - ``func`` period
-     - ``shift`` period
-     - Uncertainty, setup and hold
-     - Driver
-   * - ``clk``
-     - 8.5 ns (117.6 MHz)
-     - 40 ns (25 MHz)
-     - 0.25 ns and 0.05 ns
-     - ``sg13g2_buf_8``
-   * - ``reg_clk``
-     - 40 ns (25 MHz)
-     - 40 ns (25 MHz)
-     - 0.25 ns and 0.05 ns
-     - ``sg13g2_buf_8``
+The uncertainty is the same in both modes, and it is all the block allows for the chip's jitter and
+for the skew that balancing leaves.
 
-The uncertainty, in both modes, is all the block allows for the chip's jitter and for skew that
-balancing leaves.
+The block builds its own trees, and the chip balances each clock pin by the insertion below. It is
+counted in ns from the block's clock pin, as minimum to maximum with the mean in brackets
+(run 009). The SRAM clock pins are driven about 0.4 ns early on purpose and are not balanced with
+the registers.
 
-The block builds its own trees, and the chip balances each clock pin by the insertion in the
-next table. It was measured for these notes with OpenSTA on the whole hierarchy at once, from run
-008's routed netlists and extracted parasitics of both levels (the hand-off netlists and SPEF),
-with nominal delays and no derate. Each pin is driven by ``sg13g2_buf_8`` as in the constraints,
-which gives ``clk`` a slew of 0.087, 0.052 and 0.030 ns at the slow, typical and fast corners.
-The figures for the top's own registers repeat those of the project's clock check in run 008.
-The SRAM clock pins are driven about 0.4 ns early on purpose and are not balanced with the
-registers.
+===================================================  ======  ======================  ======================  ======================
+Clock pins                                           Count   Slow                    Typical                 Fast
+===================================================  ======  ======================  ======================  ======================
+``clk``, the top's registers (a)                     2,585   2.155 to 2.404 (2.328)  1.356 to 1.539 (1.478)  0.909 to 1.051 (0.999)
+``clk``, partition clock pins at the top (a)         4       0.726 to 0.813 (0.770)  0.449 to 0.516 (0.484)  0.293 to 0.350 (0.323)
+``clk``, a partition's registers from its pin (b)    3,553   1.413 to 1.582 (1.517)  0.909 to 1.029 (0.979)  0.631 to 0.721 (0.681)
+``clk``, the partitions' registers, sum (c)          14,212  2.139 to 2.395 (2.287)  1.358 to 1.545 (1.463)  0.924 to 1.071 (1.004)
+``clk``, the partitions' registers, flat (d)         14,212  2.103 to 2.361 (2.252)  1.336 to 1.525 (1.442)  0.911 to 1.060 (0.991)
+``clk``, SRAM clock pins, sum (c)                    20      1.809 to 1.944 (1.870)  1.141 to 1.234 (1.191)  0.771 to 0.848 (0.814)
+``clk``, SRAM clock pins, flat (d)                   20      1.774 to 1.911 (1.836)  1.120 to 1.215 (1.171)  0.757 to 0.837 (0.802)
+``reg_clk``, every register (a)                      93      0.421 to 0.433 (0.428)  0.268 to 0.275 (0.272)  0.184 to 0.189 (0.187)
+===================================================  ======  ======================  ======================  ======================
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 10 20 20 20
+Every figure is the arrival of the rising edge with nominal delays (no derate), the functional
+constraints and run 009's extracted parasitics, which are the hand-off SPEF files. Each clock pin is
+driven with the slew of the ``sg13g2_buf_8`` that the constraints name, 0.064, 0.039 and 0.025 ns
+at the three corners (measured for these notes from run 009's views). The rows were obtained as
+follows:
 
-   * - Clock pins
-     - Count
-     - Slow, min to max (mean), ns
-     - Typical, ns
-     - Fast, ns
-   * - ``clk``, every register
-     - 16,797
-     - 2.477 to 2.892 (2.651)
-     - 1.554 to 1.810 (1.686)
-     - 1.046 to 1.200 (1.144)
-   * - ``clk``, the top's registers
-     - 2,585
-     - 2.477 to 2.892 (2.779)
-     - 1.554 to 1.810 (1.738)
-     - 1.046 to 1.200 (1.157)
-   * - ``clk``, the partitions' registers
-     - 14,212
-     - 2.535 to 2.723 (2.628)
-     - 1.617 to 1.738 (1.677)
-     - 1.100 to 1.185 (1.141)
-   * - ``clk``, SRAM clock pins
-     - 20
-     - 2.171 to 2.265 (2.216)
-     - 1.384 to 1.440 (1.411)
-     - 0.942 to 0.979 (0.960)
-   * - ``reg_clk``, every register
-     - 93
-     - 0.395 to 0.399 (0.397)
-     - 0.251 to 0.255 (0.253)
-     - 0.172 to 0.176 (0.174)
+* (a) The project's clock check (``make checks``) on the routed top, with the partitions as their
+  Liberty views.
+* (b) The same check on the routed partition alone. The SRAM clock pins in the partition come at
+  1.083 to 1.131 ns at slow, 0.692 to 0.718 ns at typical and 0.478 to 0.498 ns at fast.
+* (c) The sum of the two checks' figures: earliest pin plus earliest register, latest plus latest
+  and mean plus mean. This is not a flat measurement, and it comes out 0.011 to 0.036 ns later
+  than one.
+* (d) Measured for these notes from run 009's views: the hand-off netlists of both levels with
+  their SPEF, all four partitions at once, timed as in the clock check.
 
-The same measure in ``shift`` gave the same figures at the slow corner. Sign-off's port-skew
-check in run 008 found the 58 ``clk`` port registers at a mean of 2.696 ns at the slow corner,
-0.247 ns apart at most, and the 85 ``reg_clk`` port registers at 0.385 ns.
+The partition's timing views carry its routed mean insertion, measured with a 0.14 ns edge at its
+pin: 1.5038 ns at slow, 0.9888 ns at typical and 0.6969 ns at fast. The top's ECO stage resizes
+its tree buffers on extracted wires to bring its registers to the partition pins' mean plus that
+figure. Sign-off's clock arrivals in run 009 are the same in ``shift`` as in ``func`` at every
+corner. Its own timing put the mean ``clk`` arrival at 2.278, 1.448 and 0.982 ns at the three
+corners, and its port-skew check found the 57 ``clk`` port registers within 0.125 ns of that mean
+at slow and the 86 ``reg_clk`` port registers within 0.006 ns of 0.418 ns.
+
+As an example, take a chip register by the west edge that launches ``in_data`` and gets the clock
+3.0 ns after the chip's root at the slow corner. The chip should then deliver ``clk`` to the
+block's pin at about 3.0 - 2.28 = 0.72 ns, so that the block's registers see the edge with it, and
+the 3.8 ns input budget then holds as written.
 
 Layers and power
 ----------------
 
 Partition signals use Metal1 to Metal5, and the top routes up to TopMetal1 (sign-off found no net
-above it at the top in run 008). TopMetal2 is left entirely to the chip. The supply pins are
-TopMetal1 straps, VDD and VSS in turn, that run the whole height of the die. Over each partition
-they lie on the partition's own TopMetal1 straps, 37 of each net.
+above it at the top in run 009). TopMetal2 is left entirely to the chip. The top's LEF view
+obstructs Metal1 to TopMetal1 over the whole die, so the chip reaches the supply pins from
+TopMetal2.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 10 34 26 15 15
+The supply pins are TopMetal1 straps, VDD and VSS in turn, which run the whole height of the die.
+In run 009's LEF view every strap is one pin shape of its net. Over each partition the straps lie
+on the partition's own TopMetal1 straps (35 of VDD and 36 of VSS), and the top adds Metal5 straps
+in its columns and in the channels between partitions.
 
-   * - Net
-     - Straps
-     - x of the first and last (um)
-     - Pitch (um)
-     - Width (um)
-   * - VDD
-     - 41 of full height, and one at x 3,165.60 from y 14.90 to 2,135.92 um
-     - 46.56 to 3,118.56
-     - 76.8
-     - 2.2
-   * - VSS
-     - 41 of full height
-     - 84.96 to 3,156.96
-     - 76.8
-     - 2.2
+=======  ======================  ============================  ==========  ==========
+Net      Straps                  x of the first and last (um)  Pitch (um)  Width (um)
+=======  ======================  ============================  ==========  ==========
+VDD      40, y 0 to 2,226.42 um  46.56 to 3,041.76             76.8        2.2
+VSS      40, y 0 to 2,226.42 um  84.96 to 3,080.16             76.8        2.2
+=======  ======================  ============================  ==========  ==========
 
 The chip feeds the straps from its TopMetal2 grid. The block's static drop was computed with the
-least feed that such a grid can give: each full-height strap fed only at its two ends, 5 um
-inside the die's north and south edges (y 5.00 and 2,145.82 um), 82 points for each net. The
-points are listed under ``[power]`` in the top's sign-off configuration. ``scripts/feed_points.py``
-writes them from the routed top, and ``make check-feed-points`` checks that the configuration
-still matches the straps (passed in run 008). A chip grid that meets the straps there, or more
-often, gives less drop.
+least feed that such a grid can give: each strap fed only at its two ends, 5 um inside the die's
+south and north edges (y 5.00 and 2,221.42 um), which makes 80 feed points for each net. The points
+are listed under ``[power]`` in the top's sign-off configuration. ``scripts/feed_points.py`` writes
+them from the routed top, and ``make check-feed-points`` checks that the configuration still
+matches the straps (passed in run 009, 40 straps and 80 points for each net). A chip grid that
+meets the straps there, or more often, gives less drop.
 
-The drop limit of 3% per rail is split between the levels, because their drops add. Each level
-gets 1.5%, which is 18 mV at 1.2 V, and the locked limits of both levels hold that figure. The
-block's limit counts from the straps, so the chip's own drop comes on top of it.
+The drop limit of 3% per rail is split between the levels, because their drops add. Each level gets
+1.5%, which is 18 mV at 1.2 V, and the locked limits of both levels hold that figure. The block's
+limit counts from the straps, so the chip's own drop comes on top of it. The static drops of run
+009 from sign-off are these:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 16 12 20 20 32
+===========  ======  =================  =================  ============================================
+Level        Limit   VDD                VSS                Supplies in the analysis
+===========  ======  =================  =================  ============================================
+partition    1.5%    0.112% (1.35 mV)   0.100% (1.20 mV)   ideal on its 35 VDD and 36 VSS TopMetal1 pin shapes
+top          1.5%    0.762% (9.15 mV)   0.746% (8.96 mV)   ideal at the 80 feed points of each net
+both, added  3%      0.87%              0.85%
+===========  ======  =================  =================  ============================================
 
-   * - Level
-     - Limit
-     - VDD
-     - VSS
-     - Supplies in the analysis
-   * - partition
-     - 1.5%
-     - 0.079% (0.95 mV)
-     - 0.079% (0.95 mV)
-     - ideal on its 37 TopMetal1 pin shapes of each net
-   * - top
-     - 1.5%
-     - 0.736% (8.83 mV)
-     - 0.706% (8.47 mV)
-     - ideal at the 82 feed points of each net
-   * - both, added
-     - 3%
-     - 0.82%
-     - 0.79%
-     -
-
-These are static drops from run 008. Only static drop was computed, and no dynamic drop or
-electromigration analysis was run.
-
-Note that the block's LEF view does not show every strap as a pin. Its supply pin shapes, read
-for these notes from run 008's view, cover the whole height only for the straps in the west
-column (four of VDD, three of VSS) and one strap of each net near the east edge. Of every other
-strap the LEF holds only the 22 to 23 um pieces in the channels between the partitions, and
-TopMetal1 is an obstruction everywhere else. Only 8 of the 82 feed points of each net lie on a
-pin shape of the LEF. The straps are whole in the GDS, so the chip's grid should be drawn to the
-strap positions above, not to the LEF's pin shapes.
+The worst points lie near mid-height, as far as they can be from the strap ends: at the top, VDD
+at (1,330.32, 1,122.15) um and VSS at (811.92, 1,119.27) um, both in the channel between the second
+and third partitions. Only static drop was computed, and no dynamic drop or electromigration
+analysis was run. Sign-off put the block's power on the testbench's sustained workload at
+156.0 mW at the typical corner in run 009, of which each partition takes 36.4 mW.
 
 Resets
 ------
 
 ``rst_n`` resets the core domain (``clk``) and ``reg_rst_n`` the control domain (``reg_clk``).
-Both may be asserted asynchronously, and the block synchronizes their release itself, on the
-second edge of the domain's clock after the pin rises, or on the third if the first edge meets the
-rise. Each pin must be held low for at least 160 ns (4 ``reg_clk`` cycles), alone or together
-with the other. While the core is in reset the block ignores beats, and while either domain is in
-reset no register request is acknowledged.
+Both may be asserted asynchronously, and the block synchronizes their release itself, on the second
+edge of the domain's clock after the pin rises, or on the third if the first edge meets the rise.
+Each pin must be held low for at least 160 ns (4 ``reg_clk`` cycles), alone or together with the
+other. While the core is in reset the block ignores beats, and while either domain is in reset no
+register request is acknowledged.
 
-``rst_n`` must be the reset that the channelizer sees, because the block takes the first beat
-after it as channel 0, beat 0 of a frame. Counting the first rising edge of ``clk`` after
-``rst_n`` rises as edge 1, the first beat must not be sampled before edge 8.
+``rst_n`` must be the reset that the channelizer sees, because the block takes the first beat after
+it as channel 0, beat 0 of a frame. Counting the first rising edge of ``clk`` after ``rst_n`` rises
+as edge 1, the first beat must not be sampled before edge 8. The block's reset release takes up to
+3 edges, and the channelizer's own synchronizer may release a cycle apart from the block's, so the
+rule leaves a few cycles of margin. A beat sampled earlier may be lost.
 
 A core reset alone clears ``CTRL.RUN``, ``CFG``, ``STATUS``, ``INTEGRATION``, every counter, the
 coefficient bank flags, the solver and every valid flag, and leaves the block stopped.
@@ -364,85 +220,65 @@ Channel-samples in flight are lost. The contents of every SRAM (weights, covaria
 coefficients) are kept. The control side goes on working, and a register request in progress is
 acknowledged once, after the reset ends.
 
-A control reset alone resets only the control half of the register crossing. It drops
-``reg_ack`` and leaves the registers, the streams and the SRAMs alone. A request pending at the
-reset may or may not take effect and is never acknowledged, and a request raised in the first
-``reg_clk`` cycle after the reset ends is carried out normally. The full rules are in
-:doc:`interface`, section Resets.
+A control reset alone resets only the control half of the register crossing. It drops ``reg_ack``
+and leaves the registers, the streams and the SRAMs alone. A request pending at the reset may or
+may not take effect and is never acknowledged, and a request raised in the first ``reg_clk`` cycle
+after the reset ends is carried out normally. The full rules are in :doc:`interface`, section
+Resets.
+
+In run 009 the project's four-state reset check found all 14 control outputs known for 2,000 ns
+after a 160 ns reset, on the RTL and on the routed netlists, and sign-off's testbench passed its
+core reset, control reset and reset sweep runs.
 
 Scan
 ----
 
-The block has full scan in 20 chains, stitched after placement. ``scan_en`` high shifts the
-chains, holds every SRAM enable low and enables every clock gate. ``test_mode`` high lets each
-reset pin drive its flops directly. Both are 0 in functional operation, and the tester holds both
-at 1 while it shifts at 25 MHz on both clocks. The chain lengths below were counted by the
-project's scan shift check in run 008, which shifted a pattern through every chain of the routed
-netlists intact. That check simulates the cells without delays.
+The block has full scan in 20 chains, stitched after placement. ``scan_en`` high shifts the chains,
+holds every SRAM enable low and enables every clock gate. ``test_mode`` high lets each reset pin
+drive its flops directly. Both are 0 in functional operation, and the tester holds both at 1 while
+it shifts at 25 MHz on both clocks. The project's scan shift check of run 009 counted the chains
+below and shifted a pattern through every chain of the routed netlists intact. That check
+simulates the cells without delays.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 26 14 38
-
-   * - Chains (``scan_in``, ``scan_out`` bits)
-     - Domain
-     - Clock
-     - Flops in each chain
-   * - 0 to 3
-     - ``u_partition0``
-     - ``clk``
-     - 888, 888, 888, 889
-   * - 4 to 7
-     - ``u_partition1``
-     - ``clk``
-     - 888, 888, 888, 889
-   * - 8 to 11
-     - ``u_partition2``
-     - ``clk``
-     - 888, 888, 888, 889
-   * - 12 to 15
-     - ``u_partition3``
-     - ``clk``
-     - 888, 888, 888, 889
-   * - 16 to 18
-     - top, core domain
-     - ``clk``
-     - 861, 862, 862
-   * - 19
-     - top, control domain
-     - ``reg_clk``
-     - 93
+=======================================  ======================  ===========  ==========================
+Chains (``scan_in``, ``scan_out`` bits)  Domain                  Clock        Flops in each chain
+=======================================  ======================  ===========  ==========================
+0 to 3                                   ``u_partition0``        ``clk``      888, 888, 888, 889
+4 to 7                                   ``u_partition1``        ``clk``      888, 888, 888, 889
+8 to 11                                  ``u_partition2``        ``clk``      888, 888, 888, 889
+12 to 15                                 ``u_partition3``        ``clk``      888, 888, 888, 889
+16 to 18                                 top, core domain        ``clk``      861, 862, 862
+19                                       top, control domain     ``reg_clk``  93
+=======================================  ======================  ===========  ==========================
 
 That is 16,890 flops in all. Sign-off timed only ``func`` (both pins at 0) and ``shift`` (both at
-1). Capture with ``test_mode`` at 1 and ``scan_en`` at 0 was not timed as a mode of its own, and
-the project made no test patterns and has no fault coverage figure.
+1), and in ``shift`` its worst setup slack at the top was +7.349 ns at slow in run 009. Capture
+with ``test_mode`` at 1 and ``scan_en`` at 0 was not timed as a mode of its own, and the project
+made no test patterns and has no fault coverage figure.
 
 Fill, density and antennas
 --------------------------
 
-The block is delivered without metal fill. Its rows are filled with the kit's plain fill cells,
-and nothing else is added. Metal density was not checked at either level (sign-off's DRC reports
-"density was not checked" in run 008), so density and metal fill are the chip's to do. The
-block's SPEF and timing views include no fill capacitance.
+The block is delivered without metal fill. Its rows are filled with the kit's plain fill cells
+(``sg13g2_fill_1``, ``_2``, ``_4`` and ``_8``) and nothing else is added. It has no decap cells,
+because the kit's decap cells break rule M1.b. Metal density was not checked at either level
+(sign-off's DRC reports "density was not checked" in run 009), so density and metal fill are the
+chip's to check and do. The block's SPEF and timing views include no fill capacitance.
 
-Sign-off's antenna check found no net that breaks a rule at either level in run 008. The kit's
-stricter antenna deck, which counts each gate without a diode unless its own net has one, ran on
-run 008's top GDS with the partitions in it and reported no item. It has not been tried on a
-layout with a known antenna fault. The LEF view gives antenna figures for every signal pin, read
-for these notes from run 008's view. Each output gives the diffusion area of its driver (at least
-0.707 um²). Of the 109 inputs only ``test_mode`` has a diode inside the block, and the other 108
-give only their gate area (at most 1.451 um²), so the chip's own antenna check covers its wires
-into them.
+Sign-off's antenna check found no net that breaks a rule at either level in run 009. The LEF view
+gives antenna figures for every signal pin (measured for these notes from run 009's views). Each
+output gives the diffusion area of its driver, at least 0.707 um². Of the 109 inputs only
+``test_mode`` has a diode inside the block, and the other 108 give only their gate area, at most
+2.054 um² (``scan_en``), so the chip's own antenna check covers its wires into them.
 
 What sign-off did not cover
 ---------------------------
 
-* metal density, as above
-* the SRAMs' insides, which DRC and LVS treat as black boxes (the kit's macros), and the
-  partition inside the top's DRC and LVS, where it is checked by its own run
-* flat timing across both levels, which sign-off does with the partition's Liberty views and the
-  project's own check does flat (+0.827 ns setup at slow, +0.100 ns hold at fast, both modes, run
-  008)
+* metal density, as above, and the kit's stricter antenna deck, which was not run on run 009
+* the SRAMs' insides, which DRC and LVS treat as black boxes (the kit's macros), and the partition
+  inside the top's DRC and LVS, where it is checked by its own run
+* flat timing across both levels, since sign-off times the top with the partition's Liberty views
+  (the project's flat check gave +0.627 ns setup at slow and +0.023 ns hold at fast in run 009)
 * equivalence and the RTL comparison with ``scan_en`` or ``test_mode`` at 1, and the scan outputs
 * a full proof in the RTL comparison, where 241 of 11,941 compare points of the partition and 61 of
   8,716 of the top rest on 20,000 random cycles
@@ -454,206 +290,126 @@ What sign-off did not cover
   (capacitance times 1.12 and 0.88)
 * some LEF58_ENCLOSURE rules, which the router's checker skips, and the spacing of nets with a
   non-default rule, which is held to the LEF's spacing
-* the top's LEF, Liberty and SPEF views (see Hand-off views)
+* the top's LEF and Liberty views, the netlists and the SPEF files of both levels, which sign-off
+  does not read (the project's view checks are under Hand-off views)
 
 Known limitations
 -----------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 40 20
+   :widths: 30 70
 
    * - Item
-     - Figure
-     - Source
+     - Figure (run 009)
    * - Input rate at two MAC columns
-     - a channel-sample every 48 cycles (2.45 M/s), half the rate of four columns
-     - run 008 (testbench)
+     - a channel-sample every 48 cycles (2.45 M/s), half the rate of four columns (testbench)
    * - Latency, fixed
-     - 251 cycles, against a limit of 272 at two columns
-     - run 008 (testbench)
-   * - Partition cells against the specification's 18,000
-     - 19,004 (+5.6%), of which 786 are buffers that synthesis adds for fanout
-     - run 008, pending list
-   * - Aspect ratio against near 1.4:1
-     - 3,206.4 x 2,150.8 um, 1.49:1, because the partition is 2,845 um long
-     - run 008, pending list
-   * - Locked cell limits
-     - 36,000 and 28,000, twice the specification's 18,000 and 14,000
-     - pending list
-   * - Partition registers against the 1.90 ns insertion target
-     - 1.818 ns at the slow corner (the route's ECO stage), the root pad already the smallest buffer
-     - run 008
-   * - Spread of the top's registers at the slow corner
-     - 0.41 ns, the east column earliest (0.15 ns in run 005)
-     - run 008
+     - 251 cycles against a limit of 272 at two columns (testbench)
+   * - Spread of the top's registers
+     - 0.249 ns at slow (2.155 to 2.404 ns), because the ECO stage's balancing stops after 60
+       buffer resizes
+   * - Hold from ``out_data`` to its port
+     - +0.023 ns at fast in the flat check (``out_data[10]``), and +0.148 ns in sign-off, which
+       times the partitions by their Liberty views. At fast the output registers get the clock
+       0.14 ns before the flat check's reference register, so a chip register clocked later than the
+       block's mean takes from this margin.
    * - Static drop with feed at the strap ends only
-     - 0.74% of 1.5% at the top
-     - run 008
-   * - Supply pins in the block's LEF view
-     - 8 of 82 feed points of each net on a pin shape (section Layers and power)
-     - measured for these notes
+     - 0.76% of the top's 1.5%
+   * - Global route at the top
+     - 736 gcell edges over their adjusted capacity (by 935 tracks) before detailed routing, which
+       ended with 0 violations
    * - SDC files
-     - source the sign-off command's SDC procedures
-     - constraints
+     - source ``/opt/signoff/sdc.tcl``, so they read only where the sign-off command is installed
+   * - Mutants of the top
+     - 12, 13, 95 and 100 survive sign-off's mutant check within its bars (28 of 30 caught, and 18
+       of 20 control mutants)
+   * - Mutants of the partition
+     - 11, 13 and 19 can be seen only inside the design, and the checks there catch each of them
+       (``make bench-internal-bad``). Control mutant 97 survives within the bar (19 of 20 caught).
 
 Hand-off views
 --------------
 
-``make partition-views`` and ``make top-views`` write the views into
-``build/pnr/slc_partition/views/`` and ``build/pnr/crinum_slc/views/``. The GDS merge streams the
-routed DEF with the kit's cell and SRAM layouts, and for the top with the partition's GDS. The
-abstract stage writes the LEF. The timing view stage extracts the routed database with the kit's
-nominal rules, scales the capacitance to each corner and writes the SPEF and the Liberty model.
-The last column names what run 008 checked each view against, or "unchecked" where there is no
-such evidence.
+``make partition-views`` and ``make top-views`` write the views of each level into
+``build/pnr/<level>/views/``. ``make handoff`` copies them, with the SDC files, into
+``build/handoff/slc_partition/`` and ``build/handoff/crinum_slc/`` and writes ``SHA256SUMS``
+beside them. The GDS files, the partition's LEF and Liberty views and the SDC files of the set
+are the same files that sign-off read in run 009 (their SHA-256 sums match its reports). The set
+can be checked after it is copied with::
+
+    cd build/handoff && sha256sum -c SHA256SUMS
+
+``make checks`` includes ``check-views``, which times each Liberty view against the routed
+netlists with their SPEF at the same corner in ``func``, and compares each LEF view with the
+routed DEF of its level. Every Liberty arc must be within 30 ps of the layout at the first point
+of its tables and within 50 ps with the mode's drivers and loads.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 10 8 8 14 30
+   :widths: 22 16 26 36
 
-   * - File
-     - Level
-     - Corner
-     - Mode
-     - Made by
-     - Checked against
+   * - Files
+     - Level, corner, mode
+     - Made in run 009 by
+     - Checked in run 009 against
    * - ``slc_partition.gds``
-     - partition
-     - all
-     - all
-     - GDS merge
-     - sign-off's DRC and LVS of the partition (0 markers, 0 faults)
-   * - ``slc_partition.lef``
-     - partition
-     - all
-     - all
-     - abstract
-     - the top's sign-off, which found it agreeing with the partition's Liberty and model and no fault at the partition's edge in LVS
-   * - ``slc_partition_slow.lib``
-     - partition
-     - slow
-     - ``func``
-     - timing view
-     - pins against the LEF in the top's sign-off, timing arcs unchecked
-   * - ``slc_partition_typ.lib``
-     - partition
-     - typ
-     - ``func``
-     - timing view
-     - pins against the LEF in the top's sign-off, timing arcs unchecked
-   * - ``slc_partition_fast.lib``
-     - partition
-     - fast
-     - ``func``
-     - timing view
-     - pins against the LEF in the top's sign-off, timing arcs unchecked
-   * - ``slc_partition.v``
-     - partition
-     - all
-     - all
-     - route's ECO stage
-     - scan shift, four-state reset and flat timing checks, on the same netlist written again from the final database
-   * - ``slc_partition_slow.spef``
-     - partition
-     - slow
-     - all
-     - timing view
-     - unchecked (read by the project's clock and flat timing checks)
-   * - ``slc_partition_typ.spef``
-     - partition
-     - typ
-     - all
-     - timing view
-     - unchecked (read by the project's clock and flat timing checks)
-   * - ``slc_partition_fast.spef``
-     - partition
-     - fast
-     - all
-     - timing view
-     - unchecked (read by the project's clock and flat timing checks)
-   * - ``constraints/slc_partition_func.sdc``
-     - partition
-     - all
-     - ``func``
-     - written by hand
-     - sign-off's constraint checks
-   * - ``constraints/slc_partition_shift.sdc``
-     - partition
-     - all
-     - ``shift``
-     - written by hand
-     - sign-off's constraint checks
+     - partition, all, all
+     - GDS merge of the routed DEF with the kit's cell and SRAM layouts
+     - sign-off's DRC and LVS of the partition (0 markers, 0 faults), and the top's LVS (0 faults at
+       the partition's edge)
    * - ``crinum_slc.gds``
-     - top
-     - all
-     - all
-     - GDS merge
+     - top, all, all
+     - GDS merge, with the partition's GDS as its cell
      - sign-off's DRC and LVS of the top (0 markers, 0 faults), partition as a black box
+   * - ``slc_partition.lef``
+     - partition, all, all
+     - abstract stage on the routed partition
+     - ``check-views`` against the routed DEF (size, 282 pins, layers, obstructions), and the top's
+       sign-off, which found the Liberty views and the layout of the top agreeing with it
    * - ``crinum_slc.lef``
-     - top
-     - all
-     - all
-     - abstract
-     - unchecked
-   * - ``crinum_slc_slow.lib``
-     - top
-     - slow
-     - ``func``
-     - timing view
-     - unchecked
-   * - ``crinum_slc_typ.lib``
-     - top
-     - typ
-     - ``func``
-     - timing view
-     - unchecked
-   * - ``crinum_slc_fast.lib``
-     - top
-     - fast
-     - ``func``
-     - timing view
-     - unchecked
-   * - ``crinum_slc.v``
-     - top
-     - all
-     - all
-     - route's ECO stage
-     - scan shift, four-state reset and flat timing checks, on the same netlist written again from the final database
-   * - ``crinum_slc_slow.spef``
-     - top
-     - slow
-     - all
-     - timing view
-     - unchecked (read by the project's clock and flat timing checks)
-   * - ``crinum_slc_typ.spef``
-     - top
-     - typ
-     - all
-     - timing view
-     - unchecked (read by the project's clock and flat timing checks)
-   * - ``crinum_slc_fast.spef``
-     - top
-     - fast
-     - all
-     - timing view
-     - unchecked (read by the project's clock and flat timing checks)
-   * - ``constraints/crinum_slc_func.sdc``
-     - top
-     - all
-     - ``func``
-     - written by hand
-     - sign-off's constraint checks
-   * - ``constraints/crinum_slc_shift.sdc``
-     - top
-     - all
-     - ``shift``
-     - written by hand
+     - top, all, all
+     - abstract stage on the routed top
+     - ``check-views`` against the routed DEF (size, 181 pins, layers, obstructions)
+   * - ``slc_partition_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - partition, one corner each, ``func``
+     - timing view stage, a session for each corner, from the ``func`` constraints without driving
+       cells
+     - ``check-views``: 155 inputs and 122 outputs, worst arc 28 ps off (slow), and the top's
+       sign-off, which times the partitions with them
+   * - ``crinum_slc_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - top, one corner each, ``func``
+     - timing view stage, as for the partition
+     - ``check-views`` against flat timing of both levels: 105 inputs (``scan_en`` and
+       ``test_mode`` are held by the mode) and 70 outputs, worst arc 19 ps off (slow)
+   * - ``slc_partition.v``, ``crinum_slc.v``
+     - each level, all, all
+     - the route's ECO stage
+     - scan shift, four-state reset and flat timing checks on the same netlist written again from
+       the final database, and ``check-views``
+   * - ``*_slow.spef``, ``*_typ.spef``, ``*_fast.spef``
+     - each level, one corner each, all
+     - extraction in the timing view session with the kit's nominal rules, capacitance scaled to
+       the corner (1.12 at slow, 0.88 at fast) and written in whole picofarads
+     - unchecked (the clock, flat timing and view checks read them as the layout, and sign-off
+       extracts its own)
+   * - ``*_func.sdc``, ``*_shift.sdc``
+     - each level, all, one mode each
+     - written by hand, copied from ``constraints/``
      - sign-off's constraint checks
 
-The SDC views are the constraint files themselves. The views folder of each level also holds a
-copy of the ``func`` SDC without its driving cells, from which the Liberty models were made. The
-Liberty models of the top carry the clock insertion as clock-tree path arcs of ``clk`` and
-``reg_clk``, which were not compared with the measured insertion above. The approved-cell audit
-and the hold-buffer share come with the views (every cell approved at both levels, hold buffers
-3.86% of the partition's cell area and 5.04% of the top's, run 008).
+No Liberty view was made for ``shift``. The top's Liberty views carry the insertion as clock-tree
+path arcs of ``clk`` and ``reg_clk``, which were not compared with the insertion under Clocks. The
+views folder of each level (``build/pnr/<level>/views/``) also holds the ``func`` SDC without
+driving cells from which the Liberty views were made, and the partition's folder holds its
+insertion files. Neither is part of the hand-off set.
+
+The approved-cell audit reads the routed DEF from which each netlist is written, and the hold-buffer
+check counts the cells that the flow inserted for hold. Both ran in ``make checks`` of run 009.
+
+===========  ==========================================  ==============================================
+Level        Approved-cell audit                          Hold buffers (limit 10% of cell area)
+===========  ==========================================  ==============================================
+partition    60,773 instances, all approved               1,672 cells, 15,664 of 441,959 um², 3.54%
+top          60,900 instances, all approved               1,269 cells, 11,659 of 336,727 um², 3.46%
+===========  ==========================================  ==============================================
