@@ -64,6 +64,7 @@
       "+test=reset_sweep +seed=3 +verilator+rand+reset+2 +verilator+seed+13",
       "+test=run_toggle +seed=4",
       "+test=run_toggle +seed=5 +verilator+rand+reset+2 +verilator+seed+15",
+      "+test=run_edge",
       "+test=stop +seed=6",
       "+test=overrun +seed=7",
       "+test=weight_reset +seed=8 +verilator+rand+reset+2 +verilator+seed+18",

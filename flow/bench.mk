@@ -25,11 +25,13 @@ BENCH_INTERNAL_RUNS := test=coef_meeting test=overrun,seed=7 \
 BENCH_PERIOD_NS := 8.5
 
 # Bad RTL copies from tests/cases/mutants, each with the run that must fail on it
-BENCH_BAD := port_b_enable forward_term first_read held_reset
+BENCH_BAD := port_b_enable forward_term first_read held_reset stop_request held_address
 BENCH_BAD_RUN_port_b_enable := test=overrun,seed=7
 BENCH_BAD_RUN_forward_term := test=coef_meeting
 BENCH_BAD_RUN_first_read := test=overrun,seed=7
 BENCH_BAD_RUN_held_reset := test=reset_sweep,seed=3,verilator+rand+reset+2,verilator+seed+13
+BENCH_BAD_RUN_stop_request := test=run_edge
+BENCH_BAD_RUN_held_address := test=reg_reset,seed=2
 
 # bench_build: folder, RTL folder
 define bench_build

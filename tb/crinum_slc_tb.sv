@@ -383,10 +383,12 @@ module crinum_slc_tb;
     longint now;
     now = cycle + 1;
     if (!rst_n) begin
+      // The reset drops the frame in progress, whose fate then needs no deciding.
       stream_beat = 0;
       stream_channel = 0;
       stream_frame = -1;
       recent_count = 0;
+      frame_fate = FATE_NOT;
     end else if (in_valid) begin
       if (stream_beat == 0) begin
         if (stream_channel == 0) begin
@@ -828,6 +830,56 @@ module crinum_slc_tb;
     drain();
   endtask
 
+  // A write held over a core reset is taken by the core side a few cycles after that reset ends.
+  // A control reset drops it 10 to 52 ns after the core reset ends, round the cycle in which the
+  // core side takes it. The host puts its next address on the port as its reset asserts, and a
+  // reg_clk edge follows 2 ns later. Where the write takes effect it must still go to its own
+  // address.
+  localparam logic [31:0] DROPPED_VALUE = 32'h0005_0302;
+
+  task automatic drop_after_core_reset();
+    logic [31:0] data;
+    int taken;
+    int steps;
+    steps = 0;
+    taken = 0;
+    host.reset_address = REG_SOLVE;
+    for (int step = 0; step < 42; step++) begin
+      real offset;
+      realtime clock_edge;
+      offset = 10.25 + step;
+      @(posedge reg_clk);
+      clock_edge = $realtime + 8 * REG_PERIOD_NS;
+      #(clock_edge - 2.0 - offset - RESET_NS - $realtime);
+      rst_n = 0;
+      model_reset();
+      host.launch(1, REG_CFG, DROPPED_VALUE);
+      #(RESET_NS);
+      rst_n = 1;
+      #(offset);
+      reg_rst_n = 0;
+      #(RESET_NS);
+      reg_rst_n = 1;
+      if (host.busy)
+        fail("bench: the host still holds the dropped write");
+      // The core reset has set SOLVE to 1
+      reg_read(REG_SOLVE, data);
+      if (data !== 1)
+        fail($sformatf("SOLVE is %08h after a CFG write dropped by a control reset %0.2f ns after a core reset, expected 1",
+                       data, offset));
+      reg_read(REG_CFG, data);
+      if (data === DROPPED_VALUE)
+        taken++;
+      else if (data !== 0)
+        fail($sformatf("CFG is %08h after its write was dropped by a control reset %0.2f ns after a core reset", data, offset));
+      steps++;
+    end
+    host.reset_address = -1;
+    $display("NOTE %0t %0d of %0d writes dropped by a control reset took effect", $realtime, taken, steps);
+    if (taken == 0 || taken == steps)
+      fail("bench: the control resets missed the cycles in which the core side takes the dropped write");
+  endtask
+
   task automatic test_reg_reset();
     logic [31:0] data;
     logic [31:0] floor;
@@ -884,6 +936,7 @@ module crinum_slc_tb;
     end
     clear_status(1 << STATUS_REFUSED);
     drain();
+    drop_after_core_reset();
   endtask
 
   // Minimum-length resets, alone and together, in every cycle of a transfer
@@ -1013,6 +1066,107 @@ module crinum_slc_tb;
     write_run(1);
     wait_frame(stream_frame + 2, 100);
     drain();
+  endtask
+
+  // RUN cleared round a frame boundary, with the boundary one clk cycle later in each attempt.
+  // Every attempt starts from a core reset and launches the write at the same phase of the two
+  // clocks, so the write reaches the core in the same cycle each time and only the boundary moves.
+  // Once a boundary has ended processing, every later one must end it too.
+  localparam int RUN_EDGE_OFFSETS = 46;
+
+  longint run_write_raised = 0;
+  longint run_write_acknowledged = 0;
+
+  // clk cycles after which both clocks are back at the same phase, or 0
+  function automatic int phase_cycles();
+    for (int count = 1; count <= 1000; count++) begin
+      real periods;
+      periods = count * period_ns / REG_PERIOD_NS;
+      if (periods - $floor(periods + 0.5) < 1.0e-6 && $floor(periods + 0.5) - periods < 1.0e-6)
+        return count;
+    end
+    return 0;
+  endfunction
+
+  task automatic test_run_edge();
+    int repeat_cycles;
+    int first_end;
+    bit ended;
+    watchdog_ns = 2.0e6;
+    power_on();
+    load_scene("control");
+    program_scene();
+    repeat_cycles = phase_cycles();
+    if (repeat_cycles == 0) begin
+      fail($sformatf("bench: clk at %0.3f ns and reg_clk never return to the same phase", period_ns));
+      return;
+    end
+    first_end = -1;
+
+    for (int offset = 0; offset < RUN_EDGE_OFFSETS; offset++) begin
+      logic [31:0] data;
+      longint boundary;
+      stream.enabled = 0;
+      wait_cycles(1);
+      #(OFF_EDGE_NS);
+      pulse_reset(1, 0, RESET_NS);
+      reg_write(REG_CFG, setup[SETUP_CFG]);
+      reg_write(REG_SOLVE, setup[SETUP_FLOOR]);
+      write_run(1);
+
+      // One frame to start processing, then its last interval before the next boundary
+      start_stream(sample_cycles, sample_cycles, BEATS - 1, 1);
+      wait (stream.frame == 1 && !stream.active);
+      wait_cycles(sample_cycles);
+      do
+        wait_cycles(1);
+      while (cycle % repeat_cycles != 0);
+
+      // The next frame's first channel-sample, alone
+      boundary = cycle + 2 + offset;
+      stream.next_start = boundary;
+      stream.frame_limit = 2;
+      stream.enabled = 1;
+      fork
+        begin
+          wait (stream.active);
+          stream.enabled = 0;
+        end
+        begin
+          wait (reg_req);
+          run_write_raised = cycle;
+          wait (reg_ack);
+          run_write_acknowledged = cycle;
+        end
+      join_none
+      write_run(0);
+      wait (stream_frame == 1);
+      reg_read(REG_INTEGRATION, data);
+      ended = !data[16];
+      wait_cycles(board.latency_limit + 16);
+
+      if (board.outcome(frame_serial) != int'(!ended))
+        fail($sformatf("boundary %0d cycles after the CTRL write was requested: INTEGRATION.RUNNING is %0d, but the frame was %0s",
+                       boundary - run_write_raised, !ended, board.outcome(frame_serial) == 1 ? "processed" : "not processed"));
+      if (ended && boundary <= run_write_raised)
+        fail($sformatf("processing ended at a boundary %0d cycles before the CTRL write was requested",
+                       run_write_raised - boundary));
+      if (!ended && boundary > run_write_acknowledged)
+        fail($sformatf("processing went on at a boundary %0d cycles after the CTRL write was acknowledged",
+                       boundary - run_write_acknowledged));
+      if (!ended && first_end >= 0)
+        fail($sformatf("processing went on at a boundary %0d cycles after the request, although a boundary %0d cycles after it had ended it",
+                       boundary - run_write_raised, first_end));
+      if (ended && offset == 0)
+        fail("bench: the first boundary of the sweep already ended processing");
+      if (ended && first_end < 0) begin
+        first_end = int'(boundary - run_write_raised);
+        $display("NOTE %0t the first boundary that ends processing is %0d cycles after the CTRL write was requested, %0d before its acknowledge",
+                 $realtime, first_end, run_write_acknowledged - boundary);
+      end
+    end
+    if (first_end < 0)
+      fail("no boundary of the sweep ended processing");
   endtask
 
   // Repeats a weight write until it is taken, which must be once the stopping frame has left
@@ -1508,6 +1662,7 @@ module crinum_slc_tb;
       "reg_reset":    test_reg_reset();
       "reset_sweep":  test_reset_sweep();
       "run_toggle":   test_run_toggle();
+      "run_edge":     test_run_edge();
       "stop":         test_stop();
       "overrun":      test_overrun();
       "weight_reset": test_weight_reset();

@@ -32,6 +32,9 @@ module slc_tb_reg_host (
   int          reset_events = 0;
   int          length = 0;
 
+  // Address that the host puts on the port when its reset drops a request, or -1 to leave it
+  int          reset_address = -1;
+
   int          errors = 0;
   int          accesses = 0;
   int          longest = 0;
@@ -72,8 +75,11 @@ module slc_tb_reg_host (
   always @(negedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       // The host is in the control domain, so its own reset drops a request in flight.
-      if (state != IDLE)
+      if (state != IDLE) begin
         finish(0);
+        if (reset_address >= 0)
+          reg_addr = 16'(reset_address);
+      end
       if (reset_events > 0 && reg_ack)
         error("reg_ack is high during the control reset");
       reset_events++;
