@@ -143,7 +143,8 @@ the held request fields show at no port of the block.
      - serious
      - The stop request is latched and acted on at the frame boundary. If ``RUN`` is set again by
        then, integration 0 starts with that frame.
-     - ``run_toggle``, ``workload`` (restart in mid-solve)
+     - ``run_toggle``, ``workload`` (restart in mid-solve), ``run_edge`` (the clear a cycle
+       either side of a frame boundary)
    * - S4
      - A control reset while the core side is about to take the held request fields (direction,
        address and write data). If ``reg_rst_n`` cleared them, the clear would reach the core
@@ -159,8 +160,34 @@ the held request fields show at no port of the block.
        can load the fields. A request pending at the reset takes effect as it was made or not at
        all.
      - ``reset_sweep`` and ``reg_reset`` (control reset in every ``reg_clk`` cycle of a transfer,
-       the write at every ``clk`` cycle, then an access in the first cycle after it). Under ``make
+       the write at every ``clk`` cycle, then an access in the first cycle after it, and a write
+       held over a core reset dropped round the cycle in which the core side takes it, with a new
+       address already on the port). Under ``make
        bench-internal`` the crossing check also holds that the fields never change in a ``clk``
        cycle ending at an edge where the synchronized request level is high, and that the sweep
        puts a control reset in such a cycle. ``make bench-internal-bad`` fails with the fields
        reset by ``control_rst_n``.
+
+Mutants that no port shows
+--------------------------
+
+Sign-off's mutant check plants faults in the synthesized netlist and wants a testbench run to
+fail on each. Three of the faults it drew cannot change anything at the block's pins under the
+rules of :doc:`interface`, and no test was written for them.
+
+* Top, ``rtl/slc_recip.sv`` line 93, the dropped pivot's shift of 0 made 1. The shift is read
+  only as the rounding shift of that row's scale jobs. A dropped pivot always has a zero
+  mantissa, because both are set from ``below_floor`` in the same cycle, so the scale job's
+  product is 0, and (2^(s-1)) >>> s is 0 without overflow for every s of 1 or more. Values, the
+  ``SATURATED`` flag and timing are the same for any input.
+* Top, ``rtl/slc_solver_link.sv`` line 81, bit 3 of ``pending_next`` stuck at 0. A read sent in
+  cycle s always returns in cycle s + 6 (a cycle to the partition, the read latency of 4 and a
+  cycle to capture), at most one read is sent a cycle, and the link and the partitions share the
+  core reset. The count never exceeds 6, so bit 3 is never 1.
+* Partition, ``rtl/slc_partition.sv`` line 92, ``in_slv_rd_req`` without its reset. Its only
+  driver is the top's solver link, which the same core reset clears, and every reset lasts at
+  least two ``clk`` edges, so the flop loads 0 at the first edge in reset. Everything that reads
+  it is reset by that edge, apart from an SRAM address register whose enable is then low.
+
+An RTL copy with all three faults, and a check that bit 3 of ``pending_next`` never rises, passed
+every run of the sign-off testbench. That supports the arguments but does not prove them.

@@ -13,3 +13,4 @@ SG13G2 with the yield-approved cell list at 117.6 MHz.
    budgets
    design_review
    integration
+   release

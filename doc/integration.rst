@@ -8,11 +8,13 @@ placements of the hard partition ``slc_partition`` (2,743.20 x 527.10 um, all R0
 and y 15.12, 570.78, 1,126.44 and 1,682.10 um), which the chip never sees on its own. The
 behaviour at the pins is given in :doc:`interface`.
 
-These notes go out with release 1.0. Every figure in them comes from run 009, the build of commit
-6ddafec from an empty build folder that passed sign-off at both levels, and from the hand-off set
-that run built (the run record *Top at 1.4:1 and a top tree balanced on extracted wires*). A few
-figures are in no report of that run, and those are marked "measured for these notes from run
-009's views".
+These notes go out with release 1.0, whose sign-off run is run 010: ``make signoff`` with the
+release bars in a fresh clone of commit 24ad459 (the run record *Release 1.0: whole make signoff
+with the release bars*). Its layout, netlists, LEF and Liberty views are the same files as run
+009's, so the figures below, which name run 009, hold for 1.0 unchanged. Run 009 is the build of
+commit 6ddafec from an empty build folder (the run record *Top at 1.4:1 and a top tree balanced on
+extracted wires*). A few figures are in no report of that run, and those are marked "measured for
+these notes from run 009's views".
 
 Pins
 ----
@@ -301,7 +303,7 @@ Known limitations
    :widths: 30 70
 
    * - Item
-     - Figure (run 009)
+     - Figure (run 009 unless named)
    * - Input rate at two MAC columns
      - a channel-sample every 48 cycles (2.45 M/s), half the rate of four columns (testbench)
    * - Latency, fixed
@@ -322,11 +324,13 @@ Known limitations
    * - SDC files
      - source ``/opt/signoff/sdc.tcl``, so they read only where the sign-off command is installed
    * - Mutants of the top
-     - 12, 13, 95 and 100 survive sign-off's mutant check within its bars (28 of 30 caught, and 18
-       of 20 control mutants)
+     - 12 and 95 survive sign-off's mutant check in run 010 (29 of 30 caught, and 19 of 20 control
+       mutants). No stimulus at the pins can show either (:doc:`design_review`, section Mutants
+       that no port shows).
    * - Mutants of the partition
      - 11, 13 and 19 can be seen only inside the design, and the checks there catch each of them
-       (``make bench-internal-bad``). Control mutant 97 survives within the bar (19 of 20 caught).
+       (``make bench-internal-bad``). Control mutant 97, an input flop without its reset, shows at
+       no pin and survives within the bar (19 of 20 caught, run 010).
 
 Hand-off views
 --------------
@@ -351,8 +355,8 @@ of its tables and within 50 ps with the mode's drivers and loads.
 
    * - Files
      - Level, corner, mode
-     - Made in run 009 by
-     - Checked in run 009 against
+     - Made by
+     - Checked in runs 009 and 010 against
    * - ``slc_partition.gds``
      - partition, all, all
      - GDS merge of the routed DEF with the kit's cell and SRAM layouts

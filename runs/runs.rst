@@ -98,3 +98,12 @@ standard-cell area without fill.
      - 0
      - 0
      - 441,959 (partition); 336,727 (top)
+   * - :doc:`010-release-1.0`
+     - both
+     - clean ``make signoff`` with ``--release``, SIGNOFF PASS at both levels, own checks; release 1.0
+     - +0.987 (partition); +1.072 (top)
+     - 0
+     - +0.117 (partition); +0.140 (top)
+     - 0
+     - 0
+     - 441,959 (partition); 336,727 (top)

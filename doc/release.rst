@@ -1,0 +1,90 @@
+Release 1.0
+===========
+
+Release 1.0 is the block as handed to chip integration: the hard block ``crinum_slc`` at
+3,104.16 x 2,226.42 um, with four placements of the hard partition ``slc_partition``, built on
+IHP SG13G2 with the yield-approved cell list and timed for 117.6 MHz. It is tagged ``1.0``, and
+its layout and views are those of run 010, a whole ``make signoff`` with the release bars from a
+fresh clone of commit 24ad459 with ``build/`` empty.
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Part
+     - What 1.0 holds
+   * - Design
+     - RTL of both levels with two MAC columns (``MAC_COLUMNS`` = 2), frozen since commit c202c67
+   * - Reference
+     - the bit-exact model with the solver model and its precision check (47.3 dB of
+       cancellation in fixed point against 47.4 dB in double precision)
+   * - Verification
+     - the top-level testbench and its runs, the unit benches, the checks inside the design
+       (``make bench-internal``) and the bad RTL copies they must catch
+   * - Constraints
+     - SDC of both levels in the ``func`` and ``shift`` modes
+   * - Flow
+     - synthesis, floorplan, grid, placement, scan, clock trees, routing, the ECO stage on
+       extracted wires, GDS and views, all rebuilt by ``make signoff``
+   * - Hand-off set
+     - ``make handoff``: GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, the
+       routed netlist and the SDC of both modes, for each level, with their checksums
+   * - Sign-off
+     - the configurations of both levels with the specification's locked limits, and
+       ``runs/signoff.csv``
+   * - Documents
+     - :doc:`specification`, :doc:`interface`, :doc:`solver`, :doc:`budgets`,
+       :doc:`design_review` and :doc:`integration`
+
+Sign-off
+--------
+
+Run 010 ran ``make signoff SIGNOFF_FLAGS=--release`` in 42 minutes. Sign-off gave SIGNOFF PASS
+at both levels with the release bars, nothing open and ``signoff/pending`` empty (30 checks passed
+for ``slc_partition`` and 31 for ``crinum_slc``), and its record check found every main figure
+within 2% of ``runs/signoff.csv``. Every own check passed and each failed on its bad input.
+The run record is *Release 1.0: whole make signoff with the release bars*.
+
+==============================================  ==================  ==================
+Figure (slow corner unless named)               Partition           Top
+==============================================  ==================  ==================
+Setup slack at 8.5 ns                           +0.987 ns           +1.072 ns
+Hold slack, fast                                +0.117 ns           +0.140 ns
+Flat timing across both levels, setup / hold                        +0.627 / +0.023 ns
+Outline                                         2,743.20 x 527.10   3,104.16 x 2,226.42 um
+Cells, synthesized / placed                     19,004 / 24,377     13,707 / 18,926
+Hold buffers, share of cell area                3.54%               3.46%
+Static drop, worst rail                         0.11%               0.76%
+Power on the sustained workload                 36.4 mW             156.0 mW in all
+Latency / input interval                                            251 / 48 cycles
+==============================================  ==================  ==================
+
+Every cell at both levels is on the approved list (the project's audit of both routed
+layouts).
+
+Known limitations
+-----------------
+
+The integration notes (:doc:`integration`, section Known limitations) give each item with its
+figure. In short:
+
+* The top's registers spread over 0.25 ns at the slow corner, because the ECO stage stops after
+  60 buffer resizes. Port skew is 0.159 ns and hold is met, with 3.46% of the top's cell area
+  in hold buffers.
+* The block has no metal fill, and metal density was checked at neither level.
+* Only static drop was computed (0.11% in the partition, 0.76% at the top with feed at the ends
+  of the TopMetal1 straps). Dynamic drop and electromigration were not analysed.
+* Scan shifts through all 20 chains. No test patterns were made, and capture with
+  ``test_mode`` high was not timed as a mode of its own.
+* The RTL comparison of sign-off is not a full proof everywhere: 241 of 11,941 compare points
+  of the partition and 61 of 8,716 of the top rest on random simulation.
+* Sign-off's mutant check leaves top mutants 12 and 95 and partition mutant 97, which no
+  stimulus at the pins can show (:doc:`design_review`, section Mutants that no port shows), and
+  partition mutants 11, 13 and 19, which only the checks inside the design catch.
+* The SDC files source the sign-off command's SDC procedures, so they read only where those
+  are installed.
+* Extraction at the slow and fast corners scales the kit's nominal rules (capacitance times
+  1.12 and 0.88).

@@ -9,55 +9,56 @@ beams go to the packetizer. It is built on IHP SG13G2 with the yield-approved ce
 port and a shared Gram-Schmidt solver, and four placements of one hardened partition
 `slc_partition`, each with four SRAMs.
 
-![Routed top level](runs/009-top-at-1.4.png)
+![Routed top level](runs/010-release-1.0.png)
 
-The routed top level, 3,104 x 2,226 um: the west column with the solver and register port, four partitions, and the east column with the output merge (run 009).
+The routed top level, 3,104 x 2,226 um: the west column with the solver and register port, four partitions, and the east column with the output merge (run 010, release 1.0).
 
 ## Status
 
 | Target (the specification's) | Partition | Top | Run |
 |---|---|---|---|
-| Clock 8.5 ns, setup at slow with 5% OCV and 0.25 ns uncertainty | +0.987 ns | +1.072 ns | 009 |
-| Hold at fast (and slow), 50 ps uncertainty | +0.117 ns | +0.140 ns | 009 |
-| Both modes (`func`, `shift`) at every corner | met | met | 009 |
-| Flat timing across the hierarchy, setup slow / hold fast | | +0.627 / +0.023 ns | own check, 009 |
-| Cells (planned 18,000 a partition, 14,000 top; see the specification) | 19,004 synthesized, 24,377 placed | 13,707 synthesized, 18,926 placed | 009 |
-| MAC columns 2 to 4 | 2 | | 001 (choice), 009 |
-| Throughput: a channel-sample every 96/C cycles | | 48 cycles at C = 2 | 009 (bench) |
-| Latency at most 176 + 384/C - 96 = 272 cycles | | 251 cycles, fixed | 009 (bench) |
-| Solver within one integration (98,304 cycles at C = 2) | | 26,048 cycles | 009 (bench) |
-| Outline near 1.4:1, long side west-east | 2,743 x 527 um | 3,104 x 2,226 um, 1.394:1 | 009 |
-| Utilization 52% at placement | 51.6% (own script) | | 009 |
-| Channels between partitions at most 30 um | | 28.56 um | own check, 009 |
-| Static drop within 1.5% per level | 0.11% | 0.76%, fed only at the ends of the TopMetal1 straps | 009 |
-| Only approved cells | audit passes | audit passes | own check, 009 |
-| Hold buffers under 10% of cell area | 3.54% | 3.46% | own check, 009 |
-| Scan: 20 chains, shift through every chain | 4 of 4 | 20 of 20 | own check, 009 |
-| Four-state reset: no control output unknown | | 14 of 14 known, RTL and netlist | own check, 009 |
-| Clock-tree slew at most 0.150 ns at every pin and corner (the project's limit) | 0.130 ns (slow) | 0.135 ns (slow) | own check, 009 |
-| Top registers against the partitions' registers, slow | | 2.155 to 2.404 ns, partitions' mean 2.35 ns | own check, 009 |
-| Hand-off views against the layout (Liberty arcs, LEF) | pass | pass | own check, 009 |
-| DRC and LVS | clean | clean | 009 |
-| Sign-off | SIGNOFF PASS, also with `--release` | SIGNOFF PASS, also with `--release` | 009 |
-| Power on the sustained workload | 36.4 mW | 156.0 mW in all | 009 |
+| Clock 8.5 ns, setup at slow with 5% OCV and 0.25 ns uncertainty | +0.987 ns | +1.072 ns | 010 |
+| Hold at fast (and slow), 50 ps uncertainty | +0.117 ns | +0.140 ns | 010 |
+| Both modes (`func`, `shift`) at every corner | met | met | 010 |
+| Flat timing across the hierarchy, setup slow / hold fast | | +0.627 / +0.023 ns | own check, 010 |
+| Cells (planned 18,000 a partition, 14,000 top; see the specification) | 19,004 synthesized, 24,377 placed | 13,707 synthesized, 18,926 placed | 010 |
+| MAC columns 2 to 4 | 2 | | 001 (choice), 010 |
+| Throughput: a channel-sample every 96/C cycles | | 48 cycles at C = 2 | 010 (bench) |
+| Latency at most 176 + 384/C - 96 = 272 cycles | | 251 cycles, fixed | 010 (bench) |
+| Solver within one integration (98,304 cycles at C = 2) | | 26,048 cycles | 010 (bench) |
+| Outline near 1.4:1, long side west-east | 2,743 x 527 um | 3,104 x 2,226 um, 1.394:1 | 010 |
+| Utilization 52% at placement | 51.6% (own script) | | 010 |
+| Channels between partitions at most 30 um | | 28.56 um | own check, 010 |
+| Static drop within 1.5% per level | 0.11% | 0.76%, fed only at the ends of the TopMetal1 straps | 010 |
+| Only approved cells | audit passes | audit passes | own check, 010 |
+| Hold buffers under 10% of cell area | 3.54% | 3.46% | own check, 010 |
+| Scan: 20 chains, shift through every chain | 4 of 4 | 20 of 20 | own check, 010 |
+| Four-state reset: no control output unknown | | 14 of 14 known, RTL and netlist | own check, 010 |
+| Clock-tree slew at most 0.150 ns at every pin and corner (the project's limit) | 0.130 ns (slow) | 0.135 ns (slow) | own check, 010 |
+| Top registers against the partitions' registers, slow | | 2.155 to 2.404 ns, aim 2.267 ns (partition pins' mean plus the partition's insertion) | own check, 010 |
+| Hand-off views against the layout (Liberty arcs, LEF) | pass | pass | own check, 010 |
+| DRC and LVS | clean | clean | 010 |
+| Sign-off | SIGNOFF PASS with `--release` | SIGNOFF PASS with `--release` | 010 |
+| Power on the sustained workload | 36.4 mW | 156.0 mW in all | 010 |
 
-Figures come from run 009: `make` of both levels, views and hand-off set in a fresh clone of
-commit 6ddafec with `build/` empty, then `signoff run --record` on both levels (SIGNOFF PASS),
-`make checks check-bad report-cells` (all pass, every bad input fails), and `signoff run
---release` on the same build (SIGNOFF PASS at both levels, nothing open). `runs/signoff.csv`
-holds that run's figures. The commits after it change the testbench, the documents and the
-checks inside the design (`make bench-internal`), not the flow or the layout; the sign-off
-bench, coverage and mutant checks were run again on them at both levels and pass. A whole
-`make signoff` from a clean checkout of the latest commit has not been run yet, and release
-1.0 is not tagged.
+Release 1.0, tagged `1.0`, is this design. Its figures come from run 010: `make signoff
+SIGNOFF_FLAGS=--release` in a fresh clone of commit 24ad459 with `build/` empty (42
+minutes), which built both levels, their views and the hand-off set, gave SIGNOFF PASS at both
+levels with the release bars and nothing open, passed every own check and saw each fail on its
+bad input. Its layout is run 009's (both routed DEFs, the netlists and the LEF and Liberty
+views are the same files), the hand-off SPEF is now written in whole picofarads, and
+`runs/signoff.csv`, recorded in run 009, still holds. The commits after 24ad459 add only the
+run record and documents. What 1.0 holds and its known limitations are in `doc/release.rst`,
+and the chip team's notes in `doc/integration.rst`.
 
-`signoff/pending` is empty. The planned cell counts were estimates and the specification now
-gives the built sizes. The top's registers spread over 0.25 ns at the slow corner (0.41 ns
-in run 008); the ECO stage stops after 60 buffer resizes. Metal density is left to the chip
-and was not checked. Three partition mutants (coefficient port-B enable, write forwarding, an
-unused first-sample read) can be seen only inside the design, so sign-off's mutant check
-lists them as survivors; `make bench-internal-bad` shows each caught by the checks inside
-the design. The RTL is frozen at commit c202c67.
+Closed: every target in the table, sign-off at both levels, and `signoff/pending` is empty.
+Open, and listed with their figures in the integration notes: the top's registers spread over
+0.25 ns at the slow corner because the ECO stage stops after 60 buffer resizes; metal fill and
+density are left to the chip; only static drop was analysed; no scan test patterns were made.
+Sign-off's mutant check leaves three survivors that no stimulus at the pins can show (top 12
+and 95, partition 97, with the arguments in the design review) and three more in the partition
+that the checks inside the design catch (`make bench-internal-bad`). The RTL is frozen at
+commit c202c67.
 
 ## Using the repository
 
@@ -77,7 +78,7 @@ constraint checks on both levels.
 | `make check-bad` | each own check on its deliberate bad input, which must fail |
 | `make bench-internal` | the testbench with the checks inside the design (SRAM port cycles, write forwarding, held request fields); `bench-internal-bad` shows them failing on four bad RTL copies |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
-| `make signoff` | every level from a clean build to GDS, then sign-off and the own checks |
+| `make signoff` | every level from a clean build to GDS, then sign-off and the own checks; `SIGNOFF_FLAGS=--release` applies the release bars |
 
 `build/` holds every result and is never committed. The project needs the machine's `signoff`
 command, which is its sign-off (configured in `signoff/`), the open tools OpenROAD, KLayout,
