@@ -263,9 +263,31 @@ Fill, density and antennas
 
 The block is delivered without metal fill. Its rows are filled with the kit's plain fill cells
 (``sg13g2_fill_1``, ``_2``, ``_4`` and ``_8``) and nothing else is added. It has no decap cells,
-because the kit's decap cells break rule M1.b. Metal density was not checked at either level
-(sign-off's DRC reports "density was not checked" in run 009), so density and metal fill are the
-chip's to check and do. The block's SPEF and timing views include no fill capacitance.
+because the kit's decap cells break rule M1.b. Sign-off's DRC does not check density (it
+reports "density was not checked"), so density and metal fill are the chip's to check and do. The
+block's SPEF and timing views include no fill capacitance.
+
+To size the chip's fill, ``make report-density`` runs the kit's density deck on the hand-off GDS
+of the top, with the partitions and SRAMs in it. On run 010's GDS it gave these global densities,
+and no layer is over its maximum:
+
+==========  ==========  ==================
+Layer       Density     Kit's minimum
+==========  ==========  ==================
+Activ       33.6%       35%
+GatPoly     21.2%       15%
+Metal1      29.2%       35%
+Metal2      18.2%       35%
+Metal3      22.0%       35%
+Metal4      21.7%       35%
+Metal5      19.1%       35%
+TopMetal1   7.6%        25%
+TopMetal2   0%          25%
+==========  ==========  ==================
+
+The deck also found 26 to 31 windows of 800 x 800 um on each of Metal2 to Metal5 under the 25%
+local minimum (M2Fil.h to M5Fil.h). Every layer from Activ to TopMetal2 except GatPoly therefore
+needs the chip's fill over the block.
 
 Sign-off's antenna check found no net that breaks a rule at either level in run 009. The LEF view
 gives antenna figures for every signal pin (measured for these notes from run 009's views). Each

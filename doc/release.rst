@@ -74,7 +74,9 @@ figure. In short:
 * The top's registers spread over 0.25 ns at the slow corner, because the ECO stage stops after
   60 buffer resizes. Port skew is 0.159 ns and hold is met, with 3.46% of the top's cell area
   in hold buffers.
-* The block has no metal fill, and metal density was checked at neither level.
+* The block has no metal fill. Sign-off does not check density, and the kit's density deck,
+  run on 1.0's GDS after the release (``make report-density``), finds every layer from Activ to
+  TopMetal2, GatPoly aside, under its minimum, so the chip must fill over the block.
 * Only static drop was computed (0.11% in the partition, 0.76% at the top with feed at the ends
   of the TopMetal1 straps). Dynamic drop and electromigration were not analysed.
 * Scan shifts through all 20 chains. No test patterns were made, and capture with

@@ -132,3 +132,20 @@ check-views-bad-lef: $(BAD_DIR)/shifted_slc_partition.lef $(PARTITION_DIR)/final
 	$(call expect_failure,lef_view,$(PYTHON) scripts/check_lef_view.py --lef $< --def $(PARTITION_DIR)/final.def \
 	  --tech-lef $(TECH_LEF),FAIL check_lef_view: pin beam_data\[0\])
 	@grep -q 'Metal2 has .* routed shapes under no obstruction' $(BAD_DIR)/lef_view.log || { echo "lef_view: the missing Metal2 obstruction went unseen"; exit 1; }
+
+# Metal and Activ density of the delivered top, with the partitions in it, by the kit's density
+# deck. The block has no fill, so the deck's minimum densities are expected to fail; the report
+# is for the chip's fill. About 35 minutes, so it is not part of make signoff.
+DENSITY_DIR := $(CHECK_DIR)/density
+DENSITY_THREADS ?= 4
+KIT_DRC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+
+.PHONY: report-density
+report-density: $(HANDOFF_DIR)/crinum_slc/crinum_slc.gds
+	@rm -rf $(DENSITY_DIR) && mkdir -p $(DENSITY_DIR)
+	-$(PYTHON) $(KIT_DRC) --path=$< --topcell=crinum_slc --density_only \
+	  --density_thr=$(DENSITY_THREADS) --run_dir=$(DENSITY_DIR)/run > $(DENSITY_DIR)/deck.log 2>&1
+	@grep -o '[A-Za-z0-9]* *Density % = .*' $(DENSITY_DIR)/deck.log | tee $(DENSITY_DIR)/density.txt
+	@grep -q 'TopMetal2 *Density %' $(DENSITY_DIR)/density.txt \
+	  || { echo "report-density: the deck gave no density table (see $(DENSITY_DIR)/deck.log)"; exit 1; }
+	@grep -o "Violated rules are : .*" $(DENSITY_DIR)/deck.log | tee -a $(DENSITY_DIR)/density.txt || true

@@ -54,7 +54,8 @@ and the chip team's notes in `doc/integration.rst`.
 Closed: every target in the table, sign-off at both levels, and `signoff/pending` is empty.
 Open, and listed with their figures in the integration notes: the top's registers spread over
 0.25 ns at the slow corner because the ECO stage stops after 60 buffer resizes; metal fill and
-density are left to the chip; only static drop was analysed; no scan test patterns were made.
+density are left to the chip (the kit's density deck puts most layers under their minimum);
+only static drop was analysed; no scan test patterns were made.
 Sign-off's mutant check leaves three survivors that no stimulus at the pins can show (top 12
 and 95, partition 97, with the arguments in the design review) and three more in the partition
 that the checks inside the design catch (`make bench-internal-bad`). The RTL is frozen at
@@ -78,6 +79,7 @@ constraint checks on both levels.
 | `make check-bad` | each own check on its deliberate bad input, which must fail |
 | `make bench-internal` | the testbench with the checks inside the design (SRAM port cycles, write forwarding, held request fields); `bench-internal-bad` shows them failing on four bad RTL copies |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
+| `make report-density` | the kit's density deck on the top's hand-off GDS (about 35 minutes), for the chip's fill |
 | `make signoff` | every level from a clean build to GDS, then sign-off and the own checks; `SIGNOFF_FLAGS=--release` applies the release bars |
 
 `build/` holds every result and is never committed. The project needs the machine's `signoff`
