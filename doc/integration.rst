@@ -289,7 +289,11 @@ The deck also found 26 to 31 windows of 800 x 800 um on each of Metal2 to Metal5
 local minimum (M2Fil.h to M5Fil.h). Every layer from Activ to TopMetal2 except GatPoly therefore
 needs the chip's fill over the block.
 
-Sign-off's antenna check found no net that breaks a rule at either level in run 009. The LEF view
+Sign-off's antenna check found no net that breaks a rule at either level in run 009. The kit's
+antenna deck counts a gate as protected when any diode joins its net through a higher metal. A
+copy of the deck in which only a diode on the gate's own net counts was run by hand, outside the
+flow, on run 010's top GDS with the partitions in it (30 minutes), and it reported no item. That
+copy has not been tried on a layout with a known antenna fault. The LEF view
 gives antenna figures for every signal pin (measured for these notes from run 009's views). Each
 output gives the diffusion area of its driver, at least 0.707 um². Of the 109 inputs only
 ``test_mode`` has a diode inside the block, and the other 108 give only their gate area, at most
@@ -298,7 +302,8 @@ output gives the diffusion area of its driver, at least 0.707 um². Of the 109 i
 What sign-off did not cover
 ---------------------------
 
-* metal density, as above, and the kit's stricter antenna deck, which was not run on run 009
+* metal density, as above, and antennas by the stricter copy of the kit's deck, which is not part of
+  the flow
 * the SRAMs' insides, which DRC and LVS treat as black boxes (the kit's macros), and the partition
   inside the top's DRC and LVS, where it is checked by its own run
 * flat timing across both levels, since sign-off times the top with the partition's Liberty views

@@ -79,5 +79,9 @@ Not done
 --------
 
 The top's registers still spread over 0.25 ns at the slow corner (own clock check, 2.155 to
-2.404 ns). The kit's stricter antenna deck was not run on this layout. Metal density was not
-checked.
+2.404 ns).
+
+After the run, on its top GDS: the kit's density deck (``make report-density``, 32 minutes)
+found every layer from Activ to TopMetal2 but GatPoly under its minimum density, as expected of
+a block without fill (table in the integration notes, section Fill, density and antennas); a
+stricter copy of the kit's antenna deck, run by hand, reported no item.
