@@ -336,8 +336,10 @@ Known limitations
    * - Latency, fixed
      - 251 cycles against a limit of 272 at two columns (testbench)
    * - Spread of the top's registers
-     - 0.249 ns at slow (2.155 to 2.404 ns), because the ECO stage's balancing stops after 60
-       buffer resizes
+     - 0.249 ns at slow (2.155 to 2.404 ns). The ECO stage's balancing brings the registers'
+       mean onto the partitions' and then stops at 60 buffer resizes. A trial with 240 resizes on
+       run 009's routed top left the spread no narrower (0.215 ns by the stage's own figure,
+       against 0.204 ns with 60), so the limit is the whole-buffer resizes, not their number.
    * - Hold from ``out_data`` to its port
      - +0.023 ns at fast in the flat check (``out_data[10]``), and +0.148 ns in sign-off, which
        times the partitions by their Liberty views. At fast the output registers get the clock

@@ -71,8 +71,9 @@ Known limitations
 The integration notes (:doc:`integration`, section Known limitations) give each item with its
 figure. In short:
 
-* The top's registers spread over 0.25 ns at the slow corner, because the ECO stage stops after
-  60 buffer resizes. Port skew is 0.159 ns and hold is met, with 3.46% of the top's cell area
+* The top's registers spread over 0.25 ns at the slow corner. The ECO stage's buffer resizes
+  bring their mean onto the partitions', and a trial with four times as many resizes left the
+  spread no narrower. Port skew is 0.159 ns and hold is met, with 3.46% of the top's cell area
   in hold buffers.
 * The block has no metal fill. Sign-off does not check density, and the kit's density deck,
   run on 1.0's GDS after the release (``make report-density``), finds every layer from Activ to

@@ -79,7 +79,14 @@ Not done
 --------
 
 The top's registers still spread over 0.25 ns at the slow corner (own clock check, 2.155 to
-2.404 ns).
+2.404 ns). A trial of the ECO stage with 240 resizes in place of 60, on run 009's routed top at
+seven threads, ended with::
+
+    clock: 2585 registers from 2.239 ns (spread 0.339) to 2.266 ns (spread 0.215) for 2.267 wanted, 240 buffers resized
+
+against a spread of 0.204 ns with 60, so the step limit is not what holds the spread. The
+balance aims the registers' mean and sizes whole buffers; narrowing the spread needs a finer
+move, such as the leaf nets' own buffers or moving registers between leaves, and was not tried.
 
 After the run, on its top GDS: the kit's density deck (``make report-density``, 32 minutes)
 found every layer from Activ to TopMetal2 but GatPoly under its minimum density, as expected of

@@ -53,7 +53,7 @@ and the chip team's notes in `doc/integration.rst`.
 
 Closed: every target in the table, sign-off at both levels, and `signoff/pending` is empty.
 Open, and listed with their figures in the integration notes: the top's registers spread over
-0.25 ns at the slow corner because the ECO stage stops after 60 buffer resizes; metal fill and
+0.25 ns at the slow corner (more buffer resizes in the ECO stage did not narrow it); metal fill and
 density are left to the chip (the kit's density deck puts most layers under their minimum);
 only static drop was analysed; no scan test patterns were made.
 Sign-off's mutant check leaves three survivors that no stimulus at the pins can show (top 12
