@@ -48,8 +48,10 @@ levels with the release bars and nothing open, passed every own check and saw ea
 bad input. Its layout is run 009's (both routed DEFs, the netlists and the LEF and Liberty
 views are the same files), the hand-off SPEF is now written in whole picofarads, and
 `runs/signoff.csv`, recorded in run 009, still holds. The commits after 24ad459 add only the
-run record and documents. What 1.0 holds and its known limitations are in `doc/release.rst`,
-and the chip team's notes in `doc/integration.rst`.
+run record, documents and the density report (`make report-density`), which changes no result.
+Tag `1.0` is the commit with the run record; the later ones add the density and antenna
+results and notes. What 1.0 holds and its known limitations are in `doc/release.rst`, and the
+chip team's notes in `doc/integration.rst`.
 
 Closed: every target in the table, sign-off at both levels, and `signoff/pending` is empty.
 Open, and listed with their figures in the integration notes: the top's registers spread over
