@@ -135,7 +135,7 @@ check-views-bad-lef: $(BAD_DIR)/shifted_slc_partition.lef $(PARTITION_DIR)/final
 
 # Metal and Activ density of the delivered top, with the partitions in it, by the kit's density
 # deck. The block has no fill, so the deck's minimum densities are expected to fail; the report
-# is for the chip's fill. About 35 minutes, so it is not part of make signoff.
+# is for the chip's fill. About 30 minutes, so it is not part of make signoff.
 DENSITY_DIR := $(CHECK_DIR)/density
 DENSITY_THREADS ?= 4
 KIT_DRC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py

@@ -124,14 +124,6 @@ proc top_branch {iterm} {
   return [list $buffers $registers]
 }
 
-# The top's registers are sized onto the partitions' own on extracted wires: the partition
-# pins' mean plus the partitions' insertion. The tree builder balanced them on the placement
-# estimate, and routing moved its branches by up to 0.2 ns either way (the long wire to the
-# east column early, the west column's long buffer chains late). Each step takes the buffer
-# resize that most lowers the registers' squared distance from that aim, among the sixteen
-# buffers whose registers stray furthest (or further down the list until one helps), and only
-# sizes that keep the slew at the buffer's input and loads within the aim. A resize moves every register behind the buffer alike, so one of them
-# stands for the rest, and all are timed again every few steps.
 # A cell's master swapped, its do-not-touch flag kept
 proc top_swap {inst master} {
   set kept [$inst isDoNotTouch]
@@ -140,7 +132,7 @@ proc top_swap {inst master} {
   $inst setDoNotTouch $kept
 }
 
-# Each register clock pin's arrival at the slow corner, and their spread
+# Each register clock pin's arrival at the slow corner
 proc top_register_arrivals {registers} {
   set arrival {}
   foreach pin $registers {
@@ -149,11 +141,21 @@ proc top_register_arrivals {registers} {
   return $arrival
 }
 
+# Latest less earliest arrival
 proc top_spread {arrival} {
   set values [dict values $arrival]
   return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
 }
 
+# The top's registers are sized onto the partitions' own on extracted wires: the partition
+# pins' mean plus the partitions' insertion. The tree builder balanced them on the placement
+# estimate, and routing moved its branches by up to 0.2 ns either way (the long wire to the
+# east column early, the west column's long buffer chains late). Each step takes the buffer
+# resize that most lowers the registers' squared distance from that aim, among the sixteen
+# buffers whose registers stray furthest (or further down the list until one helps), and only
+# sizes that keep the slew at the buffer's input and loads within the aim. A resize moves every
+# register behind the buffer alike, so one of them stands for the rest, and all are timed again
+# every few steps.
 proc top_clock_balance {clock insertion sizes aim {steps 60}} {
   set pins [lmap iterm [top_partition_pins] {clock_arrival [sta::db_to_sta_pin $iterm] slow}]
   set target [expr {[top_mean $pins] + $insertion}]
