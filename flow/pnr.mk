@@ -116,7 +116,7 @@ define run_stage
 endef
 
 # Timing of one stage of the partition at one corner: $(1) stage, $(2) corner
-PARTITION_TIMING_SCRIPTS := flow/partition/timing.tcl flow/partition/clock.tcl flow/partition/parasitics.tcl
+PARTITION_TIMING_SCRIPTS := flow/partition/timing.tcl flow/partition/clock.tcl flow/partition/parasitics.tcl flow/stage.tcl
 define partition_timing
 	@mkdir -p $(PARTITION_DIR)/logs $(PARTITION_DIR)/reports
 	DESIGN_NAME=slc_partition RESULTS_DIR=$(PARTITION_DIR) REPORTS_DIR=$(PARTITION_DIR)/reports \
@@ -150,13 +150,14 @@ $(PARTITION_DIR)/floorplan.odb: flow/partition/floorplan.tcl flow/top/outline.tc
 $(PARTITION_DIR)/pdn.odb: $(PARTITION_DIR)/floorplan.odb flow/partition/pdn.tcl
 	$(call run_stage,partition,slc_partition,pdn,$(PARTITION_NETLIST),$(PARTITION_SDC))
 
-$(PARTITION_DIR)/place.odb: $(PARTITION_DIR)/pdn.odb flow/partition/place.tcl flow/partition/scan.tcl $(PLATFORM_DIR)/setRC.tcl
+$(PARTITION_DIR)/place.odb: $(PARTITION_DIR)/pdn.odb flow/partition/place.tcl flow/partition/scan.tcl flow/stage.tcl \
+  $(PLATFORM_DIR)/setRC.tcl
 	$(call run_stage,partition,slc_partition,place,$(PARTITION_NETLIST),$(PARTITION_SDC))
 
-$(PARTITION_DIR)/cts.odb: $(PARTITION_DIR)/place.odb flow/partition/cts.tcl flow/partition/clock.tcl
+$(PARTITION_DIR)/cts.odb: $(PARTITION_DIR)/place.odb flow/partition/cts.tcl flow/partition/clock.tcl flow/stage.tcl
 	$(call run_stage,partition,slc_partition,cts,$(PARTITION_NETLIST),$(PARTITION_SDC))
 
-$(PARTITION_DIR)/groute.odb: $(PARTITION_DIR)/cts.odb flow/partition/groute.tcl
+$(PARTITION_DIR)/groute.odb: $(PARTITION_DIR)/cts.odb flow/partition/groute.tcl flow/stage.tcl
 	$(call run_stage,partition,slc_partition,groute,$(PARTITION_NETLIST),$(PARTITION_SDC))
 
 $(PARTITION_DIR)/route.odb: $(PARTITION_DIR)/groute.odb flow/partition/route.tcl
@@ -278,7 +279,8 @@ define top_stage
 endef
 
 # Timing of one stage of the top at one corner, the partitions by their view of that corner
-TOP_TIMING_SCRIPTS := flow/top/timing.tcl flow/top/clock.tcl flow/partition/clock.tcl flow/partition/parasitics.tcl
+TOP_TIMING_SCRIPTS := flow/top/timing.tcl flow/top/clock.tcl flow/partition/clock.tcl flow/partition/parasitics.tcl \
+  flow/stage.tcl
 define top_timing
 	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
 	DESIGN_NAME=crinum_slc RESULTS_DIR=$(TOP_DIR) REPORTS_DIR=$(TOP_DIR)/reports \
@@ -306,13 +308,13 @@ $(TOP_DIR)/floorplan.odb: flow/top/floorplan.tcl flow/top/outline.tcl flow/parti
 $(TOP_DIR)/pdn.odb: $(TOP_DIR)/floorplan.odb flow/top/pdn.tcl
 	$(call top_stage,pdn)
 
-$(TOP_DIR)/place.odb: $(TOP_DIR)/pdn.odb flow/top/place.tcl flow/partition/scan.tcl $(PLATFORM_DIR)/setRC.tcl
+$(TOP_DIR)/place.odb: $(TOP_DIR)/pdn.odb flow/top/place.tcl flow/partition/scan.tcl flow/stage.tcl $(PLATFORM_DIR)/setRC.tcl
 	$(call top_stage,place)
 
-$(TOP_DIR)/cts.odb: $(TOP_DIR)/place.odb flow/top/cts.tcl flow/top/clock.tcl flow/partition/clock.tcl
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/place.odb flow/top/cts.tcl flow/top/clock.tcl flow/partition/clock.tcl flow/stage.tcl
 	$(call top_stage,cts)
 
-$(TOP_DIR)/groute.odb: $(TOP_DIR)/cts.odb flow/top/groute.tcl
+$(TOP_DIR)/groute.odb: $(TOP_DIR)/cts.odb flow/top/groute.tcl flow/top/clock.tcl flow/partition/clock.tcl flow/stage.tcl
 	$(call top_stage,groute)
 
 $(TOP_DIR)/route.odb: $(TOP_DIR)/groute.odb flow/top/route.tcl

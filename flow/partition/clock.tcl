@@ -206,6 +206,28 @@ proc clock_first_register {net} {
   }
 }
 
+# A gated clock of a few registers can be left without a buffer, which sign-off counts as no
+# tree: give each such net one. Returns how many.
+proc clock_buffer_gated_nets {buffer} {
+  set mended 0
+  set seen {}
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || $net in $seen || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    lappend seen $net
+    set driver [clock_driver $net]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      insert_buffer -net [$net getName] -buffer_cell $buffer \
+        -buffer_name clock_leaf_$mended -net_name clock_leaf_output_$mended
+      incr mended
+    }
+  }
+  return $mended
+}
+
 # Sharper edges where a tree net's loads see more than the aim at the slow corner. A buffer
 # that drives such a net takes the next size of the list, and the largest gets a repeater
 # halfway to each of its loads, which keeps the branches alike. A clock gate, which comes in

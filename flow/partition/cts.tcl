@@ -17,6 +17,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 source [file join [file dirname [info script]] clock.tcl]
+source [file join [file dirname [info script]] .. stage.tcl]
 
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
@@ -37,23 +38,7 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUF_LIS
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# A gated clock of a few registers can be left without a buffer, which sign-off counts as
-# no tree: give each such net one
-set mended 0
-set seen {}
-foreach pin [all_registers -clock_pins] {
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  if {$net eq "NULL" || $net in $seen} {
-    continue
-  }
-  lappend seen $net
-  set driver [clock_driver $net]
-  if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-    insert_buffer -net [$net getName] -buffer_cell $::env(CTS_LEAF_BUF) \
-      -buffer_name clock_leaf_$mended -net_name clock_leaf_output_$mended
-    incr mended
-  }
-}
+set mended [clock_buffer_gated_nets $::env(CTS_LEAF_BUF)]
 if {$mended} {
   estimate_parasitics -placement
 }
@@ -179,8 +164,5 @@ foreach corner {slow fast} {
   clock_report clk $corner
   report_clock_skew -scenes $corner -digits 3
 }
-report_worst_slack -max -digits 3
-report_tns -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -min -digits 3
+stage_slack
 report_design_area

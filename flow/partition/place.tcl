@@ -13,6 +13,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
+source [file join [file dirname [info script]] .. stage.tcl]
 
 # First placement, which the chains follow
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
@@ -48,24 +49,11 @@ detailed_placement
 check_placement -verbose
 
 # Every cell on both supplies, and both grids whole
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      error "place: [$inst getName] has [[$iterm getMTerm] getName] unconnected"
-    }
-  }
-}
+stage_require_supplies place
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-# Every endpoint constrained
-check_setup -unconstrained_endpoints -verbose > $reports/place_unconstrained.rpt
-set unconstrained [open $reports/place_unconstrained.rpt]
-set text [string trim [read $unconstrained]]
-close $unconstrained
-if {$text ne ""} {
-  error "place: unconstrained endpoints, see $reports/place_unconstrained.rpt"
-}
+stage_require_constrained place $reports
 
 write_db $::env(RESULTS_DIR)/place.odb
 write_def $::env(RESULTS_DIR)/place.def
@@ -79,8 +67,5 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 3 > $reports/place_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_limits.rpt
-report_worst_slack -max -digits 3
-report_tns -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -min -digits 3
+stage_slack
 report_design_area

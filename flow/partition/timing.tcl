@@ -15,6 +15,7 @@ source [file join [file dirname [info script]] parasitics.tcl]
 load_parasitics $stage $corner $::env(RESULTS_DIR)/$stage
 
 source [file join [file dirname [info script]] clock.tcl]
+source [file join [file dirname [info script]] .. stage.tcl]
 
 # Port budgets follow the tree
 set ::clock_tree_built 1
@@ -31,7 +32,4 @@ report_clock_skew -digits 3 >> $report
 
 puts "timing: $stage at the $corner corner"
 clock_report clk $corner
-report_worst_slack -max -digits 3
-report_tns -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -min -digits 3
+stage_slack

@@ -18,6 +18,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 source [file join [file dirname [info script]] .. partition clock.tcl]
 source [file join [file dirname [info script]] clock.tcl]
+source [file join [file dirname [info script]] .. stage.tcl]
 
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
@@ -32,24 +33,7 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUF_LIS
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# A gated clock of a few registers can be left without a buffer, which sign-off counts as
-# no tree: give each such net one
-set mended 0
-set seen {}
-foreach pin [all_registers -clock_pins] {
-  set iterm [sta::sta_to_db_pin $pin]
-  set net [$iterm getNet]
-  if {$net eq "NULL" || $net in $seen || [[[$iterm getInst] getMaster] isBlock]} {
-    continue
-  }
-  lappend seen $net
-  set driver [clock_driver $net]
-  if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-    insert_buffer -net [$net getName] -buffer_cell $::env(CTS_LEAF_BUF) \
-      -buffer_name clock_leaf_$mended -net_name clock_leaf_output_$mended
-    incr mended
-  }
-}
+set mended [clock_buffer_gated_nets $::env(CTS_LEAF_BUF)]
 if {$mended} {
   estimate_parasitics -placement
 }
@@ -144,8 +128,5 @@ top_clock_report reg_clk slow
 foreach corner {slow fast} {
   report_clock_skew -scenes $corner -include_internal_latency -digits 3
 }
-report_worst_slack -max -digits 3
-report_tns -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -min -digits 3
+stage_slack
 report_design_area

@@ -22,6 +22,7 @@ source [file join [file dirname [info script]] clock.tcl]
 
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
+source [file join [file dirname [info script]] .. stage.tcl]
 
 # Diodes at the partitions' edges. The abstract's antenna figures cover only part of what lies
 # behind each pin, so a net across a partition's edge can break the rule in the GDS while the
@@ -84,24 +85,7 @@ puts "groute: timing on global routes, before repair"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-# Repair on global routes; the router then follows the changed cells
-global_route -start_incremental
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
-  -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/groute_congestion.rpt
-
-estimate_parasitics -global_routing
-puts "groute: timing on global routes, after repair"
-report_worst_slack -max -digits 3
-report_tns -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -min -digits 3
-
-# Antennas by the router's guides
-repair_antennas $::env(ANTENNA_DIODE) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
-check_antennas -report_file $reports/groute_antenna.rpt
+groute_repair $reports
 
 write_db $::env(RESULTS_DIR)/groute.odb
 write_def $::env(RESULTS_DIR)/groute.def

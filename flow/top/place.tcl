@@ -13,6 +13,7 @@ set_routing_layers -signal Metal2-TopMetal1
 
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
+source [file join [file dirname [info script]] .. stage.tcl]
 
 # A tie cell for each pin it holds, before the first placement: the placement's timing repair
 # otherwise buffers the shared constant nets across the die
@@ -92,22 +93,9 @@ check_placement -verbose
 # Every cell on both supplies. The grid itself is judged at sign-off, because the place and
 # route tool's own grid check reads a block's supply pins at their centres alone and calls
 # the partitions cut off.
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      error "place: [$inst getName] has [[$iterm getMTerm] getName] unconnected"
-    }
-  }
-}
+stage_require_supplies place
 
-# Every endpoint constrained
-check_setup -unconstrained_endpoints -verbose > $reports/place_unconstrained.rpt
-set unconstrained [open $reports/place_unconstrained.rpt]
-set text [string trim [read $unconstrained]]
-close $unconstrained
-if {$text ne ""} {
-  error "place: unconstrained endpoints, see $reports/place_unconstrained.rpt"
-}
+stage_require_constrained place $reports
 
 write_db $::env(RESULTS_DIR)/place.odb
 write_def $::env(RESULTS_DIR)/place.def
@@ -121,8 +109,5 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 3 > $reports/place_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_limits.rpt
-report_worst_slack -max -digits 3
-report_tns -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -min -digits 3
+stage_slack
 report_design_area

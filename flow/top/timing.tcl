@@ -16,6 +16,7 @@ load_parasitics $stage $corner $::env(RESULTS_DIR)/$stage
 
 source [file join $partition_scripts clock.tcl]
 source [file join [file dirname [info script]] clock.tcl]
+source [file join [file dirname [info script]] .. stage.tcl]
 
 # Port budgets follow the tree
 set ::clock_tree_built 1
@@ -34,8 +35,5 @@ puts "timing: $stage at the $corner corner"
 top_clock_report clk $corner [expr {$corner eq "slow" ? $::env(PARTITION_CLOCK_INSERTION) : ""}]
 top_clock_report reg_clk $corner
 report_clock_skew -include_internal_latency -digits 3
-report_worst_slack -max -digits 3
-report_tns -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -min -digits 3
+stage_slack
 report_check_types -max_slew -max_capacitance -max_fanout

@@ -81,7 +81,7 @@ constraint checks on both levels.
 | `make check-bad` | each own check on its deliberate bad input, which must fail |
 | `make bench-internal` | the testbench with the checks inside the design (SRAM port cycles, write forwarding, held request fields); `bench-internal-bad` shows them failing on four bad RTL copies |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
-| `make report-density` | the kit's density deck on the top's hand-off GDS (about 35 minutes), for the chip's fill |
+| `make report-density` | the kit's density deck on the top's hand-off GDS (about 30 minutes), for the chip's fill |
 | `make signoff` | every level from a clean build to GDS, then sign-off and the own checks; `SIGNOFF_FLAGS=--release` applies the release bars |
 
 `build/` holds every result and is never committed. The project needs the machine's `signoff`
