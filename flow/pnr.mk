@@ -9,6 +9,14 @@ PNR_PIN := $(if $(PNR_CPUS),taskset -c $(PNR_CPUS))
 PICTURE ?= env QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 PICTURE_LAYERS ?= Metal1 TopMetal1
 
+# The kit and the OpenROAD flow's IHP SG13G2 platform come from the machine's environment
+ifeq ($(strip $(PDK_ROOT)),)
+$(error PDK_ROOT must name the folder that holds the IHP SG13G2 kit)
+endif
+ifeq ($(strip $(FLOW_HOME)),)
+$(error FLOW_HOME must name the OpenROAD flow folder, whose IHP SG13G2 platform the layout reads)
+endif
+
 # Kit and the approved library, which scripts/approved_lib.py writes into build/lib
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 APPROVED_LIB_DIR ?= build/lib

@@ -86,8 +86,10 @@ constraint checks on both levels.
 
 `build/` holds every result and is never committed. The project needs the machine's `signoff`
 command, which is its sign-off (configured in `signoff/`), the open tools OpenROAD, KLayout,
-Verilator and Yosys, and the IHP SG13G2 kit in `$PDK_ROOT`. The synthesis, layout, simulation and
-equivalence tools, and the commands that call them, are described in `tools/README.rst`.
+Verilator and Yosys, the IHP SG13G2 kit in `$PDK_ROOT`, and the OpenROAD flow's IHP SG13G2
+platform (technology LEF and parasitics settings) in `$FLOW_HOME`; make stops at once when either
+variable is unset. The synthesis, layout, simulation and equivalence tools, and the commands that
+call them, are described in `tools/README.rst`.
 
 ## Layout of the repository
 
