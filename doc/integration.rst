@@ -310,7 +310,7 @@ What sign-off did not cover
   (the project's flat check gave +0.627 ns setup at slow and +0.023 ns hold at fast in run 009)
 * equivalence and the RTL comparison with ``scan_en`` or ``test_mode`` at 1, and the scan outputs
 * a full proof in the RTL comparison, where 241 of 11,941 compare points of the partition and 61 of
-  8,716 of the top rest on 20,000 random cycles
+  8,716 of the top rest on 20,000 random cycles (65 of the top's in run 011, on the same netlist)
 * the clock crossing in ``shift``, which was not searched, and the crossing's pulse widths and data
   stability, which are left to the testbench
 * glitch power, since the activity comes from a simulation without cell delays

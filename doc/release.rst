@@ -83,7 +83,8 @@ figure. In short:
 * Scan shifts through all 20 chains. No test patterns were made, and capture with
   ``test_mode`` high was not timed as a mode of its own.
 * The RTL comparison of sign-off is not a full proof everywhere: 241 of 11,941 compare points
-  of the partition and 61 of 8,716 of the top rest on random simulation.
+  of the partition and 61 of 8,716 of the top rest on random simulation (65 of the top's in
+  run 011, on the same netlist).
 * Sign-off's mutant check leaves top mutants 12 and 95 and partition mutant 97, which no
   stimulus at the pins can show (:doc:`design_review`, section Mutants that no port shows), and
   partition mutants 11, 13 and 19, which only the checks inside the design catch.

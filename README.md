@@ -47,11 +47,15 @@ minutes), which built both levels, their views and the hand-off set, gave SIGNOF
 levels with the release bars and nothing open, passed every own check and saw each fail on its
 bad input. Its layout is run 009's (both routed DEFs, the netlists and the LEF and Liberty
 views are the same files), the hand-off SPEF is now written in whole picofarads, and
-`runs/signoff.csv`, recorded in run 009, still holds. The commits after 24ad459 add only the
-run record, documents and the density report (`make report-density`), which changes no result.
-Tag `1.0` is the commit with the run record; the later ones add the density and antenna
-results and notes. What 1.0 holds and its known limitations are in `doc/release.rst`, and the
-chip team's notes in `doc/integration.rst`.
+`runs/signoff.csv`, recorded in run 009, still holds. Tag `1.0` is the commit with the run
+record. The commits after it add the density report (`make report-density`) and the density and
+antenna results, turn the steps that both levels' stage scripts repeated into procedures, and
+stop the build at once when the kit's or the flow platform's folder is unset. Run 011 repeated
+the whole `make signoff SIGNOFF_FLAGS=--release` on commit 8caacf0 and rebuilt run 010's layout
+file for file (routed DEFs, netlists, LEF and Liberty views), with SIGNOFF PASS at both levels
+and every own check passing and failing on its bad input. The commits after 8caacf0 change only
+documents and that check of the environment. What 1.0 holds and its known limitations are in
+`doc/release.rst`, and the chip team's notes in `doc/integration.rst`.
 
 Closed: every target in the table, sign-off at both levels, and `signoff/pending` is empty.
 Open, and listed with their figures in the integration notes: the top's registers spread over
