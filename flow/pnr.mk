@@ -134,7 +134,7 @@ endef
 
 .PHONY: partition-floorplan partition-pdn partition-place partition-abstract partition-picture \
   partition-cts partition-groute partition-route partition-final partition-views \
-  check-floorplan check-floorplan-top check-floorplan-bad
+  check-floorplan check-floorplan-top check-floorplan-bad check-stage-guards-bad
 
 # Run-time copy of the platform's parasitics settings, with the layer capacitances fitted to
 # extraction after them
@@ -415,3 +415,10 @@ check-floorplan-bad: $(PARTITION_DIR)/place.odb
 	fi
 	grep -q 'FAIL orientation' $(PNR_DIR)/checks/turned_macro.log
 	@echo "check_floorplan failed on the turned SRAM, as it must"
+
+# The placement stage's endpoint and supply guards must stop a design without a clock and one
+# with a supply pin cut, and pass the placed partition
+check-stage-guards-bad: $(PARTITION_DIR)/place.odb
+	@mkdir -p $(PNR_DIR)/checks/guards
+	DB=$(PARTITION_DIR)/place.odb SDC_FILE=$(PARTITION_SDC) GUARD_DIR=$(PNR_DIR)/checks/guards \
+	  $(PNR) tests/cases/stage/guards.tcl

@@ -36,6 +36,7 @@ step audit_netlists make audit-synth
 step partition_placement make partition-place
 step floorplan_targets make check-floorplan
 step floorplan_check_fails_on_bad_input make check-floorplan-bad
+step stage_guards_fail_on_bad_input make check-stage-guards-bad
 step partition_equivalence make equivalence-partition
 step early_partition signoff run signoff/slc_partition.toml --early build/pnr/slc_partition/place.def --out build/signoff/ci_partition_early
 step early_top signoff run signoff/crinum_slc.toml --early build/synth/crinum_slc/synth.v --out build/signoff/ci_top_early

@@ -72,7 +72,8 @@ commit c202c67.
 The test command is `make ci`, which `.ci/run` calls. It runs sign-off's `lock`, `design` and
 `bench` checks on both levels, the reference model's self-test, synthesis of both levels with the
 approved-cell audit, the partition's floorplan, grid and placement with the floorplan and scan
-checks, the equivalence proof of the partition netlist against its RTL, and sign-off's `--early`
+checks, the placement's endpoint and supply guards on a design without a clock and one with a
+supply pin cut (both must stop), the equivalence proof of the partition netlist against its RTL, and sign-off's `--early`
 constraint checks on both levels.
 
 | Command | What it does |
