@@ -54,8 +54,9 @@ stop the build at once when the kit's or the flow platform's folder is unset. Ru
 the whole `make signoff SIGNOFF_FLAGS=--release` on commit 8caacf0 and rebuilt run 010's layout
 file for file (routed DEFs, netlists, LEF and Liberty views), with SIGNOFF PASS at both levels
 and every own check passing and failing on its bad input. The commits after 8caacf0 change only
-documents and that check of the environment. What 1.0 holds and its known limitations are in
-`doc/release.rst`, and the chip team's notes in `doc/integration.rst`.
+documents, that check of the environment and CI's test of the placement guards. What 1.0 holds
+and its known limitations are in `doc/release.rst`, and the chip team's notes in
+`doc/integration.rst`.
 
 Closed: every target in the table, sign-off at both levels, and `signoff/pending` is empty.
 Open, and listed with their figures in the integration notes: the top's registers spread over
