@@ -18,10 +18,10 @@ puts "guards: the placed partition passes both"
 
 # No clock
 delete_clock [all_clocks]
-if {[catch {stage_require_constrained place $reports} message]} {
+if {[catch {stage_require_constrained place $reports} message] && [string match "*unconstrained endpoints*" $message]} {
   puts "guards: caught without a clock: $message"
 } else {
-  puts "guards: MISSED, the endpoint guard passed a design without a clock"
+  puts "guards: MISSED, the endpoint guard did not stop a design without a clock ($message)"
   incr missed
 }
 
@@ -38,11 +38,12 @@ foreach inst [[ord::get_db_block] getInsts] {
     break
   }
 }
+set expected "[[$cut getInst] getName] has [[$cut getMTerm] getName] unconnected"
 $cut disconnect
-if {[catch {stage_require_supplies place} message]} {
+if {[catch {stage_require_supplies place} message] && [string match "*$expected" $message]} {
   puts "guards: caught with a supply pin cut: $message"
 } else {
-  puts "guards: MISSED, the supply guard passed a cell without power"
+  puts "guards: MISSED, the supply guard did not stop a cell without power ($message)"
   incr missed
 }
 
