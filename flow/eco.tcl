@@ -28,10 +28,9 @@ set_propagated_clock [all_clocks]
 set scripts [file dirname [info script]]
 source [file join $scripts partition parasitics.tcl]
 load_parasitics route {slow fast} $::env(RESULTS_DIR)/eco
+source [file join $scripts stage.tcl]
 puts "eco: extracted, before repair"
-report_worst_slack -max -digits 3
-report_tns -max -digits 3
-report_worst_slack -min -digits 3
+stage_slack
 
 source [file join $scripts partition clock.tcl]
 

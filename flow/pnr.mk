@@ -171,7 +171,7 @@ $(PARTITION_DIR)/groute.odb: $(PARTITION_DIR)/cts.odb flow/partition/groute.tcl 
 $(PARTITION_DIR)/route.odb: $(PARTITION_DIR)/groute.odb flow/partition/route.tcl
 	$(call run_stage,partition,slc_partition,route,$(PARTITION_NETLIST),$(PARTITION_SDC))
 
-$(PARTITION_DIR)/final.odb: $(PARTITION_DIR)/route.odb flow/eco.tcl flow/partition/parasitics.tcl flow/partition/clock.tcl
+$(PARTITION_DIR)/final.odb: $(PARTITION_DIR)/route.odb flow/eco.tcl flow/stage.tcl flow/partition/parasitics.tcl flow/partition/clock.tcl
 	@mkdir -p $(PARTITION_DIR)/logs
 	DESIGN_NAME=slc_partition RESULTS_DIR=$(PARTITION_DIR) REPORTS_DIR=$(PARTITION_DIR)/reports \
 	SDC_FILE=$(PARTITION_SDC) PARTITION_LIBS= PARTITION_FAST_LIBS= CLOCK_BALANCE= CLOCK_PORTS=clk \
@@ -328,7 +328,7 @@ $(TOP_DIR)/groute.odb: $(TOP_DIR)/cts.odb flow/top/groute.tcl flow/top/clock.tcl
 $(TOP_DIR)/route.odb: $(TOP_DIR)/groute.odb flow/top/route.tcl
 	$(call top_stage,route)
 
-$(TOP_DIR)/final.odb: $(TOP_DIR)/route.odb flow/eco.tcl flow/partition/parasitics.tcl flow/partition/clock.tcl flow/top/clock.tcl
+$(TOP_DIR)/final.odb: $(TOP_DIR)/route.odb flow/eco.tcl flow/stage.tcl flow/partition/parasitics.tcl flow/partition/clock.tcl flow/top/clock.tcl
 	@mkdir -p $(TOP_DIR)/logs
 	DESIGN_NAME=crinum_slc RESULTS_DIR=$(TOP_DIR) REPORTS_DIR=$(TOP_DIR)/reports SDC_FILE=$(TOP_SDC) \
 	PARTITION_LIBS=$(VIEW_DIR)/slc_partition_slow.lib PARTITION_FAST_LIBS=$(VIEW_DIR)/slc_partition_fast.lib CLOCK_BALANCE=$$(cat $(PARTITION_INSERTION)) CLOCK_PORTS="clk reg_clk" \
