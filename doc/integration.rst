@@ -74,10 +74,13 @@ clock's period (3.4 ns in ``func``, 16 ns in ``shift``). ``scan_en`` and ``test_
 0 in ``func`` and at 1 in ``shift``. In ``shift`` the ``rst_n`` pin also reaches the control
 domain through the reset bypass, and that path is bounded at 40 ns.
 
-Each delay counts from the clock as it arrives at the block's registers. The SDC files of both
-levels source the sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``) and take, through
-``at_mean_arrival``, a register clock pin near the mean insertion as the reference pin. The
-budgets therefore hold as written when the chip's registers at the other end of a path see the
+Each delay counts from the clock as it arrives at the block's registers. The project's SDC files
+of both levels (``constraints/``) source the sign-off command's SDC procedures and take, through
+``at_mean_arrival``, the register clock pin nearest the mean insertion as the reference pin. The
+hand-off SDC files name that pin outright, as chosen on the routed layout at all three corners, and
+read in any SDC reader: ``u_solver/u_engine/u_regfile/x_q[1][11]$_DFFE_PP_/CLK`` for ``clk`` and
+``u_reg_bridge/held_wdata[25]$_DFFE_PP_/CLK`` for ``reg_clk`` at the top, and
+``u_covariance/wdata[25]$_DFFE_PP_/CLK`` in the partition. The budgets therefore hold as written when the chip's registers at the other end of a path see the
 clock together with the block's, which balancing by the insertion under Clocks gives. Sign-off met
 every budget in both modes at all three corners in run 009, with a worst setup slack of +1.072 ns
 (slow) and a worst hold slack of +0.140 ns (fast) at the top.
@@ -350,8 +353,6 @@ Known limitations
    * - Global route at the top
      - 736 gcell edges over their adjusted capacity (by 935 tracks) before detailed routing, which
        ended with 0 violations
-   * - SDC files
-     - source ``/opt/signoff/sdc.tcl``, so they read only where the sign-off command is installed
    * - Mutants of the top
      - 12 and 95 survive sign-off's mutant check in run 010 (29 of 30 caught, and 19 of 20 control
        mutants). No stimulus at the pins can show either (:doc:`design_review`, section Mutants
@@ -365,17 +366,19 @@ Hand-off views
 --------------
 
 ``make partition-views`` and ``make top-views`` write the views of each level into
-``build/pnr/<level>/views/``. ``make handoff`` copies them, with the SDC files, into
-``build/handoff/slc_partition/`` and ``build/handoff/crinum_slc/`` and writes ``SHA256SUMS``
-beside them. The GDS files, the partition's LEF and Liberty views and the SDC files of the set
-are the same files that sign-off read in run 009 (their SHA-256 sums match its reports). The set
-can be checked after it is copied with::
+``build/pnr/<level>/views/``. ``make handoff`` copies them into ``build/handoff/slc_partition/``
+and ``build/handoff/crinum_slc/``, writes the SDC files of both modes there with the reference pins
+resolved on the routed layout, and writes ``SHA256SUMS`` beside them. The GDS files and the
+partition's LEF and Liberty views of the set are the same files that sign-off read in run 009
+(their SHA-256 sums match its reports); sign-off reads the SDC files in ``constraints/``, from
+which the hand-off SDC files are resolved. The set can be checked after it is copied with::
 
     cd build/handoff && sha256sum -c SHA256SUMS
 
 ``make checks`` includes ``check-views``, which times each Liberty view against the routed
-netlists with their SPEF at the same corner in ``func``, and compares each LEF view with the
-routed DEF of its level. Every Liberty arc must be within 30 ps of the layout at the first point
+netlists with their SPEF at the same corner in ``func``, compares each LEF view with the
+routed DEF of its level, and times each level with each hand-off SDC file against the same level
+timed with its file in ``constraints/``. Every Liberty arc must be within 30 ps of the layout at the first point
 of its tables and within 50 ps with the mode's drivers and loads.
 
 .. list-table::
@@ -428,8 +431,15 @@ of its tables and within 50 ps with the mode's drivers and loads.
        extracts its own)
    * - ``*_func.sdc``, ``*_shift.sdc``
      - each level, all, one mode each
-     - written by hand, copied from ``constraints/``
-     - sign-off's constraint checks
+     - written by hand in ``constraints/``; the hand-off copy is resolved by
+       ``scripts/resolve_sdc.tcl`` on the level's routed netlist and hand-off SPEF at all three
+       corners (the partitions by their Liberty views at the top): the line that sources the
+       sign-off command's SDC procedures is left out, and each ``at_mean_arrival`` is replaced by
+       the reference pin that it chose
+     - sign-off's constraint checks (on the files in ``constraints/``), and ``check-views``: with
+       the hand-off file, the worst setup and hold slack of every data port at each corner equals
+       that with the file in ``constraints/`` within 0.5 ps (1,674 port slacks in the partition,
+       1,062 at the top, in each mode)
 
 No Liberty view was made for ``shift``. The top's Liberty views carry the insertion as clock-tree
 path arcs of ``clk`` and ``reg_clk``, which were not compared with the insertion under Clocks. The

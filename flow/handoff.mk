@@ -11,14 +11,38 @@ HANDOFF_PARTITIONS := u_partition0 u_partition1 u_partition2 u_partition3
 handoff_set = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
 
-.PHONY: handoff check-views check-liberty-views check-lef-views check-views-bad check-views-bad-liberty \
-  check-views-bad-lef
+.PHONY: handoff check-views check-liberty-views check-lef-views check-sdc-views check-views-bad \
+  check-views-bad-liberty check-views-bad-lef check-views-bad-sdc
 
 handoff: $(HANDOFF_DIR)/SHA256SUMS
 
 $(HANDOFF_DIR)/SHA256SUMS: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_set,$(level)))
 	@cd $(HANDOFF_DIR) && sha256sum $(patsubst $(HANDOFF_DIR)/%,%,$^) > SHA256SUMS
 	@ls -l $^ $@
+
+# The SDC files in constraints/ source the sign-off command's SDC procedures and take each
+# reference pin from at_mean_arrival. The hand-off copy of each mode is resolved against the
+# level's routed netlist and hand-off SPEF at all three corners (the partitions by their views at
+# the top): the source line is left out and each at_mean_arrival is written out as the reference
+# pin it chose, so that the file reads without the sign-off command. The same session writes every
+# port's worst slack with the original file, which check-sdc-views compares with the resolved one.
+SDC_CHECK_DIR := $(CHECK_DIR)/sdc
+sdc_layout = $(HANDOFF_DIR)/$(1)/$(1).v $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef \
+  $(if $(filter crinum_slc,$(1)),$(HANDOFF_DIR)/slc_partition/slc_partition_$(corner).lib))
+
+# $(1) level, $(2) mode, $(3) action, $(4) resolved SDC
+sdc_session = ACTION=$(3) LEVEL=$(1) CORNERS="$(HANDOFF_CORNERS)" NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v \
+  $(foreach corner,$(HANDOFF_CORNERS),SPEF_$(corner)=$(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef \
+    LIBS_$(corner)="$(call corner_libs,$(corner)) $(if $(filter crinum_slc,$(1)),$(HANDOFF_DIR)/slc_partition/slc_partition_$(corner).lib)") \
+  MODE_SDC=constraints/$(1)_$(2).sdc OUT_SDC=$(or $(4),$(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc) \
+  TABLE=$(SDC_CHECK_DIR)/$(1)_$(2)_ports.tsv $(PNR_PIN) $(CHECK_LAYOUT) scripts/resolve_sdc.tcl
+
+define sdc_resolve
+	@mkdir -p $(@D) $(SDC_CHECK_DIR)
+	$(call sdc_session,$(1),$(2),resolve) > $(SDC_CHECK_DIR)/$(1)_$(2)_resolve.log 2>&1 \
+	  || (tail -20 $(SDC_CHECK_DIR)/$(1)_$(2)_resolve.log; rm -f $@; exit 1)
+	@grep '^resolve_sdc: at_mean_arrival' $(SDC_CHECK_DIR)/$(1)_$(2)_resolve.log
+endef
 
 # The views come from the flow's own rules. Each timing view is written in a session of its
 # corner alone, from the functional constraints without driving cells, and that session also
@@ -36,9 +60,9 @@ $(HANDOFF_DIR)/slc_partition/slc_partition_%.spef: $(VIEW_DIR)/slc_partition_%.l
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/spef_units.py $(VIEW_DIR)/slc_partition_$*.spef $@
 
-$(HANDOFF_DIR)/slc_partition/slc_partition_%.sdc: constraints/slc_partition_%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+$(HANDOFF_DIR)/slc_partition/slc_partition_%.sdc: constraints/slc_partition_%.sdc $(call sdc_layout,slc_partition) \
+  scripts/resolve_sdc.tcl
+	$(call sdc_resolve,slc_partition,$*)
 
 $(HANDOFF_DIR)/crinum_slc/crinum_slc.%: $(TOP_VIEW_DIR)/crinum_slc.%
 	@mkdir -p $(@D)
@@ -52,9 +76,9 @@ $(HANDOFF_DIR)/crinum_slc/crinum_slc_%.spef: $(TOP_VIEW_DIR)/crinum_slc_%.lib sc
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/spef_units.py $(TOP_VIEW_DIR)/crinum_slc_$*.spef $@
 
-$(HANDOFF_DIR)/crinum_slc/crinum_slc_%.sdc: constraints/crinum_slc_%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+$(HANDOFF_DIR)/crinum_slc/crinum_slc_%.sdc: constraints/crinum_slc_%.sdc $(call sdc_layout,crinum_slc) \
+  scripts/resolve_sdc.tcl
+	$(call sdc_resolve,crinum_slc,$*)
 
 # Liberty views against the routed netlists with their parasitics, at each level and corner, in
 # the functional mode. At the breakpoints (no driving cell, no load) a view agrees with its layout
@@ -69,7 +93,7 @@ VIEW_TOLERANCE_NS := breakpoints 0.03 constrained 0.05
 
 # $(1) level, $(2) corner, $(3) side (layout or view), $(4) view, $(5) folder for the view's side
 liberty_check = SIDE=$(3) CORNER=$(2) TOP=$(1) WORK=$(or $(5),$(VIEW_CHECK_DIR)/$(1)) \
-  MODE_SDC=$(HANDOFF_DIR)/$(1)/$(1)_func.sdc CORNER_LIBS="$(call corner_libs,$(2))" \
+  MODE_SDC=constraints/$(1)_func.sdc CORNER_LIBS="$(call corner_libs,$(2))" \
   NETLISTS="$(HANDOFF_DIR)/$(1)/$(1).v $(if $(filter crinum_slc,$(1)),$(HANDOFF_DIR)/slc_partition/slc_partition.v)" \
   TOP_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(2).spef PARTITION_SPEF=$(HANDOFF_DIR)/slc_partition/slc_partition_$(2).spef \
   PARTITION_INSTANCES="$(if $(filter crinum_slc,$(1)),$(HANDOFF_PARTITIONS))" \
@@ -79,14 +103,14 @@ liberty_check = SIDE=$(3) CORNER=$(2) TOP=$(1) WORK=$(or $(5),$(VIEW_CHECK_DIR)/
 LAYOUT_TABLES := $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(VIEW_CHECK_CORNERS),$(VIEW_CHECK_DIR)/$(level)/$(corner)_layout.tsv))
 
 $(VIEW_CHECK_DIR)/slc_partition/%_layout.tsv: $(HANDOFF_DIR)/slc_partition/slc_partition.v \
-  $(HANDOFF_DIR)/slc_partition/slc_partition_%.spef $(HANDOFF_DIR)/slc_partition/slc_partition_func.sdc \
+  $(HANDOFF_DIR)/slc_partition/slc_partition_%.spef constraints/slc_partition_func.sdc \
   scripts/check_liberty_views.tcl
 	@mkdir -p $(@D)
 	$(call liberty_check,slc_partition,$*,layout) > $(@D)/$*_layout.log 2>&1 || (tail -20 $(@D)/$*_layout.log; exit 1)
 
 $(VIEW_CHECK_DIR)/crinum_slc/%_layout.tsv: $(HANDOFF_DIR)/crinum_slc/crinum_slc.v $(HANDOFF_DIR)/slc_partition/slc_partition.v \
   $(HANDOFF_DIR)/crinum_slc/crinum_slc_%.spef $(HANDOFF_DIR)/slc_partition/slc_partition_%.spef \
-  $(HANDOFF_DIR)/crinum_slc/crinum_slc_func.sdc scripts/check_liberty_views.tcl
+  constraints/crinum_slc_func.sdc scripts/check_liberty_views.tcl
 	@mkdir -p $(@D)
 	$(call liberty_check,crinum_slc,$*,layout) > $(@D)/$*_layout.log 2>&1 || (tail -20 $(@D)/$*_layout.log; exit 1)
 
@@ -110,11 +134,20 @@ check-lef-views: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/$(lev
 	    --tech-lef $(TECH_LEF) || status=1;) \
 	exit $$status
 
-check-views: check-liberty-views check-lef-views
+# Each resolved hand-off SDC against the original, every port's slack at every corner
+check-sdc-views: $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(level)/$(level)_$(mode).sdc))
+	@status=0; \
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+	  $(call sdc_session,$(level),$(mode),compare) > $(SDC_CHECK_DIR)/$(level)_$(mode)_compare.log 2>&1 || status=1; \
+	  grep -h '^PASS\|^FAIL\|^resolve_sdc' $(SDC_CHECK_DIR)/$(level)_$(mode)_compare.log \
+	    || { echo "FAIL check-sdc-views: $(level) $(mode) gave no verdict"; status=1; };)) \
+	exit $$status
+
+check-views: check-liberty-views check-lef-views check-sdc-views
 
 # Each view check on its deliberate bad input must fail, with the lines that name the faults
-check-views-bad: check-views-bad-liberty check-views-bad-lef
-	@echo "check-views-bad: both view checks failed on their bad inputs"
+check-views-bad: check-views-bad-liberty check-views-bad-lef check-views-bad-sdc
+	@echo "check-views-bad: every view check failed on its bad input"
 
 $(BAD_DIR)/skewed_crinum_slc_slow.lib: $(HANDOFF_DIR)/crinum_slc/crinum_slc_slow.lib tests/cases/checks/skewed_liberty_view.py
 	@mkdir -p $(@D)
@@ -132,6 +165,15 @@ check-views-bad-lef: $(BAD_DIR)/shifted_slc_partition.lef $(PARTITION_DIR)/final
 	$(call expect_failure,lef_view,$(PYTHON) scripts/check_lef_view.py --lef $< --def $(PARTITION_DIR)/final.def \
 	  --tech-lef $(TECH_LEF),FAIL check_lef_view: pin beam_data\[0\])
 	@grep -q 'Metal2 has .* routed shapes under no obstruction' $(BAD_DIR)/lef_view.log || { echo "lef_view: the missing Metal2 obstruction went unseen"; exit 1; }
+
+# The top's resolved SDC with its reference pins dropped: the port delays then count from the
+# ideal clock, as a reader that lacks the sign-off procedures would take them
+$(BAD_DIR)/unreferenced_crinum_slc_func.sdc: $(HANDOFF_DIR)/crinum_slc/crinum_slc_func.sdc tests/cases/checks/unreferenced_sdc.py
+	@mkdir -p $(@D)
+	$(PYTHON) tests/cases/checks/unreferenced_sdc.py $< $@
+
+check-views-bad-sdc: $(BAD_DIR)/unreferenced_crinum_slc_func.sdc
+	$(call expect_failure,sdc_view,$(call sdc_session,crinum_slc,func,compare,$<),FAIL resolve_sdc: unreferenced_crinum_slc_func.sdc: [0-9]* of [0-9]* port slacks differ)
 
 # Metal and Activ density of the delivered top, with the partitions in it, by the kit's density
 # deck. The block has no fill, so the deck's minimum densities are expected to fail; the report

@@ -86,7 +86,7 @@ constraint checks on both levels.
 | `make checks` | the project's own checks on the final layouts (scan shift, four-state reset, hold buffers, clocks, channels, flat timing, feed points, cell audit) |
 | `make check-bad` | each own check on its deliberate bad input, which must fail |
 | `make bench-internal` | the testbench with the checks inside the design (SRAM port cycles, write forwarding, held request fields); `bench-internal-bad` shows them failing on four bad RTL copies |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff`, the SDC with its reference pins resolved on the layout so that it reads without the sign-off command |
 | `make report-density` | the kit's density deck on the top's hand-off GDS (about 30 minutes), for the chip's fill |
 | `make signoff` | every level from a clean build to GDS, then sign-off and the own checks; `SIGNOFF_FLAGS=--release` applies the release bars |
 
