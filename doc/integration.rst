@@ -8,10 +8,12 @@ placements of the hard partition ``slc_partition`` (2,743.20 x 527.10 um, all R0
 and y 15.12, 570.78, 1,126.44 and 1,682.10 um), which the chip never sees on its own. The
 behaviour at the pins is given in :doc:`interface`.
 
-These notes go out with release 1.0, whose sign-off run is run 010: ``make signoff`` with the
-release bars in a fresh clone of commit 24ad459 (the run record *Release 1.0: whole make signoff
-with the release bars*). Its layout, netlists, LEF and Liberty views are the same files as run
-009's, so the figures below, which name run 009, hold for 1.0 unchanged. Run 009 is the build of
+These notes go out with release 1.1, whose sign-off run is run 012: ``make signoff`` with the
+release bars in a fresh clone of commit 9a7ad2a (the run record *Release 1.1: hand-off SDC that
+reads on its own*). Release 1.0's run was run 010, on commit 24ad459. The layout, netlists, LEF
+and Liberty views of both releases are the same files as run 009's, so the figures below, which
+name run 009, hold for 1.1 unchanged; 1.1 differs from 1.0 in its hand-off SDC files, which name
+their reference pins outright. Run 009 is the build of
 commit 6ddafec from an empty build folder (the run record *Top at 1.4:1 and a top tree balanced on
 extracted wires*). A few figures are in no report of that run, and those are marked "measured for
 these notes from run 009's views".
@@ -313,7 +315,8 @@ What sign-off did not cover
   (the project's flat check gave +0.627 ns setup at slow and +0.023 ns hold at fast in run 009)
 * equivalence and the RTL comparison with ``scan_en`` or ``test_mode`` at 1, and the scan outputs
 * a full proof in the RTL comparison, where 241 of 11,941 compare points of the partition and 61 of
-  8,716 of the top rest on 20,000 random cycles (65 of the top's in run 011, on the same netlist)
+  8,716 of the top rest on 20,000 random cycles (65 of the top's in run 011 and 61 again
+  in run 012, on the same netlist)
 * the clock crossing in ``shift``, which was not searched, and the crossing's pulse widths and data
   stability, which are left to the testbench
 * glitch power, since the activity comes from a simulation without cell delays
@@ -388,7 +391,7 @@ of its tables and within 50 ps with the mode's drivers and loads.
    * - Files
      - Level, corner, mode
      - Made by
-     - Checked in runs 009 and 010 against
+     - Checked in runs 009, 010 and 012 against
    * - ``slc_partition.gds``
      - partition, all, all
      - GDS merge of the routed DEF with the kit's cell and SRAM layouts
@@ -436,8 +439,8 @@ of its tables and within 50 ps with the mode's drivers and loads.
        corners (the partitions by their Liberty views at the top): the line that sources the
        sign-off command's SDC procedures is left out, and each ``at_mean_arrival`` is replaced by
        the reference pin that it chose
-     - sign-off's constraint checks (on the files in ``constraints/``), and ``check-views``: with
-       the hand-off file, the worst setup and hold slack of every data port at each corner equals
+     - sign-off's constraint checks (on the files in ``constraints/``), and from run 012
+       ``check-views``: with the hand-off file, the worst setup and hold slack of every data port at each corner equals
        that with the file in ``constraints/`` within 0.5 ps (1,674 port slacks in the partition,
        1,062 at the top, in each mode)
 

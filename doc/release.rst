@@ -1,5 +1,36 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0's layout with hand-off SDC files that read without the sign-off
+command. It is tagged ``1.1``, and its figures come from run 012, a whole ``make signoff`` with
+the release bars from a fresh clone of commit 9a7ad2a with ``build/`` empty (the run record
+*Release 1.1: hand-off SDC that reads on its own*). The routed DEFs, the netlists, the LEF and
+Liberty views and the flow's SPEF files of both levels are byte for byte those of 1.0, so every
+figure of 1.0 below holds for 1.1.
+
+What changed since 1.0:
+
+* The hand-off SDC files of both modes and levels name their reference pins outright. The files
+  in ``constraints/``, which sign-off reads, source the sign-off command's SDC procedures and take
+  the register clock pin nearest the mean insertion from ``at_mean_arrival``; ``make handoff`` now
+  resolves that choice on the routed netlist and hand-off SPEF at the three corners and leaves the
+  source line out. ``check-views`` times each level with both files and finds every data port's
+  worst setup and hold slack at every corner the same within 0.5 ps, and fails on a resolved file
+  whose reference pins were dropped.
+* The steps that both levels' stage scripts, and the ECO stage, wrote out twice are shared
+  procedures (``flow/stage.tcl``); make stops at once when the kit's or the flow platform's folder
+  is unset; CI shows the placement's endpoint and supply guards stopping spoiled designs.
+* ``make report-density`` reports the top's metal and Activ density with the kit's deck, for the
+  chip's fill, and the integration notes give its result.
+
+Known limitations of 1.1 are those of 1.0 listed below, except the SDC item, which 1.1 removes.
+The RTL comparison's reach at the top was 61 of 8,716 compare points on random cycles in run 012.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is the block as handed to chip integration: the hard block ``crinum_slc`` at
 3,104.16 x 2,226.42 um, with four placements of the hard partition ``slc_partition``, built on
@@ -8,7 +39,7 @@ its layout and views are those of run 010, a whole ``make signoff`` with the rel
 fresh clone of commit 24ad459 with ``build/`` empty.
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +71,7 @@ Contents
        :doc:`design_review` and :doc:`integration`
 
 Sign-off
---------
+~~~~~~~~
 
 Run 010 ran ``make signoff SIGNOFF_FLAGS=--release`` in 42 minutes. Sign-off gave SIGNOFF PASS
 at both levels with the release bars, nothing open and ``signoff/pending`` empty (30 checks passed
@@ -66,7 +97,7 @@ Every cell at both levels is on the approved list (the project's audit of both r
 layouts).
 
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
 
 The integration notes (:doc:`integration`, section Known limitations) give each item with its
 figure. In short:

@@ -5,7 +5,7 @@ One row a run that decided something. Slack is sign-off's where the run reached 
 flow's own figure otherwise; hold is the worst over the slow and fast corners. Area is placed
 standard-cell area without fill. Overflow counts the global router's edges over their real track
 capacity. Edges over the capacity that the layer adjustments leave, but with free tracks, are not
-counted (736 at the top in runs 010 and 011, after the repair on global routes).
+counted (736 at the top in runs 010 to 012, after the repair on global routes).
 
 .. list-table::
    :header-rows: 1
@@ -112,6 +112,15 @@ counted (736 at the top in runs 010 and 011, after the repair on global routes).
    * - :doc:`011-rebuild-after-release`
      - both
      - clean ``make signoff`` with ``--release`` after the stage scripts' shared steps became procedures; same layout as run 010, SIGNOFF PASS at both levels, own checks
+     - +0.987 (partition); +1.072 (top)
+     - 0
+     - +0.117 (partition); +0.140 (top)
+     - 0
+     - 0
+     - 441,959 (partition); 336,727 (top)
+   * - :doc:`012-release-1.1`
+     - both
+     - clean ``make signoff`` with ``--release``; hand-off SDC with resolved reference pins; same layout as run 010, SIGNOFF PASS at both levels, own checks; release 1.1
      - +0.987 (partition); +1.072 (top)
      - 0
      - +0.117 (partition); +0.140 (top)

@@ -17,46 +17,41 @@ The routed top level, 3,104 x 2,226 um: the west column with the solver and regi
 
 | Target (the specification's) | Partition | Top | Run |
 |---|---|---|---|
-| Clock 8.5 ns, setup at slow with 5% OCV and 0.25 ns uncertainty | +0.987 ns | +1.072 ns | 010 |
-| Hold at fast (and slow), 50 ps uncertainty | +0.117 ns | +0.140 ns | 010 |
-| Both modes (`func`, `shift`) at every corner | met | met | 010 |
-| Flat timing across the hierarchy, setup slow / hold fast | | +0.627 / +0.023 ns | own check, 010 |
-| Cells (planned 18,000 a partition, 14,000 top; see the specification) | 19,004 synthesized, 24,377 placed | 13,707 synthesized, 18,926 placed | 010 |
-| MAC columns 2 to 4 | 2 | | 001 (choice), 010 |
-| Throughput: a channel-sample every 96/C cycles | | 48 cycles at C = 2 | 010 (bench) |
-| Latency at most 176 + 384/C - 96 = 272 cycles | | 251 cycles, fixed | 010 (bench) |
-| Solver within one integration (98,304 cycles at C = 2) | | 26,048 cycles | 010 (bench) |
-| Outline near 1.4:1, long side west-east | 2,743 x 527 um | 3,104 x 2,226 um, 1.394:1 | 010 |
-| Utilization 52% at placement | 51.6% (own script) | | 010 |
-| Channels between partitions at most 30 um | | 28.56 um | own check, 010 |
-| Static drop within 1.5% per level | 0.11% | 0.76%, fed only at the ends of the TopMetal1 straps | 010 |
-| Only approved cells | audit passes | audit passes | own check, 010 |
-| Hold buffers under 10% of cell area | 3.54% | 3.46% | own check, 010 |
-| Scan: 20 chains, shift through every chain | 4 of 4 | 20 of 20 | own check, 010 |
-| Four-state reset: no control output unknown | | 14 of 14 known, RTL and netlist | own check, 010 |
-| Clock-tree slew at most 0.150 ns at every pin and corner (the project's limit) | 0.130 ns (slow) | 0.135 ns (slow) | own check, 010 |
-| Top registers against the partitions' registers, slow | | 2.155 to 2.404 ns, aim 2.267 ns (partition pins' mean plus the partition's insertion) | own check, 010 |
-| Hand-off views against the layout (Liberty arcs, LEF) | pass | pass | own check, 010 |
-| DRC and LVS | clean | clean | 010 |
-| Sign-off | SIGNOFF PASS with `--release` | SIGNOFF PASS with `--release` | 010 |
-| Power on the sustained workload | 36.4 mW | 156.0 mW in all | 010 |
+| Clock 8.5 ns, setup at slow with 5% OCV and 0.25 ns uncertainty | +0.987 ns | +1.072 ns | 012 |
+| Hold at fast (and slow), 50 ps uncertainty | +0.117 ns | +0.140 ns | 012 |
+| Both modes (`func`, `shift`) at every corner | met | met | 012 |
+| Flat timing across the hierarchy, setup slow / hold fast | | +0.627 / +0.023 ns | own check, 012 |
+| Cells (planned 18,000 a partition, 14,000 top; see the specification) | 19,004 synthesized, 24,377 placed | 13,707 synthesized, 18,926 placed | 012 |
+| MAC columns 2 to 4 | 2 | | 001 (choice), 012 |
+| Throughput: a channel-sample every 96/C cycles | | 48 cycles at C = 2 | 012 (bench) |
+| Latency at most 176 + 384/C - 96 = 272 cycles | | 251 cycles, fixed | 012 (bench) |
+| Solver within one integration (98,304 cycles at C = 2) | | 26,048 cycles | 012 (bench) |
+| Outline near 1.4:1, long side west-east | 2,743 x 527 um | 3,104 x 2,226 um, 1.394:1 | 012 |
+| Utilization 52% at placement | 51.6% (own script) | | 012 |
+| Channels between partitions at most 30 um | | 28.56 um | own check, 012 |
+| Static drop within 1.5% per level | 0.11% | 0.76%, fed only at the ends of the TopMetal1 straps | 012 |
+| Only approved cells | audit passes | audit passes | own check, 012 |
+| Hold buffers under 10% of cell area | 3.54% | 3.46% | own check, 012 |
+| Scan: 20 chains, shift through every chain | 4 of 4 | 20 of 20 | own check, 012 |
+| Four-state reset: no control output unknown | | 14 of 14 known, RTL and netlist | own check, 012 |
+| Clock-tree slew at most 0.150 ns at every pin and corner (the project's limit) | 0.130 ns (slow) | 0.135 ns (slow) | own check, 012 |
+| Top registers against the partitions' registers, slow | | 2.155 to 2.404 ns, aim 2.267 ns (partition pins' mean plus the partition's insertion) | own check, 012 |
+| Hand-off views against the layout (Liberty arcs, LEF, SDC with resolved reference pins) | pass | pass | own check, 012 |
+| DRC and LVS | clean | clean | 012 |
+| Sign-off | SIGNOFF PASS with `--release` | SIGNOFF PASS with `--release` | 012 |
+| Power on the sustained workload | 36.4 mW | 156.0 mW in all | 012 |
 
-Release 1.0, tagged `1.0`, is this design. Its figures come from run 010: `make signoff
-SIGNOFF_FLAGS=--release` in a fresh clone of commit 24ad459 with `build/` empty (42
-minutes), which built both levels, their views and the hand-off set, gave SIGNOFF PASS at both
-levels with the release bars and nothing open, passed every own check and saw each fail on its
-bad input. Its layout is run 009's (both routed DEFs, the netlists and the LEF and Liberty
-views are the same files), the hand-off SPEF is now written in whole picofarads, and
-`runs/signoff.csv`, recorded in run 009, still holds. Tag `1.0` is the commit with the run
-record. The commits after it add the density report (`make report-density`) and the density and
-antenna results, turn the steps that both levels' stage scripts repeated into procedures, and
-stop the build at once when the kit's or the flow platform's folder is unset. Run 011 repeated
-the whole `make signoff SIGNOFF_FLAGS=--release` on commit 8caacf0 and rebuilt run 010's layout
-file for file (routed DEFs, netlists, LEF and Liberty views), with SIGNOFF PASS at both levels
-and every own check passing and failing on its bad input. The commits after 8caacf0 change only
-documents, that check of the environment and CI's test of the placement guards. What 1.0 holds
-and its known limitations are in `doc/release.rst`, and the chip team's notes in
-`doc/integration.rst`.
+Release 1.1, tagged `1.1`, is this design: release 1.0's layout, with hand-off SDC files that name
+their reference pins outright and so read without the sign-off command. Its figures come from run
+012: `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of commit 9a7ad2a with `build/` empty
+(42 minutes), which built both levels, their views and the hand-off set, gave SIGNOFF PASS at both
+levels with the release bars and nothing open, passed every own check and saw each fail on its bad
+input. Its routed DEFs, netlists, LEF and Liberty views and SPEF files are byte for byte those of
+run 010, the sign-off run of release 1.0 (tag `1.0`, commit 24ad459), and of run 009, where
+`runs/signoff.csv` was recorded; that file still holds. Every figure in the table was measured
+again in run 012 and equals run 010's. Tag `1.1` is the commit with the run record; the commits
+after it change only documents. What 1.1 and 1.0 hold and their known limitations are in
+`doc/release.rst`, and the chip team's notes in `doc/integration.rst`.
 
 Closed: every target in the table, sign-off at both levels, and `signoff/pending` is empty.
 Open, and listed with their figures in the integration notes: the top's registers spread over
