@@ -1,5 +1,5 @@
 Clock-tree slew, wire parasitics and a repair on extracted wires
-==============================================================
+================================================================
 
 Trials of the clock-tree and route stages on run 004's partition placement and run 005's top
 placement, each taken through routing and extraction with the flow's own timing and the

@@ -32,14 +32,14 @@ the stage on extracted wires only reports. A trial on the same partition views w
 builder's own tree (buffers up to 1.5 mm apart) and only the driver enlargement on extracted
 wires met the limit, so the top went back to that tree (commit 8880e04).
 
-===================================  =====================  ======================
-Figure                               Partition              Top
-===================================  =====================  ======================
-Sign-off                             PASS with ``--record``  not run
-Worst clock slew, slow (own)         0.131 ns               0.167 ns (fail)
-Register spread, slow (own)          0.152 ns               0.516 ns
-Hold buffers (own)                   3.86%                  4.63%
-===================================  =====================  ======================
+===================================  ========================  ======================
+Figure                               Partition                 Top
+===================================  ========================  ======================
+Sign-off                             PASS with ``--record``    not run
+Worst clock slew, slow (own)         0.131 ns                  0.167 ns (fail)
+Register spread, slow (own)          0.152 ns                  0.516 ns
+Hold buffers (own)                   3.86%                     4.63%
+===================================  ========================  ======================
 
 The other own checks passed on these layouts: scan shift through all 20 chains, the four-state
 reset simulation (14 of 14 outputs known, RTL and netlist), flat timing (setup +0.079 ns slow,
