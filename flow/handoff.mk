@@ -172,8 +172,10 @@ $(BAD_DIR)/unreferenced_crinum_slc_func.sdc: $(HANDOFF_DIR)/crinum_slc/crinum_sl
 	@mkdir -p $(@D)
 	$(PYTHON) tests/cases/checks/unreferenced_sdc.py $< $@
 
+# and the file in constraints/ itself, which still sources the sign-off procedures
 check-views-bad-sdc: $(BAD_DIR)/unreferenced_crinum_slc_func.sdc
 	$(call expect_failure,sdc_view,$(call sdc_session,crinum_slc,func,compare,$<),FAIL resolve_sdc: unreferenced_crinum_slc_func.sdc: [0-9]* of [0-9]* port slacks differ)
+	$(call expect_failure,sdc_view_sourced,$(call sdc_session,crinum_slc,func,compare,constraints/crinum_slc_func.sdc),FAIL resolve_sdc: constraints/crinum_slc_func.sdc still uses source)
 
 # Metal and Activ density of the delivered top, with the partitions in it, by the kit's density
 # deck. The block has no fill, so the deck's minimum densities are expected to fail; the report

@@ -145,8 +145,13 @@ if {$resolve::action eq "resolve"} {
   puts "resolve_sdc: wrote $::env(OUT_SDC) and [dict size $resolve::slacks] port slacks to $resolve::table"
 } elseif {$resolve::action eq "compare"} {
   set resolve::text [resolve::read_text $::env(OUT_SDC)]
-  foreach resolve::word {source at_mean_arrival mean_clock_arrival} {
-    if {[regexp -line "^\[^#\]*\\m$resolve::word\\M" $resolve::text]} {
+  # A source command, or a sign-off procedure called on a line that is not a comment
+  foreach {resolve::word resolve::pattern} {
+    source {^\s*source\s}
+    at_mean_arrival {^[^#]*\mat_mean_arrival\M}
+    mean_clock_arrival {^[^#]*\mmean_clock_arrival\M}
+  } {
+    if {[regexp -line $resolve::pattern $resolve::text]} {
       resolve::fail "$::env(OUT_SDC) still uses $resolve::word"
     }
   }

@@ -11,7 +11,7 @@ port and a shared Gram-Schmidt solver, and four placements of one hardened parti
 
 ![Routed top level](runs/010-release-1.0.png)
 
-The routed top level, 3,104 x 2,226 um: the west column with the solver and register port, four partitions, and the east column with the output merge (run 010, release 1.0).
+The routed top level, 3,104 x 2,226 um: the west column with the solver and register port, four partitions, and the east column with the output merge (run 010; runs 011 and 012, release 1.1, rebuilt the same layout file for file).
 
 ## Status
 
@@ -49,8 +49,11 @@ levels with the release bars and nothing open, passed every own check and saw ea
 input. Its routed DEFs, netlists, LEF and Liberty views and SPEF files are byte for byte those of
 run 010, the sign-off run of release 1.0 (tag `1.0`, commit 24ad459), and of run 009, where
 `runs/signoff.csv` was recorded; that file still holds. Every figure in the table was measured
-again in run 012 and equals run 010's. Tag `1.1` is the commit with the run record; the commits
-after it change only documents. What 1.1 and 1.0 hold and their known limitations are in
+again in run 012 and equals run 010's. Tag `1.1` is the commit with the run record. The commits
+after it change documents and the SDC check's guard against a leftover source command, which
+now matches the command alone (not a `-source` option) and has a bad input of its own; on run
+012's build it passed the four resolved files, rebuilt them byte for byte and failed on both bad
+inputs. What 1.1 and 1.0 hold and their known limitations are in
 `doc/release.rst`, and the chip team's notes in `doc/integration.rst`.
 
 Closed: every target in the table, sign-off at both levels, and `signoff/pending` is empty.
