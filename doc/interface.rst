@@ -331,8 +331,8 @@ registers and bits have no effect. Every register is in the core domain and is r
    * - 0x0000
      - ``ID``
      - RO
-     - 0x534C4301
-     - identifies the block
+     - see below
+     - bits 31:8 0x534C43, bits 7:0 the MAC columns less one
    * - 0x0001
      - ``CTRL``
      - RW
@@ -412,6 +412,26 @@ for each channel, as it flags the channel's coefficients. ``RUN`` reads back as 
 until the next complete solve. It is 16 bits wide (bits 31:16 read 0) and saturates at 65,535,
 which no solve reaches, since one takes at most 26,048 cycles. ``INTEGRATION`` bit 16 is the
 processing state, which follows ``RUN`` only at frame boundaries, and the count wraps after 65,535.
+
+``ID`` tells the products apart by their MAC column count, which sets the channel-sample
+interval. Bits 31:8 read 0x534C43 (ASCII "SLC") in every build.
+
+.. list-table:: ``ID`` values
+   :header-rows: 1
+   :widths: 22 14 18 46
+
+   * - Product
+     - MAC columns
+     - ``ID``
+     - Channel-sample interval
+   * - release 1.x
+     - 2
+     - 0x534C4301
+     - 48 ``clk`` cycles
+   * - full-rate derivative
+     - 4
+     - 0x534C4303
+     - 24 ``clk`` cycles
 
 Memory window
 -------------

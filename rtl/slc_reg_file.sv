@@ -50,7 +50,8 @@ module slc_reg_file
   input  logic [PARTITIONS-1:0][31:0] mem_rdata
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h534C_4301;
+  // "SLC", then the MAC columns less one: 0x534C4301 at two columns
+  localparam logic [31:0] ID_VALUE = {24'h534C43, 8'(MAC_COLUMNS - 1)};
 
   localparam logic [2:0] ADDR_ID = 3'd0;
   localparam logic [2:0] ADDR_CTRL = 3'd1;

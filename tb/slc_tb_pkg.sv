@@ -10,7 +10,7 @@ package slc_tb_pkg;
   localparam logic [15:0] REG_SOLVE        = 16'h0004;
   localparam logic [15:0] REG_SOLVE_CYCLES = 16'h0005;
   localparam logic [15:0] REG_INTEGRATION  = 16'h0006;
-  localparam logic [31:0] ID_VALUE         = 32'h534C_4301;
+  localparam logic [31:0] ID_VALUE         = {24'h534C43, 8'(slc_pkg::MAC_COLUMNS - 1)};
 
   localparam int STATUS_OVERRUN   = 0;
   localparam int STATUS_SINGULAR  = 1;
