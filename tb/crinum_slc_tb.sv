@@ -5,7 +5,8 @@
 module crinum_slc_tb;
   import slc_tb_pkg::*;
 
-  localparam string CASES = "tests/cases/crinum_slc/";
+  // Scene folder, +scenes=FOLDER
+  string scenes = "tests/cases/crinum_slc/";
   localparam real   RESET_NS = 160.0;
   localparam real   REG_PERIOD_NS = 40.0;
   localparam int    PRINT_LIMIT = 40;
@@ -537,18 +538,26 @@ module crinum_slc_tb;
   // Scenes
 
   task automatic load_scene(string name);
-    $readmemh({CASES, name, "_setup.hex"}, setup);
-    $readmemh({CASES, name, "_weights.hex"}, weight_writes);
-    $readmemh({CASES, name, "_pass.hex"}, pass_table);
-    if (setup[SETUP_CANCEL_FRAMES] > 0) begin
-      $readmemh({CASES, name, "_cancel.hex"}, cancel_table);
-      $readmemh({CASES, name, "_covariance0.hex"}, covariance0_reads);
-      $readmemh({CASES, name, "_covariance1.hex"}, covariance1_reads);
-      $readmemh({CASES, name, "_coef0.hex"}, coef0_reads);
-      $readmemh({CASES, name, "_coef1.hex"}, coef1_reads);
-      $readmemh({CASES, name, "_coef2.hex"}, coef2_reads);
+    if ($value$plusargs("scenes=%s", scenes) && scenes[scenes.len() - 1] != "/")
+      scenes = {scenes, "/"};
+    $readmemh({scenes, name, "_setup.hex"}, setup);
+    if (int'(setup[SETUP_MAC_COLUMNS]) != slc_pkg::MAC_COLUMNS) begin
+      $display("ERROR %0t %s: scene %s%s is for %0d MAC columns and the design is compiled with %0d; name the %0d-column scenes with +scenes=FOLDER",
+               $realtime, test_name, scenes, name, int'(setup[SETUP_MAC_COLUMNS]), slc_pkg::MAC_COLUMNS, slc_pkg::MAC_COLUMNS);
+      $display("BENCH FAIL: scenes for another column count");
+      $finish;
     end
-    stream.load({CASES, name, "_stim.hex"}, int'(setup[SETUP_TABLE_FRAMES]), int'(setup[SETUP_BLOCKS]));
+    $readmemh({scenes, name, "_weights.hex"}, weight_writes);
+    $readmemh({scenes, name, "_pass.hex"}, pass_table);
+    if (setup[SETUP_CANCEL_FRAMES] > 0) begin
+      $readmemh({scenes, name, "_cancel.hex"}, cancel_table);
+      $readmemh({scenes, name, "_covariance0.hex"}, covariance0_reads);
+      $readmemh({scenes, name, "_covariance1.hex"}, covariance1_reads);
+      $readmemh({scenes, name, "_coef0.hex"}, coef0_reads);
+      $readmemh({scenes, name, "_coef1.hex"}, coef1_reads);
+      $readmemh({scenes, name, "_coef2.hex"}, coef2_reads);
+    end
+    stream.load({scenes, name, "_stim.hex"}, int'(setup[SETUP_TABLE_FRAMES]), int'(setup[SETUP_BLOCKS]));
     mac_columns = int'(setup[SETUP_MAC_COLUMNS]);
     if (mac_columns < 2 || mac_columns > 4) begin
       fail($sformatf("scene %s: %0d MAC columns is no configuration of the block", name, mac_columns));
