@@ -17,7 +17,7 @@ export CTS_TOOL_ARGS
 # PARTITION_LIBS names the partition's Liberty view once it exists; until then the top sees it as a black box
 PARTITION_LIBS ?=
 
-.PHONY: synth-partition synth-top synth equivalence-partition tools-present
+.PHONY: synth-partition synth-top synth equivalence-partition tools-present tools-present-bad
 
 synth: synth-partition synth-top
 
@@ -72,6 +72,18 @@ equivalence-partition: $(SYNTH_DIR)/$(VARIANT)slc_partition/synth.v
 	cp $(word 2,$(SRAM_LIBS)) $(EQUIV_DIR)/eq/sram_two_port.lib
 	cd $(EQUIV_DIR) && $(EQUIV) --config $(CURDIR)/tools/eqcheck_partition.yaml
 
-# Every command that the flow, the checks and CI call, as the machine image provides them
+# Every command that the flow, the checks and CI call, as the machine image provides them, and
+# the open tools that the sign-off command runs. Each is looked up alone, because command -v
+# with several names answers only for the last.
+TOOLS_NEEDED := signoff gatesyn laypnr eqcheck poppy verilator openroad klayout yosys yosys-abc magic
+
 tools-present:
-	command -v signoff gatesyn laypnr eqcheck poppy verilator openroad klayout
+	@missing=0; \
+	for tool in $(TOOLS_NEEDED); do \
+	  command -v $$tool || { echo "missing: $$tool"; missing=1; }; \
+	done; \
+	[ $$missing -eq 0 ]
+
+# The same lookup must fail with a missing name among the present ones
+tools-present-bad:
+	! $(MAKE) --no-print-directory tools-present TOOLS_NEEDED="signoff no-such-tool magic"
