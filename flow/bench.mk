@@ -33,26 +33,26 @@ BENCH_BAD_RUN_held_reset := test=reset_sweep,seed=3,verilator+rand+reset+2,veril
 BENCH_BAD_RUN_stop_request := test=run_edge
 BENCH_BAD_RUN_held_address := test=reg_reset,seed=2
 
-# bench_build: folder, RTL folder
+# bench_build: folder, RTL folder, further files and options
 define bench_build
 	@mkdir -p $(1)
 	verilator $(BENCH_VERILATOR_FLAGS) --Mdir $(1) $(BENCH_MODELS) \
-	  $(patsubst rtl/%,$(2)/%,$(BENCH_SOURCES)) $(BENCH_INTERNAL) > $(1)/build.log 2>&1 \
+	  $(patsubst rtl/%,$(2)/%,$(BENCH_SOURCES)) $(3) > $(1)/build.log 2>&1 \
 	  || { tail -n 30 $(1)/build.log; exit 1; }
 endef
 
-# bench_run: folder, run name. It passes when the run's last line is BENCH PASS, leaving out the
-# simulator's own lines that begin with "- ".
+# bench_run: folder, run name, further plusargs. It passes when the run's last line is BENCH PASS,
+# leaving out the simulator's own lines that begin with "- ".
 bench_run = plusargs="+$$(echo $(2) | sed 's/,/ +/g')"; \
   log=$(1)/$$(echo $(2) | tr ',=+' '___').log; \
-  timeout 120 $(1)/bench $$plusargs +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+  timeout 120 $(1)/bench $$plusargs +period_ns=$(BENCH_PERIOD_NS) $(3) > $$log 2>&1; \
   last="$$(grep -v '^- ' $$log | tail -n 1)"; \
   [ "$$last" = "BENCH PASS" ]
 
 .PHONY: bench-internal bench-internal-bad
 
 $(BENCH_DIR)/internal/bench: $(BENCH_SOURCES) $(BENCH_INTERNAL) flow/bench.mk
-	$(call bench_build,$(BENCH_DIR)/internal,rtl)
+	$(call bench_build,$(BENCH_DIR)/internal,rtl,$(BENCH_INTERNAL))
 
 bench-internal: $(BENCH_DIR)/internal/bench
 	@failed=0; \
@@ -77,7 +77,7 @@ $(BENCH_DIR)/bad/%/rtl/.patched: tests/cases/mutants/%.patch $(filter rtl/%,$(BE
 	touch $@
 
 $(BENCH_DIR)/bad/%/bench: $(BENCH_DIR)/bad/%/rtl/.patched $(BENCH_SOURCES) $(BENCH_INTERNAL) flow/bench.mk
-	$(call bench_build,$(BENCH_DIR)/bad/$*,$(BENCH_DIR)/bad/$*/rtl)
+	$(call bench_build,$(BENCH_DIR)/bad/$*,$(BENCH_DIR)/bad/$*/rtl,$(BENCH_INTERNAL))
 
 bench-internal-bad: $(foreach bad,$(BENCH_BAD),$(BENCH_DIR)/bad/$(bad)/bench)
 	@passed=0; \
@@ -91,3 +91,66 @@ bench-internal-bad: $(foreach bad,$(BENCH_BAD),$(BENCH_DIR)/bad/$(bad)/bench)
 	    grep -m 2 '^ERROR' $$log | sed 's/^/    /'; \
 	  fi;) \
 	[ $$passed -eq 0 ]
+
+# The top-level testbench at another MAC column count, from a copy of rtl/ whose package sets it.
+# Sign-off's runs go on a build without the checks inside the design but with line coverage, the
+# internal runs on a build with them, both on that count's scenes.
+BENCH_COLUMNS ?= 4
+BENCH_COLUMN_SCENES ?= tests/cases/crinum_slc_full_rate
+BENCH_COLUMN_DIR := $(BENCH_DIR)/columns$(BENCH_COLUMNS)
+BENCH_SIGNOFF_RUNS := $(shell $(PYTHON) -c "import json; d = json.load(open('designs/crinum_slc.json')); print(' '.join(run.replace(' +', ',').lstrip('+') for run in d['bench']['plusargs']))")
+
+.PHONY: bench-columns bench-columns-bad check-scenes
+
+$(BENCH_COLUMN_DIR)/rtl/.package: $(filter rtl/%,$(BENCH_SOURCES))
+	rm -rf $(BENCH_COLUMN_DIR)/rtl
+	mkdir -p $(BENCH_COLUMN_DIR)
+	cp -r rtl $(BENCH_COLUMN_DIR)/rtl
+	sed -i -E 's/(parameter int MAC_COLUMNS *= *)[0-9]+/\1$(BENCH_COLUMNS)/' $(BENCH_COLUMN_DIR)/rtl/slc_pkg.sv
+	grep -q 'MAC_COLUMNS = $(BENCH_COLUMNS);' $(BENCH_COLUMN_DIR)/rtl/slc_pkg.sv
+	touch $@
+
+$(BENCH_COLUMN_DIR)/signoff/bench: $(BENCH_COLUMN_DIR)/rtl/.package $(BENCH_SOURCES) flow/bench.mk
+	$(call bench_build,$(BENCH_COLUMN_DIR)/signoff,$(BENCH_COLUMN_DIR)/rtl,--coverage-line)
+
+$(BENCH_COLUMN_DIR)/internal/bench: $(BENCH_COLUMN_DIR)/rtl/.package $(BENCH_SOURCES) $(BENCH_INTERNAL) flow/bench.mk
+	$(call bench_build,$(BENCH_COLUMN_DIR)/internal,$(BENCH_COLUMN_DIR)/rtl,$(BENCH_INTERNAL))
+
+# Each run's result and figures, then the line and branch coverage of rtl/ over sign-off's runs
+bench-columns: $(BENCH_COLUMN_DIR)/signoff/bench $(BENCH_COLUMN_DIR)/internal/bench
+	@failed=0; \
+	rm -f $(BENCH_COLUMN_DIR)/signoff/*.dat; \
+	for run in $(foreach run,$(BENCH_SIGNOFF_RUNS),signoff/$(run)) $(foreach run,$(BENCH_INTERNAL_RUNS),internal/$(run)); do \
+	  build=$${run%%/*}; \
+	  run=$${run#*/}; \
+	  extra="+scenes=$(BENCH_COLUMN_SCENES)"; \
+	  [ $$build = signoff ] && extra="$$extra +verilator+coverage+file+$(BENCH_COLUMN_DIR)/signoff/$$(echo $$run | tr ',=+' '___').dat"; \
+	  start=$$SECONDS; \
+	  if $(call bench_run,$(BENCH_COLUMN_DIR)/$$build,$$run,$$extra); then \
+	    echo "PASS $$build $$run ($$((SECONDS - start)) s)"; \
+	  else \
+	    echo "FAIL $$build $$run ($$((SECONDS - start)) s): $$last"; \
+	    grep -m 5 '^ERROR' $$log | sed 's/^/    /'; \
+	    failed=1; \
+	  fi; \
+	  grep '^FIGURE' $$log | sed 's/^/    /'; \
+	done; \
+	$(PYTHON) scripts/rtl_coverage.py $(BENCH_COLUMN_DIR)/rtl $(BENCH_COLUMN_DIR)/signoff || failed=1; \
+	[ $$failed -eq 0 ]
+
+# The two-column scenes against a four-column build must stop at once with the column counts named
+bench-columns-bad: $(BENCH_COLUMN_DIR)/signoff/bench
+	@if $(call bench_run,$(BENCH_COLUMN_DIR)/signoff,test=workload,+verilator+coverage+file+$(BENCH_COLUMN_DIR)/wrong_scenes.dat); then \
+	  echo "two-column scenes passed on a $(BENCH_COLUMNS)-column build"; exit 1; \
+	fi; \
+	grep '^ERROR' $$log; \
+	grep -q 'is for 2 MAC columns and the design is compiled with $(BENCH_COLUMNS);' $$log \
+	  && [ "$$last" = "BENCH FAIL: scenes for another column count" ]
+
+# Both scene folders as their generator writes them now, compared with the committed files
+check-scenes:
+	rm -rf $(BENCH_DIR)/scenes
+	$(PYTHON) tests/cases/gen_cases.py --columns 2 --out $(BENCH_DIR)/scenes/crinum_slc
+	$(PYTHON) tests/cases/gen_cases.py --columns 4 --out $(BENCH_DIR)/scenes/crinum_slc_full_rate
+	diff -r tests/cases/crinum_slc $(BENCH_DIR)/scenes/crinum_slc
+	diff -r -x README.rst tests/cases/crinum_slc_full_rate $(BENCH_DIR)/scenes/crinum_slc_full_rate

@@ -26,7 +26,10 @@ step() {
 step lock_design_bench_partition signoff run signoff/slc_partition.toml --only "$SIGNOFF_FUNCTION" --out build/signoff/ci_partition_function
 step lock_design_bench_top signoff run signoff/crinum_slc.toml --only "$SIGNOFF_FUNCTION" --out build/signoff/ci_top_function
 step model_self_test make model-test
+step scenes_regenerate make check-scenes
 step internal_bench make bench-internal
+step bench_fails_on_other_column_count make bench-columns-bad
+step tool_check_fails_on_missing_tool make tools-present-bad
 
 # Partition flow through placement, then its checks
 step approved_library make approved-lib
