@@ -28,6 +28,7 @@ step lock_design_bench_top signoff run signoff/crinum_slc.toml --only "$SIGNOFF_
 step model_self_test make model-test
 step scenes_regenerate make check-scenes
 step internal_bench make bench-internal
+step unit_benches make bench-units
 step bench_fails_on_other_column_count make bench-columns-bad
 step tool_check_fails_on_missing_tool make tools-present-bad
 
