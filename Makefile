@@ -18,6 +18,8 @@ help:
 	@echo "make partition-place top-place   floorplan, grid and placement"
 	@echo "make signoff       every level from a clean build to GDS, then sign-off and the project's own checks"
 	@echo "make bench-internal   the top-level testbench with the checks inside the design; bench-internal-bad runs it on bad RTL"
+	@echo "make bench-columns    the top-level testbench at four MAC columns on its own scenes (BENCH_COLUMNS, BENCH_COLUMN_SCENES)"
+	@echo "make bench-units      the unit testbenches; UNIT_COLUMNS=4 at four MAC columns"
 	@echo "make handoff       GDS, LEF, Liberty, netlist, SPEF and resolved SDC of both levels in build/handoff; check-views checks them"
 	@echo "make report-density   the kit's density deck on the top's hand-off GDS, for the chip's fill"
 

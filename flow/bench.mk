@@ -49,6 +49,16 @@ bench_run = plusargs="+$$(echo $(2) | sed 's/,/ +/g')"; \
   last="$$(grep -v '^- ' $$log | tail -n 1)"; \
   [ "$$last" = "BENCH PASS" ]
 
+# bench_verdict: folder, further plusargs, label. Runs $$run, prints its result and sets failed.
+bench_verdict = start=$$SECONDS; \
+  if $(call bench_run,$(1),$$run,$(2)); then \
+    echo "PASS $(3)$$run ($$((SECONDS - start)) s)"; \
+  else \
+    echo "FAIL $(3)$$run ($$((SECONDS - start)) s): $$last"; \
+    grep -m 5 '^ERROR' $$log | sed 's/^/    /'; \
+    failed=1; \
+  fi
+
 .PHONY: bench-internal bench-internal-bad
 
 $(BENCH_DIR)/internal/bench: $(BENCH_SOURCES) $(BENCH_INTERNAL) flow/bench.mk
@@ -57,14 +67,7 @@ $(BENCH_DIR)/internal/bench: $(BENCH_SOURCES) $(BENCH_INTERNAL) flow/bench.mk
 bench-internal: $(BENCH_DIR)/internal/bench
 	@failed=0; \
 	for run in $(BENCH_INTERNAL_RUNS); do \
-	  start=$$SECONDS; \
-	  if $(call bench_run,$(BENCH_DIR)/internal,$$run); then \
-	    echo "PASS $$run ($$((SECONDS - start)) s)"; \
-	  else \
-	    echo "FAIL $$run ($$((SECONDS - start)) s): $$last"; \
-	    grep -m 5 '^ERROR' $$log | sed 's/^/    /'; \
-	    failed=1; \
-	  fi; \
+	  $(call bench_verdict,$(BENCH_DIR)/internal,,); \
 	done; \
 	[ $$failed -eq 0 ]
 
@@ -125,14 +128,7 @@ bench-columns: $(BENCH_COLUMN_DIR)/signoff/bench $(BENCH_COLUMN_DIR)/internal/be
 	  run=$${run#*/}; \
 	  extra="+scenes=$(BENCH_COLUMN_SCENES)"; \
 	  [ $$build = signoff ] && extra="$$extra +verilator+coverage+file+$(BENCH_COLUMN_DIR)/signoff/$$(echo $$run | tr ',=+' '___').dat"; \
-	  start=$$SECONDS; \
-	  if $(call bench_run,$(BENCH_COLUMN_DIR)/$$build,$$run,$$extra); then \
-	    echo "PASS $$build $$run ($$((SECONDS - start)) s)"; \
-	  else \
-	    echo "FAIL $$build $$run ($$((SECONDS - start)) s): $$last"; \
-	    grep -m 5 '^ERROR' $$log | sed 's/^/    /'; \
-	    failed=1; \
-	  fi; \
+	  $(call bench_verdict,$(BENCH_COLUMN_DIR)/$$build,$$extra,$$build ); \
 	  grep '^FIGURE' $$log | sed 's/^/    /'; \
 	done; \
 	$(PYTHON) scripts/rtl_coverage.py $(BENCH_COLUMN_DIR)/rtl $(BENCH_COLUMN_DIR)/signoff || failed=1; \
