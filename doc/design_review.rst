@@ -4,7 +4,10 @@ Design review
 Before any design work the plan was reviewed against the requirements by reviewers who had no
 part in it. They worked concrete cases through it and reported only faults they could show, each
 with its failing case, and the plan was then fixed. Rows R1 to R12 are those findings. Rows S1
-to S4 came from a second reading of the fixed plan and were fixed the same way.
+to S4 came from a second reading of the fixed plan and were fixed the same way. Rows D1 to D6
+came from a reading of the full-rate derivative, the same block at four MAC columns, after
+release 1.1. Where a row's fix belongs to the derivative's own build, its last column says open
+and names the step of that build that will cover it.
 
 Tests named in the last column by a bare name are runs of the top-level testbench,
 ``tb/crinum_slc_tb.sv`` with ``+test=NAME``. Unit testbenches are named by their files in
@@ -167,6 +170,65 @@ the held request fields show at no port of the block.
        cycle ending at an edge where the synchronized request level is high, and that the sweep
        puts a control reset in such a cycle. ``make bench-internal-bad`` fails with the fields
        reset by ``control_rst_n``.
+   * - D1
+     - The testbench read its scenes from the one folder ``tests/cases/crinum_slc``, whose setup
+       files carry two columns (word 13). A four-column build run by it is driven at 48 cycles a
+       channel-sample and reports an interval of 48 against 24, and the 84-of-96 covariance
+       schedule and the register reads beside it never run. Writing the scenes again at four
+       columns in the same folder breaks two columns instead: every schedule is cut short and
+       the latency of 251 fails against 176.
+     - serious
+     - The testbench takes its scene folder from ``+scenes=FOLDER``, ``tests/cases/crinum_slc``
+       by default, and stops at the first scene whose column count differs from the compiled
+       package's. The four-column scenes are in ``tests/cases/crinum_slc_full_rate``, written by
+       the same generator. The derivative gets design files of its own that name a four-column
+       package.
+     - run record *Testbench for either column count, and a first look at four columns*
+       (sign-off's design, bench, coverage, gate simulation and mutant checks of both levels give
+       run 012's figures with the changed testbench, and every run passes on a four-column build
+       with a channel-sample every 24 cycles); ``make bench-columns-bad`` (two-column scenes
+       against a four-column build, in CI). The derivative's design files: open, its build.
+   * - D2
+     - A solver goal of 49,152 cycles. Channel c's cancel flag is taken 48,383 + 24c cycles after
+       the solve starts, so a solve of 49,140 cycles meets the goal and leaves channel 31
+       uncancelled for one channel-sample.
+     - minor
+     - The deadline is per channel, and the derivative's goal is 49,120 cycles.
+     - run record *Testbench for either column count, and a first look at four columns* (26,048
+       solver cycles at four columns, and ``workload`` compares the cancelled beams of all 32
+       channels). The goal in sign-off: open, the derivative's sign-off.
+   * - D3
+     - The plan said that release 1.x reads the weight SRAM every second cycle. It reads it every
+       cycle and uses each word twice.
+     - minor
+     - Statement corrected. The weight SRAM's power does not rise at four columns.
+     - none needed (a statement)
+   * - D4
+     - Power at four columns was put at 1.5 times release 1.x's, from the columns and covariance
+       alone, while nearly every unit whose work follows the rate does twice as much. The top's
+       drop scales with power times height over width, 0.76k%, so at k = 2 it is 1.52%, over the
+       1.5% share.
+     - minor
+     - Power is measured on the four-column RTL workload before the floorplan, and the top's
+       straps or feed points are sized for it.
+     - open: the derivative's power and static drop, measured in its build and sign-off
+   * - D5
+     - Both products would hand off a block named ``crinum_slc`` of different sizes, with the
+       same Liberty cell and GDS structure names, and ``ID`` read 0x534C4301 on both, so
+       software could not tell a die that needs 48 cycles a channel-sample from one that takes
+       24.
+     - minor
+     - ``ID`` carries the column count: 0x534C4301 at two columns, 0x534C4303 at four
+       (:doc:`interface`). The derivative's hand-off views get a block name of their own.
+     - the ``ID`` reads of every top-level testbench run, whose expected value follows the
+       compiled count, at four columns in run record *Testbench for either column count, and a
+       first look at four columns*, where both levels' two-column netlists also synthesize byte
+       for byte as run 012's. The block name: open, the derivative's hand-off and view checks.
+   * - D6
+     - The partition outline was quoted as 2,870 x 548 um, which is off the 3.78 um row grid.
+     - minor
+     - 145 rows, about 2,865 x 550 um, and a top of about 3,226 x 2,317 um.
+     - open: the derivative's floorplan check
 
 Mutants that no port shows
 --------------------------

@@ -338,7 +338,11 @@ Known limitations
    * - Item
      - Figure (run 009 unless named)
    * - Input rate at two MAC columns
-     - a channel-sample every 48 cycles (2.45 M/s), half the rate of four columns (testbench)
+     - a channel-sample every 48 cycles (2.45 M/s), half the rate of four columns (testbench).
+       A backend of 64 chips a polarization across 300 MHz gives each chip 4.69 MHz of band,
+       4.69 M channel-samples a second, so a two-column chip carries about half (52%) of its
+       share. Such a backend needs about 123 two-column chips a polarization, or the planned
+       four-column product, which takes 4.90 M/s and reads ``ID`` 0x534C4303.
    * - Latency, fixed
      - 251 cycles against a limit of 272 at two columns (testbench)
    * - Spread of the top's registers

@@ -127,3 +127,12 @@ counted (736 at the top in runs 010 to 012, after the repair on global routes).
      - 0
      - 0
      - 441,959 (partition); 336,727 (top)
+   * - :doc:`013-bench-either-column-count`
+     - both
+     - testbench for either column count, ``ID`` with the column count; sign-off's function checks on run 012's layout give its figures; the top-level testbench and unit testbenches at four columns; clean ``make signoff`` with ``--release`` on the new ``ID``: same layout as run 012, SIGNOFF PASS at both levels, own checks
+     - +0.987 (partition); +1.072 (top)
+     - 0
+     - +0.117 (partition); +0.140 (top)
+     - 0
+     - 0
+     - 441,959 (partition); 336,727 (top)

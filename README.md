@@ -53,7 +53,11 @@ again in run 012 and equals run 010's. Tag `1.1` is the commit with the run reco
 after it change documents and the SDC check's guard against a leftover source command, which
 now matches the command alone (not a `-source` option) and has a bad input of its own; on run
 012's build it passed the four resolved files, rebuilt them byte for byte and failed on both bad
-inputs. What 1.1 and 1.0 hold and their known limitations are in
+inputs. Later commits let the testbench and `ID` serve four MAC columns (below). Run 013, the same
+whole `make signoff SIGNOFF_FLAGS=--release` on commit 57263b5 with the new `ID`, gave SIGNOFF
+PASS at both levels, passed every own check, saw each fail on its bad input, and rebuilt run 012's
+files byte for byte (the GDS files apart from their time stamps) and every figure in the table.
+What 1.1 and 1.0 hold and their known limitations are in
 `doc/release.rst`, and the chip team's notes in `doc/integration.rst`.
 
 Closed: every target in the table, sign-off at both levels, and `signoff/pending` is empty.
@@ -64,12 +68,38 @@ only static drop was analysed; no scan test patterns were made.
 Sign-off's mutant check leaves three survivors that no stimulus at the pins can show (top 12
 and 95, partition 97, with the arguments in the design review) and three more in the partition
 that the checks inside the design catch (`make bench-internal-bad`). The RTL is frozen at
-commit c202c67.
+commit c202c67, apart from `ID`, whose low byte now carries the MAC column count (commit
+e3bed9e): it reads 0x534C4301 at two columns as before, and both levels synthesize to run 012's
+netlists byte for byte (run 013).
+
+## Four MAC columns
+
+The same block at four MAC columns, a channel-sample every 24 cycles, is planned as a second
+product. The testbench can drive either count: it takes its scene folder from `+scenes=FOLDER`
+(`tests/cases/crinum_slc`, two columns, by default), stops at once when a scene's column count
+differs from the compiled package's, and expects the compiled count's `ID`. With it, sign-off's
+`design`, `bench`, `coverage`, `gatesim`, `mutants` and `record` checks on run 012's layout gave
+run 012's figures at both levels (run 013). On a four-column copy of the package
+(`make bench-columns`, scenes in `tests/cases/crinum_slc_full_rate`) all sixteen top-level runs
+pass:
+
+| Figure at four columns (run 013) | Measured | Expected |
+|---|---|---|
+| Channel-sample interval | 24 cycles | 24 |
+| Latency, fixed | 155 cycles | about 155, limit 176 |
+| Solver | 26,048 cycles | deadline about 49,120 |
+
+Five of the six unit testbenches pass at four columns. `tb/unit/slc_top_units_tb.sv` fails,
+because it expects `ID` to read 0x534C4301 at any count; that testbench is left as it is. No
+four-column netlist, layout or sign-off exists yet.
 
 ## Using the repository
 
-The test command is `make ci`, which `.ci/run` calls. It runs sign-off's `lock`, `design` and
-`bench` checks on both levels, the reference model's self-test, synthesis of both levels with the
+The test command is `make ci`, which `.ci/run` calls. It runs sign-off's `lock`, `design`,
+`bench`, `coverage` and `mutants` checks on both levels, the reference model's self-test, the
+scene generator against the committed scenes of both column counts, the testbench with the checks
+inside the design, the unit testbenches, the testbench stopping on two-column scenes at four
+columns, the tool check on a missing tool, synthesis of both levels with the
 approved-cell audit, the partition's floorplan, grid and placement with the floorplan and scan
 checks, the placement's endpoint and supply guards on a design without a clock and one with a
 supply pin cut (both must stop), the equivalence proof of the partition netlist against its RTL, and sign-off's `--early`
@@ -84,13 +114,16 @@ constraint checks on both levels.
 | `make checks` | the project's own checks on the final layouts (scan shift, four-state reset, hold buffers, clocks, channels, flat timing, feed points, cell audit) |
 | `make check-bad` | each own check on its deliberate bad input, which must fail |
 | `make bench-internal` | the testbench with the checks inside the design (SRAM port cycles, write forwarding, held request fields); `bench-internal-bad` shows them failing on four bad RTL copies |
+| `make bench-columns` | the testbench at four MAC columns on the four-column scenes, with figures and RTL coverage; `bench-columns-bad` shows it stopping on two-column scenes |
+| `make bench-units` | the unit testbenches of `tb/unit`; `UNIT_COLUMNS=4` at four columns |
+| `make check-scenes` | writes both scene folders again and compares them with the committed files |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff`, the SDC with its reference pins resolved on the layout so that it reads without the sign-off command |
 | `make report-density` | the kit's density deck on the top's hand-off GDS (about 30 minutes), for the chip's fill |
 | `make signoff` | every level from a clean build to GDS, then sign-off and the own checks; `SIGNOFF_FLAGS=--release` applies the release bars |
 
 `build/` holds every result and is never committed. The project needs the machine's `signoff`
 command, which is its sign-off (configured in `signoff/`), the open tools OpenROAD, KLayout,
-Verilator and Yosys, the IHP SG13G2 kit in `$PDK_ROOT`, and the OpenROAD flow's IHP SG13G2
+Verilator, Yosys and Magic, the IHP SG13G2 kit in `$PDK_ROOT`, and the OpenROAD flow's IHP SG13G2
 platform (technology LEF and parasitics settings) in `$FLOW_HOME`; make stops at once when either
 variable is unset. The synthesis, layout, simulation and equivalence tools, and the commands that
 call them, are described in `tools/README.rst`.
