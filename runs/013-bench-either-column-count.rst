@@ -106,7 +106,10 @@ Four columns
 copy of the package, builds the top-level testbench twice (with line coverage, and with the checks
 inside the design), and runs sign-off's eleven runs and the five internal runs on the four-column
 scenes. ``make bench-columns BENCH_COLUMNS=2 BENCH_COLUMN_SCENES=tests/cases/crinum_slc`` runs the
-same at two columns for comparison. Every run passed at both counts with no error:
+same at two columns for comparison. Every run passed at both counts and counted 0 errors (the
+testbench's own, the register host's, the scoreboard's and the probes'). Only ``workload`` prints
+the interval, latency and solver figures; every run prints its cycles and the output groups it
+compared:
 
 =======================  ========  =================  ======================
 Run                      Build     Cycles, 4 / 2      Groups compared, 4 / 2

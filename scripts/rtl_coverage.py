@@ -5,7 +5,6 @@ import argparse
 import glob
 import os
 import re
-import sys
 
 POINT = re.compile(r"^C '(.*)' (\d+)$")
 
