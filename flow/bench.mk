@@ -33,11 +33,10 @@ BENCH_BAD_RUN_held_reset := test=reset_sweep,seed=3,verilator+rand+reset+2,veril
 BENCH_BAD_RUN_stop_request := test=run_edge
 BENCH_BAD_RUN_held_address := test=reg_reset,seed=2
 
-# bench_build: folder, RTL folder, further files and options
+# bench_build: folder, sources, further files and options
 define bench_build
 	@mkdir -p $(1)
-	verilator $(BENCH_VERILATOR_FLAGS) --Mdir $(1) $(BENCH_MODELS) \
-	  $(patsubst rtl/%,$(2)/%,$(BENCH_SOURCES)) $(3) > $(1)/build.log 2>&1 \
+	verilator $(BENCH_VERILATOR_FLAGS) --Mdir $(1) $(BENCH_MODELS) $(2) $(3) > $(1)/build.log 2>&1 \
 	  || { tail -n 30 $(1)/build.log; exit 1; }
 endef
 
@@ -62,7 +61,7 @@ bench_verdict = start=$$SECONDS; \
 .PHONY: bench-internal bench-internal-bad
 
 $(BENCH_DIR)/internal/bench: $(BENCH_SOURCES) $(BENCH_INTERNAL) flow/bench.mk
-	$(call bench_build,$(BENCH_DIR)/internal,rtl,$(BENCH_INTERNAL))
+	$(call bench_build,$(BENCH_DIR)/internal,$(BENCH_SOURCES),$(BENCH_INTERNAL))
 
 bench-internal: $(BENCH_DIR)/internal/bench
 	@failed=0; \
@@ -80,7 +79,7 @@ $(BENCH_DIR)/bad/%/rtl/.patched: tests/cases/mutants/%.patch $(filter rtl/%,$(BE
 	touch $@
 
 $(BENCH_DIR)/bad/%/bench: $(BENCH_DIR)/bad/%/rtl/.patched $(BENCH_SOURCES) $(BENCH_INTERNAL) flow/bench.mk
-	$(call bench_build,$(BENCH_DIR)/bad/$*,$(BENCH_DIR)/bad/$*/rtl,$(BENCH_INTERNAL))
+	$(call bench_build,$(BENCH_DIR)/bad/$*,$(patsubst rtl/%,$(BENCH_DIR)/bad/$*/rtl/%,$(BENCH_SOURCES)),$(BENCH_INTERNAL))
 
 bench-internal-bad: $(foreach bad,$(BENCH_BAD),$(BENCH_DIR)/bad/$(bad)/bench)
 	@passed=0; \
@@ -95,7 +94,7 @@ bench-internal-bad: $(foreach bad,$(BENCH_BAD),$(BENCH_DIR)/bad/$(bad)/bench)
 	  fi;) \
 	[ $$passed -eq 0 ]
 
-# The top-level testbench at another MAC column count, from a copy of rtl/ whose package sets it.
+# The top-level testbench at another MAC column count, from a copy of the package that sets it.
 # Sign-off's runs go on a build without the checks inside the design but with line coverage, the
 # internal runs on a build with them, both on that count's scenes.
 BENCH_COLUMNS ?= 4
@@ -105,19 +104,16 @@ BENCH_SIGNOFF_RUNS := $(shell $(PYTHON) -c "import json; d = json.load(open('des
 
 .PHONY: bench-columns bench-columns-bad check-scenes
 
-$(BENCH_COLUMN_DIR)/rtl/.package: $(filter rtl/%,$(BENCH_SOURCES))
-	rm -rf $(BENCH_COLUMN_DIR)/rtl
-	mkdir -p $(BENCH_COLUMN_DIR)
-	cp -r rtl $(BENCH_COLUMN_DIR)/rtl
-	sed -i -E 's/(parameter int MAC_COLUMNS *= *)[0-9]+/\1$(BENCH_COLUMNS)/' $(BENCH_COLUMN_DIR)/rtl/slc_pkg.sv
-	grep -q 'MAC_COLUMNS = $(BENCH_COLUMNS);' $(BENCH_COLUMN_DIR)/rtl/slc_pkg.sv
-	touch $@
+BENCH_COLUMN_SOURCES := $(patsubst rtl/slc_pkg.sv,$(BENCH_COLUMN_DIR)/slc_pkg.sv,$(BENCH_SOURCES))
 
-$(BENCH_COLUMN_DIR)/signoff/bench: $(BENCH_COLUMN_DIR)/rtl/.package $(BENCH_SOURCES) flow/bench.mk
-	$(call bench_build,$(BENCH_COLUMN_DIR)/signoff,$(BENCH_COLUMN_DIR)/rtl,--coverage-line)
+$(BENCH_COLUMN_DIR)/slc_pkg.sv: rtl/slc_pkg.sv
+	$(call column_package,$(BENCH_COLUMNS))
 
-$(BENCH_COLUMN_DIR)/internal/bench: $(BENCH_COLUMN_DIR)/rtl/.package $(BENCH_SOURCES) $(BENCH_INTERNAL) flow/bench.mk
-	$(call bench_build,$(BENCH_COLUMN_DIR)/internal,$(BENCH_COLUMN_DIR)/rtl,$(BENCH_INTERNAL))
+$(BENCH_COLUMN_DIR)/signoff/bench: $(BENCH_COLUMN_SOURCES) flow/bench.mk
+	$(call bench_build,$(BENCH_COLUMN_DIR)/signoff,$(BENCH_COLUMN_SOURCES),--coverage-line)
+
+$(BENCH_COLUMN_DIR)/internal/bench: $(BENCH_COLUMN_SOURCES) $(BENCH_INTERNAL) flow/bench.mk
+	$(call bench_build,$(BENCH_COLUMN_DIR)/internal,$(BENCH_COLUMN_SOURCES),$(BENCH_INTERNAL))
 
 # Each run's result and figures, then the line and branch coverage of rtl/ over sign-off's runs
 bench-columns: $(BENCH_COLUMN_DIR)/signoff/bench $(BENCH_COLUMN_DIR)/internal/bench
@@ -131,7 +127,7 @@ bench-columns: $(BENCH_COLUMN_DIR)/signoff/bench $(BENCH_COLUMN_DIR)/internal/be
 	  $(call bench_verdict,$(BENCH_COLUMN_DIR)/$$build,$$extra,$$build ); \
 	  grep '^FIGURE' $$log | sed 's/^/    /'; \
 	done; \
-	$(PYTHON) scripts/rtl_coverage.py $(BENCH_COLUMN_DIR)/rtl $(BENCH_COLUMN_DIR)/signoff || failed=1; \
+	$(PYTHON) scripts/rtl_coverage.py rtl $(BENCH_COLUMN_DIR)/signoff || failed=1; \
 	[ $$failed -eq 0 ]
 
 # The two-column scenes against a four-column build must stop at once with the column counts named

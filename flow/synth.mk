@@ -27,10 +27,15 @@ approved-lib: $(APPROVED)
 $(APPROVED): scripts/approved_lib.py
 	$(PYTHON) scripts/approved_lib.py --out $(LIB_DIR)
 
+# column_package: count. Writes $@ as rtl/slc_pkg.sv with MAC_COLUMNS set to the count.
+define column_package
+	mkdir -p $(@D)
+	sed -E 's/(parameter int MAC_COLUMNS *= *)[0-9]+/\1$(1)/' rtl/slc_pkg.sv > $@
+	grep -q 'MAC_COLUMNS = $(1);' $@ || { rm -f $@; exit 1; }
+endef
+
 $(SYNTH_DIR)/$(VARIANT)slc_pkg.sv: rtl/slc_pkg.sv
-	mkdir -p $(dir $@)
-	sed -E 's/(parameter int MAC_COLUMNS *= *)[0-9]+/\1$(MAC_COLUMNS)/' $< > $@
-	grep -q 'MAC_COLUMNS = $(MAC_COLUMNS);' $@
+	$(call column_package,$(MAC_COLUMNS))
 
 # Sources of each level, as its design file lists them for sign-off
 $(SYNTH_DIR)/$(VARIANT)%.sources: designs/%.json $(RTL) $(PACKAGE)

@@ -8,9 +8,7 @@ UNIT_PACKAGE := $(if $(UNIT_COLUMNS),$(UNIT_DIR)/slc_pkg.sv,rtl/slc_pkg.sv)
 
 ifneq ($(UNIT_COLUMNS),)
 $(UNIT_PACKAGE): rtl/slc_pkg.sv
-	mkdir -p $(@D)
-	sed -E 's/^( *parameter int MAC_COLUMNS = )[0-9]+;/\1$(UNIT_COLUMNS);/' $< > $@
-	grep -q '^ *parameter int MAC_COLUMNS = $(UNIT_COLUMNS);$$' $@ || { rm -f $@; exit 1; }
+	$(call column_package,$(UNIT_COLUMNS))
 endif
 
 UNIT_BENCHES := slc_beamformer_tb slc_canceller_tb slc_covariance_tb slc_partition_tb slc_solver_tb slc_top_units_tb
