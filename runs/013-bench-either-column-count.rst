@@ -102,8 +102,8 @@ exist gives a column count of 0 and fails there too.
 Four columns
 ------------
 
-``make bench-columns`` copies ``rtl/`` into the build folder with ``MAC_COLUMNS`` set to 4 in the
-copy of the package, builds the top-level testbench twice (with line coverage, and with the checks
+``make bench-columns`` writes a copy of the package with ``MAC_COLUMNS`` set to 4 into the build
+folder, builds the top-level testbench from it and ``rtl/`` twice (with line coverage, and with the checks
 inside the design), and runs sign-off's eleven runs and the five internal runs on the four-column
 scenes. ``make bench-columns BENCH_COLUMNS=2 BENCH_COLUMN_SCENES=tests/cases/crinum_slc`` runs the
 same at two columns for comparison. Every run passed at both counts and counted 0 errors (the
@@ -174,7 +174,7 @@ and 1244), and the RTL now reads 0x534C4303 at four columns::
 
 This is a fault of that testbench, not of the RTL. It stays as it is, since the testbench is to be
 locked with only the scene folder and the expected ``ID`` of the top-level testbench changed, and
-is left for the derivative's own work. Every other check of that bench (the input unit's model,
+is left for the derivative's own work, with a row in ``signoff/pending``. Every other check of that bench (the input unit's model,
 ``RUN``, ``OVERRUN``, the register crossing under resets, the output merge) passed at 24-cycle
 spacing.
 
@@ -189,3 +189,13 @@ No four-column netlist, layout, power or static drop was made, so review rows D4
 derivative's sign-off goals stay open. Gate simulation, mutants and sign-off's own coverage count
 were run only at two columns. ``slc_top_units_tb`` fails at four columns as described. The
 unit testbenches' figures are from one seed each.
+
+Weakness found by reading the change: the column check calls ``$finish`` inside the scene
+loader, and the simulator finishes the time step first, so the loader still reads the scene's
+other files. With a folder that does not exist, the last line is then the older check's "0 MAC
+columns is no configuration of the block" rather than the ``BENCH FAIL`` line. The run fails
+either way.
+
+The four-column runs of the top-level testbench and of the unit testbenches were made on commits
+5ec012b to c61c03f and repeated after the package copy became one shared make recipe (the
+commit after this record's), with the same results.

@@ -60,7 +60,8 @@ files byte for byte (the GDS files apart from their time stamps) and every figur
 What 1.1 and 1.0 hold and their known limitations are in
 `doc/release.rst`, and the chip team's notes in `doc/integration.rst`.
 
-Closed: every target in the table, sign-off at both levels, and `signoff/pending` is empty.
+Closed: every target in the table and sign-off at both levels. `signoff/pending` holds one row,
+the unit testbench that fails at four columns (below); nothing of release 1.x is pending.
 Open, and listed with their figures in the integration notes: the top's registers spread over
 0.25 ns at the slow corner (more buffer resizes in the ECO stage did not narrow it); metal fill and
 density are left to the chip (the kit's density deck puts most layers under their minimum);
@@ -89,9 +90,12 @@ pass:
 | Latency, fixed | 155 cycles | about 155, limit 176 |
 | Solver | 26,048 cycles | deadline about 49,120 |
 
-Five of the six unit testbenches pass at four columns. `tb/unit/slc_top_units_tb.sv` fails,
-because it expects `ID` to read 0x534C4301 at any count; that testbench is left as it is. No
-four-column netlist, layout or sign-off exists yet.
+Five of the six unit testbenches pass at four columns. `tb/unit/slc_top_units_tb.sv` fails with
+66 errors, because it expects `ID` to read 0x534C4301 at any count; that testbench is left as it
+is, and the miss stands in `signoff/pending`. No four-column netlist, layout or sign-off exists
+yet. Run 013's sign-off checks ran on commit 3a7d4fc, its whole rebuild on 57263b5, and its
+four-column runs on 5ec012b and again on the commit that shares the package copy between the make
+rules, with the same figures.
 
 ## Using the repository
 
