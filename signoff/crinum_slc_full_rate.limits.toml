@@ -89,3 +89,9 @@ max = 176
 [[goal]]
 figure = "bench_solver_cycles"
 max = 49120
+
+# Outline: four partitions at 52% utilization, the west and east columns and channels of at
+# most 30 um, drawn near 1.4:1 (7,239,500 um2 as built in the first full pass)
+[[goal]]
+figure = "die_area_um2"
+max = 7350000

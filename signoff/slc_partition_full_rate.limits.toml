@@ -24,3 +24,9 @@ ir_drop_pct = 1.5
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+# Outline: the die that 52% utilization outside the SRAMs and their halos gives at four columns,
+# with row and site rounding (1,521,500 um2 as built in the first full pass)
+[[goal]]
+figure = "die_area_um2"
+max = 1550000
