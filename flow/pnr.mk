@@ -53,9 +53,11 @@ export TOP_GAP := 10
 export TOP_CHANNEL := 30
 export TOP_MARGIN_SITES := 32
 export TOP_MARGIN_ROWS := 4
-# The full-rate partition keeps 1.x's pin order on each edge
+# The full-rate levels keep 1.x's pin order on each edge
 PIN_ORDER_full_rate := flow/partition/pin_order.txt
 export PIN_ORDER := $(PIN_ORDER_$(PRODUCT))
+TOP_PIN_ORDER_full_rate := flow/top/pin_order.txt
+export TOP_PIN_ORDER := $(TOP_PIN_ORDER_$(PRODUCT))
 export IO_PLACER_H := Metal3 Metal5
 export IO_PLACER_V := Metal2 Metal4
 export NUM_CORES := $(PNR_THREADS)
@@ -326,7 +328,7 @@ top-route: $(TOP_DIR)/final.odb $(TOP_DIR)/reports/final_slow.rpt $(TOP_DIR)/rep
 top-final: $(TOP_DIR)/final.gds $(PNR_DIR)/crinum_slc_final.png
 top-picture: $(PNR_DIR)/crinum_slc_place.png
 
-$(TOP_DIR)/floorplan.odb: flow/top/floorplan.tcl flow/top/outline.tcl flow/partition/scan.tcl $(TOP_VIEWS) $(TOP_NETLIST) $(TOP_SDC)
+$(TOP_DIR)/floorplan.odb: flow/top/floorplan.tcl flow/top/outline.tcl flow/partition/scan.tcl $(TOP_VIEWS) $(TOP_NETLIST) $(TOP_SDC) $(TOP_PIN_ORDER)
 	$(call top_stage,floorplan)
 
 $(TOP_DIR)/pdn.odb: $(TOP_DIR)/floorplan.odb flow/top/pdn.tcl
@@ -404,17 +406,19 @@ $(TOP_VIEW_DIR)/crinum_slc.gds: $(TOP_DIR)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Floorplan and scan targets of the placed partition
-check-floorplan: $(PARTITION_DIR)/place.odb
+# Floorplan and scan targets of the placed partition, and where the product has a top pin order,
+# the top's pins against it
+check-floorplan: $(PARTITION_DIR)/place.odb $(if $(TOP_PIN_ORDER),$(TOP_DIR)/floorplan.odb)
 	DEF_FILE=$(PARTITION_DIR)/place.def $(PNR) scripts/check_floorplan.tcl
 	$(PYTHON) scripts/pin_order.py $(PARTITION_DIR)/place.def --check flow/partition/pin_order.txt
+	$(if $(TOP_PIN_ORDER),$(PYTHON) scripts/pin_order.py $(TOP_DIR)/floorplan.def --check $(TOP_PIN_ORDER))
 
 # The same on the routed top as well, for its outline and channels
 check-floorplan-top: $(PARTITION_DIR)/place.odb $(TOP_DIR)/final.odb
 	DEF_FILE=$(PARTITION_DIR)/place.def TOP_DEF=$(TOP_DIR)/final.def $(PNR) scripts/check_floorplan.tcl
 
 # A turned SRAM and a lower partition, which stretches the top, must each fail the check
-check-floorplan-bad: $(PARTITION_DIR)/place.odb
+check-floorplan-bad: $(PARTITION_DIR)/place.odb $(if $(TOP_PIN_ORDER),$(TOP_DIR)/floorplan.odb)
 	@mkdir -p $(PNR_DIR)/checks
 	DEF_FILE=$(PARTITION_DIR)/place.def BAD_DEF=$(PNR_DIR)/checks/short_partition.def \
 	  $(PNR) tests/cases/floorplan/short_partition.tcl
@@ -440,6 +444,19 @@ check-floorplan-bad: $(PARTITION_DIR)/place.odb
 	fi
 	grep -q 'FAIL pin_order: west edge differs from pin 0' $(PNR_DIR)/checks/swapped_pins.log
 	@echo "pin_order failed on two swapped pins, as it must"
+	$(if $(TOP_PIN_ORDER),$(call swapped_top_pins))
+
+# Two neighbouring south pins of the top swapped in a copy of its order: the top floorplan must fail against it
+define swapped_top_pins
+	awk '/^south reg_req /{held = $$0; next} {print} /^south reg_rdata\[10\] /{print held}' \
+	  $(TOP_PIN_ORDER) > $(PNR_DIR)/checks/swapped_top_pins.txt
+	@if $(PYTHON) scripts/pin_order.py $(TOP_DIR)/floorplan.def --check $(PNR_DIR)/checks/swapped_top_pins.txt \
+	    > $(PNR_DIR)/checks/swapped_top_pins.log 2>&1; then \
+	  echo "pin_order passed two swapped top pins"; exit 1; \
+	fi
+	grep -q 'FAIL pin_order: south edge differs from pin 1' $(PNR_DIR)/checks/swapped_top_pins.log
+	@echo "pin_order failed on two swapped top pins, as it must"
+endef
 
 # The placement stage's endpoint and supply guards must stop a design without a clock and one
 # with a supply pin cut, and pass the placed partition

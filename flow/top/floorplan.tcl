@@ -107,7 +107,45 @@ if {[llength [all_inputs]] + [llength [all_outputs]] != $placed} {
   error "floorplan: some ports belong to no interface"
 }
 
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -corner_avoidance 10
+# With an order file every pin goes where 1.x has it: the same edge, layer and order, at the same
+# distance from the die's middle on the west and east edges and from its west edge on the south
+# edge. Otherwise the pin placer orders them within each stretch.
+if {$::env(TOP_PIN_ORDER) eq ""} {
+  place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -corner_avoidance 10
+} else {
+  set listed {}
+  set file [open $::env(TOP_PIN_ORDER)]
+  foreach line [split [read $file] "\n"] {
+    if {[string trim $line] eq "" || [string match "#*" $line]} {
+      continue
+    }
+    lassign $line edge name layer offset
+    switch $edge {
+      west {
+        set location [list 0 [expr {$middle + $offset}]]
+        set size {0.72 0.2}
+      }
+      east {
+        set location [list $die_width [expr {$middle + $offset}]]
+        set size {0.72 0.2}
+      }
+      south {
+        set location [list $offset 0]
+        set size {0.2 0.72}
+      }
+      default {
+        error "floorplan: $::env(TOP_PIN_ORDER) puts $name on the $edge edge"
+      }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+    lappend listed $name
+  }
+  close $file
+  set ports [lmap port [concat [all_inputs] [all_outputs]] {get_property $port name}]
+  if {[lsort $listed] ne [lsort $ports]} {
+    error "floorplan: $::env(TOP_PIN_ORDER) does not list every port once"
+  }
+}
 
 write_db $::env(RESULTS_DIR)/floorplan.odb
 write_def $::env(RESULTS_DIR)/floorplan.def
