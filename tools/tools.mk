@@ -7,6 +7,12 @@ EQUIV ?= eqcheck
 
 SYNTH_THREADS ?= 8
 SYNTH_EFFORT ?= medium
+
+# The full-rate top misses its clock by 1.25 ns in gatesyn's own estimate, 0.26 ns more than
+# 1.x's, and its solver paths come out deeper; the high effort builds at medium as well and
+# keeps the better. 1.x keeps the netlist of its release.
+TOP_SYNTH_EFFORT_base := $(SYNTH_EFFORT)
+TOP_SYNTH_EFFORT_full_rate := high
 PARTITION_KEEP ?= -all
 TOP_KEEP ?= -all
 
@@ -59,7 +65,7 @@ $(SYNTH_DIR)/crinum_slc/synth.v: $(SYNTH_DIR)/crinum_slc.sources constraints/cri
 	SYNTH_BLACKBOXES=slc_partition \
 	SYNTH_KEEP="$(TOP_KEEP)" \
 	SYNTH_THREADS=$(SYNTH_THREADS) \
-	SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_EFFORT=$(TOP_SYNTH_EFFORT_$(PRODUCT)) \
 	SYNTH_REPORTS=$(dir $@)reports \
 	SYNTH_NETLIST=$@ \
 	$(SYNTH) tools/synth.tcl > $(dir $@)synth.log 2>&1 || (tail -30 $(dir $@)synth.log; exit 1)
