@@ -41,6 +41,7 @@ help:
 	@echo "make bench-columns    the top-level testbench at four MAC columns on its own scenes (BENCH_COLUMNS, BENCH_COLUMN_SCENES)"
 	@echo "make bench-units      the unit testbenches; UNIT_COLUMNS=4 at four MAC columns"
 	@echo "make handoff       GDS, LEF, Liberty, netlist, SPEF and resolved SDC of both levels in build/handoff; check-views checks them"
+	@echo "                   PRODUCT=full_rate: the set in build/full_rate/handoff under names ending in _full_rate, with name_map.tsv"
 	@echo "make report-density   the kit's density deck on the top's hand-off GDS, for the chip's fill"
 
 model-test:

@@ -7,16 +7,25 @@ HANDOFF_MODES := func shift
 HANDOFF_LEVELS := slc_partition crinum_slc
 HANDOFF_PARTITIONS := u_partition0 u_partition1 u_partition2 u_partition3
 
+# A product with a suffix hands off each level, and every other module, cell, library and GDS
+# structure that is not the kit's, under its build name with the suffix. 1.x keeps the build's names.
+handoff_name = $(1)$(PRODUCT_SUFFIX)
+# $(1) level, $(2) the file's ending (.v, _slow.lib)
+handoff_file = $(HANDOFF_DIR)/$(call handoff_name,$(1))/$(call handoff_name,$(1))$(2)
+
 # GDS, abstract, routed netlist, Liberty and SPEF at each corner, SDC of each mode: $(1) level
-handoff_set = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v \
-  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+handoff_set = $(foreach ending,.gds .lef .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc),$(call handoff_file,$(1),$(ending)))
+HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_set,$(level)))
+NAME_MAP := $(if $(PRODUCT_SUFFIX),$(HANDOFF_DIR)/name_map.tsv)
+NAME_DIR := $(CHECK_DIR)/names
 
 .PHONY: handoff check-views check-liberty-views check-lef-views check-sdc-views check-views-bad \
   check-views-bad-liberty check-views-bad-lef check-views-bad-sdc
 
 handoff: $(HANDOFF_DIR)/SHA256SUMS
 
-$(HANDOFF_DIR)/SHA256SUMS: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_set,$(level)))
+$(HANDOFF_DIR)/SHA256SUMS: $(HANDOFF_FILES) $(NAME_MAP)
 	@cd $(HANDOFF_DIR) && sha256sum $(patsubst $(HANDOFF_DIR)/%,%,$^) > SHA256SUMS
 	@ls -l $^ $@
 
@@ -27,19 +36,20 @@ $(HANDOFF_DIR)/SHA256SUMS: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_set,
 # pin it chose, so that the file reads without the sign-off command. The same session writes every
 # port's worst slack with the original file, which check-sdc-views compares with the resolved one.
 SDC_CHECK_DIR := $(CHECK_DIR)/sdc
-sdc_layout = $(HANDOFF_DIR)/$(1)/$(1).v $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef \
-  $(if $(filter crinum_slc,$(1)),$(HANDOFF_DIR)/slc_partition/slc_partition_$(corner).lib))
+sdc_layout = $(call handoff_file,$(1),.v) $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_file,$(1),_$(corner).spef) \
+  $(if $(filter crinum_slc,$(1)),$(call handoff_file,slc_partition,_$(corner).lib)))
 
 # $(1) level, $(2) mode, $(3) action, $(4) resolved SDC
-sdc_session = ACTION=$(3) LEVEL=$(1) CORNERS="$(HANDOFF_CORNERS)" NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v \
-  $(foreach corner,$(HANDOFF_CORNERS),SPEF_$(corner)=$(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef \
-    LIBS_$(corner)="$(call corner_libs,$(corner)) $(if $(filter crinum_slc,$(1)),$(HANDOFF_DIR)/slc_partition/slc_partition_$(corner).lib)") \
-  MODE_SDC=constraints/$(1)_$(2).sdc OUT_SDC=$(or $(4),$(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc) \
+sdc_session = ACTION=$(3) LEVEL=$(call handoff_name,$(1)) CORNERS="$(HANDOFF_CORNERS)" NETLIST=$(call handoff_file,$(1),.v) \
+  $(foreach corner,$(HANDOFF_CORNERS),SPEF_$(corner)=$(call handoff_file,$(1),_$(corner).spef) \
+    LIBS_$(corner)="$(call corner_libs,$(corner)) $(if $(filter crinum_slc,$(1)),$(call handoff_file,slc_partition,_$(corner).lib))") \
+  MODE_SDC=constraints/$(1)_$(2).sdc OUT_SDC=$(or $(4),$(call handoff_file,$(1),_$(2).sdc)) \
   TABLE=$(SDC_CHECK_DIR)/$(1)_$(2)_ports.tsv $(PNR_PIN) $(CHECK_LAYOUT) scripts/resolve_sdc.tcl
 
+# $(1) level, $(2) mode, $(3) resolved SDC, the set's own file unless given
 define sdc_resolve
 	@mkdir -p $(@D) $(SDC_CHECK_DIR)
-	$(call sdc_session,$(1),$(2),resolve) > $(SDC_CHECK_DIR)/$(1)_$(2)_resolve.log 2>&1 \
+	$(call sdc_session,$(1),$(2),resolve,$(3)) > $(SDC_CHECK_DIR)/$(1)_$(2)_resolve.log 2>&1 \
 	  || (tail -20 $(SDC_CHECK_DIR)/$(1)_$(2)_resolve.log; rm -f $@; exit 1)
 	@grep '^resolve_sdc: at_mean_arrival' $(SDC_CHECK_DIR)/$(1)_$(2)_resolve.log
 endef
@@ -48,6 +58,7 @@ endef
 # corner alone, from the functional constraints without driving cells, and that session also
 # extracts the routed layout and leaves the corner's SPEF beside the view. That SPEF scales the
 # nominal extraction through *C_UNIT, so the hand-off copy multiplies the values out instead.
+ifeq ($(PRODUCT_SUFFIX),)
 $(HANDOFF_DIR)/slc_partition/slc_partition.%: $(VIEW_DIR)/slc_partition.%
 	@mkdir -p $(@D)
 	cp $< $@
@@ -80,6 +91,71 @@ $(HANDOFF_DIR)/crinum_slc/crinum_slc_%.sdc: constraints/crinum_slc_%.sdc $(call 
   scripts/resolve_sdc.tcl
 	$(call sdc_resolve,crinum_slc,$*)
 
+else
+# The same views under the set's names. The SPEF is first written in whole picofarads and the SDC
+# resolved on the renamed netlist, both under checks/names, where each rename also leaves its rows
+# of the set's name map.
+handoff_rename = $(PYTHON) scripts/handoff_names.py rename --suffix $(PRODUCT_SUFFIX) --kit $(KIT) \
+  $(1) $@ --rows $(NAME_DIR)/$(notdir $@).tsv
+
+# The check of the name map compares the set's SPEF with these
+.SECONDARY: $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(NAME_DIR)/$(level)_$(corner).spef))
+
+$(call handoff_file,slc_partition,.%): $(VIEW_DIR)/slc_partition.% scripts/handoff_names.py
+	@mkdir -p $(@D) $(NAME_DIR)
+	$(call handoff_rename,$<)
+
+$(call handoff_file,slc_partition,_%.lib): $(VIEW_DIR)/slc_partition_%.lib scripts/handoff_names.py
+	@mkdir -p $(@D) $(NAME_DIR)
+	$(call handoff_rename,$<)
+
+$(NAME_DIR)/slc_partition_%.spef: $(VIEW_DIR)/slc_partition_%.lib scripts/spef_units.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/spef_units.py $(VIEW_DIR)/slc_partition_$*.spef $@
+
+$(call handoff_file,slc_partition,_%.spef): $(NAME_DIR)/slc_partition_%.spef scripts/handoff_names.py
+	@mkdir -p $(@D)
+	$(call handoff_rename,$<)
+
+$(call handoff_file,slc_partition,_%.sdc): constraints/slc_partition_%.sdc $(call sdc_layout,slc_partition) \
+  scripts/resolve_sdc.tcl scripts/handoff_names.py
+	@mkdir -p $(NAME_DIR)
+	$(call sdc_resolve,slc_partition,$*,$(NAME_DIR)/slc_partition_$*.sdc)
+	$(call handoff_rename,$(NAME_DIR)/slc_partition_$*.sdc) --blocks $(HANDOFF_LEVELS)
+
+$(call handoff_file,crinum_slc,.%): $(TOP_VIEW_DIR)/crinum_slc.% scripts/handoff_names.py
+	@mkdir -p $(@D) $(NAME_DIR)
+	$(call handoff_rename,$<)
+
+$(call handoff_file,crinum_slc,_%.lib): $(TOP_VIEW_DIR)/crinum_slc_%.lib scripts/handoff_names.py
+	@mkdir -p $(@D) $(NAME_DIR)
+	$(call handoff_rename,$<)
+
+$(NAME_DIR)/crinum_slc_%.spef: $(TOP_VIEW_DIR)/crinum_slc_%.lib scripts/spef_units.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/spef_units.py $(TOP_VIEW_DIR)/crinum_slc_$*.spef $@
+
+$(call handoff_file,crinum_slc,_%.spef): $(NAME_DIR)/crinum_slc_%.spef scripts/handoff_names.py
+	@mkdir -p $(@D)
+	$(call handoff_rename,$<)
+
+$(call handoff_file,crinum_slc,_%.sdc): constraints/crinum_slc_%.sdc $(call sdc_layout,crinum_slc) \
+  scripts/resolve_sdc.tcl scripts/handoff_names.py
+	@mkdir -p $(NAME_DIR)
+	$(call sdc_resolve,crinum_slc,$*,$(NAME_DIR)/crinum_slc_$*.sdc)
+	$(call handoff_rename,$(NAME_DIR)/crinum_slc_$*.sdc) --blocks $(HANDOFF_LEVELS)
+
+# Build name, hand-off name and kind of every renamed name, for the chip team
+$(NAME_MAP): $(HANDOFF_FILES) scripts/handoff_names.py
+	$(PYTHON) scripts/handoff_names.py table $(foreach file,$(HANDOFF_FILES),$(NAME_DIR)/$(notdir $(file)).tsv) > $@.tmp
+	mv $@.tmp $@
+
+# The routed DEF of a level under the set's names, for the abstract's check
+$(NAME_DIR)/%_final.def: $(PNR_DIR)/%/final.odb scripts/handoff_names.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/handoff_names.py rename --suffix $(PRODUCT_SUFFIX) --kit $(KIT) $(PNR_DIR)/$*/final.def $@
+endif
+
 # Liberty views against the routed netlists with their parasitics, at each level and corner, in
 # the functional mode. At the breakpoints (no driving cell, no load) a view agrees with its layout
 # exactly wherever the path stays inside the level. In the top's view a path through a partition
@@ -92,24 +168,24 @@ VIEW_CHECK_CORNERS ?= $(HANDOFF_CORNERS)
 VIEW_TOLERANCE_NS := breakpoints 0.03 constrained 0.05
 
 # $(1) level, $(2) corner, $(3) side (layout or view), $(4) view, $(5) folder for the view's side
-liberty_check = SIDE=$(3) CORNER=$(2) TOP=$(1) WORK=$(or $(5),$(VIEW_CHECK_DIR)/$(1)) \
+liberty_check = SIDE=$(3) CORNER=$(2) TOP=$(call handoff_name,$(1)) WORK=$(or $(5),$(VIEW_CHECK_DIR)/$(1)) \
   MODE_SDC=constraints/$(1)_func.sdc CORNER_LIBS="$(call corner_libs,$(2))" \
-  NETLISTS="$(HANDOFF_DIR)/$(1)/$(1).v $(if $(filter crinum_slc,$(1)),$(HANDOFF_DIR)/slc_partition/slc_partition.v)" \
-  TOP_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(2).spef PARTITION_SPEF=$(HANDOFF_DIR)/slc_partition/slc_partition_$(2).spef \
+  NETLISTS="$(call handoff_file,$(1),.v) $(if $(filter crinum_slc,$(1)),$(call handoff_file,slc_partition,.v))" \
+  TOP_SPEF=$(call handoff_file,$(1),_$(2).spef) PARTITION_SPEF=$(call handoff_file,slc_partition,_$(2).spef) \
   PARTITION_INSTANCES="$(if $(filter crinum_slc,$(1)),$(HANDOFF_PARTITIONS))" \
-  VIEW_LIB=$(or $(4),$(HANDOFF_DIR)/$(1)/$(1)_$(2).lib) LAYOUT_TABLE=$(VIEW_CHECK_DIR)/$(1)/$(2)_layout.tsv \
+  VIEW_LIB=$(or $(4),$(call handoff_file,$(1),_$(2).lib)) LAYOUT_TABLE=$(VIEW_CHECK_DIR)/$(1)/$(2)_layout.tsv \
   TOLERANCE_NS="$(VIEW_TOLERANCE_NS)" $(PNR_PIN) $(CHECK_LAYOUT) scripts/check_liberty_views.tcl
 
 LAYOUT_TABLES := $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(VIEW_CHECK_CORNERS),$(VIEW_CHECK_DIR)/$(level)/$(corner)_layout.tsv))
 
-$(VIEW_CHECK_DIR)/slc_partition/%_layout.tsv: $(HANDOFF_DIR)/slc_partition/slc_partition.v \
-  $(HANDOFF_DIR)/slc_partition/slc_partition_%.spef constraints/slc_partition_func.sdc \
+$(VIEW_CHECK_DIR)/slc_partition/%_layout.tsv: $(call handoff_file,slc_partition,.v) \
+  $(call handoff_file,slc_partition,_%.spef) constraints/slc_partition_func.sdc \
   scripts/check_liberty_views.tcl
 	@mkdir -p $(@D)
 	$(call liberty_check,slc_partition,$*,layout) > $(@D)/$*_layout.log 2>&1 || (tail -20 $(@D)/$*_layout.log; exit 1)
 
-$(VIEW_CHECK_DIR)/crinum_slc/%_layout.tsv: $(HANDOFF_DIR)/crinum_slc/crinum_slc.v $(HANDOFF_DIR)/slc_partition/slc_partition.v \
-  $(HANDOFF_DIR)/crinum_slc/crinum_slc_%.spef $(HANDOFF_DIR)/slc_partition/slc_partition_%.spef \
+$(VIEW_CHECK_DIR)/crinum_slc/%_layout.tsv: $(call handoff_file,crinum_slc,.v) $(call handoff_file,slc_partition,.v) \
+  $(call handoff_file,crinum_slc,_%.spef) $(call handoff_file,slc_partition,_%.spef) \
   constraints/crinum_slc_func.sdc scripts/check_liberty_views.tcl
 	@mkdir -p $(@D)
 	$(call liberty_check,crinum_slc,$*,layout) > $(@D)/$*_layout.log 2>&1 || (tail -20 $(@D)/$*_layout.log; exit 1)
@@ -118,24 +194,25 @@ $(VIEW_CHECK_DIR)/crinum_slc/%_layout.tsv: $(HANDOFF_DIR)/crinum_slc/crinum_slc.
 VIEW_LOGS := $(LAYOUT_TABLES:_layout.tsv=_view.log)
 
 check-liberty-views: $(LAYOUT_TABLES) \
-  $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(VIEW_CHECK_CORNERS),$(HANDOFF_DIR)/$(level)/$(level)_$(corner).lib))
+  $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(VIEW_CHECK_CORNERS),$(call handoff_file,$(level),_$(corner).lib)))
 	@status=0; \
 	$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(VIEW_CHECK_CORNERS),\
 	  $(call liberty_check,$(level),$(corner),view) > $(VIEW_CHECK_DIR)/$(level)/$(corner)_view.log 2>&1 || status=1;)) \
 	grep -h '^check_liberty_views\|^PASS\|^FAIL' $(VIEW_LOGS) | grep -v '^FAIL check_liberty_views: [a-z]* .* ns off$$'; \
 	exit $$status
 
-# Abstracts against the routed DEF of their level
-check-lef-views: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/$(level).lef) \
-  $(PARTITION_DIR)/final.odb $(TOP_DIR)/final.odb
+# Abstracts against the routed DEF of their level, under the set's names
+lef_layout = $(if $(PRODUCT_SUFFIX),$(NAME_DIR)/$(1)_final.def,$(PNR_DIR)/$(1)/final.def)
+check-lef-views: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_file,$(level),.lef)) \
+  $(PARTITION_DIR)/final.odb $(TOP_DIR)/final.odb $(if $(PRODUCT_SUFFIX),$(foreach level,$(HANDOFF_LEVELS),$(call lef_layout,$(level))))
 	@status=0; \
 	$(foreach level,$(HANDOFF_LEVELS),\
-	  $(PYTHON) scripts/check_lef_view.py --lef $(HANDOFF_DIR)/$(level)/$(level).lef --def $(PNR_DIR)/$(level)/final.def \
+	  $(PYTHON) scripts/check_lef_view.py --lef $(call handoff_file,$(level),.lef) --def $(call lef_layout,$(level)) \
 	    --tech-lef $(TECH_LEF) || status=1;) \
 	exit $$status
 
 # Each resolved hand-off SDC against the original, every port's slack at every corner
-check-sdc-views: $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(level)/$(level)_$(mode).sdc))
+check-sdc-views: $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(call handoff_file,$(level),_$(mode).sdc)))
 	@status=0; \
 	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
 	  $(call sdc_session,$(level),$(mode),compare) > $(SDC_CHECK_DIR)/$(level)_$(mode)_compare.log 2>&1 || status=1; \
@@ -149,7 +226,7 @@ check-views: check-liberty-views check-lef-views check-sdc-views
 check-views-bad: check-views-bad-liberty check-views-bad-lef check-views-bad-sdc
 	@echo "check-views-bad: every view check failed on its bad input"
 
-$(BAD_DIR)/skewed_crinum_slc_slow.lib: $(HANDOFF_DIR)/crinum_slc/crinum_slc_slow.lib tests/cases/checks/skewed_liberty_view.py
+$(BAD_DIR)/skewed_crinum_slc_slow.lib: $(call handoff_file,crinum_slc,_slow.lib) tests/cases/checks/skewed_liberty_view.py
 	@mkdir -p $(@D)
 	$(PYTHON) tests/cases/checks/skewed_liberty_view.py $< $@
 
@@ -157,18 +234,19 @@ check-views-bad-liberty: $(BAD_DIR)/skewed_crinum_slc_slow.lib $(VIEW_CHECK_DIR)
 	$(call expect_failure,liberty_views,$(call liberty_check,crinum_slc,slow,view,$<,$(BAD_DIR)/liberty_views),FAIL check_liberty_views: [a-z]* out_data)
 	@grep -q 'in_valid setup .* the view has no arc' $(BAD_DIR)/liberty_views.log || { echo "liberty_views: the lost setup arc went unseen"; exit 1; }
 
-$(BAD_DIR)/shifted_slc_partition.lef: $(HANDOFF_DIR)/slc_partition/slc_partition.lef tests/cases/checks/shifted_lef_pin.py
+$(BAD_DIR)/shifted_slc_partition.lef: $(call handoff_file,slc_partition,.lef) tests/cases/checks/shifted_lef_pin.py
 	@mkdir -p $(@D)
 	$(PYTHON) tests/cases/checks/shifted_lef_pin.py $< $@
 
-check-views-bad-lef: $(BAD_DIR)/shifted_slc_partition.lef $(PARTITION_DIR)/final.odb
-	$(call expect_failure,lef_view,$(PYTHON) scripts/check_lef_view.py --lef $< --def $(PARTITION_DIR)/final.def \
+check-views-bad-lef: $(BAD_DIR)/shifted_slc_partition.lef $(PARTITION_DIR)/final.odb \
+  $(if $(PRODUCT_SUFFIX),$(call lef_layout,slc_partition))
+	$(call expect_failure,lef_view,$(PYTHON) scripts/check_lef_view.py --lef $< --def $(call lef_layout,slc_partition) \
 	  --tech-lef $(TECH_LEF),FAIL check_lef_view: pin beam_data\[0\])
 	@grep -q 'Metal2 has .* routed shapes under no obstruction' $(BAD_DIR)/lef_view.log || { echo "lef_view: the missing Metal2 obstruction went unseen"; exit 1; }
 
 # The top's resolved SDC with its reference pins dropped: the port delays then count from the
 # ideal clock, as a reader that lacks the sign-off procedures would take them
-$(BAD_DIR)/unreferenced_crinum_slc_func.sdc: $(HANDOFF_DIR)/crinum_slc/crinum_slc_func.sdc tests/cases/checks/unreferenced_sdc.py
+$(BAD_DIR)/unreferenced_crinum_slc_func.sdc: $(call handoff_file,crinum_slc,_func.sdc) tests/cases/checks/unreferenced_sdc.py
 	@mkdir -p $(@D)
 	$(PYTHON) tests/cases/checks/unreferenced_sdc.py $< $@
 
@@ -185,9 +263,9 @@ DENSITY_THREADS ?= 4
 KIT_DRC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 
 .PHONY: report-density
-report-density: $(HANDOFF_DIR)/crinum_slc/crinum_slc.gds
+report-density: $(call handoff_file,crinum_slc,.gds)
 	@rm -rf $(DENSITY_DIR) && mkdir -p $(DENSITY_DIR)
-	-$(PYTHON) $(KIT_DRC) --path=$< --topcell=crinum_slc --density_only \
+	-$(PYTHON) $(KIT_DRC) --path=$< --topcell=$(call handoff_name,crinum_slc) --density_only \
 	  --density_thr=$(DENSITY_THREADS) --run_dir=$(DENSITY_DIR)/run > $(DENSITY_DIR)/deck.log 2>&1
 	@grep -o '[A-Za-z0-9]* *Density % = .*' $(DENSITY_DIR)/deck.log | tee $(DENSITY_DIR)/density.txt
 	@grep -q 'TopMetal2 *Density %' $(DENSITY_DIR)/density.txt \
