@@ -21,7 +21,8 @@ NAME_MAP := $(if $(PRODUCT_SUFFIX),$(HANDOFF_DIR)/name_map.tsv)
 NAME_DIR := $(CHECK_DIR)/names
 
 .PHONY: handoff check-views check-liberty-views check-lef-views check-sdc-views check-views-bad \
-  check-views-bad-liberty check-views-bad-lef check-views-bad-sdc
+  check-views-bad-liberty check-views-bad-lef check-views-bad-sdc check-name-map check-handoff-names \
+  check-views-bad-name-map check-views-bad-names
 
 handoff: $(HANDOFF_DIR)/SHA256SUMS
 
@@ -220,10 +221,11 @@ check-sdc-views: $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODE
 	    || { echo "FAIL check-sdc-views: $(level) $(mode) gave no verdict"; status=1; };)) \
 	exit $$status
 
-check-views: check-liberty-views check-lef-views check-sdc-views
+check-views: check-liberty-views check-lef-views check-sdc-views $(if $(PRODUCT_SUFFIX),check-name-map check-handoff-names)
 
 # Each view check on its deliberate bad input must fail, with the lines that name the faults
-check-views-bad: check-views-bad-liberty check-views-bad-lef check-views-bad-sdc
+check-views-bad: check-views-bad-liberty check-views-bad-lef check-views-bad-sdc \
+  $(if $(PRODUCT_SUFFIX),check-views-bad-name-map check-views-bad-names)
 	@echo "check-views-bad: every view check failed on its bad input"
 
 $(BAD_DIR)/skewed_crinum_slc_slow.lib: $(call handoff_file,crinum_slc,_slow.lib) tests/cases/checks/skewed_liberty_view.py
@@ -254,6 +256,58 @@ $(BAD_DIR)/unreferenced_crinum_slc_func.sdc: $(call handoff_file,crinum_slc,_fun
 check-views-bad-sdc: $(BAD_DIR)/unreferenced_crinum_slc_func.sdc
 	$(call expect_failure,sdc_view,$(call sdc_session,crinum_slc,func,compare,$<),FAIL resolve_sdc: unreferenced_crinum_slc_func.sdc: [0-9]* of [0-9]* port slacks differ)
 	$(call expect_failure,sdc_view_sourced,$(call sdc_session,crinum_slc,func,compare,constraints/crinum_slc_func.sdc),FAIL resolve_sdc: constraints/crinum_slc_func.sdc still uses source)
+
+# The set under the inverse of its name map, against the build that sign-off read: GDS by KLayout's
+# LayoutDiff, netlists by port, instance, master and connection, LEF, Liberty and SPEF as text
+level_views = $(if $(filter crinum_slc,$(1)),$(TOP_VIEW_DIR),$(VIEW_DIR))
+NAME_MAP_CHECK = $(PYTHON) scripts/check_handoff_map.py --names $(NAME_MAP)
+NAME_MAP_VIEWS := $(foreach level,$(HANDOFF_LEVELS),\
+  --gds $(call handoff_file,$(level),.gds) $(PNR_DIR)/$(level)/final.gds \
+  --netlist $(call handoff_file,$(level),.v) $(PNR_DIR)/$(level)/final.v \
+  --text $(call handoff_file,$(level),.lef) $(call level_views,$(level))/$(level).lef \
+  $(foreach corner,$(HANDOFF_CORNERS),--text $(call handoff_file,$(level),_$(corner).lib) $(call level_views,$(level))/$(level)_$(corner).lib \
+    --text $(call handoff_file,$(level),_$(corner).spef) $(NAME_DIR)/$(level)_$(corner).spef))
+
+check-name-map: $(HANDOFF_DIR)/SHA256SUMS $(if $(PRODUCT_SUFFIX),$(filter $(NAME_DIR)/%,$(NAME_MAP_VIEWS)))
+	@test -n "$(PRODUCT_SUFFIX)" || { echo "FAIL check-name-map: 1.x's set keeps the build's names, so it has no map"; exit 1; }
+	$(NAME_MAP_CHECK) $(NAME_MAP_VIEWS)
+
+# Suffix on every name of the set that is not the kit's, and no name shared with 1.x's set
+OTHER_HANDOFF_DIR := build/handoff
+HANDOFF_NAMES_CHECK = $(PYTHON) scripts/check_handoff_names.py --suffix $(PRODUCT_SUFFIX) --kit $(KIT) --other $(OTHER_HANDOFF_DIR)
+
+check-handoff-names: $(HANDOFF_DIR)/SHA256SUMS
+	@test -n "$(PRODUCT_SUFFIX)" || { echo "FAIL check-handoff-names: 1.x's set keeps the build's names"; exit 1; }
+	@test -f $(OTHER_HANDOFF_DIR)/SHA256SUMS || { echo "FAIL check-handoff-names: no 1.x set in $(OTHER_HANDOFF_DIR) (make handoff)"; exit 1; }
+	$(HANDOFF_NAMES_CHECK) $(HANDOFF_FILES)
+
+# A shape moved in the top's GDS and two data inputs of a mux swapped in the partition's netlist
+MOVED_SHAPE_GDS := $(BAD_DIR)/moved_$(call handoff_name,crinum_slc).gds
+SWAPPED_PINS_NETLIST := $(BAD_DIR)/swapped_$(call handoff_name,slc_partition).v
+
+$(MOVED_SHAPE_GDS): $(call handoff_file,crinum_slc,.gds) tests/cases/checks/moved_gds_shape.py
+	@mkdir -p $(@D)
+	$(PYTHON) tests/cases/checks/moved_gds_shape.py $< $@
+
+$(SWAPPED_PINS_NETLIST): $(call handoff_file,slc_partition,.v) tests/cases/checks/swapped_netlist_pins.py
+	@mkdir -p $(@D)
+	$(PYTHON) tests/cases/checks/swapped_netlist_pins.py $< $@
+
+check-views-bad-name-map: $(MOVED_SHAPE_GDS) $(SWAPPED_PINS_NETLIST) $(HANDOFF_DIR)/SHA256SUMS
+	$(call expect_failure,name_map_gds,$(NAME_MAP_CHECK) --gds $< $(TOP_DIR)/final.gds,FAIL check_handoff_map: moved_.* only in the hand-off GDS)
+	$(call expect_failure,name_map_netlist,$(NAME_MAP_CHECK) --netlist $(word 2,$^) $(PARTITION_DIR)/final.v,FAIL check_handoff_map: swapped_.*/A0 on)
+
+# The top's GDS with one via structure left under its build name
+UNRENAMED_GDS := $(BAD_DIR)/unrenamed_$(call handoff_name,crinum_slc).gds
+
+$(UNRENAMED_GDS): $(call handoff_file,crinum_slc,.gds) tests/cases/checks/unrenamed_structure.py
+	@mkdir -p $(@D)
+	$(PYTHON) tests/cases/checks/unrenamed_structure.py $< $@ $(PRODUCT_SUFFIX)
+
+check-views-bad-names: $(UNRENAMED_GDS) $(HANDOFF_DIR)/SHA256SUMS
+	$(call expect_failure,handoff_names,$(HANDOFF_NAMES_CHECK) $(subst $(call handoff_file,crinum_slc,.gds),$<,$(HANDOFF_FILES)),FAIL check_handoff_names: unrenamed_.* does not end in $(PRODUCT_SUFFIX))
+	@grep -q 'FAIL check_handoff_names: unrenamed_.* is also in the other set (GDS structure in crinum_slc.gds)' $(BAD_DIR)/handoff_names.log \
+	  || { echo "handoff_names: the name shared with 1.x's set went unseen"; exit 1; }
 
 # Metal and Activ density of the delivered top, with the partitions in it, by the kit's density
 # deck. The block has no fill, so the deck's minimum densities are expected to fail; the report
