@@ -71,7 +71,8 @@ $(TOP_CHECK_NETLIST): $(TOP_CHECK_DB) scripts/scan_shift_sim.tcl
 checks-layout: check-scan check-reset check-hold-buffers check-clocks check-channels check-flat check-feed-points \
   check-audit check-floorplan-top
 
-checks: checks-layout check-views
+# Approved cells and hold buffers again on the netlists that are handed off
+checks: checks-layout check-views check-netlists
 
 # Scan shift through the partition's 4 chains and the top's 20
 SCAN_TOP_ARGUMENTS := --top crinum_slc --clocks clk reg_clk --high scan_en test_mode rst_n reg_rst_n
@@ -194,7 +195,7 @@ define expect_failure
 endef
 
 check-bad: check-bad-scan check-bad-reset check-bad-hold-buffers check-bad-clocks check-bad-channels check-bad-flat audit-selftest \
-  check-bad-feed-points $(if $(PRODUCT_SUFFIX),,check-views-bad)
+  check-bad-feed-points $(if $(PRODUCT_SUFFIX),,check-views-bad) check-bad-netlists
 	@echo "check-bad: every check failed on its bad input"
 
 $(BAD_DIR)/broken_scan_link.v: $(PARTITION_CHECK_NETLIST) tests/cases/checks/broken_scan_link.py

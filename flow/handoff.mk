@@ -22,7 +22,8 @@ NAME_DIR := $(CHECK_DIR)/names
 
 .PHONY: handoff check-views check-liberty-views check-lef-views check-sdc-views check-views-bad \
   check-views-bad-liberty check-views-bad-lef check-views-bad-sdc check-name-map check-handoff-names \
-  check-views-bad-name-map check-views-bad-names
+  check-views-bad-name-map check-views-bad-names check-netlists check-netlist-audit check-netlist-hold \
+  check-bad-netlists check-bad-netlist-audit check-bad-netlist-hold
 
 handoff: $(HANDOFF_DIR)/SHA256SUMS
 
@@ -308,6 +309,51 @@ check-views-bad-names: $(UNRENAMED_GDS) $(HANDOFF_DIR)/SHA256SUMS
 	$(call expect_failure,handoff_names,$(HANDOFF_NAMES_CHECK) $(subst $(call handoff_file,crinum_slc,.gds),$<,$(HANDOFF_FILES)),FAIL check_handoff_names: unrenamed_.* does not end in $(PRODUCT_SUFFIX))
 	@grep -q 'FAIL check_handoff_names: unrenamed_.* is also in the other set (GDS structure in crinum_slc.gds)' $(BAD_DIR)/handoff_names.log \
 	  || { echo "handoff_names: the name shared with 1.x's set went unseen"; exit 1; }
+
+# Approved cells and hold buffers in the netlists of the set. The top's netlist holds the
+# partition as a cell, which the audit passes by its build name, so a renamed partition is added
+# to a copy of the approved list.
+NETLIST_APPROVED := $(if $(PRODUCT_SUFFIX),$(NAME_DIR)/approved_with_partition.txt,$(APPROVED))
+netlist_lefs = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(if $(filter crinum_slc,$(1)),$(call handoff_file,slc_partition,.lef))
+# $(1) level, $(2) netlist, $(3) limit in percent
+hold_netlist = LEFS="$(call netlist_lefs,$(1))" NETLIST=$(2) TOP=$(call handoff_name,$(1)) HOLD_LIMIT_PCT=$(3) \
+  $(CHECK_LAYOUT) scripts/hold_buffers_netlist.tcl
+
+$(NAME_DIR)/approved_with_partition.txt: $(APPROVED)
+	@mkdir -p $(@D)
+	{ cat $<; echo $(call handoff_name,slc_partition); } > $@
+
+check-netlists: check-netlist-audit check-netlist-hold
+
+check-netlist-audit: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_file,$(level),.v)) $(NETLIST_APPROVED)
+	@status=0; \
+	$(foreach level,$(HANDOFF_LEVELS),$(PYTHON) scripts/audit_cells.py --approved $(NETLIST_APPROVED) \
+	  $(call handoff_file,$(level),.v) || status=1;) \
+	exit $$status
+
+check-netlist-hold: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_file,$(level),.v) $(call handoff_file,$(level),.lef))
+	@mkdir -p $(CHECK_DIR)/hold
+	@status=0; \
+	$(foreach level,$(HANDOFF_LEVELS),\
+	  $(call hold_netlist,$(level),$(call handoff_file,$(level),.v),$(HOLD_LIMIT_PCT)) \
+	    > $(CHECK_DIR)/hold/$(level)_netlist.log 2>&1 || status=1; \
+	  grep '^hold_buffers\|^  \|^PASS\|^FAIL' $(CHECK_DIR)/hold/$(level)_netlist.log;) \
+	exit $$status
+
+# A hold buffer of the partition's netlist made a delay cell, and a hold limit that no netlist meets
+DELAY_CELL_NETLIST := $(BAD_DIR)/delay_cell_$(call handoff_name,slc_partition).v
+
+$(DELAY_CELL_NETLIST): $(call handoff_file,slc_partition,.v) tests/cases/checks/delay_cell_hold.py
+	@mkdir -p $(@D)
+	$(PYTHON) tests/cases/checks/delay_cell_hold.py $< $@
+
+check-bad-netlists: check-bad-netlist-audit check-bad-netlist-hold
+
+check-bad-netlist-audit: $(DELAY_CELL_NETLIST) $(NETLIST_APPROVED)
+	$(call expect_failure,netlist_audit,$(PYTHON) scripts/audit_cells.py --approved $(NETLIST_APPROVED) $<,unapproved sg13g2_dlygate4sd3_1)
+
+check-bad-netlist-hold: $(call handoff_file,slc_partition,.v)
+	$(call expect_failure,netlist_hold,$(call hold_netlist,slc_partition,$<,$(BAD_HOLD_LIMIT_PCT)),FAIL hold_buffers)
 
 # Metal and Activ density of the delivered top, with the partitions in it, by the kit's density
 # deck. The block has no fill, so the deck's minimum densities are expected to fail; the report
