@@ -69,11 +69,11 @@ signoff:
 	done; \
 	[ -z "$$failed" ] || { echo "make signoff: failed for$$failed"; exit 1; }
 
-# The full-rate hand-off set comes with its release; until then it has no hand-off views to check
-HANDOFF_TARGETS := $(if $(PRODUCT_SUFFIX),,handoff)
-PRODUCT_CHECKS := $(if $(PRODUCT_SUFFIX),checks-layout,checks)
+# Both products hand off a set. check-bad runs the bad inputs of the view checks for 1.x only, so
+# the full-rate product adds them here.
+PRODUCT_CHECKS := checks $(if $(PRODUCT_SUFFIX),check-views-bad)
 
-signoff-product: partition-views partition-final top-views top-final $(HANDOFF_TARGETS)
+signoff-product: partition-views partition-final top-views top-final handoff
 	@status=0; \
 	signoff run $(PARTITION_CONFIG) $(SIGNOFF_FLAGS) --out $(PRODUCT_BUILD)/signoff/slc_partition || status=1; \
 	signoff run $(TOP_CONFIG) $(SIGNOFF_FLAGS) --out $(PRODUCT_BUILD)/signoff/crinum_slc || status=1; \
