@@ -288,6 +288,12 @@ TOP_CLOCK_ROUTE_ALLOWANCE := 0.10
 TOP_CTS_BUF_DISTANCE := 1500
 TOP_CLOCK_SLEW_AIM := 0.12
 
+# The ECO stage's balance resizes the top's branch buffers to its slew aim. 1.x's ran at the
+# partition's 0.13 ns and keeps its layout; the full-rate top's takes the top's own aim, since at
+# 0.13 ns a branch buffer to the east column came out at 0.153 ns once routed again and extracted.
+TOP_ECO_SLEW_AIM_base := $(CLOCK_SLEW_AIM)
+TOP_ECO_SLEW_AIM_full_rate := $(TOP_CLOCK_SLEW_AIM)
+
 # The routed partition's mean insertion at the slow corner, from its timing view
 PARTITION_INSERTION := $(VIEW_DIR)/slc_partition_slow.insertion
 
@@ -350,6 +356,7 @@ $(TOP_DIR)/final.odb: $(TOP_DIR)/route.odb flow/eco.tcl flow/stage.tcl flow/part
 	@mkdir -p $(TOP_DIR)/logs
 	DESIGN_NAME=crinum_slc RESULTS_DIR=$(TOP_DIR) REPORTS_DIR=$(TOP_DIR)/reports SDC_FILE=$(TOP_SDC) \
 	PARTITION_LIBS=$(VIEW_DIR)/slc_partition_slow.lib PARTITION_FAST_LIBS=$(VIEW_DIR)/slc_partition_fast.lib CLOCK_BALANCE=$$(cat $(PARTITION_INSERTION)) CLOCK_PORTS="clk reg_clk" \
+	CLOCK_SLEW_AIM=$(TOP_ECO_SLEW_AIM_$(PRODUCT)) \
 	MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) GRT_LAYER_ADJUSTMENTS="$(TOP_GRT_LAYER_ADJUSTMENTS)" \
 	$(PNR_PIN) $(PNR) -threads $(PNR_THREADS) -log $(TOP_DIR)/logs/eco.log flow/eco.tcl
 
