@@ -69,13 +69,9 @@ signoff:
 	done; \
 	[ -z "$$failed" ] || { echo "make signoff: failed for$$failed"; exit 1; }
 
-# Both products hand off a set. check-bad runs the bad inputs of the view checks for 1.x only, so
-# the full-rate product adds them here.
-PRODUCT_CHECKS := checks $(if $(PRODUCT_SUFFIX),check-views-bad)
-
 signoff-product: partition-views partition-final top-views top-final handoff
 	@status=0; \
 	signoff run $(PARTITION_CONFIG) $(SIGNOFF_FLAGS) --out $(PRODUCT_BUILD)/signoff/slc_partition || status=1; \
 	signoff run $(TOP_CONFIG) $(SIGNOFF_FLAGS) --out $(PRODUCT_BUILD)/signoff/crinum_slc || status=1; \
-	$(MAKE) --no-print-directory -k $(PRODUCT_CHECKS) check-bad report-cells || status=1; \
+	$(MAKE) --no-print-directory -k checks check-bad report-cells || status=1; \
 	exit $$status

@@ -654,6 +654,17 @@ carries its own names so that one chip library can hold both products: the top i
 partition ``slc_partition_full_rate``, and every other module or structure of the set that is
 not a kit cell or SRAM takes the suffix ``_full_rate`` as well.
 
+Synthesis
+~~~~~~~~~
+
+Both partitions and 1.x's top are synthesized at medium effort. The full-rate top is synthesized
+at high effort, which builds at medium as well and keeps the better netlist. At medium, its draw
+gave the solver's normalise units a worst path 33 cells deep where 1.x's has 15, and after
+layout that path, from the solver link's valid flags to ``load_im_q``, had 0.456 ns of setup
+slack against 1.x's worst of 1.072 ns. At high effort synthesis's estimate misses the clock by
+1.11 ns instead of 1.25 ns, with 13,218 cells, and the solver's worst path after layout has
+1.18 ns.
+
 Power
 ~~~~~
 
@@ -721,7 +732,12 @@ with scan flops take 0.425 mm², and the ties and buffer trees that placement ad
 
 The top is drawn around four of these by the same rules as 1.x: 3,186.72 x 2,271.78 um
 (7.24 mm², 1.403:1), the partitions at x = 295.20 um with channels of 28.56 um, the west column
-270 um wide and the east column 40 um. At the first placement the weight SRAM's 64 outputs reach
+270 um wide and the east column 40 um. The top keeps 1.x's pins as well: each of its 179 pins
+stands on 1.x's edge and layer, in 1.x's order, at 1.x's distance from the die's middle on the
+west and east edges and from its west edge on the south edge (``flow/top/pin_order.txt``, written
+from 1.x's top floorplan). A chip routed to 1.x therefore reaches the full-rate block through the
+same pin sequence, shifted by half the difference in height (22.68 um) on the west and east
+edges. At the first placement the weight SRAM's 64 outputs reach
 their capture registers with 0.88 ns to spare and the weight register reaches the four columns
 with 2.0 ns, and the sample buffer's fan-out to the four columns leaves 4.6 ns, all with ideal
 clocks at the slow corner. The closest paths were inside the canceller and the fourth column

@@ -195,7 +195,7 @@ define expect_failure
 endef
 
 check-bad: check-bad-scan check-bad-reset check-bad-hold-buffers check-bad-clocks check-bad-channels check-bad-flat audit-selftest \
-  check-bad-feed-points $(if $(PRODUCT_SUFFIX),,check-views-bad) check-bad-netlists
+  check-bad-feed-points check-views-bad check-bad-netlists
 	@echo "check-bad: every check failed on its bad input"
 
 $(BAD_DIR)/broken_scan_link.v: $(PARTITION_CHECK_NETLIST) tests/cases/checks/broken_scan_link.py

@@ -172,3 +172,21 @@ counted (736 at the top in runs 010 to 012, after the repair on global routes).
      - 0
      - 0
      - 441,959 (partition); 336,727 (top)
+   * - :doc:`015-full-rate-closure`
+     - full-rate top
+     - synthesis at high effort and 1.x's pin order; routed, views; ``--release`` failed ``record`` only; own clock check 0.153 ns at 2 pins
+     - +0.468
+     - 0
+     - +0.138
+     - 0
+     - 0
+     - 327,650
+   * - :doc:`015-full-rate-closure`
+     - full-rate top
+     - ECO balance at the top's slew aim; SIGNOFF PASS with ``--record`` at both levels, own checks
+     - +0.487
+     - 0
+     - +0.138
+     - 0
+     - 0
+     - 327,684
