@@ -10,8 +10,8 @@ started=${CI_STARTED:-$(date +%s)}
 # The split is chosen so that the four lanes end at about the same time.
 TOP_CORES=5
 FULL_RATE_TOP_CORES=4
-PARTITION_CORES=2
-FLOW_CORES=4
+PARTITION_CORES=4
+FLOW_CORES=2
 
 # Console lines of one step stay together while other lanes print
 say() {
@@ -46,7 +46,7 @@ lane() {
   lane_names+=("$1")
 }
 
-# Function and constraints of each top and of 1.x's partition, a lane each
+# Function and constraints of each top, a lane each
 top_function() {
   step lock_design_bench_top signoff run signoff/crinum_slc.toml -j "$TOP_CORES" \
     --only "$SIGNOFF_FUNCTION" --out build/signoff/ci_top_function
@@ -57,16 +57,19 @@ full_rate_top_function() {
     --only "$SIGNOFF_FUNCTION" --out build/full_rate/signoff/ci_top_function
 }
 
+# Function and constraints of both products' partitions
 partition_function() {
   step lock_design_bench_partition signoff run signoff/slc_partition.toml -j "$PARTITION_CORES" \
     --only "$SIGNOFF_FUNCTION" --out build/signoff/ci_partition_function
+  step full_rate_lock_design_bench_partition signoff run signoff/slc_partition_full_rate.toml -j "$PARTITION_CORES" \
+    --only "$SIGNOFF_FUNCTION" --out build/full_rate/signoff/ci_partition_function
 }
 
-# Model, scenes and testbenches, the flow of both products through placement, then the function of
-# the full-rate partition. Both products' flows use build/lib and build/pnr/platform, which the
-# first one to need them writes, so they stay in this lane and in this order. Every step takes
-# the lane's cores (the equivalence job asks for 4 threads itself). Synthesis and placement write
-# the same netlists and DEFs at 4 threads as at their default of 8.
+# Model, scenes and testbenches, then the flow of both products through placement. Both products'
+# flows use build/lib and build/pnr/platform, which the first one to need them writes, so they stay
+# in this lane and in this order. Synthesis and placement write the same netlists and DEFs at 2
+# threads as at their default of 8. The equivalence job asks for 4 threads itself, so the total
+# reaches 17 for the 20 s or so of its two runs.
 flow() {
   step model_self_test make model-test
   step scenes_regenerate make check-scenes
@@ -100,9 +103,6 @@ flow() {
     --early build/full_rate/pnr/slc_partition/place.def --out build/full_rate/signoff/ci_partition_early
   step full_rate_early_top signoff run signoff/crinum_slc_full_rate.toml -j "$FLOW_CORES" \
     --early build/full_rate/synth/crinum_slc/synth.v --out build/full_rate/signoff/ci_top_early
-
-  step full_rate_lock_design_bench_partition signoff run signoff/slc_partition_full_rate.toml -j "$FLOW_CORES" \
-    --only "$SIGNOFF_FUNCTION" --out build/full_rate/signoff/ci_partition_function
 }
 
 lane top_function
