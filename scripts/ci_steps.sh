@@ -5,9 +5,10 @@ mkdir -p build/ci build/full_rate/signoff
 : > build/ci/results
 started=${CI_STARTED:-$(date +%s)}
 
-# Cores of each lane, 15 in all as on the CI machine. Sign-off's bench, coverage and mutant runs
-# keep every core that -j gives them busy, so the lanes must not add up to more than the machine.
-# The split is chosen so that the four lanes end at about the same time.
+# Cores of each lane, 15 in all as on the CI machine. Sign-off's mutant runs keep every core that
+# -j gives them busy, so the lanes must not add up to more than the machine. The split is chosen
+# so that the four lanes end at about the same time. Note that each sign-off run starts with its
+# bench and coverage builds side by side, so the compilers briefly outnumber the cores.
 TOP_CORES=5
 FULL_RATE_TOP_CORES=4
 PARTITION_CORES=4
@@ -110,17 +111,19 @@ lane full_rate_top_function
 lane partition_function
 lane flow
 
-# A lane that ends with an error of its own, or is killed, fails the run
+# A lane that ends with an error of its own, or is killed, counts as a failure, since its later
+# steps never ran
 lane_failures=()
 for index in "${!lane_pids[@]}"; do
   wait "${lane_pids[$index]}" || lane_failures+=("${lane_names[$index]}")
 done
 
 passed=$(grep -c '^PASS' build/ci/results)
-failed=$(grep -c '^FAIL' build/ci/results)
+failed=$(($(grep -c '^FAIL' build/ci/results) + ${#lane_failures[@]}))
+failed_steps=$(sed -n 's/^FAIL //p' build/ci/results | paste -s -d ' ')
 echo
-if [ "$failed" -gt 0 ]; then
-  echo "failed: $(sed -n 's/^FAIL //p' build/ci/results | paste -s -d ' ')"
+if [ -n "$failed_steps" ]; then
+  echo "failed: $failed_steps"
 fi
 if [ "${#lane_failures[@]}" -gt 0 ]; then
   echo "lanes that stopped early: ${lane_failures[*]}"
@@ -128,4 +131,4 @@ fi
 seconds=$(($(date +%s) - started))
 echo "wall time: $((seconds / 60)) min $((seconds % 60)) s"
 echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "${#lane_failures[@]}" -eq 0 ]
+[ "$failed" -eq 0 ]
