@@ -317,7 +317,7 @@ NETLIST_APPROVED := $(if $(PRODUCT_SUFFIX),$(NAME_DIR)/approved_with_partition.t
 netlist_lefs = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(if $(filter crinum_slc,$(1)),$(call handoff_file,slc_partition,.lef))
 # $(1) level, $(2) netlist, $(3) limit in percent
 hold_netlist = LEFS="$(call netlist_lefs,$(1))" NETLIST=$(2) TOP=$(call handoff_name,$(1)) HOLD_LIMIT_PCT=$(3) \
-  $(CHECK_LAYOUT) scripts/hold_buffers_netlist.tcl
+  $(CHECK_LAYOUT) scripts/hold_buffers.tcl
 
 $(NAME_DIR)/approved_with_partition.txt: $(APPROVED)
 	@mkdir -p $(@D)

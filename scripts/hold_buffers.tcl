@@ -1,6 +1,19 @@
-# Share of standard-cell area taken by the buffers that hold repair added
+# Share of standard-cell area taken by the buffers that hold repair added, in a routed database
+# (DB) or in a netlist with its LEFs (NETLIST, LEFS, TOP)
 
-read_db $::env(DB)
+if {[info exists ::env(NETLIST)]} {
+  foreach lef $::env(LEFS) {
+    read_lef $lef
+  }
+  read_verilog $::env(NETLIST)
+  link_design $::env(TOP)
+  set design [file tail $::env(NETLIST)]
+  set label "$design, "
+} else {
+  read_db $::env(DB)
+  set design $::env(DB)
+  set label ""
+}
 
 set limit $::env(HOLD_LIMIT_PCT)
 set prefix $::env(HOLD_BUFFER_PREFIX)
@@ -29,21 +42,21 @@ foreach inst [$block getInsts] {
 }
 
 if {$cell_area == 0.0} {
-  puts "FAIL hold_buffers: no standard cells in $::env(DB)"
+  puts "FAIL hold_buffers: no standard cells in $design"
   exit 1
 }
 
 set share [expr {100.0 * $hold_area / $cell_area}]
-puts [format "hold_buffers: %d cells named %s<number>, %.0f um2 of %.0f um2 of standard cells" \
-  $hold_cells $prefix $hold_area $cell_area]
+puts [format "hold_buffers: %s%d cells named %s<number>, %.0f um2 of %.0f um2 of standard cells" \
+  $label $hold_cells $prefix $hold_area $cell_area]
 dict for {name count} $masters {
   puts "  $name $count"
 }
 
 # The specification asks for a share under the limit, so reaching it fails
 if {$share < $limit} {
-  puts [format "PASS hold_buffers: %.2f%% of standard-cell area, limit %.1f%%" $share $limit]
+  puts [format "PASS hold_buffers: %s%.2f%% of standard-cell area, limit %.1f%%" $label $share $limit]
   exit 0
 }
-puts [format "FAIL hold_buffers: %.2f%% of standard-cell area, limit %.1f%%" $share $limit]
+puts [format "FAIL hold_buffers: %s%.2f%% of standard-cell area, limit %.1f%%" $label $share $limit]
 exit 1
