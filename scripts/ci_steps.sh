@@ -15,8 +15,9 @@ PARTITION_CORES=4
 FLOW_CORES=2
 
 # The full-rate floorplan check places the top's pins, so it takes the partition through routing
-# and its views first. It starts once the flow lane has placed the partition, when both top lanes
-# are about to end, and runs on their cores beside the rest of the flow lane.
+# and its views first. It starts once the flow lane has placed the partition and run the early
+# checks, when both top lanes are about to end, and runs on their cores beside the equivalence
+# proof.
 TOP_FLOORPLAN_CORES=6
 
 # Console lines of one step stay together while other lanes print
@@ -103,16 +104,18 @@ flow() {
   step full_rate_synthesis make synth PRODUCT=full_rate SYNTH_THREADS="$FLOW_CORES"
   step full_rate_audit_netlists make audit-synth PRODUCT=full_rate
   step full_rate_partition_placement make partition-place PRODUCT=full_rate PNR_THREADS="$FLOW_CORES"
+  step full_rate_early_partition signoff run signoff/slc_partition_full_rate.toml -j "$FLOW_CORES" \
+    --early build/full_rate/pnr/slc_partition/place.def --out build/full_rate/signoff/ci_partition_early
+  step full_rate_early_top signoff run signoff/crinum_slc_full_rate.toml -j "$FLOW_CORES" \
+    --early build/full_rate/synth/crinum_slc/synth.v --out build/full_rate/signoff/ci_top_early
+
+  # The early top run reads the partition's views where they exist, so they are written only after it
   (
     step full_rate_floorplan_targets make check-floorplan PRODUCT=full_rate PNR_THREADS="$TOP_FLOORPLAN_CORES"
     step full_rate_floorplan_check_fails_on_bad_input make check-floorplan-bad PRODUCT=full_rate
   ) &
   local floorplan=$!
   step full_rate_partition_equivalence make equivalence-partition PRODUCT=full_rate
-  step full_rate_early_partition signoff run signoff/slc_partition_full_rate.toml -j "$FLOW_CORES" \
-    --early build/full_rate/pnr/slc_partition/place.def --out build/full_rate/signoff/ci_partition_early
-  step full_rate_early_top signoff run signoff/crinum_slc_full_rate.toml -j "$FLOW_CORES" \
-    --early build/full_rate/synth/crinum_slc/synth.v --out build/full_rate/signoff/ci_top_early
   wait "$floorplan"
 }
 
