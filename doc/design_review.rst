@@ -6,8 +6,7 @@ part in it. They worked concrete cases through it and reported only faults they 
 with its failing case, and the plan was then fixed. Rows R1 to R12 are those findings. Rows S1
 to S4 came from a second reading of the fixed plan and were fixed the same way. Rows D1 to D6
 came from a reading of the full-rate derivative, the same block at four MAC columns, after
-release 1.1. Where a row's fix belongs to the derivative's release, its last column says open
-and names the step that will cover it.
+release 1.1, and release 2.0 covers every one of them.
 
 Tests named in the last column by a bare name are runs of the top-level testbench,
 ``tb/crinum_slc_tb.sv`` with ``+test=NAME``. Unit testbenches are named by their files in
@@ -234,8 +233,11 @@ the held request fields show at no port of the block.
        compiled count, at four columns in run record *Testbench for either column count, and a
        first look at four columns*, where both levels' two-column netlists also synthesize byte
        for byte as run 012's. The block name ``crinum_slc_full_rate`` is set in the
-       specification's section on the full-rate product. Its hand-off set and view checks: open,
-       release 2.0.
+       specification's section on the full-rate product. Its hand-off set under these names,
+       with the view checks, the name-map check (renamed GDS and netlists equal to the signed-off
+       layout) and the suffix and clash check against 1.x's set: ``make signoff`` in run record
+       *Release 2.0: both products from a fresh clone with the release bars*, where each check
+       also fails on its bad input.
    * - D6
      - The partition outline was quoted as 2,870 x 548 um, which is off the 3.78 um row grid.
      - minor

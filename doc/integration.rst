@@ -8,7 +8,9 @@ placements of the hard partition ``slc_partition`` (2,743.20 x 527.10 um, all R0
 and y 15.12, 570.78, 1,126.44 and 1,682.10 um), which the chip never sees on its own. The
 behaviour at the pins is given in :doc:`interface`.
 
-These notes go out with release 1.1, whose sign-off run is run 012: ``make signoff`` with the
+These notes go out with release 2.0, which adds the full-rate product at four MAC columns
+(section Full-rate product) and leaves 1.x's block as it is. Everything before that section
+describes 1.x. Its last release is 1.1, whose sign-off run is run 012: ``make signoff`` with the
 release bars in a fresh clone of commit 9a7ad2a (the run record *Release 1.1: hand-off SDC that
 reads on its own*). Release 1.0's run was run 010, on commit 24ad459. The layout, netlists, LEF
 and Liberty views of both releases are the same files as run 009's, so the figures below, which
@@ -467,30 +469,98 @@ top          60,900 instances, all approved               1,269 cells, 11,659 of
 Full-rate product
 -----------------
 
-The full-rate product, the same block at four MAC columns, is built beside release 1.x and is not
-yet released. It takes a channel-sample every 24 cycles (4.90 M/s), enough for a backend of 64
-chips a polarization, and ``ID`` reads 0x534C4303. Its pins, clocks, modes, register map and
-scan ports are 1.x's, and its partition keeps 1.x's pin order on each edge. A chip library can
-hold both products, because the full-rate hand-off set will carry names of its own: the block
-``crinum_slc_full_rate``, its partition ``slc_partition_full_rate``, and the suffix
-``_full_rate`` on every other module and structure that is not a kit cell or SRAM.
+Release 2.0 adds the full-rate product, the same block at four MAC columns, beside release 1.x.
+It takes a channel-sample every 24 cycles (4.90 M/s at 117.6 MHz), enough for a backend of 64
+chips a polarization, with a fixed latency of 155 cycles from a channel-sample's first input beat
+to the last beat of its beams (section Pipeline and latency of :doc:`specification`). ``ID`` reads 0x534C4303 (1.x reads 0x534C4301). Its pins, clocks, modes,
+port budgets, register map, resets and scan ports are 1.x's, so everything above holds for it
+except the figures in this section. Its sign-off run is run 016 (the run record *Release 2.0: both
+products from a fresh clone with the release bars*).
 
-The first full pass (run 014) gives a sense of what changes for the chip. These figures are not
-signed off and will move with closure.
+Names
+~~~~~
 
-===================================  ==========================  ==========================
-Item                                 Release 1.x (run 012)       Full-rate (run 014)
-===================================  ==========================  ==========================
-Block outline                        3,104.16 x 2,226.42 um      3,186.72 x 2,271.78 um
-Partitions, at x 295.20 um           2,743.20 x 527.10 um        2,825.76 x 538.44 um
-Channels between partitions          28.56 um                    28.56 um
-TopMetal1 straps                     2.2 um at 76.8 um pitch     4.0 um at 76.8 um pitch
-Feed points a net                    80                          82 (VDD) and 84 (VSS)
-Power on the workload, typical       156.0 mW                    180.0 mW
-Static drop in the block             0.76%                       0.49%
-Setup / hold slack at the block      +1.072 / +0.140 ns          +0.456 / +0.129 ns
-===================================  ==========================  ==========================
+A chip library can hold both products, because the full-rate set carries names of its own. Inside
+the build every level keeps 1.x's names, and ``make handoff PRODUCT=full_rate`` renames the views
+as it copies them into ``build/full_rate/handoff/``. ``name_map.tsv`` in the set lists every name
+that changed.
 
-The full-rate block's straps lie at other x positions than 1.x's, because its partition is wider
-and its strap pattern starts later, so the chip's TopMetal2 grid and feed points must follow the
-full-rate block's own LEF.
+===============================  ==================================  ======================================
+Build name                       Hand-off name                       Where
+===============================  ==================================  ======================================
+``crinum_slc``                   ``crinum_slc_full_rate``            GDS top structure and library, LEF
+                                                                     macro, Liberty cell, netlist module,
+                                                                     SPEF design, file names
+``slc_partition``                ``slc_partition_full_rate``         the same, and the top's partition
+                                                                     instances' master
+``crinum_slc_slow`` (and typ,    ``crinum_slc_slow_full_rate``       Liberty library names
+fast), ``slc_partition_slow``    (and so on)
+``VIA_Via1_XY`` and the other    the same with ``_full_rate``        GDS structures that the GDS merge
+via structures of the routed                                         wrote for the router's vias (29)
+layouts
+===============================  ==================================  ======================================
+
+Kit cells and SRAMs, and every structure below them, keep the kit's names. Instance, net and port
+names are unchanged, so the SDC files, the SPEF files and the partitions' instance paths
+(``u_partition0`` to ``u_partition3``) read as in 1.x.
+
+The set holds the files of 1.x's set under these names, with ``SHA256SUMS``. ``make checks
+PRODUCT=full_rate`` runs 1.x's view checks on the renamed files (Liberty arcs against the layout
+at each corner, LEF against the routed DEF, SDC with resolved reference pins against the original)
+and two checks of the names. ``check-name-map`` maps every name back and finds both GDS files
+equal to the signed-off layouts by KLayout's LayoutDiff, both netlists equal to the routed ones in
+ports, instances, masters and connections, and the LEF, Liberty and SPEF files equal as text.
+``check-handoff-names`` finds each of the 70 names outside the kit in the set's 22 files ending in
+``_full_rate``, none of them among the 39 names of 1.x's set, and every kit structure in the GDS
+files equal to the kit's own. The text compare of LEF, Liberty and SPEF undoes the rename with the
+same code that made it, so it cannot see a name that the rename missed; the names check and the
+view checks cover those files.
+
+Outline, pins and power
+~~~~~~~~~~~~~~~~~~~~~~~
+
+==========================================  ==========================  ==========================
+Item                                        Release 1.x (run 012)       Full-rate (run 016)
+==========================================  ==========================  ==========================
+Block outline                               3,104.16 x 2,226.42 um      3,186.72 x 2,271.78 um
+Partitions, all R0, at x 295.20 um          2,743.20 x 527.10 um        2,825.76 x 538.44 um
+Partitions' y (um)                          15.12, 570.78, 1,126.44,    15.12, 582.12, 1,149.12,
+                                            1,682.10                    1,716.12
+Channels between partitions                 28.56 um                    28.56 um
+TopMetal1 straps, pitch 76.8 um             40 + 40, 2.2 um wide        41 VDD + 42 VSS, 4.0 um
+                                                                        wide
+First and last strap (x of its centre)      VDD 46.56 to 3,041.76,      VDD 56.16 to 3,128.16,
+                                            VSS 84.96 to 3,080.16       VSS 17.76 to 3,166.56
+Feed points at the strap ends               80 a net                    82 (VDD) and 84 (VSS)
+Power on the workload, typical              156.0 mW in all             180.1 mW in all
+Static drop in the block                    0.76%                       0.49%
+==========================================  ==========================  ==========================
+
+Every signal pin stands where it stands on 1.x: the same edge, layer and order, at the same
+distance from the die's middle on the west and east edges (so 22.68 um further north, since the
+die is 45.36 um taller) and at the same x on the south edge. The pin table under Pins holds for
+the full-rate block with that shift. The straps lie at other x positions than 1.x's, because the
+partition is wider and its strap pattern starts later, so the chip's TopMetal2 grid and feed
+points must follow the full-rate block's own LEF. The drop was computed with the block fed only
+at the north and south ends of its TopMetal1 straps, as for 1.x.
+
+Timing and audit
+~~~~~~~~~~~~~~~~
+
+==========================================  ==========================  ==========================
+Figure (slow corner unless named)           Partition                   Top
+==========================================  ==========================  ==========================
+Setup slack at 8.5 ns                       +0.856 ns                   +0.487 ns
+Hold slack, fast                            +0.123 ns                   +0.138 ns
+Flat timing, setup / hold                                               +0.483 / +0.108 ns
+Top registers' clock arrival                                            2.549 to 2.639 ns
+Approved-cell audit (hand-off netlists)     68,494 instances, all       61,751 instances, all
+                                            approved                    approved
+Hold buffers (hand-off netlists)            3.40% of cell area          2.29% of cell area
+==========================================  ==========================  ==========================
+
+The clock table under Clocks is 1.x's. In the full-rate block, by the same clock check at the slow
+corner, the top's registers come at 2.549 to 2.639 ns (mean 2.605) and a partition's registers
+at 1.529 to 1.684 ns (mean 1.615) from its pin. The partition's views carry its insertion as
+1.6382 ns at slow, 1.0718 ns at typical and 0.7522 ns at fast, measured with a 0.14 ns edge at its
+pin.

@@ -1,6 +1,98 @@
 Releases
 ========
 
+Release 2.0
+-----------
+
+Release 2.0 adds the full-rate product: the same block at four MAC columns, which takes a
+channel-sample every 24 cycles where 1.x takes one every 48. It is delivered as the hard block
+``crinum_slc_full_rate`` at 3,186.72 x 2,271.78 um with four placements of the hard partition
+``slc_partition_full_rate`` (2,825.76 x 538.44 um), on IHP SG13G2 with the yield-approved cell
+list at 117.6 MHz. 1.x is unchanged and stays at release 1.1. Release 2.0 is tagged ``2.0`` at
+commit dfb2092, and its figures come from run 016, ``make signoff SIGNOFF_FLAGS=--release``
+of both products in a fresh clone of that commit with ``build/`` empty (the run record *Release
+2.0: both products from a fresh clone with the release bars*).
+
+Contents
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Part
+     - What 2.0 adds to 1.1
+   * - Design
+     - the full-rate product's design files, which build 1.x's RTL with ``SLC_MAC_COLUMNS`` = 4
+       (``ID`` reads 0x534C4303), and its four-column scenes
+   * - Flow
+     - the product's settings: its outline, wider TopMetal1 straps (4.0 um), Metal3 reserve in
+       the partition, 1.x's pin order at both levels, synthesis of the top at high effort and the
+       top's ECO balance at the top's clock slew aim
+   * - Hand-off set
+     - ``make handoff PRODUCT=full_rate``: GDS, LEF, Liberty and SPEF at the slow, typical and
+       fast corners, the routed netlist and the SDC of both modes for each level, under the names
+       ``crinum_slc_full_rate`` and ``slc_partition_full_rate`` with ``_full_rate`` on every other
+       name that is not the kit's, with ``name_map.tsv`` and checksums
+   * - Checks
+     - the view checks on the renamed set, a check that the renamed GDS and netlists equal the
+       signed-off layout after the name map, a check of the suffix and of clashes with 1.x's
+       names, the audit and hold-buffer figure on the hand-off netlists of both products, and
+       the top's pin order against 1.x's
+   * - Sign-off
+     - the configurations of both full-rate levels with the derivative's locked limits and goals,
+       and their rows in ``runs/signoff.csv``
+
+Sign-off
+~~~~~~~~
+
+Run 016 ran ``make signoff SIGNOFF_FLAGS=--release`` for both products in 90 minutes. Sign-off
+gave SIGNOFF PASS at all four levels with the release bars, nothing open and ``signoff/pending``
+empty, the die-area goals met (1,521,500 um² of at most 1,550,000 for the partition and
+7,239,500 of at most 7,350,000 for the top), and its record check found every main figure within
+2% of ``runs/signoff.csv``. Every own check passed and each failed on its bad input. 1.x's
+netlists, routed DEFs, views and hand-off files are run 012's byte for byte, with its GDS files
+equal by KLayout's LayoutDiff.
+
+==============================================  ==================  ==================
+Full-rate figure (slow corner unless named)     Partition           Top
+==============================================  ==================  ==================
+Setup slack at 8.5 ns                           +0.856 ns           +0.487 ns
+Hold slack, fast                                +0.123 ns           +0.138 ns
+Flat timing across both levels, setup / hold                        +0.483 / +0.108 ns
+Outline                                         2,825.76 x 538.44   3,186.72 x 2,271.78 um
+Cells, synthesized / placed                     22,365 / 27,844     13,214 / 17,819
+Hold buffers, share of cell area                3.40%               2.29%
+Static drop, worst rail                         0.05%               0.49%
+Power on the sustained workload                 41.9 mW             180.1 mW in all
+Latency / input interval                                            155 / 24 cycles
+==============================================  ==================  ==================
+
+Every cell at both levels is on the approved list (the project's audit of the routed layouts and
+of the hand-off netlists).
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+The integration notes (:doc:`integration`, sections Known limitations and Full-rate product)
+give the figures. For the full-rate product:
+
+* The block has no metal fill, and density is left to the chip as for 1.x. The density deck was
+  not run on the full-rate GDS.
+* Only static drop was computed (0.05% in the partition, 0.49% at the top, fed only at the ends
+  of the TopMetal1 straps). Dynamic drop and electromigration were not analysed.
+* Scan shifts through all 20 chains. No test patterns were made.
+* The top's worst setup path, a register-file read path, has +0.487 ns against 1.x's worst of
+  +1.072 ns; every other path of the top has +1.15 ns or more.
+* Sign-off's mutant check leaves top mutants 11 and 95 and partition mutants 11, 13, 16 and 97,
+  which are 1.x's survivors under other draw numbers (:doc:`design_review`).
+* The RTL comparison of sign-off leaves compare points to random simulation, as in 1.x
+  (338 of 12,136 compare points of the partition and 61 of 8,716 of the top on random cycles).
+* The clock table of the integration notes is 1.x's. For the full-rate block they give the
+  register arrivals and the partition's insertion at three corners, not the full table.
+* The check that the renamed LEF, Liberty and SPEF equal the build's undoes the rename with the
+  code that made it; the names check and the view checks cover what it cannot see.
+
 Release 1.1
 -----------
 

@@ -652,7 +652,9 @@ Inside the build every module and instance keeps its 1.x name. The full-rate han
 carries its own names so that one chip library can hold both products: the top is
 ``crinum_slc_full_rate`` (LEF macro, Liberty cell, netlist top and GDS top structure), the
 partition ``slc_partition_full_rate``, and every other module or structure of the set that is
-not a kit cell or SRAM takes the suffix ``_full_rate`` as well.
+not a kit cell or SRAM takes the suffix ``_full_rate`` as well. ``make handoff PRODUCT=full_rate``
+renames the views as it copies them and writes the map of old to new names beside them, and its
+checks map the names back and compare the GDS and netlists with the signed-off layout.
 
 Synthesis
 ~~~~~~~~~

@@ -190,3 +190,12 @@ counted (736 at the top in runs 010 to 012, after the repair on global routes).
      - 0
      - 0
      - 327,684
+   * - :doc:`016-release-2.0`
+     - all four levels
+     - ``make signoff SIGNOFF_FLAGS=--release`` of both products in a fresh clone of dfb2092; SIGNOFF PASS with the release bars at every level, record and goals passed, own checks; 1.x as run 012 file for file
+     - +0.987 / +1.072 (1.x); +0.856 / +0.487 (full-rate)
+     - 0
+     - +0.117 / +0.140 (1.x); +0.123 / +0.138 (full-rate)
+     - 0
+     - 0
+     - 441,959 / 336,727 (1.x); 478,936 / 327,684 (full-rate)

@@ -7,8 +7,9 @@ and with the science beams, and subtracts the correlated part from every science
 beams go to the packetizer. It is built on IHP SG13G2 with the yield-approved cell list at
 117.6 MHz (8.5 ns): a top level `crinum_slc` with the input distribution, output merge, register
 port and a shared Gram-Schmidt solver, and four placements of one hardened partition
-`slc_partition`, each with four SRAMs. Release 1.x is built at two MAC columns. A full-rate
-product at four columns is built beside it from the same RTL and is not yet signed off (below).
+`slc_partition`, each with four SRAMs. Release 1.x is built at two MAC columns. Release 2.0
+adds the full-rate product at four columns, built beside 1.x from the same RTL, with hand-off
+names of its own (below).
 
 ![Routed top level](runs/010-release-1.0.png)
 
@@ -66,7 +67,8 @@ Closed for 1.x: every target in the table and sign-off at both levels. `signoff/
 empty. Run 014 rebuilt 1.x from a fresh clone of commit a16e203, with the
 full-rate product beside it: both levels' netlists, routed DEFs and views are run 012's byte for
 byte (the GDS files apart from their time stamps), sign-off passed at both levels and every own
-check passed and failed on its bad input.
+check passed and failed on its bad input. Run 016, the release run of 2.0, did the same again
+from a fresh clone of commit dfb2092, with the release bars.
 Open, and listed with their figures in the integration notes: the top's registers spread over
 0.25 ns at the slow corner (more buffer resizes in the ECO stage did not narrow it); metal fill and
 density are left to the chip (the kit's density deck puts most layers under their minimum);
@@ -79,47 +81,52 @@ e3bed9e): it reads 0x534C4301 at two columns as before, and both levels synthesi
 netlists byte for byte (run 013). The package's column count is now a define, `SLC_MAC_COLUMNS`,
 two unless a build sets it (commit 77ee877), and 1.x's netlists are again run 012's (run 014).
 
-## Full-rate product (four MAC columns), not signed off
+## Full-rate product (four MAC columns), release 2.0
 
 The same block at four MAC columns takes a channel-sample every 24 cycles, the rate that 64
-chips across 300 MHz need, and is built beside 1.x as a second product: `make ... PRODUCT=full_rate`
-builds it into `build/full_rate/` from its own design files (`designs/*_full_rate.json`, which
-define `SLC_MAC_COLUMNS` as 4 and run the testbench on `tests/cases/crinum_slc_full_rate`) and
-sign-off configurations (`signoff/*_full_rate.toml`). Its first full pass is run 014. Nothing of
-it is released, and the table gives its figures against 1.x's targets and the derivative's own
-goals.
+chips across 300 MHz need. `make ... PRODUCT=full_rate` builds it into `build/full_rate/` from
+its own design files (`designs/*_full_rate.json`, which define `SLC_MAC_COLUMNS` as 4 and run
+the testbench on `tests/cases/crinum_slc_full_rate`) and sign-off configurations
+(`signoff/*_full_rate.toml`), and `make handoff PRODUCT=full_rate` writes its hand-off set as
+`crinum_slc_full_rate` and `slc_partition_full_rate`, with `_full_rate` on every other name that
+is not the kit's. Release 2.0, tagged `2.0` (commit dfb2092), holds it beside 1.x, which
+is unchanged. Its figures come from run 016, `make signoff SIGNOFF_FLAGS=--release` of both
+products in a fresh clone of commit dfb2092 with `build/` empty.
 
 | Target (the specification's, and the derivative's goals) | Partition | Top | Run |
 |---|---|---|---|
-| Clock 8.5 ns, setup at slow with 5% OCV and 0.25 ns uncertainty | +0.856 ns | +0.456 ns | 014 |
-| Hold at fast (and slow), 50 ps uncertainty | +0.123 ns | +0.129 ns | 014 |
-| Both modes (`func`, `shift`) at every corner | met | met | 014 |
-| Flat timing across the hierarchy, setup slow / hold fast | | +0.282 / +0.108 ns | own check, 014 |
-| Cells (ceilings 36,000 a partition, 28,000 top) | 22,365 synthesized, 27,844 placed | 13,667 synthesized, 18,633 placed | 014 |
-| MAC columns 4 (goal) | 4 | 4 | 014 (bench) |
-| Throughput: a channel-sample every 24 cycles at most (goal) | | 24 cycles | 014 (bench) |
-| Latency at most 176 cycles (goal) | | 155 cycles, fixed | 014 (bench) |
-| Solver within 49,120 cycles (goal) | | 26,048 cycles | 014 (bench) |
-| Outline near 1.4:1, long side west-east | 2,826 x 538 um | 3,187 x 2,272 um, 1.403:1 | 014 |
-| Utilization 52% at placement | 51.5% (own script) | | 014 |
-| Channels between partitions at most 30 um | | 28.56 um | own check, 014 |
-| Static drop within 1.5% per level | 0.05% | 0.49%, fed only at the ends of the 4.0 um TopMetal1 straps | 014 |
-| Only approved cells | audit passes | audit passes | own check, 014 |
-| Hold buffers under 10% of cell area | 3.40% | 3.05% | own check, 014 |
-| Scan: 20 chains, shift through every chain | 4 of 4 | 20 of 20 | own check, 014 |
-| Four-state reset: no control output unknown | | 14 of 14 known, RTL and netlist | own check, 014 |
-| Clock-tree slew at most 0.150 ns at every pin and corner (the project's limit) | 0.131 ns (slow) | 0.141 ns (slow) | own check, 014 |
-| Top registers against the partitions' registers, slow | | 2.495 to 2.591 ns, aim about 2.51 ns (partition pins' mean 0.875 plus the partition's insertion 1.638) | own check, 014 |
-| DRC and LVS | clean | clean | 014 |
-| Sign-off | SIGNOFF PASS, on the run that wrote its record | SIGNOFF PASS, on the run that wrote its record | 014 |
-| Power on the sustained workload | 41.9 mW (1.x 36.4) | 180.0 mW in all (1.x 156.0) | 014 |
-| Hand-off views against the layout | not made | not made | |
+| Clock 8.5 ns, setup at slow with 5% OCV and 0.25 ns uncertainty | +0.856 ns | +0.487 ns | 016 |
+| Hold at fast (and slow), 50 ps uncertainty | +0.123 ns | +0.138 ns | 016 |
+| Both modes (`func`, `shift`) at every corner | met | met | 016 |
+| Flat timing across the hierarchy, setup slow / hold fast | | +0.483 / +0.108 ns | own check, 016 |
+| Cells (ceilings 36,000 a partition, 28,000 top) | 22,365 synthesized, 27,844 placed | 13,214 synthesized, 17,819 placed | 016 |
+| MAC columns 4 (goal) | 4 | 4 | 016 (bench) |
+| Throughput: a channel-sample every 24 cycles at most (goal) | | 24 cycles | 016 (bench) |
+| Latency at most 176 cycles (goal) | | 155 cycles, fixed | 016 (bench) |
+| Solver within 49,120 cycles (goal) | | 26,048 cycles | 016 (bench) |
+| Die area at most 1,550,000 and 7,350,000 um² (goals) | 1,521,500 um² | 7,239,500 um² | 016 |
+| Outline near 1.4:1, long side west-east | 2,826 x 538 um | 3,187 x 2,272 um, 1.403:1 | 016 |
+| Utilization 52% at placement | 51.5% (own script) | | 016 |
+| Channels between partitions at most 30 um | | 28.56 um | own check, 016 |
+| Pins in 1.x's order and layers on every edge | pass | pass | own check in CI and on run 016's build |
+| Static drop within 1.5% per level | 0.05% | 0.49%, fed only at the ends of the 4.0 um TopMetal1 straps | 016 |
+| Only approved cells, routed layouts and hand-off netlists | audit passes | audit passes | own check, 016 |
+| Hold buffers under 10% of cell area | 3.40% | 2.29% | own check, 016 |
+| Scan: 20 chains, shift through every chain | 4 of 4 | 20 of 20 | own check, 016 |
+| Four-state reset: no control output unknown | | 14 of 14 known, RTL and netlist | own check, 016 |
+| Clock-tree slew at most 0.150 ns at every pin and corner (the project's limit) | 0.131 ns (slow) | 0.144 ns (slow) | own check, 016 |
+| Top registers against the partitions' registers, slow | | 2.549 to 2.639 ns, aim 2.578 ns (partition pins' mean 0.940 plus the partition's insertion 1.638) | own check, 016 |
+| Hand-off views against the layout, renamed views against the signed-off layout, names | pass | pass | own check, 016 |
+| DRC and LVS | clean | clean | 016 |
+| Sign-off | SIGNOFF PASS with `--release` | SIGNOFF PASS with `--release` | 016 |
+| Power on the sustained workload | 41.9 mW (1.x 36.4) | 180.1 mW in all (1.x 156.0) | 016 |
 
-The product is not signed off: sign-off passed on both levels of this first pass in the runs
-that wrote their rows in `runs/signoff.csv`, but its outline goals are not yet in the locked
-limits, and it has had no `--release` run and no hand-off set, which come with release 2.0. Its
-layout is that of commit e463d8c, which a fresh clone of a16e203 rebuilt file for file, and its
-sign-off ran with the configurations of commit 15fbc3c.
+Closed for the full-rate product: every target and goal in the table and sign-off with the
+release bars at both levels; `signoff/pending` is empty. The top's worst setup path is a read
+path of the register file (+0.487 ns, the next +1.151 ns), whose cause and a trial are in run 015;
+the solver's paths have +1.176 ns. Open, as for 1.x: metal fill, dynamic drop and scan patterns
+(the release notes list them). The full-rate rows of `runs/signoff.csv` were written from this
+layout in run 015, and run 016 passed against them.
 
 ## Using the repository
 
@@ -133,9 +140,14 @@ checks, the placement's endpoint and supply guards on a design without a clock a
 supply pin cut (both must stop), the equivalence proof of the partition netlist against its RTL, and sign-off's `--early`
 constraint checks on both levels. For the full-rate product it also runs synthesis with the audit,
 the partition's placement with the floorplan and scan checks (its own outline, utilization,
-keep-outs, pin sides and order, macro orientation, chains and layers), the partition's
-equivalence proof and the `--early` checks of both levels. No 1.x check moved out of CI for
-them: CI passed its 28 steps in 26.6 minutes on commit 03d1b1f.
+keep-outs, pin sides and order, macro orientation, chains and layers), the top's pin order
+against 1.x's with its bad input (which takes the partition through routing to place the top),
+the partition's equivalence proof and the `--early` checks of both levels. The steps run in lanes
+side by side at pinned core counts, 15 in all (`scripts/ci_steps.sh`): each top's sign-off run
+in a lane of its own, both partitions' in a third, and the model, testbenches and flow in order
+in a fourth. In a fresh clone with an empty HOME, on an otherwise idle machine, CI passed its
+29 steps in 13.4 minutes on commit 8e3acea. Run one after another, its 28 earlier steps had
+taken 24.0 to 28.2 minutes (commits de5d633 and b5a1b30).
 
 | Command | What it does |
 |---|---|
@@ -150,7 +162,7 @@ them: CI passed its 28 steps in 26.6 minutes on commit 03d1b1f.
 | `make bench-columns` | the testbench at four MAC columns on the four-column scenes, with figures and RTL coverage; `bench-columns-bad` shows it stopping on two-column scenes |
 | `make bench-units` | the unit testbenches of `tb/unit`; `UNIT_COLUMNS=4` at four columns |
 | `make check-scenes` | writes both scene folders again and compares them with the committed files |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff`, the SDC with its reference pins resolved on the layout so that it reads without the sign-off command |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff`, the SDC with its reference pins resolved on the layout so that it reads without the sign-off command; `PRODUCT=full_rate` writes the full-rate set under its own names with `name_map.tsv` |
 | `make report-density` | the kit's density deck on the top's hand-off GDS (about 30 minutes), for the chip's fill |
 | `make power-estimate` | power of the synthesized netlists on the testbench's workload, before layout; `power-estimate-bad` shows it failing at the wrong scope |
 | `make signoff` | every level of both products from a clean build to GDS, then sign-off and the own checks (`PRODUCTS=base` for 1.x alone); `SIGNOFF_FLAGS=--release` applies the release bars |
