@@ -103,49 +103,33 @@ handoff_rename = $(PYTHON) scripts/handoff_names.py rename --suffix $(PRODUCT_SU
 # The check of the name map compares the set's SPEF with these
 .SECONDARY: $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(NAME_DIR)/$(level)_$(corner).spef))
 
-$(call handoff_file,slc_partition,.%): $(VIEW_DIR)/slc_partition.% scripts/handoff_names.py
-	@mkdir -p $(@D) $(NAME_DIR)
-	$(call handoff_rename,$<)
+# $(1) level, $(2) folder of its views
+define renamed_views
+$(call handoff_file,$(1),.%): $(2)/$(1).% scripts/handoff_names.py
+	@mkdir -p $$(@D) $(NAME_DIR)
+	$$(call handoff_rename,$$<)
 
-$(call handoff_file,slc_partition,_%.lib): $(VIEW_DIR)/slc_partition_%.lib scripts/handoff_names.py
-	@mkdir -p $(@D) $(NAME_DIR)
-	$(call handoff_rename,$<)
+$(call handoff_file,$(1),_%.lib): $(2)/$(1)_%.lib scripts/handoff_names.py
+	@mkdir -p $$(@D) $(NAME_DIR)
+	$$(call handoff_rename,$$<)
 
-$(NAME_DIR)/slc_partition_%.spef: $(VIEW_DIR)/slc_partition_%.lib scripts/spef_units.py
-	@mkdir -p $(@D)
-	$(PYTHON) scripts/spef_units.py $(VIEW_DIR)/slc_partition_$*.spef $@
+$(NAME_DIR)/$(1)_%.spef: $(2)/$(1)_%.lib scripts/spef_units.py
+	@mkdir -p $$(@D)
+	$(PYTHON) scripts/spef_units.py $(2)/$(1)_$$*.spef $$@
 
-$(call handoff_file,slc_partition,_%.spef): $(NAME_DIR)/slc_partition_%.spef scripts/handoff_names.py
-	@mkdir -p $(@D)
-	$(call handoff_rename,$<)
+$(call handoff_file,$(1),_%.spef): $(NAME_DIR)/$(1)_%.spef scripts/handoff_names.py
+	@mkdir -p $$(@D)
+	$$(call handoff_rename,$$<)
 
-$(call handoff_file,slc_partition,_%.sdc): constraints/slc_partition_%.sdc $(call sdc_layout,slc_partition) \
+$(call handoff_file,$(1),_%.sdc): constraints/$(1)_%.sdc $(call sdc_layout,$(1)) \
   scripts/resolve_sdc.tcl scripts/handoff_names.py
 	@mkdir -p $(NAME_DIR)
-	$(call sdc_resolve,slc_partition,$*,$(NAME_DIR)/slc_partition_$*.sdc)
-	$(call handoff_rename,$(NAME_DIR)/slc_partition_$*.sdc) --blocks $(HANDOFF_LEVELS)
+	$$(call sdc_resolve,$(1),$$*,$(NAME_DIR)/$(1)_$$*.sdc)
+	$$(call handoff_rename,$(NAME_DIR)/$(1)_$$*.sdc) --blocks $(HANDOFF_LEVELS)
+endef
 
-$(call handoff_file,crinum_slc,.%): $(TOP_VIEW_DIR)/crinum_slc.% scripts/handoff_names.py
-	@mkdir -p $(@D) $(NAME_DIR)
-	$(call handoff_rename,$<)
-
-$(call handoff_file,crinum_slc,_%.lib): $(TOP_VIEW_DIR)/crinum_slc_%.lib scripts/handoff_names.py
-	@mkdir -p $(@D) $(NAME_DIR)
-	$(call handoff_rename,$<)
-
-$(NAME_DIR)/crinum_slc_%.spef: $(TOP_VIEW_DIR)/crinum_slc_%.lib scripts/spef_units.py
-	@mkdir -p $(@D)
-	$(PYTHON) scripts/spef_units.py $(TOP_VIEW_DIR)/crinum_slc_$*.spef $@
-
-$(call handoff_file,crinum_slc,_%.spef): $(NAME_DIR)/crinum_slc_%.spef scripts/handoff_names.py
-	@mkdir -p $(@D)
-	$(call handoff_rename,$<)
-
-$(call handoff_file,crinum_slc,_%.sdc): constraints/crinum_slc_%.sdc $(call sdc_layout,crinum_slc) \
-  scripts/resolve_sdc.tcl scripts/handoff_names.py
-	@mkdir -p $(NAME_DIR)
-	$(call sdc_resolve,crinum_slc,$*,$(NAME_DIR)/crinum_slc_$*.sdc)
-	$(call handoff_rename,$(NAME_DIR)/crinum_slc_$*.sdc) --blocks $(HANDOFF_LEVELS)
+$(eval $(call renamed_views,slc_partition,$(VIEW_DIR)))
+$(eval $(call renamed_views,crinum_slc,$(TOP_VIEW_DIR)))
 
 # Build name, hand-off name and kind of every renamed name, for the chip team
 $(NAME_MAP): $(HANDOFF_FILES) scripts/handoff_names.py
