@@ -75,6 +75,16 @@ export PLACE_DENSITY := 0.60
 export MIN_ROUTING_LAYER := Metal2
 export MAX_ROUTING_LAYER := Metal5
 export SCAN_CHAINS := 4
+
+# Spare groups, full-rate product only: every register of a level lies within SPARE_REACH um
+# (Manhattan) of each cell of some group. The cover aims SPARE_REACH_MARGIN short of that for
+# the moves of later steps, on a lattice of places SPARE_LATTICE um apart along every fourth row.
+SPARES_base := 0
+SPARES_full_rate := 1
+export SPARES := $(SPARES_$(PRODUCT))
+export SPARE_REACH := 150
+export SPARE_REACH_MARGIN := 10
+export SPARE_LATTICE := 10
 export OCV_DERATE := 0.05
 
 # Clock tree. Buffers are spaced at most 700 um apart: at 1.5 mm the trunk's long wires
@@ -177,7 +187,7 @@ $(PARTITION_DIR)/pdn.odb: $(PARTITION_DIR)/floorplan.odb flow/partition/pdn.tcl
 	$(call run_stage,partition,slc_partition,pdn,$(PARTITION_NETLIST),$(PARTITION_SDC))
 
 $(PARTITION_DIR)/place.odb: $(PARTITION_DIR)/pdn.odb flow/partition/place.tcl flow/partition/scan.tcl flow/stage.tcl \
-  $(PLATFORM_DIR)/setRC.tcl
+  flow/spares.tcl $(PLATFORM_DIR)/setRC.tcl
 	$(call run_stage,partition,slc_partition,place,$(PARTITION_NETLIST),$(PARTITION_SDC))
 
 $(PARTITION_DIR)/cts.odb: $(PARTITION_DIR)/place.odb flow/partition/cts.tcl flow/partition/clock.tcl flow/stage.tcl
@@ -253,7 +263,7 @@ $(VIEW_DIR)/slc_partition.gds: $(PARTITION_DIR)/final.gds
 # GDS: the routed DEF with the kit's cell and SRAM layouts merged in
 STREAM ?= klayout -zz -r flow/partition/stream.py
 KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyt
-partition-final: $(PARTITION_DIR)/final.gds $(PNR_DIR)/slc_partition_final.png
+partition-final: $(PARTITION_DIR)/final.gds $(PNR_DIR)/slc_partition_final.png $(if $(filter 1,$(SPARES)),$(PNR_DIR)/slc_partition_spares.png)
 
 $(PARTITION_DIR)/final.gds: $(PARTITION_DIR)/final.odb flow/partition/stream.py
 	$(PNR_PIN) $(STREAM) -rd tech=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" \
@@ -264,6 +274,11 @@ $(PARTITION_DIR)/final.gds: $(PARTITION_DIR)/final.odb flow/partition/stream.py
 $(PNR_DIR)/slc_partition_final.png: PICTURE_LAYERS = Metal2 Metal3 Metal4 Metal5 TopMetal1
 $(PNR_DIR)/slc_partition_%.png: $(PARTITION_DIR)/%.odb flow/partition/picture.tcl
 	DEF_FILE=$(PARTITION_DIR)/$*.def IMAGE_FILE=$@ PICTURE_LAYERS="$(PICTURE_LAYERS)" $(PICTURE) flow/partition/picture.tcl
+
+# Routed pictures with each spare group framed
+SPARE_PICTURE ?= klayout -zz -r flow/spare_picture.py
+$(PNR_DIR)/%_spares.png: $(PNR_DIR)/%/final.gds flow/spare_picture.py
+	$(SPARE_PICTURE) -rd gds=$< -rd lef=$(SC_LEF) -rd spares=$(PNR_DIR)/$*/spares.tsv -rd png=$@
 
 # Top stages, on the routed partition's hand-off views. The top routes up to TopMetal1 and
 # keeps Metal2 and Metal3 emptier in global route, as the partition does.
@@ -331,7 +346,7 @@ top-place: $(TOP_DIR)/place.odb
 top-cts: $(TOP_DIR)/cts.odb $(TOP_DIR)/reports/cts_slow.rpt $(TOP_DIR)/reports/cts_fast.rpt
 top-groute: $(TOP_DIR)/groute.odb
 top-route: $(TOP_DIR)/final.odb $(TOP_DIR)/reports/final_slow.rpt $(TOP_DIR)/reports/final_fast.rpt
-top-final: $(TOP_DIR)/final.gds $(PNR_DIR)/crinum_slc_final.png
+top-final: $(TOP_DIR)/final.gds $(PNR_DIR)/crinum_slc_final.png $(if $(filter 1,$(SPARES)),$(PNR_DIR)/crinum_slc_spares.png)
 top-picture: $(PNR_DIR)/crinum_slc_place.png
 
 $(TOP_DIR)/floorplan.odb: flow/top/floorplan.tcl flow/top/outline.tcl flow/partition/scan.tcl $(TOP_VIEWS) $(TOP_NETLIST) $(TOP_SDC) $(TOP_PIN_ORDER)
@@ -340,7 +355,8 @@ $(TOP_DIR)/floorplan.odb: flow/top/floorplan.tcl flow/top/outline.tcl flow/parti
 $(TOP_DIR)/pdn.odb: $(TOP_DIR)/floorplan.odb flow/top/pdn.tcl
 	$(call top_stage,pdn)
 
-$(TOP_DIR)/place.odb: $(TOP_DIR)/pdn.odb flow/top/place.tcl flow/partition/scan.tcl flow/stage.tcl $(PLATFORM_DIR)/setRC.tcl
+$(TOP_DIR)/place.odb: $(TOP_DIR)/pdn.odb flow/top/place.tcl flow/partition/scan.tcl flow/stage.tcl flow/spares.tcl \
+  $(PLATFORM_DIR)/setRC.tcl
 	$(call top_stage,place)
 
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/place.odb flow/top/cts.tcl flow/top/clock.tcl flow/partition/clock.tcl flow/stage.tcl
@@ -465,9 +481,9 @@ define swapped_top_pins
 	@echo "pin_order failed on two swapped top pins, as it must"
 endef
 
-# The placement stage's endpoint and supply guards must stop a design without a clock and one
-# with a supply pin cut, and pass the placed partition
+# The placement stage's endpoint, clock and supply guards must stop a design without a clock, a
+# spare flop missing from the list and a supply pin cut, and pass the placed partition
 check-stage-guards-bad: $(PARTITION_DIR)/place.odb
 	@mkdir -p $(PNR_DIR)/checks/guards
 	DB=$(PARTITION_DIR)/place.odb SDC_FILE=$(PARTITION_SDC) GUARD_DIR=$(PNR_DIR)/checks/guards \
-	  $(PNR) tests/cases/stage/guards.tcl
+	  SPARE_LIST=$(PARTITION_DIR)/spares.tsv $(PNR) tests/cases/stage/guards.tcl

@@ -1,15 +1,58 @@
 # Steps that both levels' stages share
 
+# Lines of a report that name a pin of a listed spare, which serves no function until an
+# ECO connects it
+proc stage_spare_pins {lines spare_list} {
+  if {![file exists $spare_list]} {
+    return {}
+  }
+  set spares {}
+  set channel [open $spare_list]
+  foreach line [split [read $channel] \n] {
+    if {$line ne "" && [string index $line 0] ne "#"} {
+      dict set spares [lindex [split $line \t] 0] 1
+    }
+  }
+  close $channel
+  set listed {}
+  foreach line $lines {
+    set pin [string trim $line]
+    if {[regexp {^([^/ ]+)/[^/ ]+$} $pin -> inst] && [dict exists $spares $inst]} {
+      lappend listed $pin
+    }
+  }
+  return $listed
+}
+
+# A check_setup report must hold nothing but its count line and the listed spares' pins, or
+# the stage stops
+proc stage_require_report {stage file spare_list what} {
+  set channel [open $file]
+  set lines [split [string trim [read $channel]] \n]
+  close $channel
+  if {$lines eq {}} {
+    return
+  }
+  set spares [stage_spare_pins [lrange $lines 1 end] $spare_list]
+  if {![regexp {^Warning: There (is|are) ([0-9]+) } [lindex $lines 0] -> verb count]
+      || $count != [llength $spares] || [llength $lines] != $count + 1} {
+    error "$stage: $what, see $file"
+  }
+  puts "$stage: $count $what, all of them listed spares"
+}
+
 # Every endpoint constrained, or the stage stops
-proc stage_require_constrained {stage reports} {
+proc stage_require_constrained {stage reports {spare_list ""}} {
   set file $reports/${stage}_unconstrained.rpt
   check_setup -unconstrained_endpoints -verbose > $file
-  set channel [open $file]
-  set text [string trim [read $channel]]
-  close $channel
-  if {$text ne ""} {
-    error "$stage: unconstrained endpoints, see $file"
-  }
+  stage_require_report $stage $file $spare_list "unconstrained endpoints"
+}
+
+# Every register clock pin reached by a clock, or the stage stops
+proc stage_require_clocked {stage reports {spare_list ""}} {
+  set file $reports/${stage}_unclocked.rpt
+  check_setup -no_clock -verbose > $file
+  stage_require_report $stage $file $spare_list "unclocked register pins"
 }
 
 # Every cell's supply pins on a net, or the stage stops

@@ -207,11 +207,12 @@ proc clock_first_register {net} {
 }
 
 # A gated clock of a few registers can be left without a buffer, which sign-off counts as no
-# tree: give each such net one. Returns how many.
+# tree: give each such net one. Returns how many. Registers that no clock reaches, the spares
+# with their clock tied low, are left out.
 proc clock_buffer_gated_nets {buffer} {
   set mended 0
   set seen {}
-  foreach pin [all_registers -clock_pins] {
+  foreach pin [all_registers -clock [all_clocks] -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
     set net [$iterm getNet]
     if {$net eq "NULL" || $net in $seen || [[[$iterm getInst] getMaster] isBlock]} {

@@ -42,8 +42,20 @@ buffer_ports -inputs -outputs
 # Buffer trees, the scan enable's among them, and the Liberty limits
 estimate_parasitics -placement
 repair_design
-global_connect
 puts "place: scan_en drives [llength [[[$block findBTerm scan_en] getNet] getITerms]] pins"
+
+# Spare groups once repair has settled the ties and buffers, which it would otherwise split
+# and remove
+set spare_list $::env(RESULTS_DIR)/spares.tsv
+file delete $spare_list
+if {$::env(SPARES)} {
+  source [file join [file dirname [info script]] .. spares.tcl]
+  proc spare_anywhere {x y} {
+    return 1
+  }
+  spare_insert $spare_list spare_anywhere
+}
+global_connect
 
 detailed_placement
 check_placement -verbose
@@ -53,7 +65,8 @@ stage_require_supplies place
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-stage_require_constrained place $reports
+stage_require_constrained place $reports $spare_list
+stage_require_clocked place $reports $spare_list
 
 write_db $::env(RESULTS_DIR)/place.odb
 write_def $::env(RESULTS_DIR)/place.def

@@ -84,8 +84,22 @@ buffer_ports -inputs -outputs
 # Buffer trees, the scan enable's among them, and the Liberty limits
 estimate_parasitics -placement
 repair_design
-global_connect
 puts "place: scan_en drives [llength [[[$block findBTerm scan_en] getNet] getITerms]] pins"
+
+# Spare groups once repair has settled the ties and buffers, in the two columns only
+set spare_list $::env(RESULTS_DIR)/spares.tsv
+file delete $spare_list
+if {$::env(SPARES)} {
+  source [file join [file dirname [info script]] .. spares.tcl]
+  set ::column_west [expr {([$outline xMin] - $gap) / double([$block getDefUnits])}]
+  set ::column_east [expr {([$outline xMax] + $gap) / double([$block getDefUnits])}]
+  proc spare_in_column {x y} {
+    set half [expr {[spare_group_width] / 2 + 1.0}]
+    return [expr {$x + $half <= $::column_west || $x - $half >= $::column_east}]
+  }
+  spare_insert $spare_list spare_in_column
+}
+global_connect
 
 detailed_placement
 check_placement -verbose
@@ -95,7 +109,8 @@ check_placement -verbose
 # the partitions cut off.
 stage_require_supplies place
 
-stage_require_constrained place $reports
+stage_require_constrained place $reports $spare_list
+stage_require_clocked place $reports $spare_list
 
 write_db $::env(RESULTS_DIR)/place.odb
 write_def $::env(RESULTS_DIR)/place.def
