@@ -66,6 +66,12 @@ if {$::env(CLOCK_BALANCE) ne ""} {
   top_clock_balance clk $::env(CLOCK_BALANCE) $::env(CTS_PAD_BUFS) $::env(CLOCK_SLEW_AIM)
 }
 
+# Drivers near their capacitance limit on extracted wires, where a level asks for it, since
+# sign-off's own extraction can read a net a few percent heavier than this one
+if {$::env(ECO_CAP_MARGIN) ne ""} {
+  repair_design -cap_margin $::env(ECO_CAP_MARGIN)
+}
+
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
@@ -140,9 +146,19 @@ if {[llength $above]} {
   error "eco: [llength $above] nets have wires above $::env(MAX_ROUTING_LAYER), [lindex $above 0] first"
 }
 
-# Hold buffers against the standard-cell area, fill left out
+# Hold buffers against the standard-cell area without fill and without the listed spares, which
+# serve no function until an ECO connects them. Repair names its buffers hold<number>, and the
+# RTL has registers named hold[0] to hold[7].
+set spares {}
+if {$::env(SPARES)} {
+  source [file join $scripts spares.tcl]
+  foreach name [spare_list_names $::env(RESULTS_DIR)/spares.tsv] {
+    dict set spares $name 1
+  }
+}
 set dbu [$block getDefUnits]
 set cell_area 0.0
+set spare_area 0.0
 set hold_area 0.0
 set hold_count 0
 foreach inst [$block getInsts] {
@@ -151,11 +167,15 @@ foreach inst [$block getInsts] {
     continue
   }
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+  if {[dict exists $spares [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    continue
+  }
   set cell_area [expr {$cell_area + $area}]
-  if {[string match hold* [lindex [split [$inst getName] /] end]]} {
+  if {[regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
     set hold_area [expr {$hold_area + $area}]
     incr hold_count
   }
 }
-puts [format "eco: %d hold buffers, %.0f um2, %.1f%% of %.0f um2 of standard cells" \
-  $hold_count $hold_area [expr {100.0 * $hold_area / $cell_area}] $cell_area]
+puts [format "eco: %d hold buffers, %.0f um2, %.2f%% of the %.0f um2 of standard cells without fill and spares (%.0f um2 with them)" \
+  $hold_count $hold_area [expr {100.0 * $hold_area / $cell_area}] $cell_area [expr {$cell_area + $spare_area}]]

@@ -199,10 +199,11 @@ $(PARTITION_DIR)/groute.odb: $(PARTITION_DIR)/cts.odb flow/partition/groute.tcl 
 $(PARTITION_DIR)/route.odb: $(PARTITION_DIR)/groute.odb flow/partition/route.tcl
 	$(call run_stage,partition,slc_partition,route,$(PARTITION_NETLIST),$(PARTITION_SDC))
 
-$(PARTITION_DIR)/final.odb: $(PARTITION_DIR)/route.odb flow/eco.tcl flow/stage.tcl flow/partition/parasitics.tcl flow/partition/clock.tcl
+$(PARTITION_DIR)/final.odb: $(PARTITION_DIR)/route.odb flow/eco.tcl flow/stage.tcl flow/spares.tcl flow/partition/parasitics.tcl \
+  flow/partition/clock.tcl
 	@mkdir -p $(PARTITION_DIR)/logs
 	DESIGN_NAME=slc_partition RESULTS_DIR=$(PARTITION_DIR) REPORTS_DIR=$(PARTITION_DIR)/reports \
-	SDC_FILE=$(PARTITION_SDC) PARTITION_LIBS= PARTITION_FAST_LIBS= CLOCK_BALANCE= CLOCK_PORTS=clk \
+	SDC_FILE=$(PARTITION_SDC) PARTITION_LIBS= PARTITION_FAST_LIBS= CLOCK_BALANCE= CLOCK_PORTS=clk ECO_CAP_MARGIN= \
 	$(PNR_PIN) $(PNR) -threads $(PNR_THREADS) -log $(PARTITION_DIR)/logs/eco.log flow/eco.tcl
 
 # Timing of a stage, one corner a session
@@ -309,6 +310,12 @@ TOP_CLOCK_SLEW_AIM := 0.12
 TOP_ECO_SLEW_AIM_base := $(CLOCK_SLEW_AIM)
 TOP_ECO_SLEW_AIM_full_rate := $(TOP_CLOCK_SLEW_AIM)
 
+# The full-rate top's ECO keeps 5% of each capacitance limit in hand on extracted wires. With
+# spares, a register output of the solver link read 300 fF there and 305 fF in sign-off, over
+# its 300 fF limit. 1.x keeps its layout.
+TOP_ECO_CAP_MARGIN_base :=
+TOP_ECO_CAP_MARGIN_full_rate := 5
+
 # The routed partition's mean insertion at the slow corner, from its timing view
 PARTITION_INSERTION := $(VIEW_DIR)/slc_partition_slow.insertion
 
@@ -368,11 +375,12 @@ $(TOP_DIR)/groute.odb: $(TOP_DIR)/cts.odb flow/top/groute.tcl flow/top/clock.tcl
 $(TOP_DIR)/route.odb: $(TOP_DIR)/groute.odb flow/top/route.tcl
 	$(call top_stage,route)
 
-$(TOP_DIR)/final.odb: $(TOP_DIR)/route.odb flow/eco.tcl flow/stage.tcl flow/partition/parasitics.tcl flow/partition/clock.tcl flow/top/clock.tcl
+$(TOP_DIR)/final.odb: $(TOP_DIR)/route.odb flow/eco.tcl flow/stage.tcl flow/spares.tcl flow/partition/parasitics.tcl \
+  flow/partition/clock.tcl flow/top/clock.tcl
 	@mkdir -p $(TOP_DIR)/logs
 	DESIGN_NAME=crinum_slc RESULTS_DIR=$(TOP_DIR) REPORTS_DIR=$(TOP_DIR)/reports SDC_FILE=$(TOP_SDC) \
 	PARTITION_LIBS=$(VIEW_DIR)/slc_partition_slow.lib PARTITION_FAST_LIBS=$(VIEW_DIR)/slc_partition_fast.lib CLOCK_BALANCE=$$(cat $(PARTITION_INSERTION)) CLOCK_PORTS="clk reg_clk" \
-	CLOCK_SLEW_AIM=$(TOP_ECO_SLEW_AIM_$(PRODUCT)) \
+	CLOCK_SLEW_AIM=$(TOP_ECO_SLEW_AIM_$(PRODUCT)) ECO_CAP_MARGIN=$(TOP_ECO_CAP_MARGIN_$(PRODUCT)) \
 	MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) GRT_LAYER_ADJUSTMENTS="$(TOP_GRT_LAYER_ADJUSTMENTS)" \
 	$(PNR_PIN) $(PNR) -threads $(PNR_THREADS) -log $(TOP_DIR)/logs/eco.log flow/eco.tcl
 

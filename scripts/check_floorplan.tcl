@@ -304,7 +304,33 @@ proc loads {net} {
   return $found
 }
 
+# Spare flops are scan flops in no chain and off scan_en, since they serve no function until an
+# ECO connects them. Only those that the placement stage listed are let off: SPARE_LIST, or the
+# list beside DEF_FILE where the product has spares.
+set spares {}
+set spare_list [expr {[info exists ::env(SPARE_LIST)] ? $::env(SPARE_LIST) : ""}]
+if {$spare_list eq "" && [info exists ::env(SPARES)] && $::env(SPARES)} {
+  set spare_list [file join [file dirname $::env(DEF_FILE)] spares.tsv]
+}
+if {$spare_list ne ""} {
+  if {[catch {open $spare_list} channel]} {
+    result scan 0 "spare list: $channel"
+  } else {
+    foreach line [split [read $channel] \n] {
+      if {$line eq "" || [string index $line 0] eq "#"} {
+        continue
+      }
+      if {[llength [split $line \t]] != 5} {
+        result scan 0 "unparsed line of $spare_list: $line"
+      }
+      dict set spares [lindex [split $line \t] 0] 1
+    }
+    close $channel
+  }
+}
+
 set flops {}
+set spare_flops {}
 set plain 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -313,6 +339,8 @@ foreach inst [$block getInsts] {
   }
   if {[$master findMTerm SCD] eq "NULL"} {
     incr plain
+  } elseif {[dict exists $spares [$inst getName]]} {
+    lappend spare_flops $inst
   } else {
     lappend flops $inst
   }
@@ -375,6 +403,22 @@ for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index
 result scan [expr {$chains == $target_chains}] "$chains chains, target $target_chains"
 result scan [expr {[dict size $stitched] == [llength $flops]}] \
   "[dict size $stitched] of [llength $flops] scan flops in a chain"
+if {$spare_list ne ""} {
+  set missing 0
+  foreach name [dict keys $spares] {
+    if {[$block findInst $name] eq "NULL"} {
+      incr missing
+    }
+  }
+  set chained 0
+  foreach inst $spare_flops {
+    if {[dict exists $stitched [$inst getName]]} {
+      incr chained
+    }
+  }
+  result scan [expr {$missing == 0 && $chained == 0}] \
+    "[llength $spare_flops] listed spare flops, $chained of them in a chain, $missing listed spares missing"
+}
 
 if {$failures > 0} {
   puts "check_floorplan: $failures failed"

@@ -76,7 +76,8 @@ partition_function() {
 # flows use build/lib and build/pnr/platform, which the first one to need them writes, so they stay
 # in this lane and in this order. Synthesis and placement write the same netlists and DEFs at 2
 # threads as at their default of 8. The equivalence job asks for 4 threads itself, so the total
-# reaches 17 for the 20 s or so of its two runs.
+# reaches 17 for the 10 s or so of each of its runs, two on the placed partitions and four on
+# their bad copies.
 flow() {
   step model_self_test make model-test
   step scenes_regenerate make check-scenes
@@ -95,6 +96,7 @@ flow() {
   step floorplan_check_fails_on_bad_input make check-floorplan-bad
   step stage_guards_fail_on_bad_input make check-stage-guards-bad
   step partition_equivalence make equivalence-partition
+  step equivalence_fails_on_bad_input make equivalence-partition-bad
   step early_partition signoff run signoff/slc_partition.toml -j "$FLOW_CORES" \
     --early build/pnr/slc_partition/place.def --out build/signoff/ci_partition_early
   step early_top signoff run signoff/crinum_slc.toml -j "$FLOW_CORES" \
@@ -104,6 +106,7 @@ flow() {
   step full_rate_synthesis make synth PRODUCT=full_rate SYNTH_THREADS="$FLOW_CORES"
   step full_rate_audit_netlists make audit-synth PRODUCT=full_rate
   step full_rate_partition_placement make partition-place PRODUCT=full_rate PNR_THREADS="$FLOW_CORES"
+  step full_rate_placed_spares make check-spares-placed PRODUCT=full_rate CHECK_THREADS="$FLOW_CORES"
   step full_rate_early_partition signoff run signoff/slc_partition_full_rate.toml -j "$FLOW_CORES" \
     --early build/full_rate/pnr/slc_partition/place.def --out build/full_rate/signoff/ci_partition_early
   step full_rate_early_top signoff run signoff/crinum_slc_full_rate.toml -j "$FLOW_CORES" \
@@ -116,6 +119,7 @@ flow() {
   ) &
   local floorplan=$!
   step full_rate_partition_equivalence make equivalence-partition PRODUCT=full_rate
+  step full_rate_equivalence_fails_on_bad_input make equivalence-partition-bad PRODUCT=full_rate
   wait "$floorplan"
 }
 

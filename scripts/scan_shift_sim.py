@@ -7,6 +7,8 @@ import shlex
 import subprocess
 import sys
 
+import spare_list
+
 TOKEN = re.compile(r"\\\S+|\d+'[bB][01xXzZ]|[A-Za-z_][\w$]*|\d+|[()\[\]{},.;:=#]")
 
 
@@ -57,23 +59,36 @@ def bits(module, tokens):
     return result
 
 
-def flatten(modules, name, prefix, cells, alias):
+def scan_cells(paths):
+    """Cell models with a scan input and a scan enable, whatever a netlist leaves unconnected"""
+    cells = set()
+    for path in paths:
+        text = re.sub(r"//[^\n]*|/\*.*?\*/", " ", open(path).read(), flags=re.S)
+        for name, ports in re.findall(r"\bmodule\s+(\w+)\s*\(([^;]*)\)\s*;", text):
+            if {"SCD", "SCE"} <= set(re.findall(r"\w+", ports)):
+                cells.add(name)
+    return cells
+
+
+def flatten(modules, name, prefix, cells, alias, scopes):
     module = modules[name]
+    scopes.append((name, prefix))
     local = lambda net: net if "'" in net else prefix + net
     for cell, instance, pins in module["instances"]:
         if cell in modules:
             for pin, expression in pins.items():
                 inner = [f"{prefix}{instance}|{net}" for net in bits(modules[cell], [pin])]
                 alias += zip([local(net) for net in bits(module, expression)], inner)
-            flatten(modules, cell, f"{prefix}{instance}|", cells, alias)
+            flatten(modules, cell, f"{prefix}{instance}|", cells, alias, scopes)
         else:
             cells.append((cell, prefix + instance, {pin: [local(n) for n in bits(module, e)] for pin, e in pins.items()}))
 
 
-def trace_chains(modules, top, chains):
-    """Length of each chain from scan_in to scan_out, whether it inverts, and whether it is whole"""
-    cells, alias, root, loads = [], [], {}, {}
-    flatten(modules, top, "", cells, alias)
+def trace_chains(modules, top, chains, scan_models, spare_lists):
+    """Length of each chain from scan_in to scan_out, whether it inverts, and whether it is whole,
+    then the scan flops in no chain and the listed spares of each module's instances"""
+    cells, alias, root, loads, scopes = [], [], {}, {}, []
+    flatten(modules, top, "", cells, alias, scopes)
 
     def find(net):
         while root.get(net, net) != net:
@@ -102,17 +117,32 @@ def trace_chains(modules, top, chains):
                         stack.append((find(cell[2]["Y" if inverter else "X"][0]), inverted ^ inverter))
         return hits
 
-    found = []
+    found, chained = [], set()
     for index in range(chains):
         end, length, inverted = find(f"scan_out[{index}]"), 0, False
         hits = step(find(f"scan_in[{index}]"), end)
         while len(hits) == 1 and hits[0][0] and length <= len(cells):
             inverted ^= hits[0][1]
             length += 1
+            chained.add(hits[0][0][1])
             hits = step(find(hits[0][0][2]["Q"][0]), end)
         complete = len(hits) == 1 and hits[0][0] is None
         found.append((length, inverted ^ (complete and hits[0][1]), complete))
-    return found, sum(1 for cell in cells if "SCE" in cell[2] and "Q" in cell[2])
+
+    # A scan flop counts by its cell, so that one with its output open is still seen
+    names = {cell[1] for cell in cells}
+    scan_flops = {cell[1] for cell in cells if cell[0] in scan_models or {"SCD", "SCE"} <= set(cell[2])}
+    listed = {prefix + name for module, names in spare_lists for scope, prefix in scopes if scope == module
+              for name in names}
+    unlisted_scopes = {module for module, _ in spare_lists} - {scope for scope, _ in scopes}
+    return found, {
+        "scan flops": scan_flops,
+        "stray": sorted(scan_flops - chained - listed),
+        "spares": scan_flops & listed - chained,
+        "missing": sorted(listed - names),
+        "chained": sorted(listed & chained),
+        "no instance": sorted(unlisted_scopes),
+    }
 
 
 def main():
@@ -122,13 +152,27 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--clocks", nargs="+", default=["clk"])
     parser.add_argument("--high", nargs="+", default=["scan_en", "test_mode", "rst_n"])
+    parser.add_argument("--spares", nargs="+", default=[], metavar="MODULE=LIST",
+                        help="the placement stage's spare list of every instance of a module")
     parser.add_argument("--work", required=True)
     arguments = parser.parse_args()
+
+    # Spare flops are scan flops in no chain: they serve no function until an ECO connects them.
+    # Only the instances that the placement stage listed are let off, by name.
+    pairs = [tuple(item.split("=", 1)) for item in arguments.spares]
+    if any(len(pair) != 2 for pair in pairs):
+        print(f"FAIL scan_shift_sim: --spares takes MODULE=LIST, not {' '.join(arguments.spares)}")
+        return 1
+    try:
+        spare_lists = [(module, spare_list.read(path)) for module, path in pairs]
+    except (OSError, ValueError) as error:
+        print(f"FAIL scan_shift_sim: spare list: {error}")
+        return 1
 
     modules = parse(arguments.netlist)
     top = modules[arguments.top]
     width = top["ranges"]["scan_in"][0] + 1
-    chains, scan_flops = trace_chains(modules, arguments.top, width)
+    chains, flops = trace_chains(modules, arguments.top, width, scan_cells(arguments.models), spare_lists)
 
     # New scan inputs go in after each rising edge, and both sides are sampled before the next one
     cycles = max(length for length, _, _ in chains) + 256
@@ -175,10 +219,18 @@ endmodule
         print(f"{'FAIL' if wrong or not complete else 'PASS'} chain {index}: {length} flops"
               f"{'' if complete else ', broken in the netlist'}{', inverting' if inverted else ''},"
               f" {len(wrong)} of {cycles - length} bits out differ from those shifted in{first}")
+    faults = [(flops["stray"], "scan flops in no chain and not listed as spares"),
+              (flops["missing"], "listed spares missing from the netlist"),
+              (flops["chained"], "listed spares in a chain"),
+              (flops["no instance"], "modules with a spare list and no instance")]
+    for names, text in faults:
+        if names:
+            print(f"FAIL scan_shift_sim: {len(names)} {text}: {' '.join(names[:8])}{' ...' if len(names) > 8 else ''}")
     total = sum(length for length, _, _ in chains)
-    stray = f", {scan_flops - total} scan flops in no chain" if total != scan_flops else ""
-    verdict = "FAIL" if failed or stray else "PASS"
-    print(f"{verdict} scan_shift_sim: {width - failed} of {width} chains shift intact, {total} flops{stray}")
+    spares = f", {len(flops['spares'])} listed spare flops in no chain" if spare_lists else ""
+    verdict = "FAIL" if failed or any(names for names, _ in faults) else "PASS"
+    print(f"{verdict} scan_shift_sim: {width - failed} of {width} chains shift intact, {total} flops"
+          f"{spares}, {len(flops['scan flops'])} scan flops in all")
     return 1 if verdict == "FAIL" else 0
 
 
