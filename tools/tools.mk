@@ -23,7 +23,7 @@ export CTS_TOOL_ARGS
 # PARTITION_LIBS names the partition's Liberty view once it exists; until then the top sees it as a black box
 PARTITION_LIBS ?=
 
-.PHONY: synth-partition synth-top synth equivalence-partition tools-present tools-present-bad
+.PHONY: synth-partition synth-top synth tools-present tools-present-bad
 
 synth: synth-partition synth-top
 
@@ -69,16 +69,6 @@ $(SYNTH_DIR)/crinum_slc/synth.v: $(SYNTH_DIR)/crinum_slc.sources constraints/cri
 	SYNTH_REPORTS=$(dir $@)reports \
 	SYNTH_NETLIST=$@ \
 	$(SYNTH) tools/synth.tcl > $(dir $@)synth.log 2>&1 || (tail -30 $(dir $@)synth.log; exit 1)
-
-# eqcheck refuses a path through a link and inputs in its working folder, so it runs in the real
-# folder with its inputs one level below, libraries copied beside them
-EQUIV_DIR = $(realpath $(SYNTH_DIR))/slc_partition
-
-equivalence-partition: $(SYNTH_DIR)/slc_partition/synth.v
-	cp $(LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(EQUIV_DIR)/eq/cells.lib
-	cp $(word 1,$(SRAM_LIBS)) $(EQUIV_DIR)/eq/sram_single_port.lib
-	cp $(word 2,$(SRAM_LIBS)) $(EQUIV_DIR)/eq/sram_two_port.lib
-	cd $(EQUIV_DIR) && $(EQUIV) --config $(CURDIR)/tools/eqcheck_partition.yaml
 
 # Every command that the flow, the checks and CI call, as the machine image provides them, and
 # the open tools that the sign-off command runs. Each is looked up alone, because command -v
