@@ -43,6 +43,8 @@ help:
 	@echo "make handoff       GDS, LEF, Liberty, netlist, SPEF and resolved SDC of both levels in build/handoff; check-views checks them"
 	@echo "                   PRODUCT=full_rate: the set in build/full_rate/handoff under names ending in _full_rate, with name_map.tsv"
 	@echo "make report-density   the kit's density deck on the top's hand-off GDS, for the chip's fill"
+	@echo "make report-antenna-strict   the stricter copy of the kit's antenna deck on the top's hand-off GDS"
+	@echo "make report-clocks    the clock insertion table of the integration notes, in checks/clock_table.txt"
 
 model-test:
 	$(PYTHON) model/test_model.py
@@ -58,8 +60,9 @@ ci:
 	bash scripts/ci_steps.sh
 
 # Every level of every product from the committed files to GDS and views, then sign-off and the
-# own checks. SIGNOFF_FLAGS=--release applies the release bars. Each product runs to its end
-# before the verdict, so a failing product does not hide the other one's results.
+# own checks, the floorplan and pin-order check among them. SIGNOFF_FLAGS=--release applies the
+# release bars. Each product runs to its end before the verdict, so a failing product does not
+# hide the other one's results.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-product
 signoff:
@@ -73,5 +76,5 @@ signoff-product: partition-views partition-final top-views top-final handoff
 	@status=0; \
 	signoff run $(PARTITION_CONFIG) $(SIGNOFF_FLAGS) --out $(PRODUCT_BUILD)/signoff/slc_partition || status=1; \
 	signoff run $(TOP_CONFIG) $(SIGNOFF_FLAGS) --out $(PRODUCT_BUILD)/signoff/crinum_slc || status=1; \
-	$(MAKE) --no-print-directory -k checks check-bad report-cells || status=1; \
+	$(MAKE) --no-print-directory -k checks check-bad check-floorplan check-floorplan-bad report-cells || status=1; \
 	exit $$status

@@ -7,15 +7,17 @@ HANDOFF_MODES := func shift
 HANDOFF_LEVELS := slc_partition crinum_slc
 HANDOFF_PARTITIONS := u_partition0 u_partition1 u_partition2 u_partition3
 
-# A product with a suffix hands off each level, and every other module, cell, library and GDS
-# structure that is not the kit's, under its build name with the suffix. 1.x keeps the build's names.
+# A product with a suffix hands off each level, and every other module, cell and GDS structure
+# that is not the kit's, under its build name with the suffix, and each Liberty library under its
+# file's name. 1.x keeps the build's names.
 handoff_name = $(1)$(PRODUCT_SUFFIX)
 # $(1) level, $(2) the file's ending (.v, _slow.lib)
 handoff_file = $(HANDOFF_DIR)/$(call handoff_name,$(1))/$(call handoff_name,$(1))$(2)
 
-# GDS, abstract, routed netlist, Liberty and SPEF at each corner, SDC of each mode: $(1) level
+# GDS, abstract, routed netlist, Liberty and SPEF at each corner, SDC of each mode, and where the
+# product has spares, the level's spare list for the chip's ECOs: $(1) level
 handoff_set = $(foreach ending,.gds .lef .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc),$(call handoff_file,$(1),$(ending)))
+  $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) $(if $(filter 1,$(SPARES)),_spares.tsv),$(call handoff_file,$(1),$(ending)))
 HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_set,$(level)))
 NAME_MAP := $(if $(PRODUCT_SUFFIX),$(HANDOFF_DIR)/name_map.tsv)
 NAME_DIR := $(CHECK_DIR)/names
@@ -116,6 +118,10 @@ $(call handoff_file,$(1),_%.lib): $(2)/$(1)_%.lib scripts/handoff_names.py
 $(NAME_DIR)/$(1)_%.spef: $(2)/$(1)_%.lib scripts/spef_units.py
 	@mkdir -p $$(@D)
 	$(PYTHON) scripts/spef_units.py $(2)/$(1)_$$*.spef $$@
+
+$(call handoff_file,$(1),_spares.tsv): $(PNR_DIR)/$(1)/final.odb scripts/handoff_names.py
+	@mkdir -p $$(@D) $(NAME_DIR)
+	$$(call handoff_rename,$(PNR_DIR)/$(1)/spares.tsv)
 
 $(call handoff_file,$(1),_%.spef): $(NAME_DIR)/$(1)_%.spef scripts/handoff_names.py
 	@mkdir -p $$(@D)
@@ -243,7 +249,8 @@ check-views-bad-sdc: $(BAD_DIR)/unreferenced_crinum_slc_func.sdc
 	$(call expect_failure,sdc_view_sourced,$(call sdc_session,crinum_slc,func,compare,constraints/crinum_slc_func.sdc),FAIL resolve_sdc: constraints/crinum_slc_func.sdc still uses source)
 
 # The set under the inverse of its name map, against the build that sign-off read: GDS by KLayout's
-# LayoutDiff, netlists by port, instance, master and connection, LEF, Liberty and SPEF as text
+# LayoutDiff, netlists by port, instance, master and connection, LEF, Liberty, SPEF and the spare
+# lists as text
 level_views = $(if $(filter crinum_slc,$(1)),$(TOP_VIEW_DIR),$(VIEW_DIR))
 NAME_MAP_CHECK = $(PYTHON) scripts/check_handoff_map.py --names $(NAME_MAP)
 NAME_MAP_VIEWS := $(foreach level,$(HANDOFF_LEVELS),\
@@ -251,19 +258,25 @@ NAME_MAP_VIEWS := $(foreach level,$(HANDOFF_LEVELS),\
   --netlist $(call handoff_file,$(level),.v) $(PNR_DIR)/$(level)/final.v \
   --text $(call handoff_file,$(level),.lef) $(call level_views,$(level))/$(level).lef \
   $(foreach corner,$(HANDOFF_CORNERS),--text $(call handoff_file,$(level),_$(corner).lib) $(call level_views,$(level))/$(level)_$(corner).lib \
-    --text $(call handoff_file,$(level),_$(corner).spef) $(NAME_DIR)/$(level)_$(corner).spef))
+    --text $(call handoff_file,$(level),_$(corner).spef) $(NAME_DIR)/$(level)_$(corner).spef) \
+  $(if $(filter 1,$(SPARES)),--text $(call handoff_file,$(level),_spares.tsv) $(PNR_DIR)/$(level)/spares.tsv))
 
 check-name-map: $(HANDOFF_DIR)/SHA256SUMS $(if $(PRODUCT_SUFFIX),$(filter $(NAME_DIR)/%,$(NAME_MAP_VIEWS)))
 	@test -n "$(PRODUCT_SUFFIX)" || { echo "FAIL check-name-map: 1.x's set keeps the build's names, so it has no map"; exit 1; }
 	$(NAME_MAP_CHECK) $(NAME_MAP_VIEWS)
 
-# Suffix on every name of the set that is not the kit's, and no name shared with 1.x's set
+# Suffix on every name of the set that is not the kit's, and no name shared with 1.x's set. A
+# make of 1.x's set comes first, which on a clean build runs 1.x's flow through its hand-off.
 OTHER_HANDOFF_DIR := build/handoff
 HANDOFF_NAMES_CHECK = $(PYTHON) scripts/check_handoff_names.py --suffix $(PRODUCT_SUFFIX) --kit $(KIT) --other $(OTHER_HANDOFF_DIR)
 
-check-handoff-names: $(HANDOFF_DIR)/SHA256SUMS
+.PHONY: other-handoff
+other-handoff:
+	$(MAKE) --no-print-directory handoff PRODUCT=base
+
+check-handoff-names: $(HANDOFF_DIR)/SHA256SUMS $(if $(PRODUCT_SUFFIX),other-handoff)
 	@test -n "$(PRODUCT_SUFFIX)" || { echo "FAIL check-handoff-names: 1.x's set keeps the build's names"; exit 1; }
-	@test -f $(OTHER_HANDOFF_DIR)/SHA256SUMS || { echo "FAIL check-handoff-names: no 1.x set in $(OTHER_HANDOFF_DIR) (make handoff)"; exit 1; }
+	@test -f $(OTHER_HANDOFF_DIR)/SHA256SUMS || { echo "FAIL check-handoff-names: no 1.x set in $(OTHER_HANDOFF_DIR)"; exit 1; }
 	$(HANDOFF_NAMES_CHECK) $(HANDOFF_FILES)
 
 # A shape moved in the top's GDS and two data inputs of a mux swapped in the partition's netlist
@@ -282,26 +295,35 @@ check-views-bad-name-map: $(MOVED_SHAPE_GDS) $(SWAPPED_PINS_NETLIST) $(HANDOFF_D
 	$(call expect_failure,name_map_gds,$(NAME_MAP_CHECK) --gds $< $(TOP_DIR)/final.gds,FAIL check_handoff_map: moved_.* only in the hand-off GDS)
 	$(call expect_failure,name_map_netlist,$(NAME_MAP_CHECK) --netlist $(word 2,$^) $(PARTITION_DIR)/final.v,FAIL check_handoff_map: swapped_.*/A0 on)
 
-# The top's GDS with one via structure left under its build name
+# The top's GDS with one via structure left under its build name, and the top's slow Liberty
+# view with its library named as before release 2.1, under the file's own name
 UNRENAMED_GDS := $(BAD_DIR)/unrenamed_$(call handoff_name,crinum_slc).gds
+MISNAMED_LIBRARY := $(BAD_DIR)/misnamed/$(call handoff_name,crinum_slc)_slow.lib
 
 $(UNRENAMED_GDS): $(call handoff_file,crinum_slc,.gds) tests/cases/checks/unrenamed_structure.py
 	@mkdir -p $(@D)
 	$(PYTHON) tests/cases/checks/unrenamed_structure.py $< $@ $(PRODUCT_SUFFIX)
 
-check-views-bad-names: $(UNRENAMED_GDS) $(HANDOFF_DIR)/SHA256SUMS
+$(MISNAMED_LIBRARY): $(call handoff_file,crinum_slc,_slow.lib)
+	@mkdir -p $(@D)
+	sed 's/^library (crinum_slc$(PRODUCT_SUFFIX)_slow)/library (crinum_slc_slow$(PRODUCT_SUFFIX))/' $< > $@
+	@grep -q '^library (crinum_slc_slow$(PRODUCT_SUFFIX))' $@
+
+check-views-bad-names: $(UNRENAMED_GDS) $(MISNAMED_LIBRARY) $(HANDOFF_DIR)/SHA256SUMS $(if $(PRODUCT_SUFFIX),other-handoff)
 	$(call expect_failure,handoff_names,$(HANDOFF_NAMES_CHECK) $(subst $(call handoff_file,crinum_slc,.gds),$<,$(HANDOFF_FILES)),FAIL check_handoff_names: unrenamed_.* does not end in $(PRODUCT_SUFFIX))
 	@grep -q 'FAIL check_handoff_names: unrenamed_.* is also in the other set (GDS structure in crinum_slc.gds)' $(BAD_DIR)/handoff_names.log \
 	  || { echo "handoff_names: the name shared with 1.x's set went unseen"; exit 1; }
+	$(call expect_failure,handoff_library_name,$(HANDOFF_NAMES_CHECK) $(subst $(call handoff_file,crinum_slc,_slow.lib),$(MISNAMED_LIBRARY),$(HANDOFF_FILES)),FAIL check_handoff_names: .*_slow.lib: Liberty library crinum_slc_slow$(PRODUCT_SUFFIX) is not named as its file)
 
 # Approved cells and hold buffers in the netlists of the set. The top's netlist holds the
 # partition as a cell, which the audit passes by its build name, so a renamed partition is added
 # to a copy of the approved list.
 NETLIST_APPROVED := $(if $(PRODUCT_SUFFIX),$(NAME_DIR)/approved_with_partition.txt,$(APPROVED))
 netlist_lefs = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(if $(filter crinum_slc,$(1)),$(call handoff_file,slc_partition,.lef))
-# $(1) level, $(2) netlist, $(3) limit in percent
+# $(1) level, $(2) netlist, $(3) limit in percent. The spares keep their names in the set, so the
+# level's own list takes them out of the base, as on the routed database.
 hold_netlist = LEFS="$(call netlist_lefs,$(1))" NETLIST=$(2) TOP=$(call handoff_name,$(1)) HOLD_LIMIT_PCT=$(3) \
-  $(CHECK_LAYOUT) scripts/hold_buffers.tcl
+  SPARE_LIST=$(if $(filter 1,$(SPARES)),$(PNR_DIR)/$(1)/spares.tsv) $(CHECK_LAYOUT) scripts/hold_buffers.tcl
 
 $(NAME_DIR)/approved_with_partition.txt: $(APPROVED)
 	@mkdir -p $(@D)
@@ -355,3 +377,45 @@ report-density: $(call handoff_file,crinum_slc,.gds)
 	@grep -q 'TopMetal2 *Density %' $(DENSITY_DIR)/density.txt \
 	  || { echo "report-density: the deck gave no density table (see $(DENSITY_DIR)/deck.log)"; exit 1; }
 	@grep -o "Violated rules are : .*" $(DENSITY_DIR)/deck.log | tee -a $(DENSITY_DIR)/density.txt || true
+
+# Antennas of the delivered top, with the partitions in it, by a stricter copy of the kit's
+# antenna deck, which counts a gate as protected only by a diode that its net reaches on the
+# layer under test or below. The kit's deck also takes a diode joined through a higher metal,
+# and so passes the nets into a partition's inputs. The copy is made at run time in the build
+# folder. About 30 minutes, so it is not part of make signoff.
+ANTENNA_DIR := $(CHECK_DIR)/antenna
+ANTENNA_THREADS ?= 4
+KIT_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+STRICT_ANTENNA_DECK := $(ANTENNA_DIR)/strict_antenna.drc
+# $(1) GDS, $(2) top cell, $(3) report database. The deck takes a relative report path from the
+# GDS file's folder, so both are given in full.
+strict_antenna = klayout -b -r $(STRICT_ANTENNA_DECK) -rd input=$(abspath $(1)) -rd topcell=$(2) \
+  -rd report=$(abspath $(3)) -rd threads=$(ANTENNA_THREADS)
+
+# Four lines change: each layer's ratio is zero where a diode is on the net at that layer, the
+# deck's own diode flag is always clear, and the deck finds its rule values in the kit
+$(STRICT_ANTENNA_DECK): $(KIT_DECKS)/antenna.drc
+	@mkdir -p $(@D)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(KIT_DECKS)'|" $< > $@.tmp
+	@test "$$(diff $< $@.tmp | grep -c '^>')" = 4 || { echo "strict antenna deck: the kit's deck did not take the four edits"; exit 1; }
+	mv $@.tmp $@
+
+.PHONY: report-antenna-strict check-bad-antenna
+report-antenna-strict: $(call handoff_file,crinum_slc,.gds) $(STRICT_ANTENNA_DECK) scripts/antenna_report.py
+	@rm -f $(ANTENNA_DIR)/antenna.lyrdb $(ANTENNA_DIR)/antenna.txt
+	$(call strict_antenna,$<,$(call handoff_name,crinum_slc),$(ANTENNA_DIR)/antenna.lyrdb) > $(ANTENNA_DIR)/deck.log 2>&1 \
+	  || { tail -20 $(ANTENNA_DIR)/deck.log; exit 1; }
+	$(PYTHON) scripts/antenna_report.py $(ANTENNA_DIR)/antenna.lyrdb | tee $(ANTENNA_DIR)/antenna.txt; exit $${PIPESTATUS[0]}
+
+# A gate under a Metal2 plate whose diode joins it only on Metal3, which the kit's deck passes
+LATE_DIODE_GDS := $(BAD_DIR)/late_diode_antenna.gds
+
+$(LATE_DIODE_GDS): tests/cases/checks/late_diode_antenna.py
+	@mkdir -p $(@D)
+	$(PYTHON) $< $(KIT) $@
+
+check-bad-antenna: $(LATE_DIODE_GDS) $(STRICT_ANTENNA_DECK) scripts/antenna_report.py
+	@rm -f $(BAD_DIR)/late_diode_antenna.lyrdb
+	$(call strict_antenna,$<,late_diode_antenna,$(BAD_DIR)/late_diode_antenna.lyrdb) > $(BAD_DIR)/late_diode_antenna_deck.log 2>&1
+	$(call expect_failure,antenna,$(PYTHON) scripts/antenna_report.py $(BAD_DIR)/late_diode_antenna.lyrdb,FAIL antenna_report: .*Ant.b_Metal2 in late_diode_antenna at)

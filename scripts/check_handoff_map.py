@@ -10,6 +10,7 @@ from audit_cells import VERILOG_TOKEN  # noqa: E402
 from handoff_names import rename_lef, rename_liberty, rename_spef, rename_verilog  # noqa: E402
 
 TEXT_KINDS = {
+    ".tsv": (lambda text, mapping: (text, 0), set()),
     ".lef": (rename_lef, {"LEF macro"}),
     ".lib": (rename_liberty, {"Liberty library", "Liberty cell"}),
     ".spef": (rename_spef, {"SPEF design"}),
@@ -201,7 +202,7 @@ def compare_netlists(handoff, build, mapping):
     return differences, summary
 
 
-# LEF, Liberty and SPEF
+# LEF, Liberty, SPEF and spare lists
 def compare_text(handoff, build, rows):
     rename, kinds = TEXT_KINDS[Path(handoff).suffix]
     text, renamed = rename(Path(handoff).read_text(), inverse(rows, kinds))

@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
-"""Suffix on every name of a product's hand-off set that is not the kit's, and no name shared with the other set."""
+"""Suffix on every name of a product's hand-off set that is not the kit's, each Liberty library named as its file,
+and no name shared with the other set."""
 import argparse
 import re
 import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).parent))
-from handoff_names import TEXT_VIEWS, base_name, kit_cells, kit_structures  # noqa: E402
+from handoff_names import TEXT_VIEWS, base_name, kit_cells, kit_structures, spare_list_cells  # noqa: E402
 
 
 def signature(layout, cell):
@@ -93,9 +94,20 @@ def main():
 
     failures = 0
     counted = 0
+    libraries = 0
     sdc_files = [Path(path) for path in arguments.files if path.endswith(".sdc")]
     for path in map(Path, arguments.files):
         if path.suffix == ".sdc":
+            continue
+        # A spare list names instances, which keep their names, and cells, which must be the kit's
+        if path.suffix == ".tsv":
+            spares = spare_list_cells(path.read_text(), path)
+            strange = sorted(set(spares) - cells)
+            for cell in strange:
+                print(f"FAIL check_handoff_names: {path.name}: cell {cell} is not the kit's")
+            failures += len(strange)
+            print(f"check_handoff_names: {path.name}: {len(spares)} spares, all of kit cells" if not strange else
+                  f"check_handoff_names: {path.name}: {len(spares)} spares")
             continue
         names, note = file_names(path, cells, arguments.kit, True)
         if names is None:
@@ -105,7 +117,12 @@ def main():
             print(f"FAIL check_handoff_names: no name found in {path}")
             failures += 1
         for name, kind in sorted(names.items()):
-            if not name.endswith(arguments.suffix):
+            if kind == "Liberty library":
+                libraries += 1
+                if name != path.stem or arguments.suffix not in name:
+                    print(f"FAIL check_handoff_names: {path.name}: {kind} {name} is not named as its file")
+                    failures += 1
+            elif not name.endswith(arguments.suffix):
                 print(f"FAIL check_handoff_names: {path.name}: {kind} {name} does not end in {arguments.suffix}")
                 failures += 1
             if name in other:
@@ -123,9 +140,11 @@ def main():
     print(f"check_handoff_names: {len(sdc_files)} SDC files read for names of the other set")
 
     if failures:
-        print(f"FAIL check_handoff_names: {failures} names without {arguments.suffix} or shared with the other set")
+        print(f"FAIL check_handoff_names: {failures} names without {arguments.suffix}, not named as their file "
+              "or shared with the other set")
         return 1
-    print(f"PASS check_handoff_names: {counted} names of {len(arguments.files)} files end in {arguments.suffix}, "
+    print(f"PASS check_handoff_names: {counted} names of {len(arguments.files)} files end in {arguments.suffix} "
+          f"or, for the {libraries} Liberty libraries, are their file's name, "
           f"none is among the {len(other)} names of the {len(other_files)} views in {arguments.other}")
     return 0
 

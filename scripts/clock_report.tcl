@@ -8,14 +8,37 @@ foreach lib $::env(CORNER_LIBS) {
   }
   read_liberty $lib
 }
-read_db $::env(DB)
+# With NETLISTS the top is linked with its partitions' netlists and timed flat, each partition
+# instance with the partition's parasitics, and the partitions' pins are reported apart
+set partitions {}
+if {[info exists ::env(NETLISTS)]} {
+  foreach netlist $::env(NETLISTS) {
+    read_verilog $netlist
+  }
+  link_design $::env(TOP)
+  set partitions $::env(PARTITION_INSTANCES)
+} else {
+  read_db $::env(DB)
+}
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # The constraints' on-chip variation derates come off, so that the figures are nominal arrivals
 unset_timing_derate
 
-if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+if {[llength $partitions]} {
+  foreach file [list $::env(SPEF) $::env(PARTITION_SPEF)] {
+    if {![file exists $file]} {
+      puts "FAIL clock_report: no parasitics $file at corner $::env(CORNER)"
+      exit 1
+    }
+  }
+  read_spef $::env(SPEF)
+  foreach instance $partitions {
+    read_spef -path $instance $::env(PARTITION_SPEF)
+  }
+  set parasitics "extracted ($::env(SPEF), $::env(PARTITION_SPEF) in [llength $partitions] partitions)"
+} elseif {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
   set parasitics "extracted ($::env(SPEF))"
 } else {
@@ -24,14 +47,18 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   set parasitics "estimated from placement"
 }
 set limit $::env(SLEW_LIMIT_NS)
-puts "clock_report: $::env(DB), corner $::env(CORNER), parasitics $parasitics"
+puts "clock_report: [expr {[llength $partitions] ? "$::env(TOP) flat" : $::env(DB)}], corner $::env(CORNER), parasitics $parasitics"
 
 # Insertion delay at every register and macro clock pin, by clock
 set arrivals {}
 foreach pin [all_registers -clock_pins] {
   set kind [expr {[get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_sequential] ? "register" : "macro"}]
+  set group ""
+  if {[lsearch -exact $partitions [lindex [split [get_full_name $pin] /] 0]] >= 0} {
+    set group " in partitions"
+  }
   foreach clock [get_property $pin clocks] {
-    dict lappend arrivals [get_name $clock] [list $kind [get_property $pin arrival_max_rise] [get_full_name $pin]]
+    dict lappend arrivals "[get_name $clock]$group" [list $kind [get_property $pin arrival_max_rise] [get_full_name $pin]]
   }
 }
 if {[dict size $arrivals] == 0} {
@@ -61,6 +88,13 @@ dict for {clock pins} $arrivals {
     lassign $entry kind arrival name
     puts [format "  macro %s: insertion %.3f ns, %.3f ns from the registers' mean" $name $arrival [expr {$arrival - $mean}]]
   }
+}
+
+# The walk below stops at hierarchical pins, so a flat run gives arrivals only and each level's
+# own run judges the slew
+if {[llength $partitions]} {
+  puts "PASS clock_report: arrivals of $::env(TOP) flat; the tree's slew is judged on each level alone"
+  exit 0
 }
 
 # Every pin of the tree, from each clock's source through buffers, inverters and clock gates

@@ -159,6 +159,21 @@ def def_names(text, cells):
     return names
 
 
+# Cells of a spare list (instance, cell, x, y, orientation), which must be the kit's
+def spare_list_cells(text, path):
+    cells = []
+    for number, line in enumerate(text.splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if len(fields) != 5 or not fields[0].startswith("spare_"):
+            sys.exit(f"FAIL handoff_names: {path} line {number} is no spare entry")
+        cells.append(fields[1])
+    if not cells:
+        sys.exit(f"FAIL handoff_names: no spare in {path}")
+    return cells
+
+
 TEXT_VIEWS = {
     ".v": (verilog_names, rename_verilog),
     ".lef": (lef_names, rename_lef),
@@ -199,6 +214,14 @@ def rename_gds(source, target, suffix, cells, kit):
     return rows
 
 
+# A Liberty library takes the name of its file (crinum_slc_full_rate_slow), which is how a chip
+# library finds it; every other name gets the suffix
+def handoff_name(name, kind, suffix, target):
+    if kind == "Liberty library":
+        return Path(target).stem
+    return name + suffix
+
+
 def rename(arguments):
     source = Path(arguments.source)
     cells = kit_cells(arguments.kit)
@@ -208,18 +231,28 @@ def rename(arguments):
         text, _ = rename_words(source.read_text(), {name: name + arguments.suffix for name in arguments.blocks})
         Path(arguments.target).write_text(text)
         rows = []
+    elif source.suffix == ".tsv":
+        # A spare list names instances and kit cells only, so it is handed off as it is
+        text = source.read_text()
+        spares = spare_list_cells(text, source)
+        strange = sorted(set(spares) - cells)
+        if strange:
+            sys.exit(f"FAIL handoff_names: {source} names cells outside the kit: {', '.join(strange)}")
+        Path(arguments.target).write_text(text)
+        rows = []
     elif source.suffix in TEXT_VIEWS:
         find, apply = TEXT_VIEWS[source.suffix]
         text = source.read_text()
         names = find(text, cells)
         if not names:
             sys.exit(f"FAIL handoff_names: no name to rename in {source}")
-        text, count = apply(text, {name: name + arguments.suffix for name in names})
-        left = [name for name in find(text, cells) if not name.endswith(arguments.suffix)]
+        mapping = {name: handoff_name(name, kind, arguments.suffix, arguments.target) for name, kind in names.items()}
+        text, count = apply(text, mapping)
+        left = [name for name in find(text, cells) if name not in mapping.values()]
         if left:
-            sys.exit(f"FAIL handoff_names: {', '.join(left)} still without {arguments.suffix} in {arguments.target}")
+            sys.exit(f"FAIL handoff_names: {', '.join(left)} still under a build name in {arguments.target}")
         Path(arguments.target).write_text(text)
-        rows = [(name, name + arguments.suffix, kind) for name, kind in names.items()]
+        rows = [(name, mapping[name], kind) for name, kind in names.items()]
     else:
         sys.exit(f"FAIL handoff_names: no rename for {source}")
     if arguments.rows:
