@@ -23,19 +23,19 @@ crinum_slc_full_rate,bench_latency_cycles,155
 crinum_slc_full_rate,bench_mac_columns,4
 crinum_slc_full_rate,bench_sample_interval_cycles,24
 crinum_slc_full_rate,bench_solver_cycles,26048
-crinum_slc_full_rate,cell_area_um2,327684
+crinum_slc_full_rate,cell_area_um2,352046
 crinum_slc_full_rate,core_area_um2,7.0743e+06
 crinum_slc_full_rate,die_area_um2,7.23953e+06
 crinum_slc_full_rate,excepted_endpoints,349
 crinum_slc_full_rate,exceptions,13
-crinum_slc_full_rate,hold_slack_ns,0.138217
+crinum_slc_full_rate,hold_slack_ns,0.135675
 crinum_slc_full_rate,max_delays_ns,48.5
 crinum_slc_full_rate,period_ns,8.5
-crinum_slc_full_rate,power_mw,180.084
-crinum_slc_full_rate,setup_slack_ns,0.487193
+crinum_slc_full_rate,power_mw,181.038
+crinum_slc_full_rate,setup_slack_ns,1.22306
 crinum_slc_full_rate,synth_cells,13214
 crinum_slc_full_rate,timed_endpoints,13506
-crinum_slc_full_rate,wire_length_um,1.62549e+06
+crinum_slc_full_rate,wire_length_um,1.73887e+06
 slc_partition,bench_latency_cycles,251
 slc_partition,bench_mac_columns,2
 slc_partition,bench_sample_interval_cycles,48
@@ -56,15 +56,15 @@ slc_partition_full_rate,bench_latency_cycles,155
 slc_partition_full_rate,bench_mac_columns,4
 slc_partition_full_rate,bench_sample_interval_cycles,24
 slc_partition_full_rate,bench_solver_cycles,26048
-slc_partition_full_rate,cell_area_um2,478936
+slc_partition_full_rate,cell_area_um2,497048
 slc_partition_full_rate,core_area_um2,1.51572e+06
 slc_partition_full_rate,die_area_um2,1.5215e+06
 slc_partition_full_rate,excepted_endpoints,0
 slc_partition_full_rate,exceptions,4
-slc_partition_full_rate,hold_slack_ns,0.122655
+slc_partition_full_rate,hold_slack_ns,0.113342
 slc_partition_full_rate,period_ns,8.5
-slc_partition_full_rate,power_mw,41.9428
-slc_partition_full_rate,setup_slack_ns,0.856388
+slc_partition_full_rate,power_mw,42.1061
+slc_partition_full_rate,setup_slack_ns,1.04141
 slc_partition_full_rate,synth_cells,22365
 slc_partition_full_rate,timed_endpoints,15946
-slc_partition_full_rate,wire_length_um,1.67834e+06
+slc_partition_full_rate,wire_length_um,1.69112e+06
