@@ -6,7 +6,10 @@ part in it. They worked concrete cases through it and reported only faults they 
 with its failing case, and the plan was then fixed. Rows R1 to R12 are those findings. Rows S1
 to S4 came from a second reading of the fixed plan and were fixed the same way. Rows D1 to D6
 came from a reading of the full-rate derivative, the same block at four MAC columns, after
-release 1.1, and release 2.0 covers every one of them.
+release 1.1, and release 2.0 covers every one of them. Rows E1 to E8 came from a reading of the
+plan's spare cells and its first metal-only change, after release 2.0. Release 2.1 covers those
+that concern the spares themselves. E2, E3 and E5 concern the metal-only change of release 2.2,
+and stay open until a run of that change covers them.
 
 Tests named in the last column by a bare name are runs of the top-level testbench,
 ``tb/crinum_slc_tb.sv`` with ``+test=NAME``. Unit testbenches are named by their files in
@@ -246,6 +249,76 @@ the held request fields show at no port of the block.
        for the top drawn around it, 51.5% at placement, pins in 1.x's order) and the routed top's
        floorplan check in run record *Full-rate product: configurations, power, floorplan and a
        first full pass*
+   * - E1
+     - Spares inserted before the placement stage's own repair: that stage splits shared ties to
+       one a pin and removes buffers, so a group's 36 tied pins would become 36 tie cells (3.7% of
+       cell area), its ``buf_4`` would be removed, and sign-off's record check would fail on cell
+       area.
+     - serious
+     - Spares placed after the stage's repair, at grid sites, FIRM and dont_touch with their tie
+       nets; the spare check counts the ties of each group; the full-rate record rows written
+       again before the release run.
+     - ``make check-spares`` on the routed layouts of both levels (each group with its own two
+       ties and its ``buf_4``), in run record *Release 2.1: spare cells*; the release run's
+       record check, in run record *Release 2.1: both products from a fresh clone with the
+       release bars*
+   * - E2
+     - After the metal-only change the used spares keep their ``spare_`` names. An exception by
+       name pattern would cover a used gate left with one input on its tie, and equivalence
+       would leave the new flag registers unmatched.
+     - serious
+     - The change writes which spares it used and the RTL names they stand for; exceptions cover
+       only the free spares of the list; equivalence gets the map.
+     - open: release 2.2's sign-off (structure, equivalence, frozen). In 2.1 every exception
+       already reads the list, and no check takes spares by a name pattern.
+   * - E3
+     - A new ``clk`` flop joined to the ``reg_clk`` chain takes scan-in from a ``reg_clk`` flop,
+       about 1.7 ns short of hold at slow, which neither sign-off nor a zero-delay shift
+       simulation sees.
+     - serious
+     - New flops join a ``clk`` chain next to a flop on the same clock branch, and the chain
+       file gives the new order and length.
+     - open: release 2.2's scan shift check and shift-mode hold at both corners
+   * - E4
+     - Spare flops with a tied clock are scan flops on no chain and registers with no clock, so
+       the placement stage's endpoint guard fails and CI's equivalence proof has no exception.
+     - serious
+     - One list of spare instances, written at insertion, read with its reason by every check
+       that sees them; nothing wider than the list.
+     - the placement stage's endpoint and clock guards (``make check-stage-guards-bad`` fails
+       on a spare flop left out of the list), the scan shift check, the hold-buffer figure, the
+       spare check on the placed partition and the proof on the placed partition in CI; sign-off
+       at both levels, whose structure, equivalence and scan items accept the tied spares
+       without an entry: run record *Release 2.1: spare cells*
+   * - E5
+     - The metal-only change alters what software reads while the model and the locked
+       testbench expect the old ``STATUS``, and ``ID`` would not tell the changed part from
+       2.1.
+     - serious
+     - The change's patch carries the model, the testbench's ``STATUS`` model and a scene that
+       clips one partition at a time; ``ID`` bits 7:4 become a revision field, 0 so far.
+     - open: release 2.2's testbench on the patched copy and its mutants. The revision field is
+       set down in :doc:`interface`, and every build so far reads 0 there.
+   * - E6
+     - The group was counted as 15 cells and 279 um², where the Liberty gives 17 and 268.5.
+     - minor
+     - Corrected, with an antenna diode added: 18 cells, 273.97 um².
+     - ``make check-spares`` (the mix of every group) in run record *Release 2.1: spare cells*
+   * - E7
+     - 150 um is reachable by straight-line distance with about 30 partition groups, but not
+       by routed distance.
+     - minor
+     - Counts come from a cover at 150 um Manhattan distance to each group's furthest cell, and
+       the check states its metric.
+     - ``make check-spares``: 46 groups and 142.9 um in the partition, 34 and 142.6 um in the
+       top, in run record *Release 2.1: spare cells*
+   * - E8
+     - Groups held no antenna diode and an ECO can add no cell, while the 1.x top needed 1,120
+       diodes.
+     - minor
+     - A diode in each group; the change repairs antennas by layer changes or with those diodes.
+     - ``make check-spares`` (a diode with its pin open in every group) in run record *Release
+       2.1: spare cells*. Its use is release 2.2's antenna check.
 
 Mutants that no port shows
 --------------------------

@@ -299,8 +299,10 @@ needs the chip's fill over the block.
 Sign-off's antenna check found no net that breaks a rule at either level in run 009. The kit's
 antenna deck counts a gate as protected when any diode joins its net through a higher metal. A
 copy of the deck in which only a diode on the gate's own net counts was run by hand, outside the
-flow, on run 010's top GDS with the partitions in it (30 minutes), and it reported no item. That
-copy has not been tried on a layout with a known antenna fault. The LEF view
+flow, on run 010's top GDS with the partitions in it (30 minutes), and it reported no item.
+``make report-antenna-strict`` now makes that copy at run time and runs it on the top's hand-off
+GDS. Its bad input in ``make check-bad`` is a small layout whose gate carries a Metal2 plate with
+its only diode joined on Metal3, which the copy reports and the kit's deck passes. The LEF view
 gives antenna figures for every signal pin (measured for these notes from run 009's views). Each
 output gives the diffusion area of its driver, at least 0.707 um². Of the 109 inputs only
 ``test_mode`` has a diode inside the block, and the other 108 give only their gate area, at most
@@ -309,8 +311,8 @@ output gives the diffusion area of its driver, at least 0.707 um². Of the 109 i
 What sign-off did not cover
 ---------------------------
 
-* metal density, as above, and antennas by the stricter copy of the kit's deck, which is not part of
-  the flow
+* metal density, as above, and antennas by the stricter copy of the kit's deck, which are not part
+  of ``make signoff``
 * the SRAMs' insides, which DRC and LVS treat as black boxes (the kit's macros), and the partition
   inside the top's DRC and LVS, where it is checked by its own run
 * flat timing across both levels, since sign-off times the top with the partition's Liberty views
@@ -474,8 +476,11 @@ It takes a channel-sample every 24 cycles (4.90 M/s at 117.6 MHz), enough for a 
 chips a polarization, with a fixed latency of 155 cycles from a channel-sample's first input beat
 to the last beat of its beams (section Pipeline and latency of :doc:`specification`). ``ID`` reads 0x534C4303 (1.x reads 0x534C4301). Its pins, clocks, modes,
 port budgets, register map, resets and scan ports are 1.x's, so everything above holds for it
-except the figures in this section. Its sign-off run is run 016 (the run record *Release 2.0: both
-products from a fresh clone with the release bars*).
+except the figures in this section. Release 2.1 keeps 2.0's outlines, pins, pin layers, pin order
+and hand-off names, and adds spare cells at both levels (section Spare cells below). Its figures
+come from run 017 (the run record *Release 2.1: spare cells*), and its sign-off run with the
+release bars is run 018 (the run record *Release 2.1: both products from a fresh clone with the
+release bars*).
 
 Names
 ~~~~~
@@ -493,8 +498,8 @@ Build name                       Hand-off name                       Where
                                                                      SPEF design, file names
 ``slc_partition``                ``slc_partition_full_rate``         the same, and the top's partition
                                                                      instances' master
-``crinum_slc_slow`` (and typ,    ``crinum_slc_slow_full_rate``       Liberty library names
-fast), ``slc_partition_slow``    (and so on)
+``crinum_slc_slow`` (and typ,    ``crinum_slc_full_rate_slow``       Liberty library names, which are
+fast), ``slc_partition_slow``    (and so on)                         the file names from 2.1 on
 ``VIA_Via1_XY`` and the other    the same with ``_full_rate``        GDS structures that the GDS merge
 via structures of the routed                                         wrote for the router's vias (29)
 layouts
@@ -511,16 +516,17 @@ and two checks of the names. ``check-name-map`` maps every name back and finds b
 equal to the signed-off layouts by KLayout's LayoutDiff, both netlists equal to the routed ones in
 ports, instances, masters and connections, and the LEF, Liberty and SPEF files equal as text.
 ``check-handoff-names`` finds each of the 70 names outside the kit in the set's 22 files ending in
-``_full_rate``, none of them among the 39 names of 1.x's set, and every kit structure in the GDS
-files equal to the kit's own. The text compare of LEF, Liberty and SPEF undoes the rename with the
-same code that made it, so it cannot see a name that the rename missed; the names check and the
-view checks cover those files.
+``_full_rate``, or for a Liberty library equal to its file's name, none of them among the 39 names
+of 1.x's set, and every kit structure in the GDS files equal to the kit's own. It makes 1.x's set
+first, which on a clean build runs 1.x's flow as far as its hand-off. The text compare of LEF,
+Liberty and SPEF undoes the rename with the same code that made it, so it cannot see a name that
+the rename missed; the names check and the view checks cover those files.
 
 Outline, pins and power
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 ==========================================  ==========================  ==========================
-Item                                        Release 1.x (run 012)       Full-rate (run 016)
+Item                                        Release 1.x (run 012)       Full-rate (run 017)
 ==========================================  ==========================  ==========================
 Block outline                               3,104.16 x 2,226.42 um      3,186.72 x 2,271.78 um
 Partitions, all R0, at x 295.20 um          2,743.20 x 527.10 um        2,825.76 x 538.44 um
@@ -532,7 +538,7 @@ TopMetal1 straps, pitch 76.8 um             40 + 40, 2.2 um wide        41 VDD +
 First and last strap (x of its centre)      VDD 46.56 to 3,041.76,      VDD 56.16 to 3,128.16,
                                             VSS 84.96 to 3,080.16       VSS 17.76 to 3,166.56
 Feed points at the strap ends               80 a net                    82 (VDD) and 84 (VSS)
-Power on the workload, typical              156.0 mW in all             180.1 mW in all
+Power on the workload, typical              156.0 mW in all             181.0 mW in all
 Static drop in the block                    0.76%                       0.49%
 ==========================================  ==========================  ==========================
 
@@ -550,17 +556,66 @@ Timing and audit
 ==========================================  ==========================  ==========================
 Figure (slow corner unless named)           Partition                   Top
 ==========================================  ==========================  ==========================
-Setup slack at 8.5 ns                       +0.856 ns                   +0.487 ns
-Hold slack, fast                            +0.123 ns                   +0.138 ns
-Flat timing, setup / hold                                               +0.483 / +0.108 ns
-Top registers' clock arrival                                            2.549 to 2.639 ns
-Approved-cell audit (hand-off netlists)     68,494 instances, all       61,751 instances, all
+Setup slack at 8.5 ns                       +1.041 ns                   +1.223 ns
+Hold slack, fast                            +0.113 ns                   +0.136 ns
+Flat timing, setup / hold                                               +0.728 / +0.128 ns
+Top registers' clock arrival                                            2.668 to 2.799 ns
+Approved-cell audit (hand-off netlists)     68,185 instances, all       62,194 instances, all
                                             approved                    approved
-Hold buffers (hand-off netlists)            3.40% of cell area          2.29% of cell area
+Hold buffers (hand-off netlists), share of  4.01%                       1.97%
+the standard-cell area without spares
 ==========================================  ==========================  ==========================
 
-The clock table under Clocks is 1.x's. In the full-rate block, by the same clock check at the slow
-corner, the top's registers come at 2.549 to 2.639 ns (mean 2.605) and a partition's registers
-at 1.529 to 1.684 ns (mean 1.615) from its pin. The partition's views carry its insertion as
-1.6382 ns at slow, 1.0718 ns at typical and 0.7522 ns at fast, measured with a 0.14 ns edge at its
+The clock table under Clocks is 1.x's. The full-rate block's insertion is below, with its rows
+obtained as listed there, on release 2.1's layout and its extracted parasitics (run 017). It was
+measured for these notes with ``make report-clocks PRODUCT=full_rate``, which writes the table to
+``build/full_rate/checks/clock_table.txt`` with the SHA-256 of the routed DEF files that it read.
+On 1.x's layout the same command gives the table under Clocks figure for figure.
+
+=====================================================  ======  ======================  ======================  ======================
+Clock pins                                             Count   Slow                    Typical                 Fast
+=====================================================  ======  ======================  ======================  ======================
+``clk``, the top's registers (a)                       2,585   2.668 to 2.799 (2.720)  1.679 to 1.754 (1.713)  1.122 to 1.176 (1.150)
+``clk``, partition clock pins at the top (a)           4       1.119 to 1.155 (1.138)  0.695 to 0.726 (0.711)  0.460 to 0.489 (0.475)
+``clk``, a partition's registers from its pin (b)      3,618   1.441 to 1.632 (1.532)  0.937 to 1.036 (0.988)  0.654 to 0.723 (0.687)
+``clk``, the partitions' registers, sum (c)            14,472  2.560 to 2.787 (2.670)  1.632 to 1.762 (1.699)  1.114 to 1.212 (1.162)
+``clk``, the partitions' registers, flat (d)           14,472  2.536 to 2.764 (2.647)  1.617 to 1.748 (1.684)  1.104 to 1.202 (1.152)
+``clk``, SRAM clock pins from the partition's pin (b)  5       1.087 to 1.160 (1.114)  0.707 to 0.731 (0.720)  0.497 to 0.513 (0.503)
+``clk``, SRAM clock pins, sum (c)                      20      2.206 to 2.315 (2.252)  1.402 to 1.457 (1.431)  0.957 to 1.002 (0.978)
+``clk``, SRAM clock pins, flat (d)                     20      2.182 to 2.292 (2.229)  1.387 to 1.443 (1.416)  0.948 to 0.993 (0.969)
+``reg_clk``, every register (a)                        93      0.393 to 0.397 (0.395)  0.251 to 0.255 (0.253)  0.173 to 0.178 (0.176)
+=====================================================  ======  ======================  ======================  ======================
+
+The flat rows lie within 0.024 ns of the sums. The partition's views carry its insertion as
+1.5385 ns at slow, 1.0082 ns at typical and 0.7075 ns at fast, measured with a 0.14 ns edge at its
 pin.
+
+Spare cells
+~~~~~~~~~~~
+
+From release 2.1 the full-rate block carries spare cells for metal-only changes, 46 groups in each
+partition and 34 in the top. 1.x has none. A group is 18 cells in four rows about 19 um wide: two
+``sg13g2_sdfrbpq_1`` scan flops, two each of ``nand2_1``, ``nor2_1`` and ``inv_2``, one each of
+``mux2_1``, ``xor2_1``, ``a21oi_1``, ``o21ai_1``, ``and2_1``, ``or2_1`` and ``buf_4``, an
+``sg13g2_antennanp`` diode, and its own ``tiehi`` and ``tielo``. Every register of a level lies
+within 150 um (Manhattan) of each cell of some group: 142.9 um at most in the partition and
+142.6 um in the top (run 017). In the top, 30 groups stand in the west column and 4 in the east
+column. The pictures of run record *Release 2.1: spare cells* frame every group.
+
+Each level's hand-off folder holds its spare list, ``slc_partition_full_rate_spares.tsv`` and
+``crinum_slc_full_rate_spares.tsv``: a line a spare with its instance, cell, the lower left
+corner in um in the level's own coordinates, and its orientation. Instance names are
+``spare_NN_SUFFIX`` (``spare_07_mux2``) and keep their names in the set, so a partition's spare
+is ``u_partition2/spare_07_mux2`` in the top's netlist. The tie nets are ``spare_NN_high`` (the
+flops' ``RESET_B``) and ``spare_NN_low`` (every other input). Outputs and the diode's pin are
+open.
+
+A metal-only change takes the nearest groups from the list. For each spare it uses, it takes the
+inputs off the tie net and wires them and the output into the logic, and it leaves the tie cells
+in place for the pins still tied. A new flop's ``RESET_B``, ``SCE`` and ``SCD`` are wired like its
+neighbours', and it joins a ``clk`` chain next to a flop on the same clock branch. Antennas are
+mended by layer changes or with the group's diode. The change must record which spares it used
+and the RTL names they stand for, so that every check keeps excusing only the free ones. The base
+layers and every other cell stay where they are, so the change must route inside the present
+wiring, and a spare in a crowded place may cost a detour. The spares add their leakage to the
+block's power, which the figures above include.

@@ -332,7 +332,7 @@ registers and bits have no effect. Every register is in the core domain and is r
      - ``ID``
      - RO
      - see below
-     - bits 31:8 0x534C43, bits 7:0 the MAC columns less one
+     - bits 31:8 0x534C43, bits 7:4 the revision, bits 3:0 the MAC columns less one
    * - 0x0001
      - ``CTRL``
      - RW
@@ -414,7 +414,9 @@ which no solve reaches, since one takes at most 26,048 cycles. ``INTEGRATION`` b
 processing state, which follows ``RUN`` only at frame boundaries, and the count wraps after 65,535.
 
 ``ID`` tells the products apart by their MAC column count, which sets the channel-sample
-interval. Bits 31:8 read 0x534C43 (ASCII "SLC") in every build.
+interval. Bits 31:8 read 0x534C43 (ASCII "SLC") in every build. Bits 7:4 are a revision field
+for changes made after the base masks, such as a metal-only change, and read 0 in every build
+so far. Bits 3:0 are the MAC columns less one.
 
 .. list-table:: ``ID`` values
    :header-rows: 1

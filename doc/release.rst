@@ -1,6 +1,67 @@
 Releases
 ========
 
+Release 2.1
+-----------
+
+Release 2.1 is the full-rate product with spare cells at both levels, for metal-only changes
+after the base masks are made. Each level keeps release 2.0's outline, pin shapes, pin layers,
+pin order and hand-off names, so a chip floorplanned with 2.0's abstracts takes 2.1 as it is.
+1.x is unchanged and stays at release 1.1. Release 2.1 is tagged ``2.1`` at commit debe026, and
+its figures come from run 017 (the run record *Release 2.1: spare cells*), which closed both
+levels, and run 018, ``make signoff SIGNOFF_FLAGS=--release`` of both products in a fresh clone
+of that commit with ``build/`` empty (the run record *Release 2.1: both products from a fresh
+clone with the release bars*).
+
+What changed since 2.0:
+
+* Spare groups of 18 cells (two scan flops, twelve gates, a buffer, an antenna diode and their
+  own ties), 46 in each partition and 34 in the top, placed by the placement stage on a cover
+  that puts every register within 150 um (Manhattan) of each cell of a group. The specification's
+  section Spare cells derives the count and maps the first planned change onto them.
+* The spare list of each level, ``*_spares.tsv``, in the hand-off set, covered by the name and
+  map checks.
+* The spare check (``make check-spares``), and the spare list read by the placement stage's
+  guards, the scan, hold-buffer and cell checks and the partition's equivalence proof in CI,
+  which now proves the placed netlist.
+* The full-rate top's ECO stage keeps 5% of each capacitance limit in hand.
+* Liberty library names follow the file names: ``crinum_slc_full_rate_slow`` and so on, where
+  2.0 had ``crinum_slc_slow_full_rate``. A chip library that names 2.0's libraries must take the
+  new names.
+* ``ID`` bits 7:4 are defined as a revision field, 0 in 2.1. The RTL and the values are 2.0's.
+* ``make signoff`` runs the floorplan and pin-order checks, and the names check builds 1.x's set
+  by itself.
+
+==============================================  ==================  ==================
+Full-rate figure (slow corner unless named)     Partition           Top
+==============================================  ==================  ==================
+Setup slack at 8.5 ns                           +1.041 ns           +1.223 ns
+Hold slack, fast                                +0.113 ns           +0.136 ns
+Flat timing across both levels, setup / hold                        +0.728 / +0.128 ns
+Outline (unchanged)                             2,825.76 x 538.44   3,186.72 x 2,271.78 um
+Cells, synthesized / placed                     22,365 / 29,056     13,214 / 19,851
+Spare groups, cells and area                    46, 828, 12,603 um² 34, 612, 9,315 um²
+Largest distance, register to complete group    142.9 um            142.6 um
+Cell area with / without spares                 497,048 / 484,445   352,046 / 342,731 um²
+Hold buffers, share of the area without spares  4.01%               1.97%
+Static drop, worst rail                         0.06%               0.49%
+Power on the sustained workload                 42.1 mW             181.0 mW in all
+==============================================  ==================  ==================
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* No metal fill. The kit's density deck on the top's GDS puts most layers under their minimum,
+  for the chip's fill (integration notes, section Fill, density and antennas).
+* Only static drop was computed. No scan patterns were made.
+* The spares' placement was not tried with a metal-only change, which is release 2.2's. The
+  review rows E2, E3 and E5 stay open until then.
+* The partition's hold buffers rose from 1,782 to 2,037, in front of the covariance SRAMs, whose
+  clock taps came out with less lead at the fast corner.
+* The top's worst path at the typical corner, a scan input to partition 3 in ``func`` mode, lost
+  0.208 ns to +2.712 ns; at the slow corner it has +1.223 ns.
+* Sign-off's mutant survivors and the RTL comparison's random points are 2.0's.
+
 Release 2.0
 -----------
 

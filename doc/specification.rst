@@ -748,6 +748,159 @@ clocks at the slow corner. The closest paths were inside the canceller and the f
 At four columns the traffic between the columns and the canceller crowds the covariance band's
 west mouth, so the full-rate partition's global routing reserves 30% of Metal3 instead of 45%.
 
+Spare cells
+~~~~~~~~~~~
+
+The block is deployed for fifteen years, so a fault found after the base masks are made must be
+mended with metal masks alone. From release 2.1 the full-rate product carries groups of spare
+cells at both levels, placed and tied in the base layers, which a metal-only change can wire into
+the logic. 1.x keeps none. The spares serve no function until such a change connects them, so
+every report gives cell counts and area with and without them, and the cell ceilings and the
+synthesis figures do not count them.
+
+A group holds 18 cells, 72.48 um of row and 273.97 um² in all:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Tied as
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - ``RESET_B`` high, ``D``, ``CLK``, ``SCD`` and ``SCE`` low, ``Q`` open
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_2``
+     - 2 each
+     - inputs low, output open
+   * - ``sg13g2_mux2_1``, ``sg13g2_xor2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``,
+       ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_buf_4``
+     - 1 each
+     - inputs low, output open
+   * - ``sg13g2_antennanp``
+     - 1
+     - pin open, for an ECO's antenna repair
+   * - ``sg13g2_tiehi``, ``sg13g2_tielo``
+     - 1 each
+     - the group's own ties: 2 pins high and 34 low
+
+The flops are the design's own scan type, so a change that adds registers can put them in a
+chain. The gates cover the usual small fixes: a flag, a gated set or clear, a read-back mux and
+an inverted sense. The cells sit in four rows of at most 18.72 um, so every cell centre lies
+within 14.1 um (Manhattan) of the group's middle.
+
+Cover and count
+^^^^^^^^^^^^^^^
+
+The count comes from a cover of each level's registers, not from a share of the area. Every flip-
+flop of the level must lie within 150 um (Manhattan) of a complete group, where the distance to
+a group is that to its furthest cell, so that a change near any register finds all 18 cells
+within that wire length. The placement stage lists candidate places on a grid of 10 um along
+every fourth row, where all four rows of a group have room (in the top, in the west and east
+columns only), and picks them greedily: each time the place whose group reaches the most
+registers not yet reached, then drops any group that the others make redundant. It aims at
+140 um, because registers still move after the stage. The first attempt aimed at 145 um, and
+the routed top then reached 149.1 um, with registers moved by up to 4 um by the clock tree's and
+the repairs' legalization.
+
+A group reaches a diamond of about 126 um radius around its middle, about 31,800 um². The
+partition's core outside its SRAMs is 0.915 mm², so no cover can take fewer than 29 groups, and
+the SRAM edges and the 537 um strip's own edges make the greedy cover take 46. In the top the
+west column is 270 um wide: two groups side by side reach about 58 um up and down from their
+row, so a column full of registers would need about 39, and its registers fill only part of it.
+The cover takes 30 there and 4 in the east column. Run record *Release 2.1: spare cells* gives
+the figures of the routed layouts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * -
+     - Partition
+     - Top
+   * - Groups
+     - 46
+     - 34
+   * - Spare cells
+     - 828
+     - 612
+   * - Spare area
+     - 12,603 um²
+     - 9,315 um²
+   * - Standard-cell area without spares
+     - 484,445 um²
+     - 342,731 um²
+   * - Spares' share of it
+     - 2.6%
+     - 2.7%
+   * - Largest distance from a register to a complete group
+     - 142.9 um
+     - 142.6 um
+
+Placement and marking
+^^^^^^^^^^^^^^^^^^^^^
+
+The groups are placed by the placement stage after its repair, whose buffer removal and tie
+handling would otherwise give each of a group's 36 tied pins a tie cell of its own and remove its
+buffer. They take grid sites before the last legalization, so that the clock tree, routing,
+timing and sign-off see them. Each spare and each tie net is then marked dont_touch and the
+spares FIRM, so that no later repair resizes, removes, splits or moves them. Instance names are
+``spare_NN_SUFFIX`` (``spare_07_mux2``), tie nets ``spare_NN_high`` and ``spare_NN_low``.
+
+The stage writes the spare list, ``spares.tsv`` beside each level's databases: one line a spare
+with its instance, cell, place (lower left, um) and orientation. Every check that sees the spares
+reads it, and takes out exactly the listed instances, because they serve no function:
+
+* the placement stage's guards against unconstrained endpoints and unclocked register pins
+  (the spare flops' clock pins are tied)
+* the project's scan shift check, which lets off exactly the listed flops from its chains
+* the hold-buffer figure, taken against the standard-cell area without spares and fill
+* the equivalence proof in CI, on the placed partition, which removes the listed groups from a
+  copy of the netlist and fails on a spare that is unlisted or wired to anything else
+
+Sign-off's structure, equivalence and scan items accept the tied spares without an entry, as
+its documentation says they should. The spare check (``make check-spares``) reads each routed
+database with its list. It checks each group's count and mix with its ties and diode, that every
+input is on its own group's tie net and every output open, that no spare shares a net with
+anything but its own group (so none is in a chain) and no clock reaches one, that the marks
+hold, and the largest distance from a register to a complete group. It fails on a layout with
+one group removed and on one with a spare input left untied.
+
+Metal-only change of release 2.2
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The mix was checked against the first planned change, per-partition clip flags in ``STATUS``
+bits 15:12 with the revision on ``ID`` bit 4. For partition p, the flag's next value is
+``clipped_captured[p]`` OR (flag AND NOT (``write_status`` AND ``wdata[12+p]``)), and its read
+value is the old read value OR (``STATUS`` selected AND flag), where the old value is 0 whenever
+``STATUS`` is selected, so a mux can stand in. The three groups nearest the register file's
+sticky status and read-data registers in the routed top are ``spare_03``, ``spare_02`` and
+``spare_00``, 92 to 115 um from their middles (``scripts/spare_nearest.tcl``, run record
+*Release 2.1: spare cells*):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - Function
+     - Group
+     - Cells
+   * - Flags 0 and 1
+     - ``spare_03``
+     - 2 flops, 2 ``nand2`` (clear), ``a21oi`` and ``inv`` (flag 0), ``and2`` and ``or2``
+       (flag 1), ``mux2`` (read bit 12)
+   * - Flags 2 and 3
+     - ``spare_02``
+     - 2 flops, 2 ``nand2`` (clear), ``a21oi`` and ``inv`` (flag 2), ``and2`` and ``or2``
+       (flag 3), ``mux2`` (read bit 14)
+   * - Read bits 13 and 15, ``ID`` bit 4
+     - ``spare_00``
+     - ``mux2`` (read bit 13), ``and2`` and ``or2`` (read bit 15), ``nor2`` and ``inv``
+       (``ID`` bit 4)
+
+That takes 4 flops and 19 gates from three groups and leaves each group's ``xor2``, ``o21ai`` and
+``buf_4`` free for the buffering that the routed wires may need.
+
 RTL freeze
 ----------
 

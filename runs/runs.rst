@@ -199,3 +199,39 @@ counted (736 at the top in runs 010 to 012, after the repair on global routes).
      - 0
      - 0
      - 441,959 / 336,727 (1.x); 478,936 / 327,684 (full-rate)
+   * - :doc:`017-release-2.1-spare-cells`
+     - full-rate partition
+     - spares placed with a cover at 145 um (44 groups); routed; sign-off ``structure`` failed on 88 spare flop clock pins left open, and the spare check with it
+     - +0.932 (flow)
+     - 0
+     - +0.100 (flow)
+     - 0
+     - 0 (router)
+     - 501,422
+   * - :doc:`017-release-2.1-spare-cells`
+     - full-rate partition
+     - every spare pin tied, cover at 140 um (46 groups); SIGNOFF PASS with ``--record``
+     - +1.041
+     - 0
+     - +0.113
+     - 0
+     - 0
+     - 497,048 (12,603 of spares)
+   * - :doc:`017-release-2.1-spare-cells`
+     - full-rate top
+     - 34 groups; routed; sign-off failed ``electrical`` only (one register output at 305.2 fF of 300)
+     - +1.192
+     - 0
+     - +0.136
+     - 0
+     - 0
+     - 351,830 (9,315 of spares)
+   * - :doc:`017-release-2.1-spare-cells`
+     - full-rate top
+     - ECO stage with a 5% capacitance margin; SIGNOFF PASS with ``--record``
+     - +1.223
+     - 0
+     - +0.136
+     - 0
+     - 0
+     - 352,046 (9,315 of spares)
