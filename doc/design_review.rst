@@ -260,8 +260,8 @@ the held request fields show at no port of the block.
        again before the release run.
      - ``make check-spares`` on the routed layouts of both levels (each group with its own two
        ties and its ``buf_4``), in run record *Release 2.1: spare cells*; the release run's
-       record check, in run record *Release 2.1: both products from a fresh clone with the
-       release bars*
+       record check (18 and 19 items within 2%), in run record *Release 2.1: both products from a
+       fresh clone with the release bars*
    * - E2
      - After the metal-only change the used spares keep their ``spare_`` names. An exception by
        name pattern would cover a used gate left with one input on its tie, and equivalence
@@ -289,7 +289,8 @@ the held request fields show at no port of the block.
        on a spare flop left out of the list), the scan shift check, the hold-buffer figure, the
        spare check on the placed partition and the proof on the placed partition in CI; sign-off
        at both levels, whose structure, equivalence and scan items accept the tied spares
-       without an entry: run record *Release 2.1: spare cells*
+       without an entry: run record *Release 2.1: spare cells*, and every one of these again in
+       run record *Release 2.1: both products from a fresh clone with the release bars*
    * - E5
      - The metal-only change alters what software reads while the model and the locked
        testbench expect the old ``STATUS``, and ``ID`` would not tell the changed part from

@@ -296,13 +296,21 @@ The deck also found 26 to 31 windows of 800 x 800 um on each of Metal2 to Metal5
 local minimum (M2Fil.h to M5Fil.h). Every layer from Activ to TopMetal2 except GatPoly therefore
 needs the chip's fill over the block.
 
+The full-rate block, release 2.1 with its spare cells (run 017's hand-off GDS,
+``make report-density PRODUCT=full_rate``, 32 minutes), reads much the same: Activ 33.8%,
+GatPoly 21.1%, Metal1 29.4%, Metal2 18.1%, Metal3 21.7%, Metal4 21.6%, Metal5 19.1%, TopMetal1
+11.8% (its straps are wider) and TopMetal2 0%, with 28 to 32 windows under the local minimum on
+each of Metal2 to Metal5. It needs the chip's fill on the same layers.
+
 Sign-off's antenna check found no net that breaks a rule at either level in run 009. The kit's
 antenna deck counts a gate as protected when any diode joins its net through a higher metal. A
 copy of the deck in which only a diode on the gate's own net counts was run by hand, outside the
 flow, on run 010's top GDS with the partitions in it (30 minutes), and it reported no item.
 ``make report-antenna-strict`` now makes that copy at run time and runs it on the top's hand-off
 GDS. Its bad input in ``make check-bad`` is a small layout whose gate carries a Metal2 plate with
-its only diode joined on Metal3, which the copy reports and the kit's deck passes. The LEF view
+its only diode joined on Metal3, which the copy reports and the kit's deck passes. On the
+full-rate block's GDS of release 2.1 (run 017, with the partitions in it) the copy reported no
+item in any of its 31 rules, in 27 minutes. The LEF view
 gives antenna figures for every signal pin (measured for these notes from run 009's views). Each
 output gives the diffusion area of its driver, at least 0.707 um². Of the 109 inputs only
 ``test_mode`` has a diode inside the block, and the other 108 give only their gate area, at most

@@ -235,3 +235,12 @@ counted (736 at the top in runs 010 to 012, after the repair on global routes).
      - 0
      - 0
      - 352,046 (9,315 of spares)
+   * - :doc:`018-release-2.1`
+     - all four levels
+     - ``make signoff SIGNOFF_FLAGS=--release`` of both products in a fresh clone of debe026; SIGNOFF PASS with the release bars at every level, record and goals passed, own checks; 1.x as run 012 and the full-rate product as run 017 file for file
+     - +0.987 / +1.072 (1.x); +1.041 / +1.223 (full-rate)
+     - 0
+     - +0.117 / +0.140 (1.x); +0.113 / +0.136 (full-rate)
+     - 0
+     - 0
+     - 441,959 / 336,727 (1.x); 497,048 / 352,046 (full-rate)

@@ -9,7 +9,7 @@ beams go to the packetizer. It is built on IHP SG13G2 with the yield-approved ce
 port and a shared Gram-Schmidt solver, and four placements of one hardened partition
 `slc_partition`, each with four SRAMs. Release 1.x is built at two MAC columns. Release 2.0
 adds the full-rate product at four columns, built beside 1.x from the same RTL, with hand-off
-names of its own (below).
+names of its own, and release 2.1 gives it spare cells for metal-only changes (below).
 
 ![Routed top level](runs/010-release-1.0.png)
 
@@ -68,7 +68,8 @@ empty. Run 014 rebuilt 1.x from a fresh clone of commit a16e203, with the
 full-rate product beside it: both levels' netlists, routed DEFs and views are run 012's byte for
 byte (the GDS files apart from their time stamps), sign-off passed at both levels and every own
 check passed and failed on its bad input. Run 016, the release run of 2.0, did the same again
-from a fresh clone of commit dfb2092, with the release bars.
+from a fresh clone of commit dfb2092, with the release bars, and run 018, the release run of 2.1,
+from a fresh clone of commit debe026.
 Open, and listed with their figures in the integration notes: the top's registers spread over
 0.25 ns at the slow corner (more buffer resizes in the ECO stage did not narrow it); metal fill and
 density are left to the chip (the kit's density deck puts most layers under their minimum);
@@ -81,7 +82,7 @@ e3bed9e): it reads 0x534C4301 at two columns as before, and both levels synthesi
 netlists byte for byte (run 013). The package's column count is now a define, `SLC_MAC_COLUMNS`,
 two unless a build sets it (commit 77ee877), and 1.x's netlists are again run 012's (run 014).
 
-## Full-rate product (four MAC columns), release 2.0
+## Full-rate product (four MAC columns), release 2.1
 
 The same block at four MAC columns takes a channel-sample every 24 cycles, the rate that 64
 chips across 300 MHz need. `make ... PRODUCT=full_rate` builds it into `build/full_rate/` from
@@ -89,44 +90,54 @@ its own design files (`designs/*_full_rate.json`, which define `SLC_MAC_COLUMNS`
 the testbench on `tests/cases/crinum_slc_full_rate`) and sign-off configurations
 (`signoff/*_full_rate.toml`), and `make handoff PRODUCT=full_rate` writes its hand-off set as
 `crinum_slc_full_rate` and `slc_partition_full_rate`, with `_full_rate` on every other name that
-is not the kit's. Release 2.0, tagged `2.0` (commit dfb2092), holds it beside 1.x, which
-is unchanged. Its figures come from run 016, `make signoff SIGNOFF_FLAGS=--release` of both
-products in a fresh clone of commit dfb2092 with `build/` empty.
+is not the kit's. Release 2.0 (tag `2.0`, commit dfb2092, run 016) introduced it. Release 2.1,
+tagged `2.1` (commit debe026), adds spare cells at both levels for metal-only changes, inside
+2.0's outlines, pins, pin layers, pin order and names: 18-cell groups placed so that every
+register lies within 150 um (Manhattan) of each cell of a group, with a spare list that every
+check and the hand-off set carry (the specification's section Spare cells). Run 017 closed both
+levels with them; run 018 is `make signoff SIGNOFF_FLAGS=--release` of both products in a fresh
+clone of commit debe026 with `build/` empty. The figures below are run 017's, which run 018 built
+again file for file.
+
+![Routed full-rate top with its spare groups framed](runs/017-top-spares.png)
 
 | Target (the specification's, and the derivative's goals) | Partition | Top | Run |
 |---|---|---|---|
-| Clock 8.5 ns, setup at slow with 5% OCV and 0.25 ns uncertainty | +0.856 ns | +0.487 ns | 016 |
-| Hold at fast (and slow), 50 ps uncertainty | +0.123 ns | +0.138 ns | 016 |
-| Both modes (`func`, `shift`) at every corner | met | met | 016 |
-| Flat timing across the hierarchy, setup slow / hold fast | | +0.483 / +0.108 ns | own check, 016 |
-| Cells (ceilings 36,000 a partition, 28,000 top) | 22,365 synthesized, 27,844 placed | 13,214 synthesized, 17,819 placed | 016 |
-| MAC columns 4 (goal) | 4 | 4 | 016 (bench) |
-| Throughput: a channel-sample every 24 cycles at most (goal) | | 24 cycles | 016 (bench) |
-| Latency at most 176 cycles (goal) | | 155 cycles, fixed | 016 (bench) |
-| Solver within 49,120 cycles (goal) | | 26,048 cycles | 016 (bench) |
-| Die area at most 1,550,000 and 7,350,000 um² (goals) | 1,521,500 um² | 7,239,500 um² | 016 |
-| Outline near 1.4:1, long side west-east | 2,826 x 538 um | 3,187 x 2,272 um, 1.403:1 | 016 |
-| Utilization 52% at placement | 51.5% (own script) | | 016 |
-| Channels between partitions at most 30 um | | 28.56 um | own check, 016 |
-| Pins in 1.x's order and layers on every edge | pass | pass | own check in CI and on run 016's build |
-| Static drop within 1.5% per level | 0.05% | 0.49%, fed only at the ends of the 4.0 um TopMetal1 straps | 016 |
-| Only approved cells, routed layouts and hand-off netlists | audit passes | audit passes | own check, 016 |
-| Hold buffers under 10% of cell area | 3.40% | 2.29% | own check, 016 |
-| Scan: 20 chains, shift through every chain | 4 of 4 | 20 of 20 | own check, 016 |
-| Four-state reset: no control output unknown | | 14 of 14 known, RTL and netlist | own check, 016 |
-| Clock-tree slew at most 0.150 ns at every pin and corner (the project's limit) | 0.131 ns (slow) | 0.144 ns (slow) | own check, 016 |
-| Top registers against the partitions' registers, slow | | 2.549 to 2.639 ns, aim 2.578 ns (partition pins' mean 0.940 plus the partition's insertion 1.638) | own check, 016 |
-| Hand-off views against the layout, renamed views against the signed-off layout, names | pass | pass | own check, 016 |
-| DRC and LVS | clean | clean | 016 |
-| Sign-off | SIGNOFF PASS with `--release` | SIGNOFF PASS with `--release` | 016 |
-| Power on the sustained workload | 41.9 mW (1.x 36.4) | 180.1 mW in all (1.x 156.0) | 016 |
+| Clock 8.5 ns, setup at slow with 5% OCV and 0.25 ns uncertainty | +1.041 ns | +1.223 ns | 017 |
+| Hold at fast (and slow), 50 ps uncertainty | +0.113 ns | +0.136 ns | 017 |
+| Both modes (`func`, `shift`) at every corner | met | met | 017 |
+| Flat timing across the hierarchy, setup slow / hold fast | | +0.728 / +0.128 ns | own check, 017 |
+| Cells (ceilings 36,000 a partition, 28,000 top) | 22,365 synthesized, 29,056 placed (28,228 without spares) | 13,214 synthesized, 19,851 placed (19,239 without spares) | 017 |
+| Cell area with / without spares | 497,048 / 484,445 um² | 352,046 / 342,731 um² | 017 |
+| Spare groups, cells, area | 46, 828, 12,603 um² (2.6%) | 34, 612, 9,315 um² (2.7%) | own check, 017 |
+| Every register within 150 um of a complete group (largest distance) | 142.9 um | 142.6 um | own check, 017 |
+| MAC columns 4 (goal) | 4 | 4 | 017 (bench) |
+| Throughput: a channel-sample every 24 cycles at most (goal) | | 24 cycles | 017 (bench) |
+| Latency at most 176 cycles (goal) | | 155 cycles, fixed | 017 (bench) |
+| Solver within 49,120 cycles (goal) | | 26,048 cycles | 017 (bench) |
+| Die area at most 1,550,000 and 7,350,000 um² (goals) | 1,521,500 um² | 7,239,500 um² | 017 |
+| Outline, pins, pin layers and order as 2.0 | 2,826 x 538 um, 282 pins | 3,187 x 2,272 um, 181 pins | own check against run 016's build, 017 |
+| Utilization 52% at placement, with / without spares | 53.0% / 51.6% (own script) | | 017 |
+| Utilization over the core outside blocks, routed, with / without spares | 54.3% / 53.0% | 35.6% / 34.7% | own check, 017 |
+| Channels between partitions at most 30 um | | 28.56 um | own check, 017 |
+| Static drop within 1.5% per level | 0.06% | 0.49%, fed only at the ends of the 4.0 um TopMetal1 straps | 017 |
+| Only approved cells, routed layouts and hand-off netlists | audit passes | audit passes | own check, 017 |
+| Hold buffers under 10% of the standard-cell area without spares and fill | 4.01% | 1.97% | own check, 017 |
+| Scan: 20 chains, shift through every chain; spares in none | 4 of 4 | 20 of 20 | own check, 017 |
+| Four-state reset: no control output unknown | | 14 of 14 known, RTL and netlist | own check, 018 |
+| Clock-tree slew at most 0.150 ns at every pin and corner (the project's limit) | 0.129 ns (slow) | 0.138 ns (slow) | own check, 017 |
+| Top registers against the partitions' registers, slow | | 2.668 to 2.799 ns, aim 2.677 ns (partition pins' mean 1.138 plus the partition's insertion 1.539) | own check, 017 |
+| Hand-off views against the layout, renamed views against the signed-off layout, names | pass | pass | own check, 017 |
+| DRC and LVS | clean | clean | 017 |
+| Sign-off | SIGNOFF PASS with `--release` | SIGNOFF PASS with `--release` | 018 |
+| Power on the sustained workload | 42.1 mW (1.x 36.4) | 181.0 mW in all (1.x 156.0) | 017 |
 
 Closed for the full-rate product: every target and goal in the table and sign-off with the
-release bars at both levels; `signoff/pending` is empty. The top's worst setup path is a read
-path of the register file (+0.487 ns, the next +1.151 ns), whose cause and a trial are in run 015;
-the solver's paths have +1.176 ns. Open, as for 1.x: metal fill, dynamic drop and scan patterns
-(the release notes list them). The full-rate rows of `runs/signoff.csv` were written from this
-layout in run 015, and run 016 passed against them.
+release bars at both levels (run 018, which also rebuilt 1.x's files as run 012's);
+`signoff/pending` is empty. Open, as for 1.x: metal fill, dynamic drop and scan patterns (the
+release notes list them), and the metal-only change itself, which the spares are for (review
+rows E2, E3 and E5). The full-rate rows of `runs/signoff.csv` were written from this layout in
+run 017.
 
 ## Using the repository
 
@@ -136,13 +147,15 @@ scene generator against the committed scenes of both column counts, the testbenc
 inside the design, the unit testbenches, the testbench stopping on two-column scenes at four
 columns, the tool check on a missing tool, synthesis of both levels with the
 approved-cell audit, the partition's floorplan, grid and placement with the floorplan and scan
-checks, the placement's endpoint and supply guards on a design without a clock and one with a
-supply pin cut (both must stop), the equivalence proof of the partition netlist against its RTL, and sign-off's `--early`
-constraint checks on both levels. For the full-rate product it also runs synthesis with the audit,
-the partition's placement with the floorplan and scan checks (its own outline, utilization,
-keep-outs, pin sides and order, macro orientation, chains and layers), the top's pin order
-against 1.x's with its bad input (which takes the partition through routing to place the top),
-the partition's equivalence proof and the `--early` checks of both levels. The steps run in lanes
+checks, the placement's endpoint, clock and supply guards on a design without a clock, a spare
+left out of the list and a supply pin cut (each must stop), the equivalence proof of the placed
+partition's netlist against its RTL with its two bad inputs, and sign-off's `--early` constraint
+checks on both levels. For the full-rate product it also runs synthesis with the audit, the
+partition's placement with the floorplan and scan checks (its own outline, utilization,
+keep-outs, pin sides and order, macro orientation, chains and layers) and the spare check of the
+placed partition, the top's pin order against 1.x's with its bad input (which takes the
+partition through routing to place the top), the partition's equivalence proof with its listed
+spares removed, with its bad inputs, and the `--early` checks of both levels. The steps run in lanes
 side by side at pinned core counts, 15 in all (`scripts/ci_steps.sh`): each top's sign-off run
 in a lane of its own, both partitions' in a third, and the model, testbenches and flow in order
 in a fourth. In a fresh clone with an empty HOME, on an otherwise idle machine, CI passed its
@@ -156,13 +169,16 @@ taken 24.0 to 28.2 minutes (commits de5d633 and b5a1b30).
 | `make synth` | synthesis of both levels into `build/synth/` |
 | `make partition-views` | the partition from floorplan to routing, GDS and timing views |
 | `make top-final` | the top from floorplan to routing and GDS, with the partition's views |
-| `make checks` | the project's own checks on the final layouts (scan shift, four-state reset, hold buffers, clocks, channels, flat timing, feed points, cell audit) |
+| `make checks` | the project's own checks on the final layouts (scan shift, four-state reset, hold buffers, clocks, channels, flat timing, feed points, cell audit, spare cells) |
+| `make check-spares` | the spare check on both routed levels against their spare lists; `check-spares-placed` on the placed partition |
+| `make report-clocks` | the clock insertion table of the integration notes, at three corners |
+| `make report-antenna-strict` | a stricter copy of the kit's antenna deck on the top's hand-off GDS (about 25 minutes) |
 | `make check-bad` | each own check on its deliberate bad input, which must fail |
 | `make bench-internal` | the testbench with the checks inside the design (SRAM port cycles, write forwarding, held request fields); `bench-internal-bad` shows them failing on six bad RTL copies; `PRODUCT=full_rate` runs both at four columns |
 | `make bench-columns` | the testbench at four MAC columns on the four-column scenes, with figures and RTL coverage; `bench-columns-bad` shows it stopping on two-column scenes |
 | `make bench-units` | the unit testbenches of `tb/unit`; `UNIT_COLUMNS=4` at four columns |
 | `make check-scenes` | writes both scene folders again and compares them with the committed files |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff`, the SDC with its reference pins resolved on the layout so that it reads without the sign-off command; `PRODUCT=full_rate` writes the full-rate set under its own names with `name_map.tsv` |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff`, the SDC with its reference pins resolved on the layout so that it reads without the sign-off command; `PRODUCT=full_rate` writes the full-rate set under its own names with `name_map.tsv` and each level's spare list |
 | `make report-density` | the kit's density deck on the top's hand-off GDS (about 30 minutes), for the chip's fill |
 | `make power-estimate` | power of the synthesized netlists on the testbench's workload, before layout; `power-estimate-bad` shows it failing at the wrong scope |
 | `make signoff` | every level of both products from a clean build to GDS, then sign-off and the own checks (`PRODUCTS=base` for 1.x alone); `SIGNOFF_FLAGS=--release` applies the release bars |
