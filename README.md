@@ -159,8 +159,8 @@ spares removed, with its bad inputs, and the `--early` checks of both levels. Th
 side by side at pinned core counts, 15 in all (`scripts/ci_steps.sh`): each top's sign-off run
 in a lane of its own, both partitions' in a third, and the model, testbenches and flow in order
 in a fourth. In a fresh clone with an empty HOME, on an otherwise idle machine, CI passed its
-29 steps in 13.4 minutes on commit 8e3acea. Run one after another, its 28 earlier steps had
-taken 24.0 to 28.2 minutes (commits de5d633 and b5a1b30).
+32 steps in 12.4 minutes on commit 040595c (29 steps in 13.4 minutes on commit 8e3acea before
+the spare check and the proof's bad inputs joined it).
 
 | Command | What it does |
 |---|---|
