@@ -150,11 +150,30 @@ listed spares removed, passed in 1 s and 8 s. The swapped-pins bad input of the 
 first picked a spare mux, whose two data pins share the tie net, and passed; it now takes the
 first mux whose data pins differ.
 
+Density and antennas
+--------------------
+
+``make report-density PRODUCT=full_rate`` ran the kit's density deck on this run's top GDS with
+its partitions (32 minutes at 4 threads)::
+
+    Activ      Density % = 33.80%  [Min = 35.00%,  Max = 55.00%]
+    Metal1     Density % = 29.35%  [Min = 35.00%,  Max = 60.00%]
+    Metal2     Density % = 18.10%  [Min = 35.00%,  Max = 60.00%]
+    Metal5     Density % = 19.10%  [Min = 35.00%,  Max = 60.00%]
+    TopMetal1  Density % = 11.79%  [Min = 25.00%,  Max = 70.00%]
+    TopMetal2  Density % =  0.00%  [Min = 25.00%,  Max = 70.00%]
+
+with 32, 29, 28 and 30 windows under the local minimum on Metal2 to Metal5, as for 1.x: the
+chip's fill must cover the block. ``make report-antenna-strict PRODUCT=full_rate`` ran the
+stricter copy of the antenna deck on the same GDS (27 minutes at 4 threads)::
+
+    PASS antenna_report: no item in any of the 31 rules
+
+Its bad input, a gate whose only diode joins on a higher metal, fails it with 24 items.
+
 What was not run
 ----------------
 
-The release bars were not applied here; run 018 applies them from a fresh clone. The density
-deck and the stricter antenna deck ran on this run's top GDS as ``make report-density`` and
-``make report-antenna-strict``, with their results in the integration notes. The reset
+The release bars were not applied here; run 018 applies them from a fresh clone. The reset
 simulation and the scan shift ran on the top before its last ECO run (the capacitance repair),
 and again in run 018. No scan patterns, dynamic drop or fill.
