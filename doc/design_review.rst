@@ -250,7 +250,7 @@ the held request fields show at no port of the block.
        floorplan check in run record *Full-rate product: configurations, power, floorplan and a
        first full pass*
    * - E1
-     - Spares inserted before the placement stage's own repair: that stage splits shared ties to
+     - Spares inserted before the placement stage's own repair: that stage splits ties that several pins share, one to
        one a pin and removes buffers, so a group's 36 tied pins would become 36 tie cells (3.7% of
        cell area), its ``buf_4`` would be removed, and sign-off's record check would fail on cell
        area.

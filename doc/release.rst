@@ -57,7 +57,7 @@ Known limitations
 * The spares' placement was not tried with a metal-only change, which is release 2.2's. The
   review rows E2, E3 and E5 stay open until then.
 * The partition's hold buffers rose from 1,782 to 2,037, in front of the covariance SRAMs, whose
-  clock taps came out with less lead at the fast corner.
+  clock taps came out less early at the fast corner.
 * The top's worst path at the typical corner, a scan input to partition 3 in ``func`` mode, lost
   0.208 ns to +2.712 ns; at the slow corner it has +1.223 ns.
 * Sign-off's mutant survivors and the RTL comparison's random points are 2.0's.
@@ -173,7 +173,7 @@ What changed since 1.0:
   source line out. ``check-views`` times each level with both files and finds every data port's
   worst setup and hold slack at every corner the same within 0.5 ps, and fails on a resolved file
   whose reference pins were dropped.
-* The steps that both levels' stage scripts, and the ECO stage, wrote out twice are shared
+* The steps that both levels' stage scripts, and the ECO stage, wrote out twice are common
   procedures (``flow/stage.tcl``); make stops at once when the kit's or the flow platform's folder
   is unset; CI shows the placement's endpoint and supply guards stopping spoiled designs.
 * ``make report-density`` reports the top's metal and Activ density with the kit's deck, for the

@@ -151,8 +151,7 @@ if {[llength $above]} {
 # RTL has registers named hold[0] to hold[7].
 set spares {}
 if {$::env(SPARES)} {
-  source [file join $scripts spares.tcl]
-  foreach name [spare_list_names $::env(RESULTS_DIR)/spares.tsv] {
+  foreach name [stage_spare_names $::env(RESULTS_DIR)/spares.tsv] {
     dict set spares $name 1
   }
 }

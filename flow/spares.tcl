@@ -382,17 +382,3 @@ proc spare_write_list {list_file} {
   }
   close $channel
 }
-
-# Instance names from a spare list
-proc spare_list_names {list_file} {
-  set names {}
-  set channel [open $list_file]
-  foreach line [split [read $channel] \n] {
-    if {$line eq "" || [string index $line 0] eq "#"} {
-      continue
-    }
-    lappend names [lindex [split $line \t] 0]
-  }
-  close $channel
-  return $names
-}

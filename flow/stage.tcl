@@ -1,5 +1,18 @@
 # Steps that both levels' stages share
 
+# Instance names from a spare list
+proc stage_spare_names {spare_list} {
+  set names {}
+  set channel [open $spare_list]
+  foreach line [split [read $channel] \n] {
+    if {$line ne "" && [string index $line 0] ne "#"} {
+      lappend names [lindex [split $line \t] 0]
+    }
+  }
+  close $channel
+  return $names
+}
+
 # Lines of a report that name a pin of a listed spare, which serves no function until an
 # ECO connects it
 proc stage_spare_pins {lines spare_list} {
@@ -7,13 +20,9 @@ proc stage_spare_pins {lines spare_list} {
     return {}
   }
   set spares {}
-  set channel [open $spare_list]
-  foreach line [split [read $channel] \n] {
-    if {$line ne "" && [string index $line 0] ne "#"} {
-      dict set spares [lindex [split $line \t] 0] 1
-    }
+  foreach name [stage_spare_names $spare_list] {
+    dict set spares $name 1
   }
-  close $channel
   set listed {}
   foreach line $lines {
     set pin [string trim $line]

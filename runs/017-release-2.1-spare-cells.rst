@@ -115,8 +115,8 @@ Hold buffers
 The partition has 2,037 hold buffers where 2.0 had 1,782 (the ECO stage's count before this run
 also took in eight RTL registers named ``hold[0]`` to ``hold[7]``). The extra ones sit in front
 of the covariance SRAMs' inputs: 347 under ``u_covariance/u_bank_a`` and 135 under ``u_bank_b``,
-against 249 and 71. The SRAMs' clock taps are chosen on the slow corner's lead of 0.40 ns, and
-the tree that the shifted placement drew gives those two taps less lead at the fast corner, where
+against 249 and 71. The SRAMs' clock taps are chosen to run 0.40 ns early at the slow corner, and
+the tree that the shifted placement drew makes those two taps less early at the fast corner, where
 hold binds: 0.117 and 0.098 ns ahead of the registers' mean against 0.137 and 0.141 ns. The
 SRAMs therefore capture later against the registers that drive them, and repair adds buffers.
 The share stays at 4.01% of the standard-cell area without spares and fill (484,445 um²), under

@@ -101,7 +101,7 @@ def main():
             continue
         # A spare list names instances, which keep their names, and cells, which must be the kit's
         if path.suffix == ".tsv":
-            spares = spare_list_cells(path.read_text(), path)
+            spares = spare_list_cells(path)
             strange = sorted(set(spares) - cells)
             for cell in strange:
                 print(f"FAIL check_handoff_names: {path.name}: cell {cell} is not the kit's")

@@ -7,6 +7,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).parent))
 from audit_cells import verilog_instances  # noqa: E402
+import spare_list  # noqa: E402
 
 ALIAS = re.compile(r"\$\d+$")
 
@@ -159,21 +160,6 @@ def def_names(text, cells):
     return names
 
 
-# Cells of a spare list (instance, cell, x, y, orientation), which must be the kit's
-def spare_list_cells(text, path):
-    cells = []
-    for number, line in enumerate(text.splitlines(), 1):
-        if not line.strip() or line.startswith("#"):
-            continue
-        fields = line.split("\t")
-        if len(fields) != 5 or not fields[0].startswith("spare_"):
-            sys.exit(f"FAIL handoff_names: {path} line {number} is no spare entry")
-        cells.append(fields[1])
-    if not cells:
-        sys.exit(f"FAIL handoff_names: no spare in {path}")
-    return cells
-
-
 TEXT_VIEWS = {
     ".v": (verilog_names, rename_verilog),
     ".lef": (lef_names, rename_lef),
@@ -214,6 +200,17 @@ def rename_gds(source, target, suffix, cells, kit):
     return rows
 
 
+# Cells of a spare list, which must all be the kit's
+def spare_list_cells(path):
+    try:
+        cells = list(spare_list.read(path).values())
+    except ValueError as error:
+        sys.exit(f"FAIL handoff_names: {error}")
+    if not cells:
+        sys.exit(f"FAIL handoff_names: no spare in {path}")
+    return cells
+
+
 # A Liberty library takes the name of its file (crinum_slc_full_rate_slow), which is how a chip
 # library finds it; every other name gets the suffix
 def handoff_name(name, kind, suffix, target):
@@ -234,7 +231,7 @@ def rename(arguments):
     elif source.suffix == ".tsv":
         # A spare list names instances and kit cells only, so it is handed off as it is
         text = source.read_text()
-        spares = spare_list_cells(text, source)
+        spares = spare_list_cells(source)
         strange = sorted(set(spares) - cells)
         if strange:
             sys.exit(f"FAIL handoff_names: {source} names cells outside the kit: {', '.join(strange)}")
