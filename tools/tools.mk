@@ -65,7 +65,7 @@ $(SYNTH_DIR)/crinum_slc/synth.v: $(SYNTH_DIR)/crinum_slc.sources constraints/cri
 	SYNTH_BLACKBOXES=slc_partition \
 	SYNTH_KEEP="$(TOP_KEEP)" \
 	SYNTH_THREADS=$(SYNTH_THREADS) \
-	SYNTH_EFFORT=$(TOP_SYNTH_EFFORT_$(PRODUCT)) \
+	SYNTH_EFFORT=$(TOP_SYNTH_EFFORT_$(SETTINGS_PRODUCT)) \
 	SYNTH_REPORTS=$(dir $@)reports \
 	SYNTH_NETLIST=$@ \
 	$(SYNTH) tools/synth.tcl > $(dir $@)synth.log 2>&1 || (tail -30 $(dir $@)synth.log; exit 1)
