@@ -4,21 +4,32 @@ SHELL := /bin/bash
 
 # Products. base is release 1.x at two MAC columns, built in build/. full_rate is the same block
 # at four MAC columns, built in build/full_rate/ from its own design files, which define
-# SLC_MAC_COLUMNS. PRODUCT picks the one that a make line builds; make signoff takes each of
-# PRODUCTS in turn.
+# SLC_MAC_COLUMNS. full_rate_eco1 is revision 1 of the full-rate top, a metal-only change of its
+# routed database with the patches of eco/ applied to a copy of the sources; it keeps the
+# full-rate partition and the full-rate hand-off names. PRODUCT picks the one that a make line
+# builds; make signoff takes each of PRODUCTS in turn.
 PRODUCT ?= base
-PRODUCTS ?= base full_rate
+PRODUCTS ?= base full_rate full_rate_eco1
 ifeq ($(PRODUCT),base)
 PRODUCT_BUILD := build
 PRODUCT_SUFFIX :=
 else ifeq ($(PRODUCT),full_rate)
 PRODUCT_BUILD := build/full_rate
 PRODUCT_SUFFIX := _full_rate
+else ifeq ($(PRODUCT),full_rate_eco1)
+PRODUCT_BUILD := build/full_rate_eco1
+PRODUCT_SUFFIX := _full_rate
+ECO_PRODUCT := full_rate
+ECO_BASE_BUILD := build/full_rate
 else
-$(error PRODUCT is base or full_rate, not $(PRODUCT))
+$(error PRODUCT is base, full_rate or full_rate_eco1, not $(PRODUCT))
 endif
+# Design files, sign-off configurations and scenes go by the product's own name
+CONFIG_SUFFIX := $(if $(ECO_PRODUCT),_$(PRODUCT),$(PRODUCT_SUFFIX))
+# Settings by product: an ECO product takes those of the product that it changes
+SETTINGS_PRODUCT := $(or $(ECO_PRODUCT),$(PRODUCT))
 PARTITION_CONFIG := signoff/slc_partition$(PRODUCT_SUFFIX).toml
-TOP_CONFIG := signoff/crinum_slc$(PRODUCT_SUFFIX).toml
+TOP_CONFIG := signoff/crinum_slc$(CONFIG_SUFFIX).toml
 
 include flow/synth.mk
 include tools/tools.mk
@@ -28,6 +39,7 @@ include flow/handoff.mk
 include flow/bench.mk
 include flow/power.mk
 include tools/units.mk
+include flow/eco1.mk
 
 .PHONY: help model-test lib
 

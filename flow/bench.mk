@@ -62,7 +62,7 @@ bench_verdict = start=$$SECONDS; \
 
 # The product's defines and scenes (PRODUCT=full_rate runs the internal checks at four columns)
 BENCH_DEFINES := $(addprefix -D,$(COLUMN_DEFINES))
-BENCH_SCENES := $(if $(PRODUCT_SUFFIX),+scenes=tests/cases/crinum_slc$(PRODUCT_SUFFIX))
+BENCH_SCENES := $(if $(PRODUCT_SUFFIX),+scenes=tests/cases/crinum_slc$(CONFIG_SUFFIX))
 
 $(BENCH_DIR)/internal/bench: $(BENCH_SOURCES) $(BENCH_INTERNAL) flow/bench.mk
 	$(call bench_build,$(BENCH_DIR)/internal,$(BENCH_SOURCES),$(BENCH_DEFINES) $(BENCH_INTERNAL))

@@ -12,7 +12,7 @@ include tools/checks.mk
 
 # Databases under check, the final ones unless the make line names others (place.odb of each
 # level, say, before the top is routed)
-CHECK_PARTITION_DIR ?= $(PRODUCT_BUILD)/pnr/slc_partition
+CHECK_PARTITION_DIR ?= $(PARTITION_DIR)
 CHECK_TOP_DIR ?= $(PRODUCT_BUILD)/pnr/crinum_slc
 PARTITION_CHECK_DB ?= $(CHECK_PARTITION_DIR)/final.odb
 TOP_CHECK_DB ?= $(CHECK_TOP_DIR)/final.odb

@@ -55,9 +55,9 @@ export TOP_MARGIN_SITES := 32
 export TOP_MARGIN_ROWS := 4
 # The full-rate levels keep 1.x's pin order on each edge
 PIN_ORDER_full_rate := flow/partition/pin_order.txt
-export PIN_ORDER := $(PIN_ORDER_$(PRODUCT))
+export PIN_ORDER := $(PIN_ORDER_$(SETTINGS_PRODUCT))
 TOP_PIN_ORDER_full_rate := flow/top/pin_order.txt
-export TOP_PIN_ORDER := $(TOP_PIN_ORDER_$(PRODUCT))
+export TOP_PIN_ORDER := $(TOP_PIN_ORDER_$(SETTINGS_PRODUCT))
 export IO_PLACER_H := Metal3 Metal5
 export IO_PLACER_V := Metal2 Metal4
 export NUM_CORES := $(PNR_THREADS)
@@ -68,7 +68,7 @@ export NUM_CORES := $(PNR_THREADS)
 # sized for that bound (see the specification's power grid section).
 SUPPLY_STRAP_WIDTH_base := 2.2
 SUPPLY_STRAP_WIDTH_full_rate := 4.0
-export SUPPLY_STRAP_WIDTH := $(SUPPLY_STRAP_WIDTH_$(PRODUCT))
+export SUPPLY_STRAP_WIDTH := $(SUPPLY_STRAP_WIDTH_$(SETTINGS_PRODUCT))
 
 # Placement and routing layers
 export PLACE_DENSITY := 0.60
@@ -81,7 +81,7 @@ export SCAN_CHAINS := 4
 # the moves of later steps, on a lattice of places SPARE_LATTICE um apart along every fourth row.
 SPARES_base := 0
 SPARES_full_rate := 1
-export SPARES := $(SPARES_$(PRODUCT))
+export SPARES := $(SPARES_$(SETTINGS_PRODUCT))
 export SPARE_REACH := 150
 export SPARE_REACH_MARGIN := 10
 export SPARE_LATTICE := 10
@@ -121,7 +121,7 @@ export HOLD_BUFFER_PERCENT := 10
 # horizontal, all within x 1,000 to 1,300 um), so the full-rate partition keeps more of Metal3.
 GRT_METAL3_ADJUSTMENT_base := 0.45
 GRT_METAL3_ADJUSTMENT_full_rate := 0.30
-export GRT_LAYER_ADJUSTMENTS := Metal2 0.65 Metal3 $(GRT_METAL3_ADJUSTMENT_$(PRODUCT)) Metal4 0.15 Metal5 0.15
+export GRT_LAYER_ADJUSTMENTS := Metal2 0.65 Metal3 $(GRT_METAL3_ADJUSTMENT_$(SETTINGS_PRODUCT)) Metal4 0.15 Metal5 0.15
 export ANTENNA_DIODE := sg13g2_antennanp
 export ANTENNA_MARGIN := 10
 # Decap cells break the rule M1.b, so the rows are filled with plain fill cells
@@ -132,14 +132,16 @@ export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 export RC_SPREAD := slow 1.12 typ 1.0 fast 0.88
 
-# Inputs
-PARTITION_NETLIST ?= $(SYNTH_DIR)/slc_partition/synth.v
+# Inputs. An ECO product changes the top only, so its partition is that of the product that it
+# changes.
+PARTITION_BUILD := $(or $(ECO_BASE_BUILD),$(PRODUCT_BUILD))
+PARTITION_NETLIST ?= $(PARTITION_BUILD)/synth/slc_partition/synth.v
 PARTITION_SDC ?= constraints/slc_partition_func.sdc
 TOP_NETLIST ?= $(SYNTH_DIR)/crinum_slc/synth.v
 TOP_SDC ?= constraints/crinum_slc_func.sdc
 
 PNR_DIR := $(PRODUCT_BUILD)/pnr
-PARTITION_DIR := $(PNR_DIR)/slc_partition
+PARTITION_DIR := $(PARTITION_BUILD)/pnr/slc_partition
 TOP_DIR := $(PNR_DIR)/crinum_slc
 
 # One stage of one level: $(1) level folder, $(2) design, $(3) stage, $(4) netlist, $(5) SDC
@@ -375,14 +377,16 @@ $(TOP_DIR)/groute.odb: $(TOP_DIR)/cts.odb flow/top/groute.tcl flow/top/clock.tcl
 $(TOP_DIR)/route.odb: $(TOP_DIR)/groute.odb flow/top/route.tcl
 	$(call top_stage,route)
 
+ifeq ($(ECO_PRODUCT),)
 $(TOP_DIR)/final.odb: $(TOP_DIR)/route.odb flow/eco.tcl flow/stage.tcl flow/spares.tcl flow/partition/parasitics.tcl \
   flow/partition/clock.tcl flow/top/clock.tcl
 	@mkdir -p $(TOP_DIR)/logs
 	DESIGN_NAME=crinum_slc RESULTS_DIR=$(TOP_DIR) REPORTS_DIR=$(TOP_DIR)/reports SDC_FILE=$(TOP_SDC) \
 	PARTITION_LIBS=$(VIEW_DIR)/slc_partition_slow.lib PARTITION_FAST_LIBS=$(VIEW_DIR)/slc_partition_fast.lib CLOCK_BALANCE=$$(cat $(PARTITION_INSERTION)) CLOCK_PORTS="clk reg_clk" \
-	CLOCK_SLEW_AIM=$(TOP_ECO_SLEW_AIM_$(PRODUCT)) ECO_CAP_MARGIN=$(TOP_ECO_CAP_MARGIN_$(PRODUCT)) \
+	CLOCK_SLEW_AIM=$(TOP_ECO_SLEW_AIM_$(SETTINGS_PRODUCT)) ECO_CAP_MARGIN=$(TOP_ECO_CAP_MARGIN_$(SETTINGS_PRODUCT)) \
 	MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) GRT_LAYER_ADJUSTMENTS="$(TOP_GRT_LAYER_ADJUSTMENTS)" \
 	$(PNR_PIN) $(PNR) -threads $(PNR_THREADS) -log $(TOP_DIR)/logs/eco.log flow/eco.tcl
+endif
 
 $(TOP_DIR)/reports/cts_%.rpt: $(TOP_DIR)/cts.odb $(TOP_TIMING_SCRIPTS)
 	$(call top_timing,cts,$*)

@@ -18,21 +18,21 @@ POWER_WIRE_LOAD ?=
 POWER_MIN_REGISTER_SHARE ?= 90
 
 # The workload run of the product's design file
-POWER_PLUSARGS := $(shell $(PYTHON) -c 'import json; d = json.load(open("designs/crinum_slc$(PRODUCT_SUFFIX).json")); print(next((run for run in d["bench"]["plusargs"] if run.split()[0] == "+test=workload"), ""))')
+POWER_PLUSARGS := $(shell $(PYTHON) -c 'import json; d = json.load(open("designs/crinum_slc$(CONFIG_SUFFIX).json")); print(next((run for run in d["bench"]["plusargs"] if run.split()[0] == "+test=workload"), ""))')
 
 POWER_VERILATOR_FLAGS := $(filter-out --top-module $(BENCH_TOP) -o bench,$(BENCH_VERILATOR_FLAGS)) \
   --top-module $(POWER_TOP) -o power_bench --trace-saif --trace-underscore $(addprefix -D,$(COLUMN_DEFINES))
 
 .PHONY: power-estimate power-estimate-bad
 
-$(POWER_BENCH): $(BENCH_SOURCES) $(BENCH_MODELS) tb/power/slc_power_tb.sv designs/crinum_slc$(PRODUCT_SUFFIX).json flow/power.mk
+$(POWER_BENCH): $(BENCH_SOURCES) $(BENCH_MODELS) tb/power/slc_power_tb.sv designs/crinum_slc$(CONFIG_SUFFIX).json flow/power.mk
 	@mkdir -p $(@D)
 	verilator $(POWER_VERILATOR_FLAGS) --Mdir $(@D) $(BENCH_MODELS) $(BENCH_SOURCES) tb/power/slc_power_tb.sv > $(@D)/build.log 2>&1 \
 	  || { tail -n 30 $(@D)/build.log; exit 1; }
 
 # The SAIF is kept only from a run whose checks passed up to the end of the window
 $(POWER_DIR)/workload_rtl.saif: $(POWER_BENCH)
-	@[ -n "$(POWER_PLUSARGS)" ] || { echo "FAIL power_estimate: no workload run in designs/crinum_slc$(PRODUCT_SUFFIX).json"; exit 1; }
+	@[ -n "$(POWER_PLUSARGS)" ] || { echo "FAIL power_estimate: no workload run in designs/crinum_slc$(CONFIG_SUFFIX).json"; exit 1; }
 	rm -f $@ $@.part
 	timeout 600 $(POWER_BENCH) $(POWER_PLUSARGS) +period_ns=$(BENCH_PERIOD_NS) +saif=$@.part > $(POWER_DIR)/workload.log 2>&1; \
 	grep '^POWER\|^ERROR' $(POWER_DIR)/workload.log; \

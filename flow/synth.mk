@@ -14,7 +14,7 @@ SRAM_LEFS := $(KIT)/sg13g2_sram/lef/$(SRAM_SINGLE_PORT).lef $(KIT)/sg13g2_sram/l
 RTL := $(wildcard rtl/*.sv)
 
 # Defines of the product's design files, the same at both levels (SLC_MAC_COLUMNS=4 for full_rate)
-COLUMN_DEFINES := $(shell $(PYTHON) -c 'import json; d = json.load(open("designs/crinum_slc$(PRODUCT_SUFFIX).json")); print(" ".join(f"{k}={v}" for k, v in (d.get("defines") or {}).items()))')
+COLUMN_DEFINES := $(shell $(PYTHON) -c 'import json; d = json.load(open("designs/crinum_slc$(CONFIG_SUFFIX).json")); print(" ".join(f"{k}={v}" for k, v in (d.get("defines") or {}).items()))')
 
 APPROVED := $(LIB_DIR)/approved_cells.txt
 
@@ -26,7 +26,7 @@ $(APPROVED): scripts/approved_lib.py
 	$(PYTHON) scripts/approved_lib.py --out $(LIB_DIR)
 
 # Sources of each level, as the product's design file lists them for sign-off
-$(SYNTH_DIR)/%.sources: designs/%$(PRODUCT_SUFFIX).json $(RTL)
+$(SYNTH_DIR)/%.sources: designs/%$(CONFIG_SUFFIX).json $(RTL)
 	mkdir -p $(dir $@)
 	$(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $< > $@
 
