@@ -75,7 +75,7 @@ $(TOP_CHECK_NETLIST): $(TOP_CHECK_DB) scripts/scan_shift_sim.tcl
   check-bad-feed-points check-bad-spares
 
 checks-layout: check-scan check-reset check-hold-buffers check-clocks check-channels check-flat check-feed-points \
-  check-audit check-floorplan-top check-spares
+  check-audit check-floorplan-top check-spares $(if $(ECO_PRODUCT),check-eco)
 
 # Approved cells and hold buffers again on the netlists that are handed off
 checks: checks-layout check-views check-netlists
@@ -91,12 +91,16 @@ SCAN_TOP_ARGUMENTS := --top crinum_slc --clocks clk reg_clk --high scan_en test_
 SCAN_PARTITION_SPARES := $(if $(PARTITION_SPARES),--spares slc_partition=$(PARTITION_SPARES))
 SCAN_TOP_SPARES := $(if $(TOP_SPARES),--spares crinum_slc=$(TOP_SPARES) slc_partition=$(PARTITION_SPARES))
 
-check-scan: $(PARTITION_CHECK_NETLIST) $(TOP_CHECK_NETLIST)
+# An ECO product's top must also follow its chain file, which gives the new order and length
+SCAN_TOP_CHAINS := $(if $(ECO_PRODUCT),$(CHECK_TOP_DIR)/scan_chains.tsv)
+
+check-scan: $(PARTITION_CHECK_NETLIST) $(TOP_CHECK_NETLIST) $(SCAN_TOP_CHAINS)
 	@status=0; \
 	$(PYTHON) scripts/scan_shift_sim.py --netlist $(PARTITION_CHECK_NETLIST) --top slc_partition $(SCAN_PARTITION_SPARES) \
 	  --models $(CELL_MODELS) --work $(CHECK_DIR)/scan/slc_partition || status=1; \
 	$(PYTHON) scripts/scan_shift_sim.py --netlist $(TOP_CHECK_NETLIST) $(PARTITION_CHECK_NETLIST) $(SCAN_TOP_ARGUMENTS) \
-	  $(SCAN_TOP_SPARES) --models $(CELL_MODELS) --work $(CHECK_DIR)/scan/crinum_slc || status=1; \
+	  $(SCAN_TOP_SPARES) $(if $(SCAN_TOP_CHAINS),--chains $(SCAN_TOP_CHAINS)) --models $(CELL_MODELS) \
+	  --work $(CHECK_DIR)/scan/crinum_slc || status=1; \
 	exit $$status
 
 # Reset sequence alone, on the RTL and on the netlists
@@ -272,7 +276,8 @@ define expect_failure
 endef
 
 check-bad: check-bad-scan check-bad-reset check-bad-hold-buffers check-bad-clocks check-bad-channels check-bad-flat audit-selftest \
-  check-bad-feed-points check-views-bad check-bad-netlists check-bad-spares check-bad-antenna check-bad-cells
+  check-bad-feed-points check-views-bad check-bad-netlists check-bad-spares check-bad-antenna check-bad-cells \
+  $(if $(ECO_PRODUCT),check-bad-eco)
 	@echo "check-bad: every check failed on its bad input"
 
 $(BAD_DIR)/broken_scan_link.v: $(PARTITION_CHECK_NETLIST) tests/cases/checks/broken_scan_link.py

@@ -38,4 +38,52 @@ $(TOP_DIR)/final.odb: $(ECO_START_DIR)/final.odb $(ECO_START_DIR)/spares.tsv flo
 	PARTITION_LIBS=$(VIEW_DIR)/slc_partition_slow.lib PARTITION_FAST_LIBS=$(VIEW_DIR)/slc_partition_fast.lib \
 	MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) GRT_LAYER_ADJUSTMENTS="$(TOP_GRT_LAYER_ADJUSTMENTS)" \
 	$(PNR_PIN) $(PNR) -threads $(PNR_THREADS) -log $(TOP_DIR)/logs/eco_metal.log flow/top/eco_metal.tcl
+
+# The chain file that the scan checks read: release 2.1's chains as traced in its netlists, with
+# the new flops put in where the stage split a link
+RELEASED_TOP_NETLIST := $(CHECK_DIR)/crinum_slc_released.v
+
+$(RELEASED_TOP_NETLIST): $(ECO_START_DIR)/final.odb scripts/scan_shift_sim.tcl
+	@mkdir -p $(@D)
+	DB=$< NETLIST=$@ $(CHECK_LAYOUT) scripts/scan_shift_sim.tcl > $@.log 2>&1 || (tail -20 $@.log; exit 1)
+
+$(CHECK_DIR)/released_chains.tsv: $(RELEASED_TOP_NETLIST) $(PARTITION_CHECK_NETLIST) scripts/scan_shift_sim.py
+	$(PYTHON) scripts/scan_shift_sim.py --netlist $(RELEASED_TOP_NETLIST) $(PARTITION_CHECK_NETLIST) $(SCAN_TOP_ARGUMENTS) \
+	  --models $(CELL_MODELS) --work $(CHECK_DIR)/scan/released --trace-only --write-chains $@
+
+$(TOP_DIR)/scan_chains.tsv: $(CHECK_DIR)/released_chains.tsv $(TOP_DIR)/final.odb scripts/eco_chains.py
+	$(PYTHON) scripts/eco_chains.py $< $(TOP_DIR)/scan_splices.tsv --out $@
+
+# Checks of the change itself: the decodes that it reads, the nets that it routed again, and the
+# abstract that the chip sees, which must stay 2.1's
+.PHONY: check-eco check-bad-eco
+
+check-eco: $(TOP_DIR)/final.odb $(TOP_VIEW_DIR)/crinum_slc.lef
+	@status=0; \
+	$(PYTHON) scripts/eco_signals.py $(ECO_START_DIR)/final.v --liberty $(APPROVED_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib \
+	  || status=1; \
+	$(PYTHON) scripts/compare_wires.py $(ECO_START_DIR)/final.def $(TOP_DIR)/final.def --changed $(TOP_DIR)/eco_nets.tsv \
+	  --out $(CHECK_DIR)/rerouted_nets.tsv || status=1; \
+	$(PYTHON) scripts/compare_footprints.py $(ECO_START_DIR)/views/crinum_slc.lef $(TOP_VIEW_DIR)/crinum_slc.lef || status=1; \
+	exit $$status
+
+# A decode taken from the wrong driver, a net left off the stage's list, and a chain file with two
+# flops in the wrong order must each fail
+$(BAD_DIR)/eco_nets_short.tsv: $(TOP_DIR)/final.odb
+	@mkdir -p $(@D)
+	grep -v '^u_reg_file/clip_flags\\\[0\\\]	' $(TOP_DIR)/eco_nets.tsv > $@
+
+$(BAD_DIR)/swapped_chains.tsv: $(TOP_DIR)/scan_chains.tsv
+	@mkdir -p $(@D)
+	awk -F'\t' -v OFS='\t' '$$3 == "spare_03_flop_0" {$$3 = "spare_03_flop_1"; print; next} \
+	  $$3 == "spare_03_flop_1" {$$3 = "spare_03_flop_0"} {print}' $< > $@
+
+check-bad-eco: $(BAD_DIR)/eco_nets_short.tsv $(BAD_DIR)/swapped_chains.tsv $(TOP_CHECK_NETLIST) $(PARTITION_CHECK_NETLIST)
+	$(call expect_failure,eco_signals,$(PYTHON) scripts/eco_signals.py $(ECO_START_DIR)/final.v \
+	  --liberty $(APPROVED_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib --driver read_page=u_reg_file/_0810_/X,FAIL eco_signals: read_page)
+	$(call expect_failure,compare_wires,$(PYTHON) scripts/compare_wires.py $(ECO_START_DIR)/final.def $(TOP_DIR)/final.def \
+	  --changed $<,FAIL compare_wires: 1 nets that the change was not to route again)
+	$(call expect_failure,chain_order,$(PYTHON) scripts/scan_shift_sim.py --netlist $(TOP_CHECK_NETLIST) $(PARTITION_CHECK_NETLIST) \
+	  $(SCAN_TOP_ARGUMENTS) --models $(CELL_MODELS) --work $(BAD_DIR)/chain_order --trace-only --chains $(BAD_DIR)/swapped_chains.tsv \
+	  ,FAIL scan_shift_sim: order of chain 18)
 endif

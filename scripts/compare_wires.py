@@ -73,7 +73,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("before")
     parser.add_argument("after")
-    parser.add_argument("--changed", help="nets that the change rewired, one a line: any other net's wires must be unchanged")
+    parser.add_argument("--changed", help="nets that the change may route again, first on each line: any other net's wires must be unchanged")
     parser.add_argument("--out", help="a line a rerouted net: name, pins changed, paths removed, paths added, layers")
     arguments = parser.parse_args()
 
@@ -84,7 +84,8 @@ def main():
         supplies_after = read_section(arguments.after, "SPECIALNETS")
         expected = set()
         if arguments.changed:
-            expected = {line.strip() for line in open(arguments.changed) if line.strip()}
+            expected = {line.split("\t")[0].strip() for line in open(arguments.changed)
+                        if line.strip() and not line.startswith("#")}
     except (OSError, ValueError) as error:
         print(f"FAIL compare_wires: {error}")
         return 1
@@ -123,12 +124,12 @@ def main():
         print(f"FAIL compare_wires: supply wiring differs on {', '.join(supply_changes)}")
         failed = True
     if unexpected:
-        print(f"FAIL compare_wires: {len(unexpected)} nets that the change did not rewire have other wires, "
+        print(f"FAIL compare_wires: {len(unexpected)} nets that the change was not to route again have other wires, "
               f"{', '.join(unexpected[:10])}")
         failed = True
     if not failed:
         print(f"PASS compare_wires: supply wiring unchanged"
-              + (", and only the rewired nets have other wires" if arguments.changed else ""))
+              + (f", and only nets of {arguments.changed} have other wires" if arguments.changed else ""))
     return 1 if failed else 0
 
 

@@ -117,14 +117,16 @@ def trace_chains(modules, top, chains, scan_models, spare_lists):
                         stack.append((find(cell[2]["Y" if inverter else "X"][0]), inverted ^ inverter))
         return hits
 
-    found, chained = [], set()
+    found, chained, orders = [], set(), []
     for index in range(chains):
         end, length, inverted = find(f"scan_out[{index}]"), 0, False
         hits = step(find(f"scan_in[{index}]"), end)
+        orders.append([])
         while len(hits) == 1 and hits[0][0] and length <= len(cells):
             inverted ^= hits[0][1]
             length += 1
             chained.add(hits[0][0][1])
+            orders[-1].append(hits[0][0][1])
             hits = step(find(hits[0][0][2]["Q"][0]), end)
         complete = len(hits) == 1 and hits[0][0] is None
         found.append((length, inverted ^ (complete and hits[0][1]), complete))
@@ -142,6 +144,7 @@ def trace_chains(modules, top, chains, scan_models, spare_lists):
         "missing": sorted(listed - names),
         "chained": sorted(listed & chained),
         "no instance": sorted(unlisted_scopes),
+        "order": orders,
     }
 
 
@@ -155,6 +158,9 @@ def main():
     parser.add_argument("--spares", nargs="+", default=[], metavar="MODULE=LIST",
                         help="the placement stage's spare list of every instance of a module")
     parser.add_argument("--work", required=True)
+    parser.add_argument("--chains", help="chain file that the netlist's chains must follow: chain, position, flop")
+    parser.add_argument("--write-chains", help="chain file of the netlist as traced")
+    parser.add_argument("--trace-only", action="store_true", help="trace the chains and write them, without the simulation")
     arguments = parser.parse_args()
 
     # Spare flops are scan flops in no chain: they serve no function until an ECO connects them.
@@ -173,6 +179,38 @@ def main():
     top = modules[arguments.top]
     width = top["ranges"]["scan_in"][0] + 1
     chains, flops = trace_chains(modules, arguments.top, width, scan_cells(arguments.models), spare_lists)
+    if arguments.write_chains:
+        with open(arguments.write_chains, "w") as file:
+            file.write(f"# Scan chains of {arguments.top} as traced from scan_in to scan_out by scan_shift_sim.py: chain, position, flop\n")
+            for index, order in enumerate(flops["order"]):
+                for position, name in enumerate(order):
+                    file.write(f"{index}\t{position}\t{name}\n")
+    order_faults = []
+    if arguments.chains:
+        try:
+            listed = {}
+            for line in open(arguments.chains):
+                if line.strip() and not line.startswith("#"):
+                    index, position, name = line.rstrip("\n").split("\t")
+                    listed.setdefault(int(index), []).append((int(position), name))
+        except (OSError, ValueError) as error:
+            print(f"FAIL scan_shift_sim: chain file: {error}")
+            return 1
+        for index, order in enumerate(flops["order"]):
+            expected = [name for _, name in sorted(listed.get(index, []))]
+            if expected != order:
+                first = next((p for p, (a, b) in enumerate(zip(expected, order)) if a != b), min(len(expected), len(order)))
+                order_faults.append(f"chain {index}: {len(order)} flops against {len(expected)} in the chain file, "
+                                    f"first differing at position {first}")
+        if set(listed) - set(range(len(flops["order"]))):
+            order_faults.append("the chain file lists chains the netlist lacks")
+    if arguments.trace_only:
+        for fault in order_faults:
+            print(f"FAIL scan_shift_sim: order of {fault}")
+        verdict = "FAIL" if order_faults else "PASS"
+        print(f"{verdict} scan_shift_sim: {width} chains traced, {sum(length for length, _, _ in chains)} flops, "
+              f"not simulated{', in the order of ' + arguments.chains if arguments.chains and not order_faults else ''}")
+        return 1 if order_faults else 0
 
     # New scan inputs go in after each rising edge, and both sides are sampled before the next one
     cycles = max(length for length, _, _ in chains) + 256
@@ -226,9 +264,13 @@ endmodule
     for names, text in faults:
         if names:
             print(f"FAIL scan_shift_sim: {len(names)} {text}: {' '.join(names[:8])}{' ...' if len(names) > 8 else ''}")
+    for fault in order_faults:
+        print(f"FAIL scan_shift_sim: order of {fault}")
+    if arguments.chains and not order_faults:
+        print(f"PASS scan_shift_sim: every chain follows {arguments.chains}")
     total = sum(length for length, _, _ in chains)
     spares = f", {len(flops['spares'])} listed spare flops in no chain" if spare_lists else ""
-    verdict = "FAIL" if failed or any(names for names, _ in faults) else "PASS"
+    verdict = "FAIL" if failed or order_faults or any(names for names, _ in faults) else "PASS"
     print(f"{verdict} scan_shift_sim: {width - failed} of {width} chains shift intact, {total} flops"
           f"{spares}, {len(flops['scan flops'])} scan flops in all")
     return 1 if verdict == "FAIL" else 0

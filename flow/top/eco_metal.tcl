@@ -434,6 +434,15 @@ foreach net [$block getNets] {
   lappend held $net
 }
 puts "eco_metal: [llength $held] nets held as fixed wire, [llength $crossing] crossing a used group left free"
+set free_nets [open $::env(RESULTS_DIR)/eco_nets.tsv w]
+puts $free_nets "# Nets that the metal-only change of revision 1 let the router draw again, written by its stage: net, reason"
+foreach name [lsort [dict keys $::touched]] {
+  puts $free_nets "$name\trewired"
+}
+foreach name [lsort $crossing] {
+  puts $free_nets "$name\tcrosses a used group"
+}
+close $free_nets
 detailed_route -output_drc $reports/eco_metal_drc.rpt \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -bridge_antennas -verbose 1
