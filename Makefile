@@ -84,9 +84,11 @@ signoff:
 	done; \
 	[ -z "$$failed" ] || { echo "make signoff: failed for$$failed"; exit 1; }
 
+# An ECO product changes the top alone, and its partition is signed off with the product that it
+# changes
 signoff-product: partition-views partition-final top-views top-final handoff
 	@status=0; \
-	signoff run $(PARTITION_CONFIG) $(SIGNOFF_FLAGS) --out $(PRODUCT_BUILD)/signoff/slc_partition || status=1; \
+	$(if $(ECO_PRODUCT),,signoff run $(PARTITION_CONFIG) $(SIGNOFF_FLAGS) --out $(PRODUCT_BUILD)/signoff/slc_partition || status=1;) \
 	signoff run $(TOP_CONFIG) $(SIGNOFF_FLAGS) --out $(PRODUCT_BUILD)/signoff/crinum_slc || status=1; \
 	$(MAKE) --no-print-directory -k checks check-bad check-floorplan check-floorplan-bad report-cells || status=1; \
 	exit $$status

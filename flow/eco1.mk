@@ -87,3 +87,9 @@ check-bad-eco: $(BAD_DIR)/eco_nets_short.tsv $(BAD_DIR)/swapped_chains.tsv $(TOP
 	  $(SCAN_TOP_ARGUMENTS) --models $(CELL_MODELS) --work $(BAD_DIR)/chain_order --trace-only --chains $(BAD_DIR)/swapped_chains.tsv \
 	  ,FAIL scan_shift_sim: order of chain 18)
 endif
+
+# Files that the ECO stage writes beside its database
+ifneq ($(ECO_PRODUCT),)
+$(addprefix $(TOP_DIR)/,final.def final.v spares.tsv spares_used.tsv scan_splices.tsv eco_nets.tsv): $(TOP_DIR)/final.odb
+	@test -f $@
+endif

@@ -443,17 +443,21 @@ $(TOP_VIEW_DIR)/crinum_slc.gds: $(TOP_DIR)/final.gds
 
 # Floorplan and scan targets of the placed partition, and where the product has a top pin order,
 # the top's pins against it
-check-floorplan: $(PARTITION_DIR)/place.odb $(if $(TOP_PIN_ORDER),$(TOP_DIR)/floorplan.odb)
+# The top's pins are read from its floorplan, or for an ECO product, which has none of its own,
+# from its routed top
+TOP_PIN_STAGE := $(if $(ECO_PRODUCT),final,floorplan)
+
+check-floorplan: $(PARTITION_DIR)/place.odb $(if $(TOP_PIN_ORDER),$(TOP_DIR)/$(TOP_PIN_STAGE).odb)
 	DEF_FILE=$(PARTITION_DIR)/place.def $(PNR) scripts/check_floorplan.tcl
 	$(PYTHON) scripts/pin_order.py $(PARTITION_DIR)/place.def --check flow/partition/pin_order.txt
-	$(if $(TOP_PIN_ORDER),$(PYTHON) scripts/pin_order.py $(TOP_DIR)/floorplan.def --check $(TOP_PIN_ORDER))
+	$(if $(TOP_PIN_ORDER),$(PYTHON) scripts/pin_order.py $(TOP_DIR)/$(TOP_PIN_STAGE).def --check $(TOP_PIN_ORDER))
 
 # The same on the routed top as well, for its outline and channels
 check-floorplan-top: $(PARTITION_DIR)/place.odb $(TOP_DIR)/final.odb
 	DEF_FILE=$(PARTITION_DIR)/place.def TOP_DEF=$(TOP_DIR)/final.def $(PNR) scripts/check_floorplan.tcl
 
 # A turned SRAM and a lower partition, which stretches the top, must each fail the check
-check-floorplan-bad: $(PARTITION_DIR)/place.odb $(if $(TOP_PIN_ORDER),$(TOP_DIR)/floorplan.odb)
+check-floorplan-bad: $(PARTITION_DIR)/place.odb $(if $(TOP_PIN_ORDER),$(TOP_DIR)/$(TOP_PIN_STAGE).odb)
 	@mkdir -p $(PNR_DIR)/checks
 	DEF_FILE=$(PARTITION_DIR)/place.def BAD_DEF=$(PNR_DIR)/checks/short_partition.def \
 	  $(PNR) tests/cases/floorplan/short_partition.tcl
@@ -485,7 +489,7 @@ check-floorplan-bad: $(PARTITION_DIR)/place.odb $(if $(TOP_PIN_ORDER),$(TOP_DIR)
 define swapped_top_pins
 	awk '/^south reg_req /{held = $$0; next} {print} /^south reg_rdata\[10\] /{print held}' \
 	  $(TOP_PIN_ORDER) > $(PNR_DIR)/checks/swapped_top_pins.txt
-	@if $(PYTHON) scripts/pin_order.py $(TOP_DIR)/floorplan.def --check $(PNR_DIR)/checks/swapped_top_pins.txt \
+	@if $(PYTHON) scripts/pin_order.py $(TOP_DIR)/$(TOP_PIN_STAGE).def --check $(PNR_DIR)/checks/swapped_top_pins.txt \
 	    > $(PNR_DIR)/checks/swapped_top_pins.log 2>&1; then \
 	  echo "pin_order passed two swapped top pins"; exit 1; \
 	fi

@@ -44,10 +44,13 @@ def main():
 
     checks, reports = [], []
     for index, signal in enumerate(arguments.watch):
-        checks.append(f"    if ($isunknown(dut.{signal})) begin\n"
+        # A netlist's escaped name (\u_reg_file/clip_flags[0]) ends with a space in the reference
+        reference = f"dut.{signal} " if signal.startswith("\\") else f"dut.{signal}"
+        label = signal.lstrip("\\")
+        checks.append(f"    if ($isunknown({reference})) begin\n"
                       f"      if (unknown[{index}] == 0) first[{index}] = $realtime;\n"
                       f"      unknown[{index}]++;\n    end")
-        reports.append(f'    $display("watch {signal} %0d %0d %0.2f", samples, unknown[{index}], first[{index}]);')
+        reports.append(f'    $display("watch {label} %0d %0d %0.2f", samples, unknown[{index}], first[{index}]);')
 
     os.makedirs(arguments.work, exist_ok=True)
     bench = os.path.join(arguments.work, "reset_bench.sv")
