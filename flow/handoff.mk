@@ -11,13 +11,16 @@ HANDOFF_PARTITIONS := u_partition0 u_partition1 u_partition2 u_partition3
 # that is not the kit's, under its build name with the suffix, and each Liberty library under its
 # file's name. 1.x keeps the build's names.
 handoff_name = $(1)$(PRODUCT_SUFFIX)
+# Layout folder of a level: an ECO product changes the top only and takes its partition as built
+level_dir = $(if $(filter slc_partition,$(1)),$(PARTITION_DIR),$(TOP_DIR))
 # $(1) level, $(2) the file's ending (.v, _slow.lib)
 handoff_file = $(HANDOFF_DIR)/$(call handoff_name,$(1))/$(call handoff_name,$(1))$(2)
 
 # GDS, abstract, routed netlist, Liberty and SPEF at each corner, SDC of each mode, and where the
 # product has spares, the level's spare list for the chip's ECOs: $(1) level
 handoff_set = $(foreach ending,.gds .lef .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) $(if $(filter 1,$(SPARES)),_spares.tsv),$(call handoff_file,$(1),$(ending)))
+  $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) $(if $(filter 1,$(SPARES)),_spares.tsv) \
+  $(if $(and $(ECO_PRODUCT),$(filter crinum_slc,$(1))),_spares_used.tsv),$(call handoff_file,$(1),$(ending)))
 HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_set,$(level)))
 NAME_MAP := $(if $(PRODUCT_SUFFIX),$(HANDOFF_DIR)/name_map.tsv)
 NAME_DIR := $(CHECK_DIR)/names
@@ -119,9 +122,16 @@ $(NAME_DIR)/$(1)_%.spef: $(2)/$(1)_%.lib scripts/spef_units.py
 	@mkdir -p $$(@D)
 	$(PYTHON) scripts/spef_units.py $(2)/$(1)_$$*.spef $$@
 
-$(call handoff_file,$(1),_spares.tsv): $(PNR_DIR)/$(1)/final.odb scripts/handoff_names.py
+$(call handoff_file,$(1),_spares.tsv): $(call level_dir,$(1))/final.odb scripts/handoff_names.py
 	@mkdir -p $$(@D) $(NAME_DIR)
-	$$(call handoff_rename,$(PNR_DIR)/$(1)/spares.tsv)
+	$$(call handoff_rename,$(call level_dir,$(1))/spares.tsv)
+
+# The used-spare map names kit cells and RTL signals only, so it goes over as it is, with no rows
+# of the name map
+$(call handoff_file,$(1),_spares_used.tsv): $(call level_dir,$(1))/final.odb
+	@mkdir -p $$(@D) $(NAME_DIR)
+	cp $(call level_dir,$(1))/spares_used.tsv $$@
+	: > $(NAME_DIR)/$$(notdir $$@).tsv
 
 $(call handoff_file,$(1),_%.spef): $(NAME_DIR)/$(1)_%.spef scripts/handoff_names.py
 	@mkdir -p $$(@D)
@@ -143,9 +153,10 @@ $(NAME_MAP): $(HANDOFF_FILES) scripts/handoff_names.py
 	mv $@.tmp $@
 
 # The routed DEF of a level under the set's names, for the abstract's check
-$(NAME_DIR)/%_final.def: $(PNR_DIR)/%/final.odb scripts/handoff_names.py
+$(foreach level,$(HANDOFF_LEVELS),$(NAME_DIR)/$(level)_final.def): $(NAME_DIR)/%_final.def: \
+  $(PARTITION_DIR)/final.odb $(TOP_DIR)/final.odb scripts/handoff_names.py
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/handoff_names.py rename --suffix $(PRODUCT_SUFFIX) --kit $(KIT) $(PNR_DIR)/$*/final.def $@
+	$(PYTHON) scripts/handoff_names.py rename --suffix $(PRODUCT_SUFFIX) --kit $(KIT) $(call level_dir,$*)/final.def $@
 endif
 
 # Liberty views against the routed netlists with their parasitics, at each level and corner, in
@@ -194,7 +205,7 @@ check-liberty-views: $(LAYOUT_TABLES) \
 	exit $$status
 
 # Abstracts against the routed DEF of their level, under the set's names
-lef_layout = $(if $(PRODUCT_SUFFIX),$(NAME_DIR)/$(1)_final.def,$(PNR_DIR)/$(1)/final.def)
+lef_layout = $(if $(PRODUCT_SUFFIX),$(NAME_DIR)/$(1)_final.def,$(call level_dir,$(1))/final.def)
 check-lef-views: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_file,$(level),.lef)) \
   $(PARTITION_DIR)/final.odb $(TOP_DIR)/final.odb $(if $(PRODUCT_SUFFIX),$(foreach level,$(HANDOFF_LEVELS),$(call lef_layout,$(level))))
 	@status=0; \
@@ -254,12 +265,14 @@ check-views-bad-sdc: $(BAD_DIR)/unreferenced_crinum_slc_func.sdc
 level_views = $(if $(filter crinum_slc,$(1)),$(TOP_VIEW_DIR),$(VIEW_DIR))
 NAME_MAP_CHECK = $(PYTHON) scripts/check_handoff_map.py --names $(NAME_MAP)
 NAME_MAP_VIEWS := $(foreach level,$(HANDOFF_LEVELS),\
-  --gds $(call handoff_file,$(level),.gds) $(PNR_DIR)/$(level)/final.gds \
-  --netlist $(call handoff_file,$(level),.v) $(PNR_DIR)/$(level)/final.v \
+  --gds $(call handoff_file,$(level),.gds) $(call level_dir,$(level))/final.gds \
+  --netlist $(call handoff_file,$(level),.v) $(call level_dir,$(level))/final.v \
   --text $(call handoff_file,$(level),.lef) $(call level_views,$(level))/$(level).lef \
   $(foreach corner,$(HANDOFF_CORNERS),--text $(call handoff_file,$(level),_$(corner).lib) $(call level_views,$(level))/$(level)_$(corner).lib \
     --text $(call handoff_file,$(level),_$(corner).spef) $(NAME_DIR)/$(level)_$(corner).spef) \
-  $(if $(filter 1,$(SPARES)),--text $(call handoff_file,$(level),_spares.tsv) $(PNR_DIR)/$(level)/spares.tsv))
+  $(if $(filter 1,$(SPARES)),--text $(call handoff_file,$(level),_spares.tsv) $(call level_dir,$(level))/spares.tsv) \
+  $(if $(and $(ECO_PRODUCT),$(filter crinum_slc,$(level))),--text $(call handoff_file,$(level),_spares_used.tsv) \
+    $(call level_dir,$(level))/spares_used.tsv))
 
 check-name-map: $(HANDOFF_DIR)/SHA256SUMS $(if $(PRODUCT_SUFFIX),$(filter $(NAME_DIR)/%,$(NAME_MAP_VIEWS)))
 	@test -n "$(PRODUCT_SUFFIX)" || { echo "FAIL check-name-map: 1.x's set keeps the build's names, so it has no map"; exit 1; }
@@ -323,7 +336,7 @@ netlist_lefs = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(if $(filter crinum_slc
 # $(1) level, $(2) netlist, $(3) limit in percent. The spares keep their names in the set, so the
 # level's own list takes them out of the base, as on the routed database.
 hold_netlist = LEFS="$(call netlist_lefs,$(1))" NETLIST=$(2) TOP=$(call handoff_name,$(1)) HOLD_LIMIT_PCT=$(3) \
-  SPARE_LIST=$(if $(filter 1,$(SPARES)),$(PNR_DIR)/$(1)/spares.tsv) $(CHECK_LAYOUT) scripts/hold_buffers.tcl
+  SPARE_LIST=$(if $(filter 1,$(SPARES)),$(call level_dir,$(1))/spares.tsv) $(CHECK_LAYOUT) scripts/hold_buffers.tcl
 
 $(NAME_DIR)/approved_with_partition.txt: $(APPROVED)
 	@mkdir -p $(@D)

@@ -203,7 +203,8 @@ def rename_gds(source, target, suffix, cells, kit):
 # Cells of a spare list, which must all be the kit's
 def spare_list_cells(path):
     try:
-        cells = list(spare_list.read(path).values())
+        reader = spare_list.read_used if str(path).endswith("_spares_used.tsv") else spare_list.read
+        cells = list(reader(path).values())
     except ValueError as error:
         sys.exit(f"FAIL handoff_names: {error}")
     if not cells:

@@ -27,6 +27,22 @@ def read(path):
     return spares
 
 
+def read_used(path):
+    """Spares that a metal-only change wired in, by name, with their cell: instance, cell, and the
+    RTL signal that each stands for"""
+    used = {}
+    with open(path) as file:
+        for number, line in enumerate(file, 1):
+            line = line.rstrip("\n")
+            if not line or line.startswith("#"):
+                continue
+            fields = line.split("\t")
+            if len(fields) != 3 or not INSTANCE.match(fields[0]) or fields[0] in used or not fields[2]:
+                raise ValueError(f"{path}:{number}: not a spare's instance, cell and RTL signal: {line!r}")
+            used[fields[0]] = fields[1]
+    return used
+
+
 def group(name):
     """Group number of a spare instance name, None for any other name"""
     match = INSTANCE.match(name)
