@@ -58,7 +58,7 @@ $(TOP_DIR)/scan_chains.tsv: $(CHECK_DIR)/released_chains.tsv $(TOP_DIR)/final.od
 # abstract that the chip sees, which must stay 2.1's
 .PHONY: check-eco check-bad-eco
 
-check-eco: $(TOP_DIR)/final.odb $(TOP_VIEW_DIR)/crinum_slc.lef
+check-eco: $(TOP_DIR)/final.odb $(TOP_VIEW_DIR)/crinum_slc.lef check-masks
 	@status=0; \
 	$(PYTHON) scripts/eco_signals.py $(ECO_START_DIR)/final.v --liberty $(APPROVED_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib \
 	  || status=1; \
@@ -78,11 +78,42 @@ $(BAD_DIR)/swapped_chains.tsv: $(TOP_DIR)/scan_chains.tsv
 	awk -F'\t' -v OFS='\t' '$$3 == "spare_03_flop_0" {$$3 = "spare_03_flop_1"; print; next} \
 	  $$3 == "spare_03_flop_1" {$$3 = "spare_03_flop_0"} {print}' $< > $@
 
-check-bad-eco: $(BAD_DIR)/eco_nets_short.tsv $(BAD_DIR)/swapped_chains.tsv $(TOP_CHECK_NETLIST) $(PARTITION_CHECK_NETLIST)
+# The mask list: 2.1's and the changed top's GDS layer by layer. Any layer other than metal and
+# via must be equal.
+MASK_DIFF = $(PYTHON) scripts/mask_diff.py --top crinum_slc --cells
+
+.PHONY: check-masks check-masks-bad
+
+check-masks: $(ECO_START_DIR)/final.gds $(TOP_DIR)/final.gds
+	@mkdir -p $(CHECK_DIR)
+	$(MASK_DIFF) --before $(ECO_START_DIR)/final.gds --after $(TOP_DIR)/final.gds --out $(CHECK_DIR)/mask_diff.tsv
+
+# A standard cell moved in 2.1's top must fail, one Metal2 wire taken away and the same GDS twice
+# must pass
+$(BAD_DIR)/shifted_cell.gds: $(ECO_START_DIR)/final.gds tests/cases/masks/shift_cell.py
+	@mkdir -p $(@D)
+	$(PYTHON) tests/cases/masks/shift_cell.py $< $@
+
+$(BAD_DIR)/removed_metal.gds: $(ECO_START_DIR)/final.gds tests/cases/masks/removed_metal.py
+	@mkdir -p $(@D)
+	$(PYTHON) tests/cases/masks/removed_metal.py $< $@
+
+check-masks-bad: $(BAD_DIR)/shifted_cell.gds $(BAD_DIR)/removed_metal.gds
+	$(call expect_failure,masks,$(MASK_DIFF) --before $(ECO_START_DIR)/final.gds --after $<,FAIL mask_diff: base layer Activ.drawing 1/0 differs)
+	$(MASK_DIFF) --before $(ECO_START_DIR)/final.gds --after $(word 2,$^) > $(BAD_DIR)/masks_metal.log \
+	  || { cat $(BAD_DIR)/masks_metal.log; echo "masks_metal: failed on a metal-only change"; exit 1; }
+	@grep 'PASS mask_diff: 1 layers differ, all metal or via: Metal2.drawing 10/0$$' $(BAD_DIR)/masks_metal.log \
+	  || { cat $(BAD_DIR)/masks_metal.log; echo "masks_metal: the Metal2 wire was not the one difference"; exit 1; }
+	$(MASK_DIFF) --before $(ECO_START_DIR)/final.gds --after $(ECO_START_DIR)/final.gds > $(BAD_DIR)/masks_same.log \
+	  || { cat $(BAD_DIR)/masks_same.log; echo "masks_same: failed on two copies of one GDS"; exit 1; }
+	@grep 'PASS mask_diff: 0 layers differ' $(BAD_DIR)/masks_same.log
+	@echo "check-masks-bad: failed on the moved cell, passed on the Metal2 change and on the same GDS"
+
+check-bad-eco: check-masks-bad $(BAD_DIR)/eco_nets_short.tsv $(BAD_DIR)/swapped_chains.tsv $(TOP_CHECK_NETLIST) $(PARTITION_CHECK_NETLIST)
 	$(call expect_failure,eco_signals,$(PYTHON) scripts/eco_signals.py $(ECO_START_DIR)/final.v \
 	  --liberty $(APPROVED_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib --driver read_page=u_reg_file/_0810_/X,FAIL eco_signals: read_page)
 	$(call expect_failure,compare_wires,$(PYTHON) scripts/compare_wires.py $(ECO_START_DIR)/final.def $(TOP_DIR)/final.def \
-	  --changed $<,FAIL compare_wires: 1 nets that the change was not to route again)
+	  --changed $(BAD_DIR)/eco_nets_short.tsv,FAIL compare_wires: 1 nets that the change was not to route again)
 	$(call expect_failure,chain_order,$(PYTHON) scripts/scan_shift_sim.py --netlist $(TOP_CHECK_NETLIST) $(PARTITION_CHECK_NETLIST) \
 	  $(SCAN_TOP_ARGUMENTS) --models $(CELL_MODELS) --work $(BAD_DIR)/chain_order --trace-only --chains $(BAD_DIR)/swapped_chains.tsv \
 	  ,FAIL scan_shift_sim: order of chain 18)
