@@ -8,22 +8,27 @@ UNIT_DEFINES := $(if $(UNIT_COLUMNS),-DSLC_MAC_COLUMNS=$(UNIT_COLUMNS))
 
 UNIT_BENCHES := slc_beamformer_tb slc_canceller_tb slc_covariance_tb slc_partition_tb slc_solver_tb slc_top_units_tb
 
+# UNIT_SOURCE, a folder that holds rtl/ and tb/ (an ECO product's patched copy), stands in for the
+# repository's own sources
+UNIT_SOURCE ?=
+unit_source = $(foreach file,$(1),$(if $(filter rtl/% tb/%,$(file)),$(UNIT_SOURCE)$(file),$(file)))
+
 # Sources of each bench
 UNIT_SINGLE_PORT := $(BENCH_KIT_SRAM)/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(BENCH_KIT_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 UNIT_TWO_PORT := $(BENCH_KIT_SRAM)/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(BENCH_KIT_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
-UNIT_FILES_slc_beamformer_tb := $(strip $(file < tb/unit/slc_beamformer_tb.f)) $(UNIT_SINGLE_PORT)
-UNIT_FILES_slc_solver_tb := $(strip $(file < tb/unit/slc_solver_tb.f))
-UNIT_FILES_slc_canceller_tb := rtl/slc_pkg.sv rtl/slc_sram_tp_512x32.sv rtl/slc_canceller.sv $(UNIT_TWO_PORT) \
-  tb/unit/slc_canceller_tb.sv
-UNIT_FILES_slc_covariance_tb := rtl/slc_pkg.sv rtl/slc_clock_gate.sv rtl/slc_sram_sp_512x64.sv rtl/slc_covariance.sv \
-  $(UNIT_SINGLE_PORT) tb/sg13g2_slgcp_1.sv tb/unit/slc_covariance_tb.sv
-UNIT_FILES_slc_partition_tb := rtl/slc_pkg.sv rtl/slc_clock_gate.sv rtl/slc_sram_sp_512x64.sv rtl/slc_sram_tp_512x32.sv \
+UNIT_FILES_slc_beamformer_tb := $(call unit_source,$(strip $(file < tb/unit/slc_beamformer_tb.f)) $(UNIT_SINGLE_PORT))
+UNIT_FILES_slc_solver_tb := $(call unit_source,$(strip $(file < tb/unit/slc_solver_tb.f)))
+UNIT_FILES_slc_canceller_tb := $(call unit_source,rtl/slc_pkg.sv rtl/slc_sram_tp_512x32.sv rtl/slc_canceller.sv $(UNIT_TWO_PORT) \
+  tb/unit/slc_canceller_tb.sv)
+UNIT_FILES_slc_covariance_tb := $(call unit_source,rtl/slc_pkg.sv rtl/slc_clock_gate.sv rtl/slc_sram_sp_512x64.sv rtl/slc_covariance.sv \
+  $(UNIT_SINGLE_PORT) tb/sg13g2_slgcp_1.sv tb/unit/slc_covariance_tb.sv)
+UNIT_FILES_slc_partition_tb := $(call unit_source,rtl/slc_pkg.sv rtl/slc_clock_gate.sv rtl/slc_sram_sp_512x64.sv rtl/slc_sram_tp_512x32.sv \
   rtl/slc_sample_buffer.sv rtl/slc_weight_seq.sv rtl/slc_mac_column.sv rtl/slc_beamformer.sv rtl/slc_covariance.sv \
   rtl/slc_canceller.sv rtl/slc_serializer.sv rtl/slc_partition_mem.sv rtl/slc_partition.sv \
-  $(UNIT_SINGLE_PORT) $(UNIT_TWO_PORT) tb/sg13g2_slgcp_1.sv tb/unit/slc_partition_tb.sv
-UNIT_FILES_slc_top_units_tb := rtl/slc_pkg.sv rtl/slc_sync.sv rtl/slc_reset_sync.sv rtl/slc_input_unit.sv \
-  rtl/slc_reg_bridge.sv rtl/slc_reg_file.sv rtl/slc_output_merge.sv tb/unit/slc_top_units_tb.sv
+  $(UNIT_SINGLE_PORT) $(UNIT_TWO_PORT) tb/sg13g2_slgcp_1.sv tb/unit/slc_partition_tb.sv)
+UNIT_FILES_slc_top_units_tb := $(call unit_source,rtl/slc_pkg.sv rtl/slc_sync.sv rtl/slc_reset_sync.sv rtl/slc_input_unit.sv \
+  rtl/slc_reg_bridge.sv rtl/slc_reg_file.sv rtl/slc_output_merge.sv tb/unit/slc_top_units_tb.sv)
 
 # The SRAM models' timing checks see the benches' zero-delay clock and data and are left out, as
 # in the top-level testbench's builds
