@@ -21,6 +21,7 @@ PRODUCT_BUILD := build/full_rate_eco1
 PRODUCT_SUFFIX := _full_rate
 ECO_PRODUCT := full_rate
 ECO_BASE_BUILD := build/full_rate
+UNIT_SOURCE := build/full_rate_eco1/source/
 else
 $(error PRODUCT is base, full_rate or full_rate_eco1, not $(PRODUCT))
 endif

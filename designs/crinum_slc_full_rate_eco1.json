@@ -85,7 +85,8 @@
       "+test=stop +seed=6 +scenes=tests/cases/crinum_slc_full_rate_eco1",
       "+test=overrun +seed=7 +scenes=tests/cases/crinum_slc_full_rate_eco1",
       "+test=weight_reset +seed=8 +verilator+rand+reset+2 +verilator+seed+18 +scenes=tests/cases/crinum_slc_full_rate_eco1",
-      "+test=clipped +seed=9 +scenes=tests/cases/crinum_slc_full_rate_eco1"
+      "+test=clipped +seed=9 +scenes=tests/cases/crinum_slc_full_rate_eco1",
+      "+test=clip_flags +seed=10 +verilator+rand+reset+2 +verilator+seed+20 +scenes=tests/cases/crinum_slc_full_rate_eco1"
     ],
     "timescale": "1ns/1ps"
   },

@@ -139,3 +139,6 @@ check-scenes:
 	$(PYTHON) tests/cases/gen_cases.py --columns 4 --out $(BENCH_DIR)/scenes/crinum_slc_full_rate
 	diff -r tests/cases/crinum_slc $(BENCH_DIR)/scenes/crinum_slc
 	diff -r -x README.rst tests/cases/crinum_slc_full_rate $(BENCH_DIR)/scenes/crinum_slc_full_rate
+	SLC_MODEL=$(ECO1_SOURCE)/model $(PYTHON) tests/cases/gen_cases.py --columns 4 --revision 1 \
+	  --out $(BENCH_DIR)/scenes/crinum_slc_full_rate_eco1
+	diff -r -x README.rst tests/cases/crinum_slc_full_rate_eco1 $(BENCH_DIR)/scenes/crinum_slc_full_rate_eco1

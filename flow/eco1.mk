@@ -20,6 +20,12 @@ $(ECO1_SOURCE)/applied: $(ECO1_PATCHES) $(ECO1_ORIGINALS)
 	@! find $(ECO1_SOURCE) -name '*.rej' -o -name '*.orig' | grep .
 	touch $@
 
+# Revision 1's scenes come from the patched model, and its unit benches run on the patched copy
+check-scenes: $(ECO1_SOURCE)/applied
+ifneq ($(ECO_PRODUCT),)
+bench-units: $(ECO1_SOURCE)/applied
+endif
+
 # The patched copy is synthesized at the full-rate top's own settings: sign-off's equivalence
 # compares the changed layout against this netlist, and it gives the logic that the spares build
 $(ECO1_BUILD)/synth/crinum_slc.sources: $(ECO1_SOURCE)/applied
@@ -53,6 +59,13 @@ $(CHECK_DIR)/released_chains.tsv: $(RELEASED_TOP_NETLIST) $(PARTITION_CHECK_NETL
 
 $(TOP_DIR)/scan_chains.tsv: $(CHECK_DIR)/released_chains.tsv $(TOP_DIR)/final.odb scripts/eco_chains.py
 	$(PYTHON) scripts/eco_chains.py $< $(TOP_DIR)/scan_splices.tsv --out $@
+
+# Picture of the rewired part of the top, the changed metal drawn over it
+ECO_PICTURE ?= klayout -zz -r flow/eco_picture.py
+
+$(PNR_DIR)/crinum_slc_eco.png: $(TOP_DIR)/final.gds $(ECO_START_DIR)/final.gds flow/eco_picture.py
+	$(ECO_PICTURE) -rd before=$(ECO_START_DIR)/final.gds -rd after=$(TOP_DIR)/final.gds \
+	  -rd map=$(TOP_DIR)/spares_used.tsv -rd spares=$(ECO_START_DIR)/spares.tsv -rd png=$@
 
 # Checks of the change itself: the decodes that it reads, the nets that it routed again, and the
 # abstract that the chip sees, which must stay 2.1's

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the top-level testbench's scenes (stimulus, register writes and expected results) for one MAC column count."""
+"""Writes the top-level testbench's scenes (stimulus, register writes and expected results) for one MAC column count and revision."""
 
 import argparse
 import os
@@ -9,7 +9,8 @@ import sys
 import numpy
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
-sys.path.insert(0, os.path.join(ROOT, "model"))
+# A later revision's scenes need its patched model, whose folder SLC_MODEL names
+sys.path.insert(0, os.environ.get("SLC_MODEL", os.path.join(ROOT, "model")))
 
 import slc_model as m  # noqa: E402
 
@@ -36,6 +37,8 @@ SETUP_FIELDS = [
     "status_end", "mac_columns", "restart_frame", "total_frames", "all_weight_writes",
     "covariance1_reads", "clipped_frames", "coef2_reads", "stop_frame", "cfg_after_stop",
 ]
+# Further setup words in the scenes of revision 1 on
+REVISION_FIELDS = ["revision"]
 
 # Workload: three integrations, a restart inside the solve of the third, then one integration and
 # the start of its solve, which must not take the aborted solve's words
@@ -121,6 +124,17 @@ def pack_outputs(sample):
 
 def pack_read(address, value):
     return (address << 32) | (value & 0xFFFFFFFF)
+
+
+def write_setup(args, name, setup):
+    fields = SETUP_FIELDS + (REVISION_FIELDS if args.revision else [])
+    setup["revision"] = args.revision
+    write_hex(args, name, [setup[field] for field in fields], 32)
+
+
+def clip_bits(args):
+    """STATUS bits that a clip sets: CLIPPED, and from revision 1 the partition's flag."""
+    return m.STATUS_CLIPPED | (m.STATUS_CLIP_FLAGS if args.revision else 0)
 
 
 # Workload scene
@@ -294,10 +308,10 @@ def run_workload(args):
                  covariance_reads=len(covariance_reads[0]), covariance1_reads=len(covariance_reads[1]),
                  coef0_reads=len(coef_reads[0]),
                  coef1_reads=len(coef_reads[1]), coef2_reads=len(coef_reads[2]), status_solve0=status_solve[0], status_solve1=status_solve[1],
-                 status_end=model.status & m.STATUS_CLIPPED, mac_columns=args.columns,
+                 status_end=model.status & clip_bits(args), mac_columns=args.columns,
                  restart_frame=WORKLOAD_RESTART, total_frames=WORKLOAD_FRAMES)
 
-    write_hex(args, "workload_setup.hex", [setup[name] for name in SETUP_FIELDS], 32)
+    write_setup(args, "workload_setup.hex", setup)
     write_hex(args, "workload_weights.hex", [(address << 32) | value for address, value in writes], 48)
     write_hex(args, "workload_stim.hex", stim, 32)
     write_hex(args, "workload_pass.hex", pass_table, 128)
@@ -387,8 +401,8 @@ def run_control(args):
     setup = dict.fromkeys(SETUP_FIELDS, 0)
     setup.update(cfg=model.cfg, floor=floor, weight_writes=len(used), all_weight_writes=len(writes),
                  table_frames=CONTROL_FRAMES, blocks=1,
-                 status_end=model.status & m.STATUS_CLIPPED, mac_columns=args.columns)
-    write_hex(args, "control_setup.hex", [setup[name] for name in SETUP_FIELDS], 32)
+                 status_end=model.status & clip_bits(args), mac_columns=args.columns)
+    write_setup(args, "control_setup.hex", setup)
     write_hex(args, "control_weights.hex", [(address << 32) | value for address, value in writes], 48)
     write_hex(args, "control_stim.hex", stim, 32)
     write_hex(args, "control_pass.hex", pass_table, 128)
@@ -486,13 +500,15 @@ def run_clip(args):
     cfg_word = model.cfg
     pass_table = []
     clipped_frames = 0
+    frame_status = []
     for index, (kind, data) in enumerate(zip(CLIP_FRAMES, table)):
-        model.clear_status(m.STATUS_CLIPPED)
+        model.clear_status(clip_bits(args))
         if kind == CLIP_STOP:
             model.write_run(0)
             if model.frame(data):
                 raise SystemExit(f"clip frame {index}: processed after RUN was cleared")
             pass_table.extend([0] * m.CHANNELS)
+            frame_status.append(0)
             model.write_cfg(*cfg_after_stop)
             model.write_run(1)
             cfg = cfg_after_stop
@@ -505,20 +521,98 @@ def run_clip(args):
             raise SystemExit(f"clip frame {index}: the model's CLIPPED disagrees with the scene")
         if model.status & m.STATUS_CLIPPED:
             clipped_frames |= 1 << index
+        frame_status.append(model.status & clip_bits(args))
 
     used, writes = weight_writes(words, CONTROL_ELEMENTS)
     stim = [beat for data in table for beat in m.frame_beats(data)]
     setup = dict.fromkeys(SETUP_FIELDS, 0)
     setup.update(cfg=cfg_word, floor=1, weight_writes=len(used), all_weight_writes=len(writes),
-                 table_frames=len(CLIP_FRAMES), blocks=1, status_end=model.status & m.STATUS_CLIPPED,
+                 table_frames=len(CLIP_FRAMES), blocks=1, status_end=model.status & clip_bits(args),
                  mac_columns=args.columns, clipped_frames=clipped_frames,
                  stop_frame=CLIP_FRAMES.index(CLIP_STOP), cfg_after_stop=model.cfg)
-    write_hex(args, "clip_setup.hex", [setup[name] for name in SETUP_FIELDS], 32)
+    write_setup(args, "clip_setup.hex", setup)
     write_hex(args, "clip_weights.hex", [(address << 32) | value for address, value in writes], 48)
     write_hex(args, "clip_stim.hex", stim, 32)
     write_hex(args, "clip_pass.hex", pass_table, 128)
+    if args.revision:
+        write_hex(args, "clip_status.hex", frame_status, 32)
     if args.verbose:
         print(f"clip: CLIPPED after frames {clipped_frames:0{len(CLIP_FRAMES)}b} (frame 0 on the right)")
+
+
+# Clip flag scenes of revision 1, with weights built as the clip scene's. A frame lists the
+# channels that saturate and where. Partition clip has one partition at a time, several together
+# and quiet frames. Clip meeting has partition p alone in frame p, at the same point of channel p,
+# so that the testbench can time register accesses against each flag as it sets.
+CLIP_FULL = "full"
+PARTITION_CLIP_FRAMES = [
+    {8: CLIP_BEAM},
+    {13: CLIP_COVARIANCE},
+    {22: CLIP_OUTPUT},
+    {31: CLIP_BEAM},
+    {},
+    {4: CLIP_COVARIANCE, 6: CLIP_OUTPUT},
+    {17: CLIP_BEAM, 18: CLIP_BEAM, 19: CLIP_BEAM},
+    dict.fromkeys(range(32), CLIP_FULL),
+    {},
+]
+CLIP_MEETING_FRAMES = [{partition: CLIP_BEAM} for partition in range(4)]
+
+
+def flag_channel(rng, kind):
+    """A clip channel of the clip flag scenes. A full channel takes the covariance clip's
+    auxiliary elements and the output clip's science elements together."""
+    if kind != CLIP_FULL:
+        return clip_channel(rng, kind)
+    elements = clip_channel(rng, CLIP_QUIET)
+    elements[0] = elements[1] = elements[30] = elements[31] = (127, 0)
+    return elements
+
+
+def run_flag_scene(args, name, plan):
+    rng = numpy.random.default_rng(args.seed + 3)
+    words = m.pack_weights(clip_weights(rng))
+    cfg = (0, 0, 7)
+    table = [[flag_channel(rng, frame.get(channel, CLIP_QUIET)) for channel in range(m.CHANNELS)]
+             for frame in plan]
+
+    model = m.SlcModel()
+    for partition in range(m.PARTITIONS):
+        model.load_weights(partition, words)
+    model.write_cfg(*cfg)
+    model.write_run(1)
+    pass_table = []
+    frame_status = []
+    clipped_frames = 0
+    for index, (frame, data) in enumerate(zip(plan, table)):
+        model.clear_status(clip_bits(args))
+        samples = model.frame(data)
+        pass_table.extend(pack_outputs(sample) for sample in samples)
+        clipped = {sample.channel for sample in samples if sample.clipped}
+        if clipped != set(frame):
+            raise SystemExit(f"{name} frame {index}: channels {sorted(clipped)} saturate, not {sorted(frame)}")
+        expected = 0
+        for channel in frame:
+            expected |= m.STATUS_CLIPPED | m.clip_flag(m.channel_place(channel)[0])
+        if model.status != expected:
+            raise SystemExit(f"{name} frame {index}: STATUS {model.status:#x} after the frame, not {expected:#x}")
+        if model.status & m.STATUS_CLIPPED:
+            clipped_frames |= 1 << index
+        frame_status.append(model.status)
+
+    used, writes = weight_writes(words, CONTROL_ELEMENTS)
+    stim = [beat for data in table for beat in m.frame_beats(data)]
+    setup = dict.fromkeys(SETUP_FIELDS, 0)
+    setup.update(cfg=model.cfg, floor=1, weight_writes=len(used), all_weight_writes=len(writes),
+                 table_frames=len(plan), blocks=1, status_end=model.status & clip_bits(args),
+                 mac_columns=args.columns, clipped_frames=clipped_frames)
+    write_setup(args, f"{name}_setup.hex", setup)
+    write_hex(args, f"{name}_weights.hex", [(address << 32) | value for address, value in writes], 48)
+    write_hex(args, f"{name}_stim.hex", stim, 32)
+    write_hex(args, f"{name}_pass.hex", pass_table, 128)
+    write_hex(args, f"{name}_status.hex", frame_status, 32)
+    if args.verbose:
+        print(f"{name}: STATUS after each frame {[hex(status) for status in frame_status]}")
 
 
 def main():
@@ -529,11 +623,19 @@ def main():
                         help="MAC columns of the build the scenes are for (default: rtl/slc_pkg.sv's)")
     parser.add_argument("--out", default=DEFAULT_OUTPUT,
                         help="scene folder (default: tests/cases/crinum_slc)")
+    parser.add_argument("--revision", type=int, choices=[0, 1], default=0,
+                        help="revision of the build the scenes are for (default: 0, the base masks)")
     args = parser.parse_args()
+    if args.revision != getattr(m, "REVISION", 0):
+        raise SystemExit(f"gen_cases: the model in {os.path.dirname(m.__file__)} is of revision "
+                         f"{getattr(m, 'REVISION', 0)}; name the patched copy of revision {args.revision} with SLC_MODEL")
     os.makedirs(args.out, exist_ok=True)
     run_control(args)
     run_clip(args)
     run_workload(args)
+    if args.revision:
+        run_flag_scene(args, "partition_clip", PARTITION_CLIP_FRAMES)
+        run_flag_scene(args, "clip_meeting", CLIP_MEETING_FRAMES)
 
 
 if __name__ == "__main__":
