@@ -342,7 +342,7 @@ registers and bits have no effect. Every register is in the core domain and is r
      - ``STATUS``
      - RO, W1C
      - 0x00000100
-     - sticky bits 4:0, live bits 9:8
+     - sticky bits 4:0, live bits 9:8, and in revision 1 sticky bits 15:12 (section Revision 1)
    * - 0x0003
      - ``CFG``
      - RW
@@ -415,8 +415,9 @@ processing state, which follows ``RUN`` only at frame boundaries, and the count 
 
 ``ID`` tells the products apart by their MAC column count, which sets the channel-sample
 interval. Bits 31:8 read 0x534C43 (ASCII "SLC") in every build. Bits 7:4 are a revision field
-for changes made after the base masks, such as a metal-only change, and read 0 in every build
-so far. Bits 3:0 are the MAC columns less one.
+for changes made after the base masks, such as a metal-only change. They read 0 in 1.x and in
+releases 2.0 and 2.1, and 1 in revision 1 of the full-rate product (release 2.2). Bits 3:0 are the
+MAC columns less one.
 
 .. list-table:: ``ID`` values
    :header-rows: 1
@@ -434,6 +435,69 @@ so far. Bits 3:0 are the MAC columns less one.
      - 4
      - 0x534C4303
      - 24 ``clk`` cycles
+   * - full-rate derivative, revision 1
+     - 4
+     - 0x534C4313
+     - 24 ``clk`` cycles
+
+Revision 1
+~~~~~~~~~~
+
+Revision 1 of the full-rate product adds a clip flag for each partition, so that an operator can
+tell which group of channels clipped. Partition p serves the channels c with c mod 4 = p (p, p+4,
+and so on to p+28), so a clip in channel 13 sets bit 13 and one in channel 22 sets bit 14.
+Everything else reads and acts as in release 2.1, and ``CLIPPED`` itself is unchanged.
+
+.. list-table:: Registers that differ between release 2.1 and revision 1
+   :header-rows: 1
+   :widths: 14 12 30 44
+
+   * - Register
+     - Bits
+     - Release 2.1 (revision 0)
+     - Revision 1
+   * - ``ID``
+     - 7:4
+     - 0, so ``ID`` reads 0x534C4303
+     - 1, so ``ID`` reads 0x534C4313
+   * - ``STATUS``
+     - 15:12
+     - read 0, writes have no effect
+     - ``CLIP_P3`` to ``CLIP_P0``, sticky, write 1 to clear
+   * - ``STATUS``
+     - reset value
+     - 0x00000100
+     - 0x00000100
+
+Bit 12 + p of ``STATUS`` (``CLIP_Pp``) is set in the same cycle as ``CLIPPED`` when partition p is
+one of the partitions whose saturation sets ``CLIPPED``. Several partitions that clip together set
+their flags together. Software clears a flag by writing 1 to its bit, alone or with any other
+sticky bits. ``CLIPPED`` and each flag are cleared independently of each other, writes to other
+registers leave the flags alone, and a core reset clears them like every other ``STATUS`` bit.
+After a clip in partition 1, say, the block reads 0x00002110 once it has stopped.
+
+The flags follow the rules of the other sticky bits where requests meet on one of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - A partition clips in the cycle in which a write of 1 clears its flag
+     - The set wins, and the flag stays 1. ``CLIPPED`` behaves the same way for a write to bit 4.
+   * - A write of 1 to a flag that is not set
+     - No effect. The other bits of the write act as usual.
+   * - A read of ``STATUS`` in the cycle in which a flag is set
+     - Returns the register as in one ``clk`` cycle, so the flag and ``CLIPPED`` read alike: both 0
+       if the read is taken in the cycle in which they set, and both 1 from the next cycle on.
+   * - Core reset alone, with flags set
+     - Clears every flag with the rest of ``STATUS``. A request raised after the core is out of
+       reset, from the first cycle on, reads the flags as 0.
+   * - Control reset alone, with flags set
+     - Leaves the flags, like every other register. A request raised in the first ``reg_clk``
+       cycle after the reset ends reads them as they were, apart from a flag whose clearing write
+       the reset cut, which may or may not be cleared (section Resets).
 
 Memory window
 -------------

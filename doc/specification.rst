@@ -901,6 +901,96 @@ sticky status and read-data registers in the routed top are ``spare_03``, ``spar
 That takes 4 flops and 19 gates from three groups and leaves each group's ``xor2``, ``o21ai`` and
 ``buf_4`` free for the buffering that the routed wires may need.
 
+Revision 1
+~~~~~~~~~~
+
+Release 2.2 is revision 1 of the full-rate product. ``STATUS`` bits 15:12 hold a sticky clip flag
+for each partition and ``ID`` bits 7:4 read 1 (:doc:`interface`, section Revision 1), because
+operators need to know which group of channels clipped and software must tell a changed part
+from 2.1. Release 2.1's base masks are taken as made, so the change is wired from spares on 2.1's
+routed top by metal alone. No cell is added, removed, resized or moved, the partitions are 2.1's,
+and 1.x and 2.1 rebuild from the same files as before.
+
+The RTL, model and testbench changes are patches in ``eco/``, which make applies to a copy of the
+sources in ``build/full_rate_eco1/source``. The copy is synthesized at the full-rate top's own
+settings (13,225 cells), and that netlist gives the logic that the spares must build. Sign-off's
+equivalence proves the changed layout against it, and its rtl check against the patched RTL.
+
+Logic
+^^^^^
+
+For partition p the flag's next value is ``clipped_captured[p]`` OR (flag AND NOT
+(``write_status`` AND ``wdata[12+p]``)), and a ``STATUS`` read takes the flag into read bit 12 + p
+through a ``mux2`` whose other input is the bit's old next value, 0 whenever ``STATUS`` is read.
+The released netlist has no net for ``write_status`` itself, only its complement, and its only
+net that decodes a ``STATUS`` read also carries ``sticky[3]`` for read bit 3. So each flag group
+inverts ``write_status`` with a spare inverter, and ``spare_00`` builds the ``STATUS`` read from
+the read-page decode and the index decode with a ``nand2`` and an inverter. ``ID`` bit 4 is the
+old next value OR the ``ID`` read, an ``a21oi`` of the read page with address bits 1:0 low and
+address bit 2 low, and an inverter. The five released decode nets that the change reads are
+proved by ``scripts/eco_signals.py`` over all 2^18 values of the access fields before the stage
+runs. That takes 4 flops and 23 gates, four more than the mapping above foresaw.
+
+.. list-table:: Spares used by revision 1, as the stage writes them in ``spares_used.tsv``
+   :header-rows: 1
+   :widths: 14 42 44
+
+   * - Group
+     - Cells
+     - RTL signals
+   * - ``spare_03``
+     - ``flop_0``, ``flop_1``, ``inv_1``, ``nand2_0``, ``nand2_1``, ``a21oi``, ``inv_0``,
+       ``and2``, ``or2``, ``mux2``
+     - ``clip_flags[0]`` and ``[1]``, ``write_status``, the two clears, flag 0's next value
+       (``a21oi`` and ``inv_0``), flag 1's (``and2`` and ``or2``), read bit 12
+   * - ``spare_02``
+     - the same ten cells
+     - ``clip_flags[2]`` and ``[3]`` in the same way, read bit 14
+   * - ``spare_00``
+     - ``nand2_0``, ``inv_1``, ``mux2``, ``and2``, ``or2``, ``a21oi``, ``inv_0``
+     - the ``STATUS`` read, read bit 13, read bit 15 (``and2`` and ``or2``), ``ID`` bit 4
+       (``a21oi`` and ``inv_0``)
+
+The four flag flops take the core's synchronized reset and the scan enable from nets of the
+register file's own flops beside their group, and their clock from a ``clk`` leaf that serves
+register file flops and had two sinks to spare under the fanout limit of 8 (``clknet_leaf_142_clk``
+for ``spare_03``, ``clknet_leaf_128_clk`` for ``spare_02``). Each pair joins a ``clk`` chain
+between two flops of its own leaf, never the ``reg_clk`` chain (review row E3): ``spare_03``'s
+after ``u_solver/floor_q[19]`` and before ``u_reg_file/sticky[1]``, ``spare_02``'s after
+``u_reg_bridge/held_rdata[2]`` and before ``u_reg_file/cfg_out_shift[0]``, both in chain 18,
+which grows from 862 to 866 flops. The stage writes the links that it split, and the chain file
+of the scan check is 2.1's chains as traced with those flops put in.
+
+Masks and routing
+^^^^^^^^^^^^^^^^^
+
+Only the nets whose pins change are routed again: the 27 new nets and the 31 released ones that
+gain or lose a spare pin, the spare ties among them. Every other net is held as fixed wire while
+the router works, except the 260 whose wires cross a used group. 2.1's router laid some of those
+over spare outputs, which were open then, and held in place they leave four output pins with no
+way in. The router keeps their wires where it can, and moved three of them by a few microns on
+Metal2 and Metal3. The grid, the fill and every cell stay as they are. The mask list
+(``make check-masks``) finds ten layers of the GDS changed, Via1 to TopMetal1, and every other
+layer equal, Metal1 and the contacts among them, since the new wires reach the cells' pins
+through Via1 inside the pins' own Metal1. Run record *Release 2.2: a metal-only change* gives the
+figures. Antennas needed no repair, so the groups' diodes stay free.
+
+Timing
+^^^^^^
+
+The change was timed at the slow corner on global routes before it was routed. The new read mux
+adds a gate to five register-file read paths, and read bits 13, 15 and 4 reach ``spare_00``, about
+150 um south of the read-data registers. On global routes those paths had 1.60 to 2.11 ns of
+slack. Extracted, they have 0.81 to 1.47 ns, and sign-off reads 0.935 ns for the top's worst
+setup path against 1.223 ns in 2.1. The flags' own paths keep over 4 ns. No hold buffer could be
+added and none was needed: the new flops' shortest paths, the scan links included, hold by 0.19 ns
+at the fast corner.
+
+After the change 585 spares are free. Every register is still within 142.6 um of a group with free
+cells, but the three used groups are no longer complete, and the registers at the south end of the
+west column are up to 226.5 um from a complete one. A later change near the register file
+therefore finds fewer spares within reach.
+
 RTL freeze
 ----------
 
