@@ -35,7 +35,7 @@ ifneq ($(ECO_PRODUCT),)
 ECO_START_DIR := $(ECO_BASE_BUILD)/pnr/crinum_slc
 
 $(TOP_DIR)/final.odb: $(ECO_START_DIR)/final.odb $(ECO_START_DIR)/spares.tsv flow/top/eco_metal.tcl flow/stage.tcl \
-  flow/partition/parasitics.tcl scripts/eco_signals.py $(TOP_VIEWS)
+  flow/partition/parasitics.tcl scripts/eco_signals.py $(TOP_VIEWS) $(TOP_NETLIST)
 	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
 	$(PYTHON) scripts/eco_signals.py $(ECO_START_DIR)/final.v --liberty $(APPROVED_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib \
 	  | tee $(TOP_DIR)/reports/eco_signals.txt; test $${PIPESTATUS[0]} -eq 0

@@ -36,6 +36,23 @@ crinum_slc_full_rate,setup_slack_ns,1.22306
 crinum_slc_full_rate,synth_cells,13214
 crinum_slc_full_rate,timed_endpoints,13506
 crinum_slc_full_rate,wire_length_um,1.73887e+06
+crinum_slc_full_rate_eco1,bench_latency_cycles,155
+crinum_slc_full_rate_eco1,bench_mac_columns,4
+crinum_slc_full_rate_eco1,bench_sample_interval_cycles,24
+crinum_slc_full_rate_eco1,bench_solver_cycles,26048
+crinum_slc_full_rate_eco1,cell_area_um2,352046
+crinum_slc_full_rate_eco1,core_area_um2,7.0743e+06
+crinum_slc_full_rate_eco1,die_area_um2,7.23953e+06
+crinum_slc_full_rate_eco1,excepted_endpoints,349
+crinum_slc_full_rate_eco1,exceptions,13
+crinum_slc_full_rate_eco1,hold_slack_ns,0.1357
+crinum_slc_full_rate_eco1,max_delays_ns,48.5
+crinum_slc_full_rate_eco1,period_ns,8.5
+crinum_slc_full_rate_eco1,power_mw,181.057
+crinum_slc_full_rate_eco1,setup_slack_ns,0.934964
+crinum_slc_full_rate_eco1,synth_cells,13221
+crinum_slc_full_rate_eco1,timed_endpoints,13530
+crinum_slc_full_rate_eco1,wire_length_um,1.74443e+06
 slc_partition,bench_latency_cycles,251
 slc_partition,bench_mac_columns,2
 slc_partition,bench_sample_interval_cycles,48
