@@ -318,7 +318,7 @@ $(BAD_DIR)/reset_removed.sources: $(RESET_SOURCES) tests/cases/checks/reset_remo
 	mkdir -p $(BAD_DIR)/reset_removed/rtl
 	cp rtl/slc_serializer.sv $(BAD_DIR)/reset_removed/rtl/
 	patch -s -d $(BAD_DIR)/reset_removed -p1 < tests/cases/checks/reset_removed.patch
-	sed 's#^rtl/slc_serializer.sv$$#$(BAD_DIR)/reset_removed/rtl/slc_serializer.sv#' $< > $@
+	sed 's#^\(.*/\)*rtl/slc_serializer.sv$$#$(BAD_DIR)/reset_removed/rtl/slc_serializer.sv#' $< > $@
 	grep -q reset_removed $@
 
 check-bad-reset: $(BAD_DIR)/reset_removed.sources
@@ -411,12 +411,16 @@ equivalence-partition-bad: $(BAD_DIR)/connected_spare.v $(BAD_DIR)/unlisted_diod
 # Cells that each level's layout adds to its netlist, by class, with the spares as their list
 # gives them. check-bad-cells gives the partition a list with one flop renamed.
 .PHONY: report-cells check-bad-cells
+
+# An ECO product's top is drawn on the floorplan of the product that it changes
+TOP_CELLS_FLOORPLAN := $(if $(ECO_PRODUCT),$(ECO_BASE_BUILD)/pnr/crinum_slc,$(CHECK_TOP_DIR))/floorplan.def
 report-cells: $(PARTITION_CHECK_DB) $(TOP_CHECK_DB)
 	@mkdir -p $(CHECK_DIR)/cells
 	$(PYTHON) scripts/cell_classes.py --floorplan $(CHECK_PARTITION_DIR)/floorplan.def --final $(CHECK_PARTITION_DIR)/final.def \
 	  --lef $(SC_LEF) $(if $(PARTITION_SPARES),--spares $(PARTITION_SPARES)) | tee $(CHECK_DIR)/cells/slc_partition.txt
-	$(PYTHON) scripts/cell_classes.py --floorplan $(CHECK_TOP_DIR)/floorplan.def --final $(CHECK_TOP_DIR)/final.def \
-	  --lef $(SC_LEF) $(if $(TOP_SPARES),--spares $(TOP_SPARES)) | tee $(CHECK_DIR)/cells/crinum_slc.txt
+	$(PYTHON) scripts/cell_classes.py --floorplan $(TOP_CELLS_FLOORPLAN) --final $(CHECK_TOP_DIR)/final.def \
+	  --lef $(SC_LEF) $(if $(TOP_SPARES),--spares $(TOP_SPARES)) $(if $(ECO_PRODUCT),--used $(CHECK_TOP_DIR)/spares_used.tsv) \
+	  | tee $(CHECK_DIR)/cells/crinum_slc.txt
 
 check-bad-cells: $(BAD_DIR)/unlisted_spare.tsv
 	$(call expect_failure,cells,$(PYTHON) scripts/cell_classes.py --floorplan $(CHECK_PARTITION_DIR)/floorplan.def \

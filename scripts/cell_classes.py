@@ -54,6 +54,7 @@ def main():
     parser.add_argument("--final", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="cell LEFs, for the areas")
     parser.add_argument("--spares", help="the placement stage's spare list, where the level has spares")
+    parser.add_argument("--used", help="the spares that a metal-only change wired in, by its map")
     arguments = parser.parse_args()
 
     netlist = components(arguments.floorplan)
@@ -61,6 +62,7 @@ def main():
     areas = sizes(arguments.lef)
     try:
         spares = spare_list.read(arguments.spares) if arguments.spares else {}
+        used = spare_list.read_used(arguments.used) if arguments.used else {}
     except (OSError, ValueError) as error:
         sys.exit(f"FAIL cell_classes: spare list: {error}")
     kept = [name for name in final if name in netlist]
@@ -77,6 +79,9 @@ def main():
         if name in spares:
             added["spare cells"] += 1
             continue
+        if name in used:
+            added["spares wired in"] += 1
+            continue
         for label, test in CLASSES:
             if test(leaf, master):
                 added[label] += 1
@@ -89,11 +94,12 @@ def main():
     no_size = sorted({final[name] for name in cells if final[name] not in areas})
     area = sum(areas.get(final[name], 0.0) for name in cells)
     spare_area = sum(areas.get(final[name], 0.0) for name in cells if name in spares)
-    missing = [name for name in spares if name not in final]
+    missing = [name for name in list(spares) + list(used) if name not in final]
     netlist_blocks = sum(1 for master in netlist.values() if master.startswith(("RM_", "slc_partition")))
     print(f"netlist cells (blocks aside)     {len(netlist) - netlist_blocks:7d}")
     print(f"  removed by placement           {-len(removed):7d}")
-    for label in [label for label, _ in CLASSES] + (["spare cells"] if arguments.spares else []):
+    for label in [label for label, _ in CLASSES] + (["spare cells"] if arguments.spares else []) \
+            + (["spares wired in"] if arguments.used else []):
         print(f"  {label:30s} {added[label]:+7d}")
     for pattern, count in unknown.most_common():
         print(f"  unclassified {pattern:17s} {count:+7d}")
