@@ -9,7 +9,7 @@ came from a reading of the full-rate derivative, the same block at four MAC colu
 release 1.1, and release 2.0 covers every one of them. Rows E1 to E8 came from a reading of the
 plan's spare cells and its first metal-only change, after release 2.0. Release 2.1 covers those
 that concern the spares themselves. E2, E3 and E5 concern the metal-only change of release 2.2,
-and stay open until a run of that change covers them.
+and run record *Release 2.2: a metal-only change* covers them.
 
 Tests named in the last column by a bare name are runs of the top-level testbench,
 ``tb/crinum_slc_tb.sv`` with ``+test=NAME``. Unit testbenches are named by their files in
@@ -269,8 +269,12 @@ the held request fields show at no port of the block.
      - serious
      - The change writes which spares it used and the RTL names they stand for; exceptions cover
        only the free spares of the list; equivalence gets the map.
-     - open: release 2.2's sign-off (structure, equivalence, frozen). In 2.1 every exception
-       already reads the list, and no check takes spares by a name pattern.
+     - Sign-off of the revision 1 top in run record *Release 2.2: a metal-only change*:
+       structure and equivalence with no entry for any spare, the four flag registers matched to
+       the spare flops, and frozen (no cell added, removed, resized or moved). The stage writes
+       ``spares_used.tsv``, and the free list drops the used spares; the spare check, the scan,
+       hold-buffer and cell checks read both, and the spare check fails on a used spare put back
+       on its tie net.
    * - E3
      - A new ``clk`` flop joined to the ``reg_clk`` chain takes scan-in from a ``reg_clk`` flop,
        about 1.7 ns short of hold at slow, which neither sign-off nor a zero-delay shift
@@ -278,7 +282,10 @@ the held request fields show at no port of the block.
      - serious
      - New flops join a ``clk`` chain next to a flop on the same clock branch, and the chain
        file gives the new order and length.
-     - open: release 2.2's scan shift check and shift-mode hold at both corners
+     - The scan shift check of the revision 1 top against its chain file (chain 18, a ``clk``
+       chain, takes the four flops between flops of their own clock leaves; the check fails on the
+       file with two flops swapped), and sign-off's ``shift`` mode hold at slow and fast
+       (+0.414 and +0.136 ns, as 2.1): run record *Release 2.2: a metal-only change*
    * - E4
      - Spare flops with a tied clock are scan flops on no chain and registers with no clock, so
        the placement stage's endpoint guard fails and CI's equivalence proof has no exception.
@@ -298,8 +305,11 @@ the held request fields show at no port of the block.
      - serious
      - The change's patch carries the model, the testbench's ``STATUS`` model and a scene that
        clips one partition at a time; ``ID`` bits 7:4 become a revision field, 0 so far.
-     - open: release 2.2's testbench on the patched copy and its mutants. The revision field is
-       set down in :doc:`interface`, and every build so far reads 0 there.
+     - The testbench on the patched copy (``eco/``), with the run ``clip_flags`` and the scenes
+       ``partition_clip`` and ``clip_meeting``, its coverage and mutants (no mutant of the draw
+       fell in the new logic), and five faults in the new logic that only the run
+       ``clip_flags`` catches (``make bench-eco1-bad``, which fails each); ``ID`` reads
+       0x534C4313: run record *Release 2.2: a metal-only change*
    * - E6
      - The group was counted as 15 cells and 279 um², where the Liberty gives 17 and 268.5.
      - minor

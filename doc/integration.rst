@@ -627,3 +627,24 @@ and the RTL names they stand for, so that every check keeps excusing only the fr
 layers and every other cell stay where they are, so the change must route inside the present
 wiring, and a spare in a crowded place may cost a detour. The spares add their leakage to the
 block's power, which the figures above include.
+
+Revision 1 (release 2.2)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision 1 is a metal-only change of release 2.1's full-rate top, so a chip built with 2.1's base
+masks takes it with new metal masks alone. The chip team receives the set of ``make handoff
+PRODUCT=full_rate_eco1`` (``build/full_rate_eco1/handoff/``): the same names, outline, pins,
+pin layers and pin order as 2.1, a new top GDS, netlist, timing views, SPEF and SDC, 2.1's
+partition files unchanged, the list of the 585 free spares and the map of the 27 used ones
+(``crinum_slc_full_rate_spares_used.tsv``, each line a spare, its cell and the RTL signal that it
+stands for).
+
+The masks that change are Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5, TopVia1 and
+TopMetal1. Metal1, the contacts and every base layer are 2.1's (``make check-masks``, run 019). The
+chip's own metal fill must be drawn again on the changed layers.
+
+Software reads the revision in ``ID`` bits 7:4: 0x534C4313 is revision 1, 0x534C4303 release 2.0
+or 2.1 (section Registers of :doc:`interface`). The clip flags are in ``STATUS`` bits 15:12, one
+for each partition, where partition p serves the channels c with c mod 4 = p. The top's timing
+changed only on the read-data path of the register file (+0.935 ns of setup at slow, against
++1.223 ns in 2.1); port timing and clock arrivals are 2.1's.

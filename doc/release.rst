@@ -1,6 +1,61 @@
 Releases
 ========
 
+Release 2.2
+-----------
+
+Release 2.2 is revision 1 of the full-rate top, a metal-only change of release 2.1. ``STATUS``
+bits 15:12 hold a sticky clip flag for each partition, and ``ID`` bits 7:4 read 1 (0x534C4313),
+as :doc:`interface` gives in its section Revision 1. The change is wired from 2.1's spares on
+2.1's routed top (the specification's section Revision 1): no cell is added, removed, resized or
+moved, the partitions are 2.1's, and the outline, pins, pin layers, pin order and hand-off names
+are 2.1's, so the chip instantiates the same block. 1.x and 2.1 are unchanged and rebuild from the
+same files. Its figures come from run 019 (the run record *Release 2.2: a metal-only change*),
+which made the change and signed it off with ``--record``.
+
+What changed since 2.1:
+
+* The register file's read path and four new flag registers, built of 27 spares of the groups
+  ``spare_03``, ``spare_02`` and ``spare_00`` (4 flops and 23 gates). The map of used spares, with
+  the RTL signal that each stands for, is ``crinum_slc_full_rate_spares_used.tsv`` in the hand-off
+  set, and ``crinum_slc_full_rate_spares.tsv`` lists the 585 spares left.
+* Ten masks: Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5, TopVia1 and TopMetal1.
+  Metal1 and every layer below it are 2.1's. 61 nets have other wires: the 58 that the change
+  rewired and three neighbours that the router moved by a few microns on Metal2 and Metal3 to
+  reach spare outputs under their wires.
+* The scan chain 18, a ``clk`` chain, takes the four flag flops and grows from 862 to 866 flops.
+  The partitions' chains and the other 19 of the top are 2.1's.
+* The top's timing views, SPEF, netlist and GDS are new. The partition's files are 2.1's byte for
+  byte.
+
+==============================================  ==================  ==================
+Revision 1 figure (slow corner unless named)    Release 2.1         Release 2.2
+==============================================  ==================  ==================
+Setup slack at 8.5 ns                           +1.223 ns           +0.935 ns
+Hold slack, fast                                +0.136 ns           +0.136 ns
+Flat timing across both levels, setup / hold    +0.728 / +0.128 ns  +0.728 / +0.128 ns
+Cells added, removed, resized, moved                                0, 0, 0, 0
+Spares free / used in the top                   612 / 0             585 / 27
+Largest distance, register to complete group    142.6 um            226.5 um
+Largest distance, register to group with free   142.6 um            142.6 um
+Wire length                                     1,738,869 um        1,744,431 um
+Static drop, worst rail                         0.49%               0.49%
+Power on the sustained workload                 181.04 mW in all    181.06 mW in all
+==============================================  ==================  ==================
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* Three groups beside the register file are partly used, and 174 registers at the south end of
+  the west column are more than 150 um from a complete group (226.5 um at most). A later change
+  there finds fewer spares within reach, and some cells (``or2``, ``and2``, ``a21oi``) only
+  about 200 to 226 um away.
+* The worst setup path is now the read mux of ``STATUS`` bit 13 in ``spare_00``, about 150 um
+  from the read-data registers, at +0.935 ns.
+* As in 2.1: no metal fill, only static drop, no scan patterns. The density and strict antenna
+  decks were not run on 2.2's GDS; 2.2 changes only routing, which the router and sign-off's
+  antenna check found clean.
+
 Release 2.1
 -----------
 

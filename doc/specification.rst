@@ -913,7 +913,8 @@ and 1.x and 2.1 rebuild from the same files as before.
 
 The RTL, model and testbench changes are patches in ``eco/``, which make applies to a copy of the
 sources in ``build/full_rate_eco1/source``. The copy is synthesized at the full-rate top's own
-settings (13,225 cells), and that netlist gives the logic that the spares must build. Sign-off's
+settings (13,221 cells by sign-off's count), and that netlist gives the logic that the spares
+must build. Sign-off's
 equivalence proves the changed layout against it, and its rtl check against the patched RTL.
 
 Logic

@@ -20,6 +20,38 @@ $(ECO1_SOURCE)/applied: $(ECO1_PATCHES) $(ECO1_ORIGINALS)
 	@! find $(ECO1_SOURCE) -name '*.rej' -o -name '*.orig' | grep .
 	touch $@
 
+# Faults put into revision 1's new logic, each of which the clip-flag run must catch. The bench is
+# built from the patched copy with one more patch to its register file.
+ECO1_BAD := clear_wins set_lost_on_write flag_a_cycle_early other_writes_clear partitions_swapped
+ECO1_BAD_RUN := test=clip_flags,seed=10,verilator+rand+reset+2,verilator+seed+20
+ECO1_BENCH_SOURCES = $(shell $(PYTHON) -c "import json; d = json.load(open('designs/crinum_slc_full_rate_eco1.json')); \
+  print(' '.join(d['files'] + d['bench']['files']))")
+
+.PHONY: bench-eco1-bad
+
+$(ECO1_BUILD)/bench/bad/%/rtl/.patched: tests/cases/mutants/eco1/%.patch $(ECO1_SOURCE)/applied
+	rm -rf $(ECO1_BUILD)/bench/bad/$*/rtl
+	mkdir -p $(ECO1_BUILD)/bench/bad/$*
+	cp -r $(ECO1_SOURCE)/rtl $(ECO1_BUILD)/bench/bad/$*/rtl
+	patch -s -d $(ECO1_BUILD)/bench/bad/$* -p1 < $<
+	touch $@
+
+$(ECO1_BUILD)/bench/bad/%/bench: $(ECO1_BUILD)/bench/bad/%/rtl/.patched flow/eco1.mk
+	$(call bench_build,$(ECO1_BUILD)/bench/bad/$*,$(patsubst $(ECO1_SOURCE)/rtl/%,$(ECO1_BUILD)/bench/bad/$*/rtl/%,\
+	  $(ECO1_BENCH_SOURCES)),-DSLC_MAC_COLUMNS=4)
+
+bench-eco1-bad: $(foreach bad,$(ECO1_BAD),$(ECO1_BUILD)/bench/bad/$(bad)/bench)
+	@passed=0; \
+	$(foreach bad,$(ECO1_BAD),\
+	  run=$(ECO1_BAD_RUN); \
+	  if $(call bench_run,$(ECO1_BUILD)/bench/bad/$(bad),$$run,+scenes=tests/cases/crinum_slc_full_rate_eco1); then \
+	    echo "BAD RTL PASSED $(bad): $$run passed"; \
+	    passed=1; \
+	  else \
+	    echo "caught $(bad): $$run failed, $$last"; \
+	  fi;) \
+	[ $$passed -eq 0 ]
+
 # Revision 1's scenes come from the patched model, and its unit benches run on the patched copy
 check-scenes: $(ECO1_SOURCE)/applied
 ifneq ($(ECO_PRODUCT),)

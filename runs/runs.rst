@@ -244,3 +244,21 @@ counted (736 at the top in runs 010 to 012, after the repair on global routes).
      - 0
      - 0
      - 441,959 / 336,727 (1.x); 497,048 / 352,046 (full-rate)
+   * - :doc:`019-release-2.2-metal-only-change`
+     - revision 1 top
+     - spares wired on 2.1's routed top; sign-off's equivalence failed on five read-data registers (a decode net taken wrongly)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 352,046 (no cell changed)
+   * - :doc:`019-release-2.2-metal-only-change`
+     - revision 1 top
+     - decodes proved, 27 spares wired, 61 nets routed again; SIGNOFF PASS with ``--record``
+     - +0.935
+     - 0
+     - +0.136
+     - 0
+     - 0 (router)
+     - 352,046 (585 free spares, 27 used)

@@ -59,7 +59,7 @@ def main():
     for name, text, unit, old, new in rows(before, after):
         if old is None or new is None:
             missing.append(name)
-        change = "" if old is None or new is None else shown(new - old)
+        change = "" if old is None or new is None else shown(0.0 if abs(new - old) < 0.0005 else new - old)
         label = f"{text} ({unit})" if unit else text
         table.append((label, shown(old), shown(new), change))
     widths = [max(len(row[i]) for row in table) for i in range(4)]

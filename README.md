@@ -9,7 +9,8 @@ beams go to the packetizer. It is built on IHP SG13G2 with the yield-approved ce
 port and a shared Gram-Schmidt solver, and four placements of one hardened partition
 `slc_partition`, each with four SRAMs. Release 1.x is built at two MAC columns. Release 2.0
 adds the full-rate product at four columns, built beside 1.x from the same RTL, with hand-off
-names of its own, and release 2.1 gives it spare cells for metal-only changes (below).
+names of its own, release 2.1 gives it spare cells for metal-only changes, and release 2.2 is
+the first such change, revision 1 of the full-rate top (below).
 
 ![Routed top level](runs/010-release-1.0.png)
 
@@ -135,9 +136,49 @@ again file for file.
 Closed for the full-rate product: every target and goal in the table and sign-off with the
 release bars at both levels (run 018, which also rebuilt 1.x's files as run 012's);
 `signoff/pending` is empty. Open, as for 1.x: metal fill, dynamic drop and scan patterns (the
-release notes list them), and the metal-only change itself, which the spares are for (review
-rows E2, E3 and E5). The full-rate rows of `runs/signoff.csv` were written from this layout in
-run 017.
+release notes list them). The full-rate rows of `runs/signoff.csv` were written from this layout
+in run 017. The first metal-only change, which the spares are for, is revision 1 below.
+
+## Revision 1 of the full-rate top, release 2.2
+
+Revision 1 adds a sticky clip flag for each partition in `STATUS` bits 15:12 and reads 1 in `ID`
+bits 7:4 (0x534C4313), so that operators can tell which group of channels clipped and software
+can tell the changed part from 2.1. It is a metal-only change of 2.1's routed full-rate top: a
+flow stage (`flow/top/eco_metal.tcl`) wires 27 spare cells of three groups beside the register
+file into the logic and routes only the nets that reach them, and no cell is added, removed,
+resized or moved. The RTL, model and testbench changes are patches in `eco/` that make applies
+to a copy of the sources; the committed sources, 1.x, 2.1 and both partitions are unchanged.
+`make ... PRODUCT=full_rate_eco1` builds it into `build/full_rate_eco1/` from 2.1's build, with
+its own design file, scenes (`tests/cases/crinum_slc_full_rate_eco1`) and sign-off configuration
+(`signoff/crinum_slc_full_rate_eco1.toml`, with a `[frozen]` table against 2.1's routed top). Its
+hand-off set keeps 2.1's names and adds the used-spare map. The specification's section
+Revision 1 describes the change, and run 019 made and signed it off with `--record`.
+
+![The rewired part of the revision 1 top, changed metal in red](runs/019-top-eco.png)
+
+| Target | Revision 1 top | Run |
+|---|---|---|
+| No cell added, removed, resized or moved against 2.1 (goals on sign-off's frozen figures) | 0, 0, 0, 0; base layers, placement, pins, pin order and outline unchanged | 019 |
+| Masks that change (own mask list of the GDS) | 10: Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1; Metal1 and every base layer equal | own check, 019 |
+| Nets routed again | 61 of 18,808: 58 rewired (27 new) and 3 neighbours moved to reach spare outputs | 019 |
+| Equivalence with the patched synthesis, and the patched RTL | proved; the four flag registers matched to the spare flops with no entry | 019 |
+| Clock 8.5 ns, setup at slow with 5% OCV and 0.25 ns uncertainty | +0.935 ns (2.1: +1.223 ns), on the new read mux of `STATUS` bit 13 | 019 |
+| Hold at fast (and slow), 50 ps uncertainty | +0.136 ns, as 2.1 | 019 |
+| Flat timing across the hierarchy, setup slow / hold fast | +0.728 / +0.128 ns | own check, 019 |
+| Scan: 20 chains in the chain file's order; new flops in a `clk` chain | 20 of 20, chain 18 from 862 to 866 flops | own check, 019 |
+| Four-state reset, clip flags and the `STATUS` read known | 23 of 23 on the netlist, 16 of 16 on the RTL | own check, 019 |
+| Clock-tree slew at most 0.150 ns at every pin and corner | 0.138 ns (slow) | own check, 019 |
+| Testbench, coverage and mutants on the patched copy | 12 runs pass; lines 100%, branches 99.5%; mutants 29 of 30, none in the new logic; five bad copies of the new logic each caught (`make bench-eco1-bad`) | 019 |
+| Spares used / free; reach to a group with free cells | 27 / 585; 142.6 um (226.5 um to a complete group) | own check, 019 |
+| Hold buffers, approved-cell audit, channels, hand-off views, outline and pins as 2.1 | pass; 1.97%; 28.56 um; 181 pins on the same layers and places | own check, 019 |
+| DRC, LVS, antennas, static drop | clean; 0.49% | 019 |
+| Sign-off | SIGNOFF PASS with `--record` | 019 |
+
+Closed for revision 1: every target above and sign-off with the record written. The release run,
+`make signoff SIGNOFF_FLAGS=--release` of all five configurations from a fresh clone, is run 020.
+Open: the spare cover near the register file, where 174 registers are now more than 150 um from
+a complete free group, and as for 2.1, metal fill, dynamic drop and scan patterns (the release
+notes list them).
 
 ## Using the repository
 
@@ -155,17 +196,21 @@ partition's placement with the floorplan and scan checks (its own outline, utili
 keep-outs, pin sides and order, macro orientation, chains and layers) and the spare check of the
 placed partition, the top's pin order against 1.x's with its bad input (which takes the
 partition through routing to place the top), the partition's equivalence proof with its listed
-spares removed, with its bad inputs, and the `--early` checks of both levels. The steps run in lanes
-side by side at pinned core counts, 15 in all (`scripts/ci_steps.sh`): each top's sign-off run
-in a lane of its own, both partitions' in a third, and the model, testbenches and flow in order
-in a fourth. In a fresh clone with an empty HOME, on an otherwise idle machine, CI passed its
-32 steps in 12.4 minutes on commit 040595c (29 steps in 13.4 minutes on commit 8e3acea before
-the spare check and the proof's bad inputs joined it).
+spares removed, with its bad inputs, and the `--early` checks of both levels. For revision 1 it
+applies the patches of `eco/` to a copy without fuzz and runs the same sign-off checks on the
+copy, and the scene check writes revision 1's scenes again from the patched model. The steps run
+in lanes side by side at pinned core counts, 15 in all (`scripts/ci_steps.sh`): each top's
+sign-off run in a lane of its own, revision 1's in a third, both partitions' in a fourth, and the
+model, testbenches and flow in order in a fifth. In a fresh clone with an empty HOME, CI passed its 34 steps in 15.5 minutes on commit 0478df5,
+with the release run of run 020 sharing the machine (32 steps in 12.4 minutes on commit 040595c,
+on an otherwise idle machine, before revision 1's lane joined it).
 
 | Command | What it does |
 |---|---|
 | `make ci` | what CI runs |
 | `PRODUCT=full_rate` | on any make line: the four-column product, built in `build/full_rate/` |
+| `PRODUCT=full_rate_eco1` | on any make line: revision 1 of the full-rate top, built in `build/full_rate_eco1/` on the full-rate build; `make eco1-source` applies the patches of `eco/` to a copy |
+| `make check-eco` | revision 1's own checks of the change: the decode nets that it reads, the nets routed again, the abstract against 2.1's and the mask list (`check-masks`); `check-bad-eco` shows each failing |
 | `make synth` | synthesis of both levels into `build/synth/` |
 | `make partition-views` | the partition from floorplan to routing, GDS and timing views |
 | `make top-final` | the top from floorplan to routing and GDS, with the partition's views |
@@ -181,7 +226,7 @@ the spare check and the proof's bad inputs joined it).
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff`, the SDC with its reference pins resolved on the layout so that it reads without the sign-off command; `PRODUCT=full_rate` writes the full-rate set under its own names with `name_map.tsv` and each level's spare list |
 | `make report-density` | the kit's density deck on the top's hand-off GDS (about 30 minutes), for the chip's fill |
 | `make power-estimate` | power of the synthesized netlists on the testbench's workload, before layout; `power-estimate-bad` shows it failing at the wrong scope |
-| `make signoff` | every level of both products from a clean build to GDS, then sign-off and the own checks (`PRODUCTS=base` for 1.x alone); `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | every level of all three products (1.x, the full-rate product and its revision 1) from a clean build to GDS, then sign-off and the own checks (`PRODUCTS=base` for 1.x alone); `SIGNOFF_FLAGS=--release` applies the release bars |
 
 `build/` holds every result and is never committed. The project needs the machine's `signoff`
 command, which is its sign-off (configured in `signoff/`), the open tools OpenROAD, KLayout,
@@ -195,6 +240,7 @@ call them, are described in `tools/README.rst`.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
+| `eco/` | the patches of revision 1 to the RTL, model and testbench, which make applies to a copy |
 | `tb/` | top-level testbench; `tb/unit/` unit benches |
 | `model/` | bit-exact reference model, solver model, precision check |
 | `tests/cases/` | scenes and vectors written by the project's generators, and deliberate bad inputs |
