@@ -204,33 +204,28 @@ proc tie_net {name} {
   return [regexp {^spare_[0-9]{2,}_(high|low)$} $name]
 }
 
-# Whether a net has a source, or a load, other than the given pin
-proc driven {iterm} {
+# Whether a net has a source, or a load, other than the given pin: another cell pin of one of the
+# given directions, or a port of one of the others
+proc other_end {iterm pin_directions port_directions} {
   foreach other [[$iterm getNet] getITerms] {
-    if {$other ne $iterm && [[$other getMTerm] getIoType] in {OUTPUT INOUT}} {
+    if {$other ne $iterm && [[$other getMTerm] getIoType] in $pin_directions} {
       return 1
     }
   }
   foreach bterm [[$iterm getNet] getBTerms] {
-    if {[$bterm getIoType] in {INPUT INOUT}} {
+    if {[$bterm getIoType] in $port_directions} {
       return 1
     }
   }
   return 0
 }
 
+proc driven {iterm} {
+  return [other_end $iterm {OUTPUT INOUT} {INPUT INOUT}]
+}
+
 proc loaded {iterm} {
-  foreach other [[$iterm getNet] getITerms] {
-    if {$other ne $iterm && [[$other getMTerm] getIoType] in {INPUT INOUT}} {
-      return 1
-    }
-  }
-  foreach bterm [[$iterm getNet] getBTerms] {
-    if {[$bterm getIoType] in {OUTPUT INOUT}} {
-      return 1
-    }
-  }
-  return 0
+  return [other_end $iterm {INPUT INOUT} {OUTPUT INOUT}]
 }
 
 # Diagonal extremes of a set of cell centres, from which the Manhattan distance of a point to the
