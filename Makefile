@@ -87,7 +87,7 @@ signoff:
 
 # An ECO product changes the top alone, and its partition is signed off with the product that it
 # changes
-signoff-product: partition-views partition-final top-views top-final handoff
+signoff-product: $(if $(ECO_PRODUCT),,partition-views partition-final) top-views top-final handoff
 	@status=0; \
 	$(if $(ECO_PRODUCT),,signoff run $(PARTITION_CONFIG) $(SIGNOFF_FLAGS) --out $(PRODUCT_BUILD)/signoff/slc_partition || status=1;) \
 	signoff run $(TOP_CONFIG) $(SIGNOFF_FLAGS) --out $(PRODUCT_BUILD)/signoff/crinum_slc || status=1; \
