@@ -9,7 +9,8 @@ came from a reading of the full-rate derivative, the same block at four MAC colu
 release 1.1, and release 2.0 covers every one of them. Rows E1 to E8 came from a reading of the
 plan's spare cells and its first metal-only change, after release 2.0. Release 2.1 covers those
 that concern the spares themselves. E2, E3 and E5 concern the metal-only change of release 2.2,
-and run record *Release 2.2: a metal-only change* covers them.
+and run records *Release 2.2: a metal-only change* and *Release 2.2: all five configurations from a
+fresh clone with the release bars* cover them.
 
 Tests named in the last column by a bare name are runs of the top-level testbench,
 ``tb/crinum_slc_tb.sv`` with ``+test=NAME``. Unit testbenches are named by their files in

@@ -10,8 +10,11 @@ as :doc:`interface` gives in its section Revision 1. The change is wired from 2.
 2.1's routed top (the specification's section Revision 1): no cell is added, removed, resized or
 moved, the partitions are 2.1's, and the outline, pins, pin layers, pin order and hand-off names
 are 2.1's, so the chip instantiates the same block. 1.x and 2.1 are unchanged and rebuild from the
-same files. Its figures come from run 019 (the run record *Release 2.2: a metal-only change*),
-which made the change and signed it off with ``--record``.
+same files. Release 2.2 is tagged ``2.2`` at commit ba52494. Its figures come from run 019 (the
+run record *Release 2.2: a metal-only change*), which made the change and signed it off with
+``--record``, and run 020 (the run record *Release 2.2: all five configurations from a fresh clone
+with the release bars*) built and signed off all three products with the release bars from a
+fresh clone of that commit.
 
 What changed since 2.1:
 

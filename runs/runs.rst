@@ -262,3 +262,21 @@ counted (736 at the top in runs 010 to 012, after the repair on global routes).
      - 0
      - 0 (router)
      - 352,046 (585 free spares, 27 used)
+   * - :doc:`020-release-2.2`
+     - all five configurations
+     - ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of 0478df5: 1.x and 2.1 SIGNOFF PASS, revision 1 stopped at a make prerequisite (its partition's picture)
+     - +0.987 / +1.072 (1.x); +1.041 / +1.223 (full-rate)
+     - 0
+     - +0.117 / +0.140 (1.x); +0.113 / +0.136 (full-rate)
+     - 0
+     - 0
+     - as run 018
+   * - :doc:`020-release-2.2`
+     - all five configurations
+     - revision 1 in the same clone at ba52494, then the whole run in a fresh clone of ba52494; SIGNOFF PASS with the release bars at every configuration, record and goals passed, own checks; 1.x as run 012, 2.1 as run 018 and revision 1 as run 019 file for file
+     - +0.935 (revision 1 top)
+     - 0
+     - +0.136
+     - 0
+     - 0
+     - 352,046 (revision 1 top, no cell changed)

@@ -170,12 +170,15 @@ Revision 1 describes the change, and run 019 made and signed it off with `--reco
 | Clock-tree slew at most 0.150 ns at every pin and corner | 0.138 ns (slow) | own check, 019 |
 | Testbench, coverage and mutants on the patched copy | 12 runs pass; lines 100%, branches 99.5%; mutants 29 of 30, none in the new logic; five bad copies of the new logic each caught (`make bench-eco1-bad`) | 019 |
 | Spares used / free; reach to a group with free cells | 27 / 585; 142.6 um (226.5 um to a complete group) | own check, 019 |
-| Hold buffers, approved-cell audit, channels, hand-off views, outline and pins as 2.1 | pass; 1.97%; 28.56 um; 181 pins on the same layers and places | own check, 019 |
+| Hold buffers, approved-cell audit, channels, hand-off views, outline and pins as 2.1 | 1.97%; pass; 28.56 um; pass; 181 pins on the same layers and places | own check, 019 |
 | DRC, LVS, antennas, static drop | clean; 0.49% | 019 |
-| Sign-off | SIGNOFF PASS with `--record` | 019 |
+| Sign-off | SIGNOFF PASS with `--record`, and with `--release` from a fresh clone | 019, 020 |
 
-Closed for revision 1: every target above and sign-off with the record written. The release run,
-`make signoff SIGNOFF_FLAGS=--release` of all five configurations from a fresh clone, is run 020.
+Closed for revision 1: every target above, and sign-off with the release bars at all five
+configurations in run 020, `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of commit
+ba52494 with `build/` empty, which also built 1.x's files as run 012, 2.1's as run 018 and
+revision 1's as run 019, file for file. Release 2.2 is tagged `2.2` at commit ba52494, and the
+figures in the table are run 019's. `signoff/pending` is empty.
 Open: the spare cover near the register file, where 174 registers are now more than 150 um from
 a complete free group, and as for 2.1, metal fill, dynamic drop and scan patterns (the release
 notes list them).
