@@ -58,6 +58,18 @@ def added(first, second):
     return first[0] * second[0], first[1] + second[1], first[2] + second[2], first[3] + second[3]
 
 
+def simple_table(table):
+    """Lines of a reStructuredText simple table, its first row the header"""
+    widths = [max(len(row[column]) for row in table) for column in range(len(table[0]))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule]
+    for number, row in enumerate(table):
+        lines.append("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
+        if number == 0:
+            lines.append(rule)
+    return lines + [rule]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--logs", required=True, help="folder with LEVEL_CORNER.log and flat_CORNER.log")
@@ -99,8 +111,6 @@ def main():
 
     header = ["Clock pins", "Count"] + [corner.capitalize().replace("Typ", "Typical") for corner in arguments.corners]
     table = [header] + [[label, f"{counts[0]:,}"] + cells for label, (counts, cells) in rows.items()]
-    widths = [max(len(row[column]) for row in table) for column in range(len(header))]
-    rule = "  ".join("=" * width for width in widths)
     if arguments.made_by:
         print(f"Made by {arguments.made_by}")
     for path in arguments.layout:
@@ -110,12 +120,7 @@ def main():
         print(f"Layout {path}, SHA-256 {hashlib.sha256(Path(path).read_bytes()).hexdigest()}")
     print("Insertion in ns from the block's clock pin, earliest to latest (mean), rising edge, no derate")
     print()
-    print(rule)
-    for number, row in enumerate(table):
-        print("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
-        if number == 0:
-            print(rule)
-    print(rule)
+    print("\n".join(simple_table(table)))
     return 0
 
 

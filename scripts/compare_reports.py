@@ -4,6 +4,8 @@ import argparse
 import json
 import sys
 
+from clock_table import simple_table
+
 # Figure, label, unit, scale
 FIGURES = [
     ("setup_slack_{mode}_{corner}_ns", "Setup slack, {mode}, {corner}", "ns", 1.0),
@@ -62,14 +64,7 @@ def main():
         change = "" if old is None or new is None else shown(0.0 if abs(new - old) < 0.0005 else new - old)
         label = f"{text} ({unit})" if unit else text
         table.append((label, shown(old), shown(new), change))
-    widths = [max(len(row[i]) for row in table) for i in range(4)]
-    rule = "  ".join("=" * width for width in widths)
-    print(rule)
-    for index, row in enumerate(table):
-        print("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
-        if index == 0:
-            print(rule)
-    print(rule)
+    print("\n".join(simple_table(table)))
     if missing:
         print(f"\ncompare_reports: no figure {', '.join(missing)} in one of the reports", file=sys.stderr)
     return 0
