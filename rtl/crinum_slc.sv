@@ -173,7 +173,6 @@ module crinum_slc
     .reg_rdata(reg_rdata),
     .clk(clk),
     .core_rst_n(core_rst_n),
-    .test_mode(test_mode),
     .access_valid(access_valid),
     .access_we(access_we),
     .access_addr(access_addr),

@@ -22,6 +22,8 @@ module slc_beamformer
   input  logic                   smp_bank,
   input  logic                   smp_cancel,
   input  logic [2:0]             cfg_beam_shift,
+  input  logic [2:0]             cfg_coef_shift,
+  input  logic [3:0]             cfg_out_shift,
 
   // Weight SRAM access while stopped
   input  logic                   wt_acc_en,
@@ -38,6 +40,8 @@ module slc_beamformer
   output logic                   br_first,
   output logic                   br_bank,
   output logic                   br_cancel,
+  output logic [2:0]             br_coef_shift,
+  output logic [3:0]             br_out_shift,
   output logic [BEAMS-1:0][15:0] br_re,
   output logic [BEAMS-1:0][15:0] br_im,
   output logic                   br_clipped,
@@ -54,11 +58,15 @@ module slc_beamformer
   // With three columns a group can take beams from two weight words
   localparam bit SPLIT_WORDS = (4 % COLUMNS) != 0;
 
+  // A channel-sample's tags, with the canceller's settings taken at its first beat so that
+  // all its beams are formed with one CFG
   typedef struct packed {
     logic [2:0] channel;
     logic       first;
     logic       bank;
     logic       cancel;
+    logic [2:0] coef_shift;
+    logic [3:0] out_shift;
   } tags_t;
 
   logic start;
@@ -124,7 +132,8 @@ module slc_beamformer
 
   always_ff @(posedge clk) begin
     if (start) begin
-      tag_slot[tag_write] <= '{channel: smp_channel, first: smp_first, bank: smp_bank, cancel: smp_cancel};
+      tag_slot[tag_write] <= '{channel: smp_channel, first: smp_first, bank: smp_bank, cancel: smp_cancel,
+                               coef_shift: cfg_coef_shift, out_shift: cfg_out_shift};
     end
   end
 
@@ -452,11 +461,15 @@ module slc_beamformer
       br_first <= 1'b0;
       br_bank <= 1'b0;
       br_cancel <= 1'b0;
+      br_coef_shift <= '0;
+      br_out_shift <= '0;
     end else if (ready) begin
       br_channel <= tag_slot[tag_read].channel;
       br_first <= tag_slot[tag_read].first;
       br_bank <= tag_slot[tag_read].bank;
       br_cancel <= tag_slot[tag_read].cancel;
+      br_coef_shift <= tag_slot[tag_read].coef_shift;
+      br_out_shift <= tag_slot[tag_read].out_shift;
     end
   end
 

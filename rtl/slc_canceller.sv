@@ -5,6 +5,9 @@
 // auxiliary beams and accumulate the four terms of each science beam onto b_s << F. Each
 // science beam is then rounded and saturated to 8 bits and handed on, one every four cycles.
 // Port A takes solver writes first and register accesses in the other cycles.
+// COEF_SHIFT and OUT_SHIFT come with the beam register, as the beamformer took them at the
+// channel-sample's first beat, and are held with its tags, so that every beam of one
+// channel-sample is formed with one CFG.
 module slc_canceller
   import slc_pkg::*;
 (
@@ -17,11 +20,10 @@ module slc_canceller
   input  logic [2:0]         br_channel,
   input  logic               br_bank,
   input  logic               br_cancel,
+  input  logic [2:0]         br_coef_shift,
+  input  logic [3:0]         br_out_shift,
   input  logic signed [15:0] br_re [BEAMS],
   input  logic signed [15:0] br_im [BEAMS],
-
-  input  logic [2:0]         cfg_coef_shift,
-  input  logic [3:0]         cfg_out_shift,
 
   // Solver writes, from the partition input register
   input  logic               slv_wr_en,
@@ -46,30 +48,37 @@ module slc_canceller
   output logic               clipped
 );
 
-  // Number formats: F fraction bits, n = F + OUT_SHIFT output point
-  logic [3:0] fraction;
-  logic [4:0] out_point;
-
-  always_ff @(posedge clk) begin
-    fraction <= 4'd13 - 4'(cfg_coef_shift);
-    out_point <= 5'd13 - 5'(cfg_coef_shift) + 5'(cfg_out_shift);
-  end
-
-  // Sample tags
+  // Sample tags and settings, held until the next br_valid, which comes at least 64 cycles
+  // later, after the last beam of this channel-sample has left (37 cycles)
   logic [2:0] tag_channel;
   logic       tag_bank;
   logic       tag_cancel;
+  logic [2:0] tag_coef_shift;
+  logic [3:0] tag_out_shift;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_channel <= '0;
       tag_bank <= 1'b0;
       tag_cancel <= 1'b0;
+      tag_coef_shift <= '0;
+      tag_out_shift <= '0;
     end else if (br_valid) begin
       tag_channel <= br_channel;
       tag_bank <= br_bank;
       tag_cancel <= br_cancel;
+      tag_coef_shift <= br_coef_shift;
+      tag_out_shift <= br_out_shift;
     end
+  end
+
+  // Number formats: F fraction bits, n = F + OUT_SHIFT output point
+  logic [3:0] fraction;
+  logic [4:0] out_point;
+
+  always_ff @(posedge clk) begin
+    fraction <= 4'd13 - 4'(tag_coef_shift);
+    out_point <= 5'd13 - 5'(tag_coef_shift) + 5'(tag_out_shift);
   end
 
   // Steps: science s = step[4:2], auxiliary a = step[1:0]
@@ -251,7 +260,7 @@ module slc_canceller
   assign cancel_im = tag_cancel ? coefficient[31:16] : 16'd0;
   assign pick_re = br_re[4'd8 + 4'(stage_step[2][1:0])];
   assign pick_im = br_im[4'd8 + 4'(stage_step[2][1:0])];
-  assign round_step = (cfg_out_shift == 4'd0) ? 17'sd0 : (17'sd1 <<< (cfg_out_shift - 4'd1));
+  assign round_step = (tag_out_shift == 4'd0) ? 17'sd0 : (17'sd1 <<< (tag_out_shift - 4'd1));
 
   always_ff @(posedge clk) begin
     coef_re <= cancel_re;
@@ -289,7 +298,7 @@ module slc_canceller
   logic signed [29:0] base_re;
   logic signed [29:0] base_im;
 
-  assign round_low = (cfg_out_shift == 4'd0) ? (13'd1 << (fraction - 4'd1)) : 13'd0;
+  assign round_low = (tag_out_shift == 4'd0) ? (13'd1 << (fraction - 4'd1)) : 13'd0;
 
   always_ff @(posedge clk) begin
     base_re <= (30'(science_re) <<< fraction) | 30'(round_low);

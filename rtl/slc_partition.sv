@@ -141,6 +141,8 @@ module slc_partition
   logic               br_first;
   logic               br_bank;
   logic               br_cancel;
+  logic [2:0]         br_coef_shift;
+  logic [3:0]         br_out_shift;
   logic [BEAMS-1:0][15:0] br_re_bus;
   logic [BEAMS-1:0][15:0] br_im_bus;
   logic signed [15:0] br_re [BEAMS];
@@ -160,6 +162,8 @@ module slc_partition
     .smp_bank(in_smp_bank),
     .smp_cancel(in_smp_cancel),
     .cfg_beam_shift(in_beam_shift),
+    .cfg_coef_shift(in_coef_shift),
+    .cfg_out_shift(in_out_shift),
     .wt_acc_en(wt_acc_en),
     .wt_acc_we(wt_acc_we),
     .wt_acc_addr(wt_acc_addr),
@@ -172,6 +176,8 @@ module slc_partition
     .br_first(br_first),
     .br_bank(br_bank),
     .br_cancel(br_cancel),
+    .br_coef_shift(br_coef_shift),
+    .br_out_shift(br_out_shift),
     .br_re(br_re_bus),
     .br_im(br_im_bus),
     .br_clipped(br_clipped),
@@ -242,10 +248,10 @@ module slc_partition
     .br_channel(br_channel),
     .br_bank(br_bank),
     .br_cancel(br_cancel),
+    .br_coef_shift(br_coef_shift),
+    .br_out_shift(br_out_shift),
     .br_re(br_re),
     .br_im(br_im),
-    .cfg_coef_shift(in_coef_shift),
-    .cfg_out_shift(in_out_shift),
     .slv_wr_en(in_slv_wr_en),
     .slv_wr_addr(in_slv_wr_addr),
     .slv_wr_data(in_slv_wr_data),

@@ -6,6 +6,13 @@ package slc_pkg;
 `define SLC_MAC_COLUMNS 2
 `endif
   parameter int MAC_COLUMNS = `SLC_MAC_COLUMNS;
+
+  // Revision, read in ID bits 7:4. Revision 1, which the full-rate product is built as with
+  // SLC_REVISION defined as 1, adds a clip flag for each partition in STATUS bits 15:12.
+`ifndef SLC_REVISION
+`define SLC_REVISION 0
+`endif
+  parameter int REVISION = `SLC_REVISION;
   parameter int ELEMENTS = 32;
   parameter int BEAMS = 12;
   parameter int SCIENCE = 8;

@@ -5,9 +5,13 @@
 // once the register file has finished, raises an acknowledge level with the read data held,
 // which the control side captures before it raises reg_ack. Each side sees the other's reset
 // through a synchronizer, and an access that the core side took before a control reset is
-// finished but answers nobody, so no late completion can answer a newer request. reg_ack is
-// held low from the moment a core reset asserts, and an access that had finished before it is
-// acknowledged once the core is out of reset.
+// finished but answers nobody, so no late completion can answer a newer request.
+//
+// reg_ack changes only at reg_clk edges, apart from the clear by the control reset. A core
+// reset reaches the control side only as a level synchronized to reg_clk (core_ready). An
+// acknowledge that is not yet raised rises only while core_ready is high, and one already
+// raised stays high until the host drops reg_req, as the read data is already held here. A
+// request in flight when the core reset asserts is issued again once the core is out of it.
 module slc_reg_bridge (
   // Control side
   input  logic        reg_clk,
@@ -22,7 +26,6 @@ module slc_reg_bridge (
   // Core side
   input  logic        clk,
   input  logic        core_rst_n,
-  input  logic        test_mode,
   output logic        access_valid,
   output logic        access_we,
   output logic [15:0] access_addr,
@@ -35,7 +38,7 @@ module slc_reg_bridge (
   logic        ack_level;
   logic        req_synced;
   logic        ack_synced;
-  logic        core_up;
+  logic        core_ready;
   logic        control_ready;
 
   // Request fields, held while req_level is high
@@ -59,15 +62,6 @@ module slc_reg_bridge (
     end
   end
 
-  // Core reset in the control domain, asserted at once and released on reg_clk
-  // It only clears the reg_ack output flop, so its asynchronous edge reaches no other logic.
-  slc_reset_sync u_core_reset_sync (
-    .clk(reg_clk),
-    .rst_n(core_rst_n),
-    .test_mode(test_mode),
-    .rst_sync_n(core_up)
-  );
-
   // Crossings
   slc_sync u_req_sync (
     .clk(clk),
@@ -90,6 +84,14 @@ module slc_reg_bridge (
     .q(ack_synced)
   );
 
+  // Core reset state in the control domain, asserted and released on reg_clk
+  slc_sync u_core_reset_sync (
+    .clk(reg_clk),
+    .rst_n(control_rst_n),
+    .d(core_rst_n),
+    .q(core_ready)
+  );
+
   // Control side
   logic req_seen;
   logic captured;
@@ -97,7 +99,6 @@ module slc_reg_bridge (
   logic acknowledged_next;
   logic start;
   logic finish;
-  logic ack_rst_n;
 
   assign start = req_seen & ~req_level & ~captured & ~acknowledged & ~ack_synced;
   assign finish = req_level & ack_synced;
@@ -127,14 +128,13 @@ module slc_reg_bridge (
     end
   end
 
-  // Port copy of the acknowledge, also cleared while the core is in reset
-  assign ack_rst_n = control_rst_n & core_up;
-
-  always_ff @(posedge reg_clk or negedge ack_rst_n) begin
-    if (!ack_rst_n) begin
+  // Port copy of the acknowledge: it rises only while the core is seen out of reset, and once
+  // raised it falls only when the host drops reg_req or the control side is reset
+  always_ff @(posedge reg_clk or negedge control_rst_n) begin
+    if (!control_rst_n) begin
       reg_ack <= 1'b0;
     end else begin
-      reg_ack <= acknowledged_next;
+      reg_ack <= acknowledged_next & (reg_ack | core_ready);
     end
   end
 
