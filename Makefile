@@ -2,14 +2,14 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
-# Products. base is release 1.x at two MAC columns, built in build/. full_rate is the same block
-# at four MAC columns, built in build/full_rate/ from its own design files, which define
-# SLC_MAC_COLUMNS. full_rate_eco1 is revision 1 of the full-rate top, a metal-only change of its
-# routed database with the patches of eco/ applied to a copy of the sources; it keeps the
-# full-rate partition and the full-rate hand-off names. PRODUCT picks the one that a make line
-# builds; make signoff takes each of PRODUCTS in turn.
+# Products. base is release 1.x at two MAC columns and revision 0, built in build/. full_rate is
+# the same block at four MAC columns and revision 1, built in build/full_rate/ from its own design
+# files, which define SLC_MAC_COLUMNS and SLC_REVISION. PRODUCT picks the one that a make line
+# builds; make signoff takes each of PRODUCTS in turn. Revision 1 was first made as a metal-only
+# change of release 2.1's routed top (full_rate_eco1, with eco/, flow/eco1.mk and
+# flow/top/eco_metal.tcl), which builds at tag 2.2 (commit ba52494) and no longer here.
 PRODUCT ?= base
-PRODUCTS ?= base full_rate full_rate_eco1
+PRODUCTS ?= base full_rate
 ifeq ($(PRODUCT),base)
 PRODUCT_BUILD := build
 PRODUCT_SUFFIX :=
@@ -17,13 +17,9 @@ else ifeq ($(PRODUCT),full_rate)
 PRODUCT_BUILD := build/full_rate
 PRODUCT_SUFFIX := _full_rate
 else ifeq ($(PRODUCT),full_rate_eco1)
-PRODUCT_BUILD := build/full_rate_eco1
-PRODUCT_SUFFIX := _full_rate
-ECO_PRODUCT := full_rate
-ECO_BASE_BUILD := build/full_rate
-UNIT_SOURCE := build/full_rate_eco1/source/
+$(error full_rate_eco1, the metal-only change of release 2.1, builds at tag 2.2 (commit ba52494); the full-rate product now holds revision 1 in its RTL)
 else
-$(error PRODUCT is base, full_rate or full_rate_eco1, not $(PRODUCT))
+$(error PRODUCT is base or full_rate, not $(PRODUCT))
 endif
 # Design files, sign-off configurations and scenes go by the product's own name
 CONFIG_SUFFIX := $(if $(ECO_PRODUCT),_$(PRODUCT),$(PRODUCT_SUFFIX))
@@ -40,7 +36,6 @@ include flow/handoff.mk
 include flow/bench.mk
 include flow/power.mk
 include tools/units.mk
-include flow/eco1.mk
 
 .PHONY: help model-test lib
 

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # CI steps in lanes that run side by side, each step logged, ending with the count of steps passed and failed
 set -u
-mkdir -p build/ci build/full_rate/signoff build/full_rate_eco1/signoff
+mkdir -p build/ci build/full_rate/signoff
 : > build/ci/results
 started=${CI_STARTED:-$(date +%s)}
 
@@ -9,9 +9,8 @@ started=${CI_STARTED:-$(date +%s)}
 # -j gives them busy, so the lanes must not add up to more than the machine. The split is chosen
 # so that the four lanes end at about the same time. Note that each sign-off run starts with its
 # bench and coverage builds side by side, so the compilers briefly outnumber the cores.
-TOP_CORES=4
-FULL_RATE_TOP_CORES=3
-ECO1_TOP_CORES=3
+TOP_CORES=5
+FULL_RATE_TOP_CORES=5
 PARTITION_CORES=3
 FLOW_CORES=2
 
@@ -63,14 +62,6 @@ top_function() {
 full_rate_top_function() {
   step full_rate_lock_design_bench_top signoff run signoff/crinum_slc_full_rate.toml -j "$FULL_RATE_TOP_CORES" \
     --only "$SIGNOFF_FUNCTION" --out build/full_rate/signoff/ci_top_function
-}
-
-# Revision 1 of the full-rate top: its patches apply to a copy of the sources without fuzz, and
-# the copy's function checks
-eco1_top_function() {
-  step eco1_patches_apply make eco1-source PRODUCT=full_rate_eco1
-  step eco1_lock_design_bench_top signoff run signoff/crinum_slc_full_rate_eco1.toml -j "$ECO1_TOP_CORES" \
-    --only "$SIGNOFF_FUNCTION" --out build/full_rate_eco1/signoff/ci_top_function
 }
 
 # Function and constraints of both products' partitions
@@ -134,7 +125,6 @@ flow() {
 
 lane top_function
 lane full_rate_top_function
-lane eco1_top_function
 lane partition_function
 lane flow
 

@@ -135,7 +135,7 @@ reason = "four-phase handshake: the request and acknowledge levels each pass a t
 [[crossing]]
 scheme = "reset"
 from = ["u_core_reset.released", "u_reg_bridge.control_alive"]
-reason = "each domain's synchronized reset is synchronized again into the other domain, so neither side acknowledges while the other is in reset"
+reason = "each domain's synchronized reset enters the other domain only as the data input of a two-flop synchronizer cleared by that domain's own reset, and the bridge reads its output as a level on that domain's clock: the core side takes no request while it sees the control side in reset, and the control side raises no new acknowledge while it sees the core in reset. No reset of one domain clears a flop of the other"
 
 [[crossing]]
 scheme = "qualified"
