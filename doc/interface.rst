@@ -157,15 +157,17 @@ The rate rules are these, with beat 0 of a channel-sample sampled at edge t:
   gaps between them are allowed within that window.
 
 Gaps between channel-samples and between frames may be any length. A channel-sample that breaks
-either rule sets ``STATUS.OVERRUN`` and is processed anyway. The rules are checked whether or not
-the block is processing, and the first channel-sample after a core reset has no earlier one to be
-checked against.
+either rule sets ``STATUS.OVERRUN`` and is processed anyway. A late beat sets ``OVERRUN`` when it
+is sampled, so a stream that halts inside a channel-sample sets it only with its next beat. The
+rules are checked whether or not the block is processing, and the first channel-sample after a
+core reset has no earlier one to be checked against.
 
 An overrun never moves or drops output. Every processed channel-sample, overruns included, gives
 its 8 beats at the fixed latency. Two channel-samples are involved in an overrun: the one that came
 too early or had a late beat, and the earlier one of the same partition whose schedule it cut
-short, if there is one. A partition's channel-samples are four apart in the stream, so a schedule
-is cut short when a channel-sample starts less than 384/C cycles (192 at two columns) after the
+short, if there is one. A channel-sample that is not processed reaches no partition and cuts no
+schedule short. A partition's channel-samples are four apart in the stream, so a schedule is cut
+short when a channel-sample starts less than 384/C cycles (192 at two columns) after the
 channel-sample four before it. One short interval can therefore cut short up to four earlier
 channel-samples, even when the intervals after it keep the rule, because it moves the later ones
 forward against their partitions. Their beats and their covariance products are undefined, and so
@@ -229,8 +231,11 @@ channel-sample's first beat. Integrations 0 and 1 are therefore never cancelled,
 integration 2 on every channel is cancelled while the solver keeps its deadline, given in
 :doc:`specification`, section Solver.
 
-``STATUS.STOPPED`` is high when the block is stopped and every partition is idle, which is once
-every channel-sample of the last frame has left the partitions. ``CFG`` and ``SOLVE`` are static
+``STATUS.STOPPED`` is high when the block is stopped and every partition is idle. The covariance
+unit is the last to finish, so ``STOPPED`` rises in cycle 44 at either column count, counting the
+cycle in which ``out_valid`` is high for the last beat of the last processed frame as cycle 0. If
+processing ends at a frame boundary later than that, ``STOPPED`` rises in the cycle after the
+boundary. ``CFG`` and ``SOLVE`` are static
 settings, which software changes only while ``STATUS.STOPPED`` is 1. A change while running takes
 effect at an unspecified later channel-sample (``CFG``) or solve (``SOLVE.FLOOR``). A solve takes
 ``FLOOR`` and ``COEF_SHIFT`` when it starts and keeps them to its end.
@@ -259,9 +264,11 @@ The port is a four-phase handshake on ``reg_clk``:
 
 Outside resets every request gets exactly one acknowledgement, and a refused or unmapped access
 is acknowledged like any other. The request crosses to ``clk`` and back through two-flop
-synchronizers, so the time to ``reg_ack`` varies by a cycle with the phase between the clocks.
-Memory window accesses take longer, since they go to a partition (:doc:`specification`, section
-Partition timing), and a read that waits for a free SRAM cycle adds up to 100 ``clk`` cycles.
+synchronizers, and the time to ``reg_ack`` varies by a cycle with the phase between the clocks,
+so the host sees ``reg_ack`` at edge 7 or 8 (edges are numbered as in the example below). Memory
+window accesses take longer, since they go to a partition (:doc:`specification`, section Partition
+timing). The host sees ``reg_ack`` by edge 27 for a covariance read, which waits for a free cycle
+of its bank, and by edge 10 for every other window access.
 
 For example, a read of ``ID`` with a host that answers on the next edge runs as follows. Edge 1 is
 the first ``reg_clk`` edge at which the block sees ``reg_req`` high.
@@ -352,12 +359,12 @@ registers and bits have no effect. Every register is in the core domain and is r
      - ``SOLVE``
      - RW
      - 1
-     - bits 23:0 ``FLOOR`` in covariance accumulator units, a write of 0 stores 1
+     - bits 23:0 ``FLOOR`` in covariance accumulator units, a ``FLOOR`` of 0 stores 1
    * - 0x0005
      - ``SOLVE_CYCLES``
      - RO
      - 0
-     - ``clk`` cycles of the last complete solve
+     - bits 15:0 ``clk`` cycles of the last complete solve
    * - 0x0006
      - ``INTEGRATION``
      - RO
@@ -406,12 +413,14 @@ registers and bits have no effect. Every register is in the core domain and is r
      - live
      - a solve is in progress
 
-A sticky bit is cleared by writing 1 to it. The solver reports ``SINGULAR`` and ``SATURATED`` once
-for each channel, as it flags the channel's coefficients. ``RUN`` reads back as written.
-``SOLVE_CYCLES`` counts from the solve's start to its last coefficient write and holds its value
-until the next complete solve. It is 16 bits wide (bits 31:16 read 0) and saturates at 65,535,
-which no solve reaches, since one takes at most 26,048 cycles. ``INTEGRATION`` bit 16 is the
-processing state, which follows ``RUN`` only at frame boundaries, and the count wraps after 65,535.
+Bits not named in the register table, and ``STATUS`` bits 15:12 before revision 1, read 0, and
+writes to them have no effect. A sticky bit is cleared by writing 1 to it. The solver reports
+``SINGULAR`` and ``SATURATED`` once for each channel, as it flags the channel's coefficients.
+``RUN`` reads back as written. ``SOLVE_CYCLES`` counts from the solve's start to its last
+coefficient write and holds its value until the next complete solve. It saturates at 65,535, which
+no solve reaches. A solve with every pivot kept reads 26,048, the longest that a solve takes.
+``INTEGRATION`` bit 16 is the processing state, which follows ``RUN`` only at frame boundaries, and
+the count wraps after 65,535.
 
 ``ID`` tells the products apart by their MAC column count, which sets the channel-sample
 interval. Bits 31:8 read 0x534C43 (ASCII "SLC") in every build. Bits 7:4 are a revision field
@@ -492,12 +501,12 @@ The flags follow the rules of the other sticky bits where requests meet on one o
      - Returns the register as in one ``clk`` cycle, so the flag and ``CLIPPED`` read alike: both 0
        if the read is taken in the cycle in which they set, and both 1 from the next cycle on.
    * - Core reset alone, with flags set
-     - Clears every flag with the rest of ``STATUS``. A request raised after the core is out of
-       reset, from the first cycle on, reads the flags as 0.
+     - Clears every flag with the rest of ``STATUS``. A request raised after ``rst_n`` rises, from
+       the first cycle on, reads the flags as 0.
    * - Control reset alone, with flags set
      - Leaves the flags, like every other register. A request raised in the first ``reg_clk``
-       cycle after the reset ends reads them as they were, apart from a flag whose clearing write
-       the reset cut, which may or may not be cleared (section Resets).
+       cycle after ``reg_rst_n`` rises reads them as they were, apart from a flag whose clearing
+       write the reset cut, which may or may not be cleared (section Resets).
 
 Memory window
 -------------
@@ -695,9 +704,10 @@ drops ``reg_ack`` and leaves every register, the streams and the SRAMs alone. A 
 the reset may or may not take effect and is never acknowledged, and if it takes effect, it does so
 with its own direction, address and data. If the core side had already taken it, for example a
 memory read that a partition is still serving, the core side finishes that access, discards its
-result, and only then takes the next request. The next request after
-the reset therefore gets its own acknowledgement. A request raised in the first ``reg_clk`` cycle
-after the reset ends is carried out normally.
+result, and only then takes the next request. The next request after the reset therefore gets its
+own acknowledgement. The host holds ``reg_req`` low while ``reg_rst_n`` is low and raises a new
+request only after ``reg_rst_n`` rises. A request raised in the first ``reg_clk`` cycle after
+``reg_rst_n`` rises is carried out normally.
 
 Both resets together have both effects. In test mode each reset pin drives its flops directly,
 for scan.
