@@ -3,6 +3,7 @@
 # Tools
 PNR ?= openroad -no_splash -exit
 PNR_THREADS ?= 8
+
 # PNR_CPUS=8-15 pins the layout runs to those cores
 PNR_CPUS ?=
 PNR_PIN := $(if $(PNR_CPUS),taskset -c $(PNR_CPUS))
@@ -205,7 +206,7 @@ $(PARTITION_DIR)/final.odb: $(PARTITION_DIR)/route.odb flow/eco.tcl flow/stage.t
   flow/partition/clock.tcl
 	@mkdir -p $(PARTITION_DIR)/logs
 	DESIGN_NAME=slc_partition RESULTS_DIR=$(PARTITION_DIR) REPORTS_DIR=$(PARTITION_DIR)/reports \
-	SDC_FILE=$(PARTITION_SDC) PARTITION_LIBS= PARTITION_FAST_LIBS= CLOCK_BALANCE= CLOCK_PORTS=clk ECO_CAP_MARGIN= \
+	SDC_FILE=$(PARTITION_SDC) PARTITION_LIBS= PARTITION_FAST_LIBS= CLOCK_BALANCE= CLOCK_PORTS=clk ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
 	$(PNR_PIN) $(PNR) -threads $(PNR_THREADS) -log $(PARTITION_DIR)/logs/eco.log flow/eco.tcl
 
 # Timing of a stage, one corner a session
@@ -312,11 +313,13 @@ TOP_CLOCK_SLEW_AIM := 0.12
 TOP_ECO_SLEW_AIM_base := $(CLOCK_SLEW_AIM)
 TOP_ECO_SLEW_AIM_full_rate := $(TOP_CLOCK_SLEW_AIM)
 
-# The full-rate top's ECO keeps 5% of each capacitance limit in hand on extracted wires. With
-# spares, a register output of the solver link read 300 fF there and 305 fF in sign-off, over
-# its 300 fF limit. 1.x keeps its layout.
-TOP_ECO_CAP_MARGIN_base :=
-TOP_ECO_CAP_MARGIN_full_rate := 5
+
+# The ECO stage of every level repairs the Liberty limits on its extracted wires with 5% of each
+# capacitance limit in hand, since sign-off's extraction can read a net a few percent heavier.
+# Placement's repair sees only estimates: a register output in the full-rate partition read 323 fF
+# on extracted wires against its 300 fF limit, and a solver link output in the full-rate top
+# 305 fF in sign-off.
+ECO_CAP_MARGIN := 5
 
 # The routed partition's mean insertion at the slow corner, from its timing view
 PARTITION_INSERTION := $(VIEW_DIR)/slc_partition_slow.insertion
@@ -383,7 +386,7 @@ $(TOP_DIR)/final.odb: $(TOP_DIR)/route.odb flow/eco.tcl flow/stage.tcl flow/spar
 	@mkdir -p $(TOP_DIR)/logs
 	DESIGN_NAME=crinum_slc RESULTS_DIR=$(TOP_DIR) REPORTS_DIR=$(TOP_DIR)/reports SDC_FILE=$(TOP_SDC) \
 	PARTITION_LIBS=$(VIEW_DIR)/slc_partition_slow.lib PARTITION_FAST_LIBS=$(VIEW_DIR)/slc_partition_fast.lib CLOCK_BALANCE=$$(cat $(PARTITION_INSERTION)) CLOCK_PORTS="clk reg_clk" \
-	CLOCK_SLEW_AIM=$(TOP_ECO_SLEW_AIM_$(SETTINGS_PRODUCT)) ECO_CAP_MARGIN=$(TOP_ECO_CAP_MARGIN_$(SETTINGS_PRODUCT)) \
+	CLOCK_SLEW_AIM=$(TOP_ECO_SLEW_AIM_$(SETTINGS_PRODUCT)) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
 	MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) GRT_LAYER_ADJUSTMENTS="$(TOP_GRT_LAYER_ADJUSTMENTS)" \
 	$(PNR_PIN) $(PNR) -threads $(PNR_THREADS) -log $(TOP_DIR)/logs/eco.log flow/eco.tcl
 endif

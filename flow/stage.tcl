@@ -75,6 +75,26 @@ proc stage_require_supplies {stage} {
   }
 }
 
+# The port buffers stay as placed: timing repair would otherwise remove some as it removes other
+# buffers, and sign-off wants a buffer between every port and its logic
+proc stage_keep_port_buffers {} {
+  set kept 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+        set_dont_touch [get_cells [$inst getName]]
+        incr kept
+      }
+    }
+  }
+  puts "place: $kept port buffers kept"
+}
+
 proc stage_slack {} {
   report_worst_slack -max -digits 3
   report_tns -max -digits 3

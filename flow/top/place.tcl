@@ -85,6 +85,7 @@ buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 puts "place: scan_en drives [llength [[[$block findBTerm scan_en] getNet] getITerms]] pins"
+stage_keep_port_buffers
 
 # Spare groups once repair has settled the ties and buffers, in the two columns only
 set spare_list $::env(RESULTS_DIR)/spares.tsv
