@@ -75,8 +75,9 @@ proc stage_require_supplies {stage} {
   }
 }
 
-# The port buffers stay as placed: timing repair would otherwise remove some as it removes other
-# buffers, and sign-off wants a buffer between every port and its logic
+# The buffers on port nets stay as placed, whatever repair has named them: timing repair would
+# otherwise remove some as it removes other buffers, and sign-off wants a buffer between every
+# port and its logic
 proc stage_keep_port_buffers {} {
   set kept 0
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -86,7 +87,7 @@ proc stage_keep_port_buffers {} {
     }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+      if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
         set_dont_touch [get_cells [$inst getName]]
         incr kept
       }
