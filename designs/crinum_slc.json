@@ -71,7 +71,7 @@
     "plusargs": [
       "+test=workload",
       "+test=core_reset +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=reg_reset +seed=2 +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=reg_reset:ack_hold:ack_phase +seed=2 +verilator+rand+reset+2 +verilator+seed+12",
       "+test=reset_sweep +seed=3 +verilator+rand+reset+2 +verilator+seed+13",
       "+test=run_toggle +seed=4",
       "+test=run_toggle +seed=5 +verilator+rand+reset+2 +verilator+seed+15",
@@ -79,7 +79,8 @@
       "+test=stop +seed=6",
       "+test=overrun +seed=7",
       "+test=weight_reset +seed=8 +verilator+rand+reset+2 +verilator+seed+18",
-      "+test=clipped +seed=9"
+      "+test=clipped +seed=9",
+      "+test=cfg_change +seed=13"
     ],
     "timescale": "1ns/1ps"
   },

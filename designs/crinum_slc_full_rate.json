@@ -79,7 +79,7 @@
     "plusargs": [
       "+test=workload +scenes=tests/cases/crinum_slc_full_rate_rev1",
       "+test=core_reset +seed=1 +verilator+rand+reset+2 +verilator+seed+11 +scenes=tests/cases/crinum_slc_full_rate_rev1",
-      "+test=reg_reset +seed=2 +verilator+rand+reset+2 +verilator+seed+12 +scenes=tests/cases/crinum_slc_full_rate_rev1",
+      "+test=reg_reset:ack_hold:ack_phase +seed=2 +verilator+rand+reset+2 +verilator+seed+12 +scenes=tests/cases/crinum_slc_full_rate_rev1",
       "+test=reset_sweep +seed=3 +verilator+rand+reset+2 +verilator+seed+13 +scenes=tests/cases/crinum_slc_full_rate_rev1",
       "+test=run_toggle +seed=4 +scenes=tests/cases/crinum_slc_full_rate_rev1",
       "+test=run_toggle +seed=5 +verilator+rand+reset+2 +verilator+seed+15 +scenes=tests/cases/crinum_slc_full_rate_rev1",
@@ -87,8 +87,8 @@
       "+test=stop +seed=6 +scenes=tests/cases/crinum_slc_full_rate_rev1",
       "+test=overrun +seed=7 +scenes=tests/cases/crinum_slc_full_rate_rev1",
       "+test=weight_reset +seed=8 +verilator+rand+reset+2 +verilator+seed+18 +scenes=tests/cases/crinum_slc_full_rate_rev1",
-      "+test=clipped +seed=9 +scenes=tests/cases/crinum_slc_full_rate_rev1",
-      "+test=clip_flags +seed=10 +verilator+rand+reset+2 +verilator+seed+20 +scenes=tests/cases/crinum_slc_full_rate_rev1"
+      "+test=clip_flags:clipped +seed=10 +verilator+rand+reset+2 +verilator+seed+20 +scenes=tests/cases/crinum_slc_full_rate_rev1",
+      "+test=cfg_change +seed=13 +scenes=tests/cases/crinum_slc_full_rate_rev1"
     ],
     "timescale": "1ns/1ps"
   },

@@ -62,7 +62,8 @@ bench_verdict = start=$$SECONDS; \
 
 # The product's defines and scenes (PRODUCT=full_rate runs the internal checks at four columns)
 BENCH_DEFINES := $(addprefix -D,$(COLUMN_DEFINES))
-BENCH_SCENES := $(if $(PRODUCT_SUFFIX),+scenes=tests/cases/crinum_slc$(CONFIG_SUFFIX))
+# The product's scenes, as its design file gives them to sign-off's bench
+BENCH_SCENES := $(if $(PRODUCT_SUFFIX),+scenes=$(shell $(PYTHON) -c 'import json; print(json.load(open("designs/crinum_slc$(CONFIG_SUFFIX).json"))["bench"]["data"][0])'))
 
 $(BENCH_DIR)/internal/bench: $(BENCH_SOURCES) $(BENCH_INTERNAL) flow/bench.mk
 	$(call bench_build,$(BENCH_DIR)/internal,$(BENCH_SOURCES),$(BENCH_DEFINES) $(BENCH_INTERNAL))
@@ -132,13 +133,12 @@ bench-columns-bad: $(BENCH_COLUMN_DIR)/signoff/bench
 	grep -q 'is for 2 MAC columns and the design is compiled with $(BENCH_COLUMNS);' $$log \
 	  && [ "$$last" = "BENCH FAIL: scenes for another column count" ]
 
-# Both scene folders as their generator writes them now, compared with the committed files
+# Every scene folder as its generator writes it now, compared with the committed files
 check-scenes:
 	rm -rf $(BENCH_DIR)/scenes
 	$(PYTHON) tests/cases/gen_cases.py --columns 2 --out $(BENCH_DIR)/scenes/crinum_slc
 	$(PYTHON) tests/cases/gen_cases.py --columns 4 --out $(BENCH_DIR)/scenes/crinum_slc_full_rate
+	$(PYTHON) tests/cases/gen_cases.py --columns 4 --revision 1 --out $(BENCH_DIR)/scenes/crinum_slc_full_rate_rev1
 	diff -r tests/cases/crinum_slc $(BENCH_DIR)/scenes/crinum_slc
 	diff -r -x README.rst tests/cases/crinum_slc_full_rate $(BENCH_DIR)/scenes/crinum_slc_full_rate
-	SLC_MODEL=$(ECO1_SOURCE)/model $(PYTHON) tests/cases/gen_cases.py --columns 4 --revision 1 \
-	  --out $(BENCH_DIR)/scenes/crinum_slc_full_rate_eco1
-	diff -r -x README.rst tests/cases/crinum_slc_full_rate_eco1 $(BENCH_DIR)/scenes/crinum_slc_full_rate_eco1
+	diff -r -x README.rst tests/cases/crinum_slc_full_rate_rev1 $(BENCH_DIR)/scenes/crinum_slc_full_rate_rev1

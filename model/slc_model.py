@@ -50,8 +50,23 @@ STATUS_SATURATED = 1 << 2
 STATUS_REFUSED = 1 << 3
 STATUS_CLIPPED = 1 << 4
 STATUS_MODELLED = STATUS_SINGULAR | STATUS_SATURATED | STATUS_REFUSED | STATUS_CLIPPED
+# Sticky clip flag of partition p at bit 12 + p, set with CLIPPED from revision 1 on
+STATUS_CLIP_FLAG = 12
+STATUS_CLIP_FLAGS = 0xF << STATUS_CLIP_FLAG
+
+# Revisions, read in ID bits 7:4: 0 is the base masks, 1 adds the clip flags
+REVISIONS = (0, 1)
 
 COVARIANCE_PAIRS = [(0, 0), (0, 1), (0, 2), (0, 3), (1, 1), (1, 2), (1, 3), (2, 2), (2, 3), (3, 3)]
+
+
+def clip_flag(partition):
+    return 1 << (STATUS_CLIP_FLAG + partition)
+
+
+def id_value(columns, revision=0):
+    """ID: "SLC", the revision and the MAC columns less one."""
+    return 0x534C4300 | (revision << 4) | (columns - 1)
 
 
 # Number formats
@@ -273,7 +288,8 @@ class SlcModel:
       weight_sram[partition]            512 words of 64 bits
       covariance_sram[partition][bank]  512 words of 64 bits (bank 0 = A, 1 = B)
       coefficient_sram[partition]       512 words of 32 bits
-      status, status_maybe              sticky STATUS bits (SINGULAR, SATURATED, REFUSED, CLIPPED)
+      status, status_maybe              sticky STATUS bits (SINGULAR, SATURATED, REFUSED, CLIPPED and,
+                                        from revision 1, the clip flags)
       integrations, solves              IntegrationRecord and SolveRecord lists
       running, integration              processing state and the last integration processed
 
@@ -283,12 +299,17 @@ class SlcModel:
     matches the solver finishing within the integration it runs in. A solve that processing
     ends before then is aborted. Its writes and status bits may or may not have happened,
     which coefficient_possible() and status_possible() allow for. Cycle timing, STATUS.OVERRUN
-    and the register port's handshake are outside the model.
+    and the register port's handshake are outside the model. revision is the build's revision
+    (REVISIONS).
     """
 
-    def __init__(self, solver=None, solve_frames=FRAMES_PER_INTEGRATION - 1):
+    def __init__(self, solver=None, solve_frames=FRAMES_PER_INTEGRATION - 1, revision=0):
         if not 1 <= solve_frames <= FRAMES_PER_INTEGRATION - 1:
             raise ValueError("solve_frames must be 1 to 63")
+        if revision not in REVISIONS:
+            raise ValueError(f"revision must be one of {REVISIONS}")
+        self.revision = revision
+        self.status_modelled = STATUS_MODELLED | (STATUS_CLIP_FLAGS if revision >= 1 else 0)
         self.solver = solver if solver is not None else load_solver()
         self.solve_frames = solve_frames
 
@@ -357,7 +378,7 @@ class SlcModel:
 
     def status_possible(self, value):
         """True if the sticky bits of a STATUS read (OVERRUN ignored) can be value."""
-        value &= STATUS_MODELLED
+        value &= self.status_modelled
         return (value & self.status) == self.status and not value & ~(self.status | self.status_maybe)
 
     # Memory window
@@ -577,6 +598,8 @@ class SlcModel:
 
         if clipped:
             self.status |= STATUS_CLIPPED
+            if self.revision >= 1:
+                self.status |= clip_flag(partition)
         return ChannelSample(self.frame_count - 1, self.run_count, integration, index, channel,
                              partition, local, first, bank, cancel, beams, outputs, clipped)
 

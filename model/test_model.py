@@ -71,8 +71,8 @@ class CountingSolver:
         return coefs, solve == 1, False
 
 
-def loaded_model(solver, weights, beam_shift=6, coef_shift=2, out_shift=6):
-    model = m.SlcModel(solver=solver)
+def loaded_model(solver, weights, beam_shift=6, coef_shift=2, out_shift=6, revision=0):
+    model = m.SlcModel(solver=solver, revision=revision)
     for partition in range(m.PARTITIONS):
         assert model.load_weights(partition, m.pack_weights(weights[partition]))
     model.write_cfg(beam_shift=beam_shift, coef_shift=coef_shift, out_shift=out_shift)
@@ -122,7 +122,7 @@ def test_pack_round_trip():
 def test_full_scale_beams():
     # All 12 beams at +full scale in re and -full scale in im.
     weights = [[[[(127, 0)] * 32 for _ in range(12)] for _ in range(4)] for _ in range(4)]
-    model = loaded_model(CountingSolver(), weights, beam_shift=0, coef_shift=0, out_shift=8)
+    model = loaded_model(CountingSolver(), weights, beam_shift=0, coef_shift=0, out_shift=8, revision=1)
     model.write_run(1)
     frame = [[(127, -128)] * 32 for _ in range(32)]
     samples = model.frame(frame)
@@ -132,7 +132,15 @@ def test_full_scale_beams():
         assert sample.clipped
         assert model.covariance(0, sample.channel)[0] == (2047 * 2047 + 2048 * 2048, 0)
         assert model.covariance(0, sample.channel)[10] == (2047 * 2047 + 2048 * 2048, 0)
-    assert model.status & m.STATUS_CLIPPED
+    assert model.status == m.STATUS_CLIPPED | m.STATUS_CLIP_FLAGS
+
+
+def test_no_clip_flags_in_revision_0():
+    weights = [[[[(127, 0)] * 32 for _ in range(12)] for _ in range(4)] for _ in range(4)]
+    model = loaded_model(CountingSolver(), weights, beam_shift=0, coef_shift=0, out_shift=8)
+    model.write_run(1)
+    model.frame([[(127, -128)] * 32 for _ in range(32)])
+    assert model.status == m.STATUS_CLIPPED
 
 
 def test_no_clip_flag_in_range():
@@ -145,6 +153,46 @@ def test_no_clip_flag_in_range():
         assert not sample.clipped
         check_sample(model, weights, frame, sample, None)
     assert model.status == 0
+
+
+def test_clip_flag_of_each_partition():
+    weights = [[[[(127, 0)] * 32 for _ in range(12)] for _ in range(4)] for _ in range(4)]
+    model = loaded_model(CountingSolver(), weights, beam_shift=0, coef_shift=0, out_shift=8, revision=1)
+    model.write_run(1)
+    for channel in (8, 13, 22, 31):
+        frame = [[(0, 0)] * 32 for _ in range(32)]
+        frame[channel] = [(127, -128)] * 32
+        model.clear_status(m.STATUS_CLIPPED | m.STATUS_CLIP_FLAGS)
+        samples = model.frame(frame)
+        assert [sample.channel for sample in samples if sample.clipped] == [channel]
+        assert model.status == m.STATUS_CLIPPED | m.clip_flag(m.channel_place(channel)[0])
+
+
+def test_clip_flags_clear_apart():
+    weights = [[[[(127, 0)] * 32 for _ in range(12)] for _ in range(4)] for _ in range(4)]
+    model = loaded_model(CountingSolver(), weights, beam_shift=0, coef_shift=0, out_shift=8, revision=1)
+    model.write_run(1)
+    model.frame([[(127, -128)] * 32 for _ in range(32)])
+    model.clear_status(m.clip_flag(1))
+    assert model.status == m.STATUS_CLIPPED | m.clip_flag(0) | m.clip_flag(2) | m.clip_flag(3)
+    model.clear_status(m.STATUS_CLIPPED | m.clip_flag(1))
+    assert model.status == m.clip_flag(0) | m.clip_flag(2) | m.clip_flag(3)
+    model.clear_status(m.STATUS_CLIP_FLAGS)
+    assert model.status == 0
+
+
+def test_id_revision():
+    assert m.id_value(2) == 0x534C4301
+    assert m.id_value(4) == 0x534C4303
+    assert m.id_value(4, revision=1) == 0x534C4313
+
+
+def test_unknown_revision():
+    try:
+        m.SlcModel(solver=CountingSolver(), revision=2)
+    except ValueError:
+        return
+    raise AssertionError("revision 2 was taken")
 
 
 # Channel mapping and data path

@@ -38,6 +38,7 @@ module crinum_slc_tb;
   localparam int SETUP_COEF2_READS = 19;
   localparam int SETUP_STOP_FRAME = 20;
   localparam int SETUP_CFG_AFTER_STOP = 21;
+  localparam int SETUP_REVISION = 22;
 
   localparam logic [31:0] SOLVER_FLAGS = (1 << STATUS_SINGULAR) | (1 << STATUS_SATURATED);
 
@@ -155,7 +156,7 @@ module crinum_slc_tb;
   endfunction
 
   // Scene tables
-  logic [31:0]  setup [22];
+  logic [31:0]  setup [23];
   logic [47:0]  weight_writes [1024];
   logic [127:0] pass_table [96 * CHANNELS];
   logic [127:0] cancel_table [128 * CHANNELS];
@@ -164,6 +165,7 @@ module crinum_slc_tb;
   logic [47:0]  coef0_reads [256];
   logic [47:0]  coef1_reads [256];
   logic [47:0]  coef2_reads [256];
+  logic [31:0]  frame_status [96];
   int           mac_columns = 4;
   int           sample_cycles = 24;
 
@@ -340,6 +342,9 @@ module crinum_slc_tb;
   int     capture_channel = -1;
   int     capture_from = 0;
 
+  // Frame from which a run judges every output group itself, or -1
+  int     judge_from = -1;
+
   function automatic void new_sample(longint now);
     record_t record;
     bit known;
@@ -368,6 +373,8 @@ module crinum_slc_tb;
       record.check = 0;
       record.capture = 1;
     end
+    if (judge_from >= 0 && stream_frame >= judge_from)
+      record.check = 0;
     if (!known && frame_fate != FATE_NOT)
       fail($sformatf("no expected beams for frame %0d channel %0d in this run", stream_frame, stream_channel));
     board.expect_sample(record);
@@ -425,13 +432,14 @@ module crinum_slc_tb;
   always @(posedge rst_n)
     release_cycle = cycle;
 
-  // Watchdog
-  real watchdog_ns = 1.0e6;
+  // Watchdog, from the start of the run's current test
+  real     watchdog_ns = 1.0e6;
+  realtime test_started = 0;
 
   initial begin
     forever begin
       #10000;
-      if ($realtime > watchdog_ns) begin
+      if ($realtime - test_started > watchdog_ns) begin
         $display("ERROR %0t %s: watchdog, the run did not finish", $realtime, test_name);
         $display("BENCH FAIL: watchdog after %0t", $realtime);
         $finish;
@@ -540,11 +548,19 @@ module crinum_slc_tb;
   task automatic load_scene(string name);
     if ($value$plusargs("scenes=%s", scenes) && scenes[scenes.len() - 1] != "/")
       scenes = {scenes, "/"};
+    // Scenes of revision 0 end before the revision word
+    setup[SETUP_REVISION] = 0;
     $readmemh({scenes, name, "_setup.hex"}, setup);
     if (int'(setup[SETUP_MAC_COLUMNS]) != slc_pkg::MAC_COLUMNS) begin
       $display("ERROR %0t %s: scene %s%s is for %0d MAC columns and the design is compiled with %0d; name the %0d-column scenes with +scenes=FOLDER",
                $realtime, test_name, scenes, name, int'(setup[SETUP_MAC_COLUMNS]), slc_pkg::MAC_COLUMNS, slc_pkg::MAC_COLUMNS);
       $display("BENCH FAIL: scenes for another column count");
+      $finish;
+    end
+    if (setup[SETUP_REVISION] !== 32'(REVISION)) begin
+      $display("ERROR %0t %s: scene %s%s is not for revision %0d, whose STATUS and ID the bench checks",
+               $realtime, test_name, scenes, name, REVISION);
+      $display("BENCH FAIL: scenes for another revision");
       $finish;
     end
     $readmemh({scenes, name, "_weights.hex"}, weight_writes);
@@ -753,7 +769,7 @@ module crinum_slc_tb;
     wait (stream.frame >= total);
     drain();
     board.stop_measure();
-    reg_expect(REG_STATUS, setup[SETUP_STATUS_END], (1 << STATUS_OVERRUN) | (1 << STATUS_REFUSED) | (1 << STATUS_CLIPPED),
+    reg_expect(REG_STATUS, setup[SETUP_STATUS_END], (1 << STATUS_OVERRUN) | (1 << STATUS_REFUSED) | (1 << STATUS_CLIPPED) | CLIP_FLAGS,
                "STATUS at the end of the workload");
 
     interval = board.measured > 1 ? real'(board.measure_last - board.measure_first) / real'(board.measured - 1) : 0.0;
@@ -1440,6 +1456,9 @@ module crinum_slc_tb;
     power_on();
     load_scene("clip");
     program_scene();
+    frame_status = '{default: 0};
+    if (REVISION >= 1)
+      $readmemh({scenes, "clip_status.hex"}, frame_status);
     frames = int'(setup[SETUP_TABLE_FRAMES]);
     stop_frame = int'(setup[SETUP_STOP_FRAME]);
     write_run(1);
@@ -1462,11 +1481,289 @@ module crinum_slc_tb;
         fail($sformatf("CLIPPED is %0d after frame %0d of the clip scene, expected %0d", status[STATUS_CLIPPED], frame, expected));
       if (status[4:0] & ~5'(1 << STATUS_CLIPPED))
         fail($sformatf("STATUS after frame %0d of the clip scene: %08h", frame, status));
+      if ((status & CLIP_FLAGS) !== (frame_status[frame] & CLIP_FLAGS))
+        fail($sformatf("clip flags %04b after frame %0d of the clip scene, expected %04b", status[15:12], frame,
+                       frame_status[frame][15:12]));
       if (status[STATUS_CLIPPED]) begin
         clear_status(1 << STATUS_CLIPPED);
-        reg_expect(REG_STATUS, 0, 1 << STATUS_CLIPPED, $sformatf("CLIPPED cleared after frame %0d", frame));
+        reg_expect(REG_STATUS, frame_status[frame] & CLIP_FLAGS, STICKY_BITS, $sformatf("CLIPPED cleared after frame %0d", frame));
+        if (CLIP_FLAGS != 0) begin
+          clear_status(frame_status[frame] & CLIP_FLAGS);
+          reg_expect(REG_STATUS, 0, STICKY_BITS, $sformatf("clip flags cleared after frame %0d", frame));
+        end
       end
     end
+    drain();
+  endtask
+
+  // Clears the set clip flags one at a time, each followed by a clear of the flag that is now
+  // clear, and CLIPPED first or last
+  task automatic clear_flags_apart(logic [31:0] expected, bit clipped_first, string what);
+    int order [PARTITIONS] = '{2, 0, 3, 1};
+    if (clipped_first) begin
+      clear_status(1 << STATUS_CLIPPED);
+      expected[STATUS_CLIPPED] = 0;
+      reg_expect(REG_STATUS, expected, STICKY_BITS, {what, ", CLIPPED cleared"});
+    end
+    foreach (order[i]) begin
+      int flag;
+      flag = STATUS_CLIP_FLAG + order[i];
+      if (!expected[flag])
+        continue;
+      clear_status(1 << flag);
+      expected[flag] = 0;
+      reg_expect(REG_STATUS, expected, STICKY_BITS, $sformatf("%s, flag %0d cleared", what, order[i]));
+      clear_status(1 << flag);
+      reg_expect(REG_STATUS, expected, STICKY_BITS, $sformatf("%s, flag %0d cleared again", what, order[i]));
+    end
+    if (!clipped_first) begin
+      clear_status(1 << STATUS_CLIPPED);
+      reg_expect(REG_STATUS, 0, STICKY_BITS, {what, ", CLIPPED cleared"});
+    end
+  endtask
+
+  // One access timed against a clip flag as it sets, in the frame whose first beat was sampled
+  // at edge start. Frame p of the clip meeting scene clips in partition p alone. The write clears
+  // CLIPPED and the flag together, and the read only looks. The two bits set in the same cycle, so
+  // they must agree in the read and after the write, whatever the cycle. late is 1 where the
+  // access came after the flag had set: the write then leaves both clear and the read sees both set.
+  task automatic clip_access(bit clear, int partition, longint start, int edges, output bit late);
+    logic [31:0] bits;
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [31:0] checked;
+    longint settled;
+    bits = (1 << STATUS_CLIPPED) | (1 << (STATUS_CLIP_FLAG + partition));
+    // The solve of integration 0 may run meanwhile and set its own bits
+    checked = STICKY_BITS & ~SOLVER_FLAGS;
+    // Every beam of the frame's clipping channel-sample has left by then.
+    settled = start + PARTITIONS * sample_cycles + board.latency_limit + 16;
+    #(edges * REG_PERIOD_NS);
+    if (clear)
+      reg_write(REG_STATUS, bits);
+    else
+      reg_read(REG_STATUS, data);
+    while (cycle < settled)
+      @(negedge clk);
+    reg_read(REG_STATUS, status);
+    if (!clear && (data & checked) !== 0 && (data & checked) !== bits)
+      fail($sformatf("STATUS read %0d reg_clk cycles into frame %0d: %08h, CLIPPED and flag %0d apart",
+                     edges, stream_frame, data, partition));
+    if ((status & checked) !== bits && !(clear && (status & checked) === 0))
+      fail($sformatf("STATUS after a %0s %0d reg_clk cycles into frame %0d: %08h, flag %0d",
+                     clear ? "clearing write" : "read", edges, stream_frame, status, partition));
+    late = clear ? (status & bits) == 0 : (data & bits) != 0;
+    if ((status & bits) != 0) begin
+      clear_status(bits);
+      reg_expect(REG_STATUS, 0, checked, "clip flag cleared after a timed access");
+    end
+  endtask
+
+  // Finds for each partition the reg_clk edge after the frame's first beat at which an access
+  // first comes after its flag sets, by halving, then tries two edges either side of it in five
+  // frames each. At the rated interval and 8.5 ns a partition's frames are 4 x 768 cycles or
+  // 26,112 ns apart, which is 8 ns short of a whole number of reg_clk cycles. Five of them
+  // therefore meet reg_clk in five phases 8 ns apart, and each clk cycle round the setting edge
+  // gets an access.
+  localparam int SWEEP_PHASES = 5;
+
+  task automatic sweep_clip_flags(bit clear);
+    int low [PARTITIONS];
+    int high [PARTITIONS];
+    int edge_at [PARTITIONS];
+    int count [PARTITIONS];
+    int seen [PARTITIONS][2];
+    longint phases [PARTITIONS];
+    bit searching [PARTITIONS];
+    int remaining;
+    int frames;
+    remaining = PARTITIONS;
+    frames = 0;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      low[p] = 0;
+      high[p] = int'((PARTITIONS * sample_cycles + board.latency_limit) * period_ns / REG_PERIOD_NS) + 1;
+      searching[p] = 1;
+      count[p] = 0;
+      seen[p] = '{0, 0};
+      phases[p] = 0;
+    end
+
+    // Every flag clear once the clips of the frame in progress are over
+    wait_frame(stream_frame + 1, PARTITIONS * sample_cycles + board.latency_limit + 16);
+    clear_status(CLIP_FLAGS | (1 << STATUS_CLIPPED));
+    reg_expect(REG_STATUS, 0, CLIP_FLAGS | (1 << STATUS_CLIPPED), "clip flags cleared before the timed accesses");
+
+    while (remaining > 0) begin
+      int frame;
+      int p;
+      int edges;
+      bit late;
+      realtime frame_time;
+      frame = stream_frame + 1;
+      wait (stream_frame == frame);
+      frame_time = $realtime;
+      p = table_frame(frame);
+      frames++;
+      if (p >= PARTITIONS || (!searching[p] && count[p] == 4 * SWEEP_PHASES))
+        continue;
+      edges = searching[p] ? (low[p] + high[p]) / 2 : edge_at[p];
+      clip_access(clear, p, frame_edge, edges, late);
+      if (searching[p]) begin
+        if (late)
+          high[p] = edges;
+        else
+          low[p] = edges;
+        if (high[p] - low[p] <= 1) begin
+          searching[p] = 0;
+          edge_at[p] = high[p] - 2;
+        end
+      end else begin
+        seen[p][late]++;
+        phases[p] |= 64'd1 << ($rtoi(frame_time) % $rtoi(REG_PERIOD_NS));
+        count[p]++;
+        if (count[p] % SWEEP_PHASES == 0)
+          edge_at[p]++;
+        if (count[p] == 4 * SWEEP_PHASES) begin
+          remaining--;
+          $display("NOTE %0t %0s round flag %0d: %0d before and %0d after it set, from edge %0d",
+                   $realtime, clear ? "clearing writes" : "reads", p, seen[p][0], seen[p][1], high[p] - 2);
+          if (seen[p][0] == 0 || seen[p][1] == 0 || $countones(phases[p]) < SWEEP_PHASES)
+            fail($sformatf("bench: the %0s did not straddle the setting of flag %0d in %0d phases of reg_clk",
+                           clear ? "writes" : "reads", p, SWEEP_PHASES));
+        end
+      end
+      if (frames > 40 * PARTITIONS) begin
+        fail("bench: the timed accesses took too many frames");
+        break;
+      end
+    end
+  endtask
+
+  // Reads the clip flags in the first reg_clk cycle after a control reset, which leaves them
+  // alone. The reset may cut a clearing write, which then may or may not take effect.
+  task automatic flags_across_control_reset(int partition, int offset, inout logic [31:0] known);
+    logic [31:0] data;
+    logic [31:0] cleared;
+    bit ok;
+    cleared = partition < 0 ? 0 : 1 << (STATUS_CLIP_FLAG + partition);
+    if (partition >= 0) begin
+      host.launch(1, REG_STATUS, cleared);
+      wait (reg_req);
+      #(offset * REG_PERIOD_NS + random_range(0, 39) + OFF_EDGE_NS);
+    end else begin
+      #(random_range(0, 39) + OFF_EDGE_NS);
+    end
+    pulse_reset(0, 1, RESET_NS);
+    host.launch_now(0, REG_STATUS, 0);
+    host.wait_done(data, ok);
+    if (!ok || ((data ^ known) & STICKY_BITS & ~cleared) != 0 || ((data & cleared) !== cleared && (data & cleared) !== 0))
+      fail($sformatf("STATUS in the first cycle after a control reset: %08h, before %08h, clearing %08h",
+                     data, known, cleared));
+    known = data & STICKY_BITS;
+  endtask
+
+  // The flags in mid-traffic. Each partition alone and then several together set their flags,
+  // which are cleared one at a time. A control reset with flags set, some cut in their clearing
+  // write, leaves them, and a core reset clears them. Then writes and reads are timed against each
+  // flag as it sets.
+  task automatic test_clip_flags();
+    logic [31:0] expected;
+    logic [31:0] data;
+    bit ok;
+    int frames;
+    if (REVISION < 1) begin
+      fail($sformatf("clip_flags is a run of revision 1 and the design is compiled as revision %0d", REVISION));
+      return;
+    end
+    watchdog_ns = 3.0e6;
+    power_on();
+    load_scene("partition_clip");
+    $readmemh({scenes, "partition_clip_status.hex"}, frame_status);
+    program_scene();
+    frames = int'(setup[SETUP_TABLE_FRAMES]);
+
+    // Clearing flags that were never set
+    clear_status(CLIP_FLAGS);
+    for (int p = 0; p < PARTITIONS; p++)
+      clear_status(1 << (STATUS_CLIP_FLAG + p));
+    reg_expect(REG_STATUS, 1 << STATUS_STOPPED, '1, "STATUS after clearing flags that were never set");
+
+    // One frame at a time, with the flags adding up until all four are set
+    write_run(1);
+    expected = 0;
+    for (int frame = 0; frame < frames; frame++) begin
+      logic [31:0] own;
+      own = frame_status[frame] & STICKY_BITS;
+      start_stream(sample_cycles, sample_cycles, BEATS - 1, frame + 1);
+      wait (stream.frame == frame + 1 && !stream.active);
+      wait_cycles(2 * board.latency_limit);
+      expected |= own;
+      reg_expect(REG_STATUS, expected, STICKY_BITS, $sformatf("STATUS after frame %0d of the partition clip scene", frame));
+      if ((expected & CLIP_FLAGS) == CLIP_FLAGS) begin
+        reg_write(REG_ID, '1);
+        reg_write(16'h0007, '1);
+        reg_expect(REG_STATUS, expected, STICKY_BITS, "STATUS after writes to other addresses");
+      end
+      if ((expected & CLIP_FLAGS) == CLIP_FLAGS || $countones(own & CLIP_FLAGS) > 1) begin
+        clear_flags_apart(expected, $countones(own & CLIP_FLAGS) > 1, $sformatf("after frame %0d", frame));
+        expected = 0;
+      end
+    end
+
+    // Control resets in the quiet frame after each partition has clipped once more, some cutting
+    // a write that clears flag 1 or 3, which that frame and the next do not set again
+    start_stream(sample_cycles, sample_cycles, BEATS - 1, -1);
+    wait_frame(frames + PARTITIONS, 2 * board.latency_limit);
+    if (table_frame(stream_frame) != 4 || (frame_status[4] | frame_status[5]) & 32'h0000_A000)
+      fail("bench: the control resets are not in a frame that leaves flags 1 and 3 alone");
+    expected = CLIP_FLAGS | (1 << STATUS_CLIPPED);
+    reg_expect(REG_STATUS, expected, STICKY_BITS, "STATUS with every flag set in mid-traffic");
+    flags_across_control_reset(1, 1, expected);
+    flags_across_control_reset(3, 3, expected);
+    flags_across_control_reset(-1, 0, expected);
+    flags_across_control_reset(1, 6, expected);
+    $display("NOTE %0t STATUS %08h after the control resets in frame %0d", $realtime, expected, stream_frame);
+
+    // Core reset in a frame that clips everywhere, then an access in its first cycle
+    wait_frame(frames + PARTITIONS + 3, random_range(50, 600));
+    if (table_frame(stream_frame) != 7)
+      fail("bench: the core reset is not in the frame that clips everywhere");
+    reg_expect(REG_STATUS, CLIP_FLAGS, CLIP_FLAGS, "every flag set before the core reset");
+    #(random_range(0, 39) + OFF_EDGE_NS);
+    pulse_reset(1, 0, RESET_NS);
+    host.launch_now(0, REG_STATUS, 0);
+    host.wait_done(data, ok);
+    if (!ok || data !== (1 << STATUS_STOPPED))
+      fail($sformatf("STATUS in the first cycle after a core reset: %08h, done %0d", data, ok));
+    check_reset_values("after a core reset with the flags set");
+
+    // Core reset with a clearing write in flight, once the first four frames have set every flag again
+    reg_write(REG_CFG, setup[SETUP_CFG]);
+    write_run(1);
+    wait_frame(5, 2 * board.latency_limit);
+    reg_expect(REG_STATUS, CLIP_FLAGS, CLIP_FLAGS, "every flag set again after the core reset");
+    host.launch(1, REG_STATUS, (1 << STATUS_CLIPPED) | (1 << STATUS_CLIP_FLAG));
+    wait (reg_req);
+    #(random_range(0, 300) + OFF_EDGE_NS);
+    pulse_reset(1, 0, RESET_NS);
+    host.wait_done(data, ok);
+    if (!ok)
+      fail("STATUS write across a core reset did not complete");
+    reg_expect(REG_STATUS, 1 << STATUS_STOPPED, '1, "STATUS after a core reset cut a clearing write");
+    drain();
+
+    // Accesses timed against each flag as it sets, writes and then reads, with a restart between
+    // them so that no integration gets as far as cancelling
+    load_scene("clip_meeting");
+    program_scene();
+    write_run(1);
+    start_stream(sample_cycles, sample_cycles, BEATS - 1, -1);
+    wait_frame(stream_frame + 2, 0);
+    sweep_clip_flags(1);
+    wait_frame(stream_frame + 1, 100);
+    write_run(0);
+    write_run(1);
+    sweep_clip_flags(0);
     drain();
   endtask
 
@@ -1652,10 +1949,452 @@ module crinum_slc_tb;
              MEET_SCIENCE, scene[16 * MEET_SCIENCE +: 16], met[16 * MEET_SCIENCE +: 16], later[16 * MEET_SCIENCE +: 16]);
   endtask
 
+  // Register port across a core reset
+
+  int ack_rises = 0;
+
+  always @(posedge reg_ack)
+    ack_rises++;
+
+  localparam logic [31:0] HELD_CFG = 32'h0004_0203;
+
+  // The host writes CFG and keeps reg_req high after reg_ack, a core reset asserts 2.6 ns after
+  // the host saw reg_ack, and the host drops reg_req hold cycles after that. It reads ID as soon
+  // as it sees reg_ack low, so the read may start in the reset or in any cycle round the release
+  // as the control side sees it. The reset lengths put the release in five phases of reg_clk.
+  // The sweep runs with a host that samples reg_ack at the rising edge and with one that samples
+  // it at the falling edge.
+  localparam real HOLD_RESET_NS [7] = '{160.0, 172.0, 184.0, 196.0, 208.0, 240.0, 320.0};
+  localparam int  HOLD_CYCLES_MAX = 14;
+
+  task automatic ack_hold_case(int hold, real length);
+    logic [31:0] data;
+    bit ok;
+    int rises;
+    string label;
+    label = $sformatf("hold %0d, core reset %0.0f ns, reg_ack sampled at the %0s edge", hold, length,
+                      host.sample_at_edge ? "rising" : "falling");
+    rises = ack_rises;
+    host.hold_cycles = hold;
+    host.launch(1, REG_CFG, HELD_CFG);
+    @(host.ack_seen);
+    host.hold_cycles = 0;
+
+    #2.6;
+    rst_n = 0;
+    model_reset();
+    fork
+      begin
+        #(length);
+        rst_n = 1;
+      end
+    join_none
+
+    host.wait_done(data, ok);
+    if (!ok)
+      fail($sformatf("%s: the held CFG write did not complete", label));
+    host.launch_now(0, REG_ID, 0);
+    host.wait_done(data, ok);
+    if (!ok || data !== ID_VALUE)
+      fail($sformatf("%s: ID read as soon as reg_ack fell gave %08h (done %0d)", label, data, ok));
+    wait (rst_n);
+    reg_expect(REG_CFG, 0, '1, {label, ": CFG written before the core reset"});
+    if (ack_rises - rises != 3)
+      fail($sformatf("%s: %0d acknowledges for 3 requests", label, ack_rises - rises));
+  endtask
+
+  task automatic test_ack_hold();
+    watchdog_ns = 2.0e6;
+    power_on();
+    for (int sampling = 0; sampling < 2; sampling++) begin
+      host.sample_at_edge = sampling == 0;
+      foreach (HOLD_RESET_NS[i]) begin
+        for (int hold = 1; hold <= HOLD_CYCLES_MAX; hold++) begin
+          repeat (random_range(0, 3)) @(negedge reg_clk);
+          ack_hold_case(hold, HOLD_RESET_NS[i]);
+        end
+      end
+    end
+    host.sample_at_edge = 0;
+    $display("NOTE %0t %0d held writes across a core reset, each followed by an ID read", $realtime,
+             2 * HOLD_CYCLES_MAX * $size(HOLD_RESET_NS));
+  endtask
+
+  // reg_ack is high and the host still holds reg_req when the core reset falls, 1.3 to 38.3 ns
+  // after a rising reg_clk edge in 1 ns steps. reg_ack is read 0.5 ns either side of the fall.
+  // The host drops reg_req in the reset or after it, in turn.
+  localparam int PHASE_STEPS = 38;
+
+  task automatic test_ack_phase();
+    logic [31:0] data;
+    logic ack_before;
+    logic ack_after;
+    bit ok;
+    bit write;
+    real offset;
+    watchdog_ns = 1.0e6;
+    power_on();
+    for (int step = 0; step < PHASE_STEPS; step++) begin
+      offset = 1.3 + step;
+      write = step % 2 == 1;
+      host.hold_cycles = step % 4 < 2 ? 2 : 7;
+      if (write)
+        host.launch(1, REG_CFG, HELD_CFG);
+      else
+        host.launch(0, REG_ID, 0);
+      @(host.ack_seen);
+      host.hold_cycles = 0;
+
+      @(posedge reg_clk);
+      #(offset - 0.5);
+      ack_before = reg_ack;
+      #0.5;
+      rst_n = 0;
+      model_reset();
+      #0.5;
+      ack_after = reg_ack;
+      if (ack_before !== 1 || ack_after !== 1)
+        fail($sformatf("reg_ack %b 0.5 ns before and %b 0.5 ns after a core reset %0.1f ns past a reg_clk edge",
+                       ack_before, ack_after, offset));
+      #(RESET_NS - 0.5);
+      rst_n = 1;
+
+      host.wait_done(data, ok);
+      if (!ok || (!write && data !== ID_VALUE))
+        fail($sformatf("%s held across a core reset %0.1f ns past a reg_clk edge: %08h, done %0d",
+                       write ? "CFG write" : "ID read", offset, data, ok));
+      reg_expect(REG_ID, ID_VALUE, '1, $sformatf("ID after a core reset %0.1f ns past a reg_clk edge", offset));
+      reg_expect(REG_CFG, 0, '1, $sformatf("CFG after a core reset %0.1f ns past a reg_clk edge", offset));
+    end
+  endtask
+
+  // CFG written while running. A channel-sample takes the whole of CFG as it stands at its first
+  // beat, so a write switches every field at one channel-sample, which starts after reg_req rises
+  // and no later than the first one that starts after reg_ack rises. The run plays the workload's
+  // stream and sweeps writes between the base setting and each changed one, without cancellation
+  // in integration 1 and with it in integration 2, so that the request's first reg_clk edge falls
+  // in every clk cycle of the channel-sample interval, in both directions. Every group must then
+  // equal one setting's beams, the old one up to the switch and the new one from it on.
+  localparam int CFG_SETTINGS_MAX = 8;
+  localparam int CFG_TABLE_FRAMES = 32;
+  localparam int CFG_INTERVAL_MAX = 48;
+  localparam int CFG_FRAMES = 3 * FRAMES_PER_INTEGRATION;
+
+  logic [31:0]  cfg_setup [2 + CFG_SETTINGS_MAX + 2];
+  logic [127:0] cfg_outputs [2 * CFG_SETTINGS_MAX * CFG_TABLE_FRAMES * CHANNELS];
+  int           cfg_settings = 0;
+
+  typedef struct {
+    realtime      start;
+    int           frame;
+    int           channel;
+    logic [127:0] beams;
+    bit           done;
+  } cfg_sample_t;
+
+  typedef struct {
+    logic [31:0] word;
+    realtime     request;
+    realtime     ack;
+  } cfg_write_t;
+
+  cfg_sample_t  cfg_samples [$];
+  cfg_write_t   cfg_writes [$];
+  bit           cfg_monitor = 0;
+  realtime      cfg_last_start = 0.0;
+  int           cfg_beat = 0;
+  int           cfg_channel = 0;
+  int           cfg_frame = 0;
+  int           cfg_next_output = 0;
+  int           cfg_group_beats = 0;
+  logic [127:0] cfg_group;
+
+  // Channel-samples by the edge that samples their first beat
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_beat = 0;
+      cfg_channel = 0;
+      cfg_frame = 0;
+    end else if (cfg_monitor && in_valid) begin
+      if (cfg_beat == 0) begin
+        cfg_last_start = $realtime;
+        cfg_samples.push_back('{start: $realtime, frame: cfg_frame, channel: cfg_channel, beams: '0, done: 0});
+      end
+      cfg_beat++;
+      if (cfg_beat == BEATS) begin
+        cfg_beat = 0;
+        cfg_channel++;
+        if (cfg_channel == CHANNELS) begin
+          cfg_channel = 0;
+          cfg_frame++;
+        end
+      end
+    end
+  end
+
+  // Output groups, in the order of the channel-samples
+  always @(negedge clk) begin
+    if (!rst_n) begin
+      cfg_group_beats = 0;
+    end else if (cfg_monitor && out_valid) begin
+      cfg_group[16 * cfg_group_beats +: 16] = out_data;
+      cfg_group_beats++;
+      if (cfg_group_beats == 8) begin
+        if (cfg_next_output < cfg_samples.size()) begin
+          cfg_samples[cfg_next_output].beams = cfg_group;
+          cfg_samples[cfg_next_output].done = 1;
+          cfg_next_output++;
+        end
+        cfg_group_beats = 0;
+      end
+    end
+  end
+
+  task automatic cfg_load();
+    $readmemh({scenes, "cfg_change_setup.hex"}, cfg_setup);
+    $readmemh({scenes, "cfg_change_outputs.hex"}, cfg_outputs);
+    cfg_settings = int'(cfg_setup[1]);
+    if (int'(cfg_setup[0]) != slc_pkg::MAC_COLUMNS || cfg_settings < 2 || cfg_settings > CFG_SETTINGS_MAX)
+      fail($sformatf("bench: cfg_change scene for %0d MAC columns with %0d settings", cfg_setup[0], cfg_settings));
+  endtask
+
+  function automatic string cfg_fields(logic [31:0] from, logic [31:0] to);
+    string text;
+    text = "";
+    if (from[2:0] != to[2:0])
+      text = {text, $sformatf(" BEAM_SHIFT %0d to %0d", from[2:0], to[2:0])};
+    if (from[10:8] != to[10:8])
+      text = {text, $sformatf(" COEF_SHIFT %0d to %0d", from[10:8], to[10:8])};
+    if (from[19:16] != to[19:16])
+      text = {text, $sformatf(" OUT_SHIFT %0d to %0d", from[19:16], to[19:16])};
+    return text.substr(1, text.len() - 1);
+  endfunction
+
+  // Beams of a channel-sample under one CFG word, cancelled from integration 2 on
+  function automatic logic [127:0] cfg_expected(logic [31:0] word, int frame, int channel);
+    int phase;
+    int setting;
+    int index;
+    phase = frame >= 2 * FRAMES_PER_INTEGRATION;
+    setting = -1;
+    for (int i = 0; i < cfg_settings; i++)
+      if (cfg_setup[2 + i] == word)
+        setting = i;
+    index = table_frame(frame) - int'(cfg_setup[2 + cfg_settings + phase]);
+    if (setting < 0 || index < 0 || index >= CFG_TABLE_FRAMES) begin
+      fail($sformatf("bench: no expected beams for CFG %08h in frame %0d", word, frame));
+      return 'x;
+    end
+    return cfg_outputs[((phase * cfg_settings + setting) * CFG_TABLE_FRAMES + index) * CHANNELS + channel];
+  endfunction
+
+  // clk cycle of the interval, counted from the edge that sampled the last first beat
+  function automatic int cfg_offset(realtime at);
+    return int'($floor((at - cfg_last_start) / period_ns)) % sample_cycles;
+  endfunction
+
+  task automatic cfg_write(logic [31:0] word);
+    cfg_write_t write;
+    logic [31:0] data;
+    bit ok;
+    write.word = word;
+    write.request = $realtime;
+    host.launch_now(1, REG_CFG, word);
+    wait (reg_ack);
+    write.ack = $realtime;
+    host.wait_done(data, ok);
+    if (!ok)
+      fail($sformatf("CFG write of %08h did not complete", word));
+    cfg_writes.push_back(write);
+  endtask
+
+  // Writes alternate between the two words until the first reg_clk edge that sees a request has
+  // fallen in every cycle of the interval in both directions. Each write waits until the previous
+  // one's window has closed, so that no channel-sample can belong to two switches.
+  task automatic cfg_sweep(logic [31:0] base, logic [31:0] changed, int last_frame, string what);
+    logic [CFG_INTERVAL_MAX - 1:0] covered [2];
+    int remaining;
+    int direction;
+    int writes;
+    int first_frame;
+    int offset;
+    covered[0] = '0;
+    covered[1] = '0;
+    remaining = 2 * sample_cycles;
+    direction = 0;
+    writes = 0;
+
+    // Channel-samples of the last sweep leave first, so that a late switch shows in its own sweep
+    wait_cycles(board.latency_limit);
+    first_frame = stream_frame;
+    while (remaining > 0 && stream_frame < last_frame) begin
+      if (cfg_writes.size() > 0)
+        wait (cfg_last_start > cfg_writes[$].ack);
+
+      // The block sees the request at the next rising reg_clk edge
+      for (int tries = 0; tries < 64; tries++) begin
+        @(negedge reg_clk);
+        #(1.0);
+        offset = cfg_offset($realtime + REG_PERIOD_NS / 2.0 - 1.0);
+        if (!covered[direction][offset])
+          break;
+      end
+      cfg_write(direction ? base : changed);
+      if (!covered[direction][offset]) begin
+        covered[direction][offset] = 1;
+        remaining--;
+      end
+      direction = 1 - direction;
+      writes++;
+    end
+    if (direction) begin
+      wait (cfg_last_start > cfg_writes[$].ack);
+      @(negedge reg_clk);
+      #(1.0);
+      cfg_write(base);
+      writes++;
+    end
+    if (remaining > 0)
+      fail($sformatf("%s %s: %0d of %0d offsets not reached by frame %0d", cfg_fields(base, changed), what,
+                     remaining, 2 * sample_cycles, last_frame));
+    $display("NOTE %0t %s %s: %0d writes in frames %0d to %0d, requests first seen in %0d of %0d pairs of interval cycle and direction",
+             $realtime, cfg_fields(base, changed), what, writes, first_frame, stream_frame,
+             2 * sample_cycles - remaining, 2 * sample_cycles);
+  endtask
+
+  function automatic string cfg_beam_list(bit [7:0] beams);
+    string text;
+    text = "";
+    for (int beam = 0; beam < 8; beam++)
+      if (beams[beam])
+        text = {text, $sformatf(" %0d", beam)};
+    return text == "" ? " none" : text;
+  endfunction
+
+  // Takes the channel-samples in order with the writes. A channel-sample stays on the current
+  // setting while its write's window is open and its beams allow it, and the switch is placed
+  // as late as the window and the beams allow, which is the most lenient order.
+  task automatic cfg_judge();
+    logic [31:0] current;
+    int taken;
+    int judged;
+    int after_request;
+    int latest [4];
+    int misses [string];
+    current = cfg_setup[2];
+    taken = 0;
+    judged = 0;
+    after_request = 0;
+    latest = '{default: 0};
+    foreach (cfg_samples[i]) begin
+      cfg_sample_t sample;
+      logic [127:0] old_beams;
+      logic [127:0] new_beams;
+      bit pending;
+      bit may_stay;
+      bit may_switch;
+      bit [7:0] as_old;
+      bit [7:0] as_new;
+      sample = cfg_samples[i];
+      if (sample.frame < FRAMES_PER_INTEGRATION)
+        continue;
+      if (!sample.done) begin
+        fail($sformatf("cfg_change: frame %0d channel %0d gave no beams", sample.frame, sample.channel));
+        continue;
+      end
+      judged++;
+      pending = taken < cfg_writes.size();
+      if (pending && sample.start > cfg_writes[taken].request)
+        after_request++;
+      may_stay = !pending || sample.start <= cfg_writes[taken].ack;
+      may_switch = pending && sample.start > cfg_writes[taken].request;
+      old_beams = cfg_expected(current, sample.frame, sample.channel);
+      new_beams = old_beams;
+      if (pending)
+        new_beams = cfg_expected(cfg_writes[taken].word, sample.frame, sample.channel);
+      for (int beam = 0; beam < 8; beam++) begin
+        as_old[beam] = sample.beams[16 * beam +: 16] === old_beams[16 * beam +: 16];
+        as_new[beam] = sample.beams[16 * beam +: 16] === new_beams[16 * beam +: 16];
+      end
+      if (may_stay && as_old == 8'hFF)
+        continue;
+      if (!(may_switch && as_new == 8'hFF)) begin
+        string text;
+        if (pending)
+          text = $sformatf("frame %0d channel %0d, write of CFG %08h (%0s)", sample.frame, sample.channel,
+                           cfg_writes[taken].word, cfg_fields(current, cfg_writes[taken].word));
+        else
+          text = $sformatf("frame %0d channel %0d, after the last write of CFG %08h", sample.frame, sample.channel, current);
+        text = {text, $sformatf(": beams as the old setting%0s, as the new%0s", cfg_beam_list(as_old), cfg_beam_list(as_new))};
+        for (int beam = 0; beam < 8; beam++)
+          if (!as_old[beam] && !as_new[beam])
+            text = {text, $sformatf(", beam %0d %04h where the old gives %04h and the new %04h", beam,
+                                    sample.beams[16 * beam +: 16], old_beams[16 * beam +: 16], new_beams[16 * beam +: 16])};
+        if (!may_switch)
+          text = {text, ", before the request rose"};
+        else if (!may_stay)
+          text = {text, ", after the acknowledge rose"};
+        fail(text);
+        if (pending) begin
+          string sweep;
+          sweep = {cfg_fields(cfg_setup[2], current == cfg_setup[2] ? cfg_writes[taken].word : current),
+                   sample.frame < 2 * FRAMES_PER_INTEGRATION ? " without" : " with", " cancellation"};
+          misses[sweep] = misses.exists(sweep) ? misses[sweep] + 1 : 1;
+        end
+        if (may_stay)
+          continue;
+      end
+      current = cfg_writes[taken].word;
+      taken++;
+      latest[after_request > 4 ? 3 : (after_request > 2 ? 2 : after_request - 1)]++;
+      after_request = 0;
+    end
+    if (taken != cfg_writes.size())
+      fail($sformatf("cfg_change: %0d of %0d CFG writes never took effect", cfg_writes.size() - taken, cfg_writes.size()));
+    $display("NOTE cfg_change: %0d channel-samples judged against %0d CFG writes; the switch came at the 1st channel-sample after reg_req rose %0d times, the 2nd %0d, the 3rd or 4th %0d, later %0d",
+             judged, cfg_writes.size(), latest[0], latest[1], latest[2], latest[3]);
+    foreach (misses[sweep])
+      $display("NOTE cfg_change: %0d channel-samples off the rule in the sweep of %s", misses[sweep], sweep);
+  endtask
+
+  task automatic test_cfg_change();
+    logic [31:0] base;
+    watchdog_ns = 4.0e6;
+    power_on();
+    load_scene("workload");
+    program_scene();
+    cfg_load();
+    base = cfg_setup[2];
+    if (setup[SETUP_CFG] !== base)
+      fail("bench: the cfg_change scene's base setting is not the workload's");
+    if (sample_cycles > CFG_INTERVAL_MAX)
+      fail("bench: channel-sample interval over the sweep's table");
+    judge_from = FRAMES_PER_INTEGRATION;
+    cfg_monitor = 1;
+    write_run(1);
+    start_stream(sample_cycles, sample_cycles, BEATS - 1, CFG_FRAMES);
+
+    // Integration 1 is not cancelled, and the solve of integration 0 has taken COEF_SHIFT
+    wait_frame(FRAMES_PER_INTEGRATION + 2, 0);
+    for (int setting = 1; setting < cfg_settings; setting++)
+      cfg_sweep(base, cfg_setup[2 + setting], 2 * FRAMES_PER_INTEGRATION - 2, "without cancellation");
+
+    // Integration 2 is cancelled with bank 0, which the solve of integration 0 wrote under the base
+    wait_frame(2 * FRAMES_PER_INTEGRATION, 0);
+    for (int setting = 1; setting < cfg_settings; setting++)
+      cfg_sweep(base, cfg_setup[2 + setting], CFG_FRAMES - 2, "with cancellation");
+
+    // The last window closes before the stream stops
+    wait (cfg_last_start > cfg_writes[$].ack);
+    drain();
+    cfg_judge();
+  endtask
+
   // Verdict
   initial begin
     longint unsigned seed;
     int total;
+    string tests[$];
     seed = 1;
     $timeformat(-9, 1, " ns", 0);
     if (!$value$plusargs("test=%s", test_name))
@@ -1665,20 +2404,48 @@ module crinum_slc_tb;
     stream.seed(seed);
     $display("NOTE running %s with seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
 
-    case (test_name)
-      "workload":     test_workload();
-      "core_reset":   test_core_reset();
-      "reg_reset":    test_reg_reset();
-      "reset_sweep":  test_reset_sweep();
-      "run_toggle":   test_run_toggle();
-      "run_edge":     test_run_edge();
-      "stop":         test_stop();
-      "overrun":      test_overrun();
-      "weight_reset": test_weight_reset();
-      "clipped":      test_clipped();
-      "coef_meeting": test_coef_meeting();
-      default:        fail($sformatf("no run named %s", test_name));
-    endcase
+    // A run may hold several tests, separated by colons, one after the other
+    tests = {};
+    begin
+      string name;
+      name = "";
+      foreach (test_name[i]) begin
+        if (test_name[i] == ":") begin
+          tests.push_back(name);
+          name = "";
+        end else begin
+          name = {name, test_name[i]};
+        end
+      end
+      tests.push_back(name);
+    end
+
+    foreach (tests[t]) begin
+      string name;
+      name = tests[t];
+      test_started = $realtime;
+      judge_from = -1;
+      if (tests.size() > 1)
+        $display("NOTE %0t test %s", $realtime, name);
+      case (name)
+        "workload":     test_workload();
+        "core_reset":   test_core_reset();
+        "reg_reset":    test_reg_reset();
+        "reset_sweep":  test_reset_sweep();
+        "run_toggle":   test_run_toggle();
+        "run_edge":     test_run_edge();
+        "stop":         test_stop();
+        "overrun":      test_overrun();
+        "weight_reset": test_weight_reset();
+        "clipped":      test_clipped();
+        "clip_flags":   test_clip_flags();
+        "coef_meeting": test_coef_meeting();
+        "cfg_change":   test_cfg_change();
+        "ack_hold":     test_ack_hold();
+        "ack_phase":    test_ack_phase();
+        default:        fail($sformatf("no test named %s", name));
+      endcase
+    end
 
     // Results of an overrun are undefined, but every channel-sample must still give its beats
     total = errors + host.errors + board.errors + board.optional_lost + probe_errors;

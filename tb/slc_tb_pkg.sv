@@ -10,7 +10,8 @@ package slc_tb_pkg;
   localparam logic [15:0] REG_SOLVE        = 16'h0004;
   localparam logic [15:0] REG_SOLVE_CYCLES = 16'h0005;
   localparam logic [15:0] REG_INTEGRATION  = 16'h0006;
-  localparam logic [31:0] ID_VALUE         = {24'h534C43, 8'(slc_pkg::MAC_COLUMNS - 1)};
+  localparam logic [3:0]  REVISION         = 4'(slc_pkg::REVISION);
+  localparam logic [31:0] ID_VALUE         = {24'h534C43, REVISION, 4'(slc_pkg::MAC_COLUMNS - 1)};
 
   localparam int STATUS_OVERRUN   = 0;
   localparam int STATUS_SINGULAR  = 1;
@@ -19,6 +20,11 @@ package slc_tb_pkg;
   localparam int STATUS_CLIPPED   = 4;
   localparam int STATUS_STOPPED   = 8;
   localparam int STATUS_SOLVING   = 9;
+
+  // Clip flag of partition p at bit STATUS_CLIP_FLAG + p, from revision 1 on
+  localparam int STATUS_CLIP_FLAG = 12;
+  localparam logic [31:0] CLIP_FLAGS  = REVISION >= 1 ? 32'h0000_F000 : 32'h0;
+  localparam logic [31:0] STICKY_BITS = 32'h0000_001F | CLIP_FLAGS;
 
   localparam int SEL_WEIGHTS      = 0;
   localparam int SEL_COVARIANCE_A = 1;

@@ -32,6 +32,8 @@ module slc_beamformer_tb;
   logic                   smp_bank = 1'b0;
   logic                   smp_cancel = 1'b0;
   logic [2:0]             cfg_beam_shift = '0;
+  logic [2:0]             cfg_coef_shift = '0;
+  logic [3:0]             cfg_out_shift = '0;
   logic                   wt_acc_en = 1'b0;
   logic                   wt_acc_we = 1'b0;
   logic [8:0]             wt_acc_addr = '0;
@@ -44,6 +46,8 @@ module slc_beamformer_tb;
   logic                   br_first;
   logic                   br_bank;
   logic                   br_cancel;
+  logic [2:0]             br_coef_shift;
+  logic [3:0]             br_out_shift;
   logic [BEAMS-1:0][15:0] br_re;
   logic [BEAMS-1:0][15:0] br_im;
   logic                   br_clipped;
@@ -63,6 +67,8 @@ module slc_beamformer_tb;
     .smp_bank(smp_bank),
     .smp_cancel(smp_cancel),
     .cfg_beam_shift(cfg_beam_shift),
+    .cfg_coef_shift(cfg_coef_shift),
+    .cfg_out_shift(cfg_out_shift),
     .wt_acc_en(wt_acc_en),
     .wt_acc_we(wt_acc_we),
     .wt_acc_addr(wt_acc_addr),
@@ -75,6 +81,8 @@ module slc_beamformer_tb;
     .br_first(br_first),
     .br_bank(br_bank),
     .br_cancel(br_cancel),
+    .br_coef_shift(br_coef_shift),
+    .br_out_shift(br_out_shift),
     .br_re(br_re),
     .br_im(br_im),
     .br_clipped(br_clipped),
@@ -104,6 +112,8 @@ module slc_beamformer_tb;
     logic        first;
     logic        bank;
     logic        cancel;
+    logic [2:0]  coef_shift;
+    logic [3:0]  out_shift;
     logic [15:0] re [BEAMS];
     logic [15:0] im [BEAMS];
     logic        clipped;
@@ -249,6 +259,11 @@ module slc_beamformer_tb;
                  br_first, br_bank, br_cancel, done.channel, done.first, done.bank, done.cancel);
           errors++;
         end
+        if (br_coef_shift !== done.coef_shift || br_out_shift !== done.out_shift) begin
+          $error("cycle %0d: COEF_SHIFT %0d and OUT_SHIFT %0d, expected %0d and %0d as at smp_start",
+                 cycle, br_coef_shift, br_out_shift, done.coef_shift, done.out_shift);
+          errors++;
+        end
         if (!done.involved && br_clipped !== done.clipped) begin
           $error("cycle %0d: br_clipped %b, expected %b", cycle, br_clipped, done.clipped);
           errors++;
@@ -376,6 +391,8 @@ module slc_beamformer_tb;
     entry.first = 1'($urandom);
     entry.bank = 1'($urandom);
     entry.cancel = 1'($urandom);
+    entry.coef_shift = 3'($urandom);
+    entry.out_shift = 4'($urandom);
     entry.involved = involved;
     issued.push_back(entry);
     sent++;
@@ -399,17 +416,23 @@ module slc_beamformer_tb;
           smp_first = entry.first;
           smp_bank = entry.bank;
           smp_cancel = entry.cancel;
+          cfg_coef_shift = entry.coef_shift;
+          cfg_out_shift = entry.out_shift;
         end else begin
           smp_channel = 3'($urandom);
           smp_first = 1'($urandom);
           smp_bank = 1'($urandom);
           smp_cancel = 1'($urandom);
+          cfg_coef_shift = 3'($urandom);
+          cfg_out_shift = 4'($urandom);
         end
         beat++;
       end else begin
         smp_valid = 1'b0;
         smp_start = 1'($urandom);
         smp_data = $urandom;
+        cfg_coef_shift = 3'($urandom);
+        cfg_out_shift = 4'($urandom);
       end
       step();
       t++;

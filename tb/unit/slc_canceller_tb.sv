@@ -26,10 +26,15 @@ module slc_canceller_tb;
   logic [2:0]         br_channel = '0;
   logic               br_bank = 1'b0;
   logic               br_cancel = 1'b0;
+  logic [2:0]         br_coef_shift = '0;
+  logic [3:0]         br_out_shift = '0;
   logic signed [15:0] br_re [BEAMS];
   logic signed [15:0] br_im [BEAMS];
+
+  // CFG as the beamformer would take it at the next channel-sample's first beat
   logic [2:0]         cfg_coef_shift = '0;
   logic [3:0]         cfg_out_shift = '0;
+  bit                 vary_out_shift = 1'b0;
   logic               slv_wr_en = 1'b0;
   logic [8:0]         slv_wr_addr = '0;
   logic [31:0]        slv_wr_data = '0;
@@ -54,10 +59,10 @@ module slc_canceller_tb;
     .br_channel(br_channel),
     .br_bank(br_bank),
     .br_cancel(br_cancel),
+    .br_coef_shift(br_coef_shift),
+    .br_out_shift(br_out_shift),
     .br_re(br_re),
     .br_im(br_im),
-    .cfg_coef_shift(cfg_coef_shift),
-    .cfg_out_shift(cfg_out_shift),
     .slv_wr_en(slv_wr_en),
     .slv_wr_addr(slv_wr_addr),
     .slv_wr_data(slv_wr_data),
@@ -350,6 +355,8 @@ module slc_canceller_tb;
         end
       end
     end
+    if (vary_out_shift)
+      cfg_out_shift = 4'($urandom_range(15));
     for (int k = 0; k < BEAMS; k++) begin
       sample.beam_re[k] = pick_beam(style, int'(cfg_out_shift));
       sample.beam_im[k] = pick_beam(style, int'(cfg_out_shift));
@@ -375,8 +382,14 @@ module slc_canceller_tb;
     br_channel <= 3'(channel);
     br_bank <= 1'(bank);
     br_cancel <= cancel;
+    br_coef_shift <= cfg_coef_shift;
+    br_out_shift <= cfg_out_shift;
     @(negedge clk);
     br_valid <= 1'b0;
+
+    // The settings count only with br_valid
+    br_coef_shift <= 3'($urandom);
+    br_out_shift <= 4'($urandom);
   endtask
 
   logic [31:0] rdata;
@@ -436,6 +449,7 @@ module slc_canceller_tb;
         end
       end
       solver_on = (setting % 2) == 1;
+      vary_out_shift = setting == SETTINGS - 1;
       fork
         begin
           for (int n = 0; n < SAMPLES_PER_SETTING; n++) begin
@@ -446,6 +460,7 @@ module slc_canceller_tb;
         register_reads_while_running(setting % 2 == 0 ? 10 : 0);
       join
       solver_on = 1'b0;
+      vary_out_shift = 1'b0;
       repeat (PARTITION_CYCLES) @(negedge clk);
       if (busy) begin
         $error("canceller still busy after its last sample");

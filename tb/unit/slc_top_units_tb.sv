@@ -145,7 +145,6 @@ module slc_top_units_tb;
     .reg_rdata(reg_rdata),
     .clk(clk),
     .core_rst_n(core_rst_n),
-    .test_mode(test_mode),
     .access_valid(access_valid),
     .access_we(access_we),
     .access_addr(access_addr),
@@ -205,8 +204,11 @@ module slc_top_units_tb;
     $display("ERROR [%0t] %s: %s", $time, phase, message);
   endtask
 
-  // ID carries the column count less one in its low byte
-  localparam logic [31:0] ID_VALUE = {24'h534C43, 8'(MAC_COLUMNS - 1)};
+  // ID carries the revision in bits 7:4 and the column count less one in bits 3:0
+  localparam logic [31:0] ID_VALUE = {24'h534C43, 4'(REVISION), 4'(MAC_COLUMNS - 1)};
+
+  // Clip flag of partition 2, which reads 0 before revision 1
+  localparam logic [31:0] CLIP_FLAG_2 = REVISION >= 1 ? 32'h0000_4000 : 32'h0;
 
   // Addresses
   localparam logic [15:0] ADDR_ID = 16'h0000;
@@ -876,22 +878,93 @@ module slc_top_units_tb;
   endtask
 
   // Acknowledge rules across resets
-  // reg_ack never rises while either reset is asserted, and only for a request. A reset that
-  // falls on the very edge that raises reg_ack is left to the simulator's order, so the reset
-  // level is taken 1 ps before.
+  // reg_ack never rises while the control reset is asserted, and only for a request. A reset
+  // that falls on the very edge that raises reg_ack is left to the simulator's order, so the
+  // reset level is taken 1 ps before.
   int   reg_edges = 0;
   int   ack_rises = 0;
   logic reg_ack_previous = 1'b0;
   logic reg_req_previous = 1'b0;
-  logic rst_n_before;
   logic reg_rst_n_before;
 
-  assign #1 rst_n_before = rst_n;
   assign #1 reg_rst_n_before = reg_rst_n;
 
   always @(posedge reg_ack) begin
-    if (!rst_n_before || !reg_rst_n_before) begin
-      fail("reg_ack rose while a reset was asserted");
+    if (!reg_rst_n_before) begin
+      fail("reg_ack rose while the control reset was asserted");
+    end
+  end
+
+  // reg_ack changes only at a rising reg_clk edge, apart from the clear by the control reset.
+  // It rises only with reg_req high at that edge and the one before, and once high it falls
+  // exactly at the second edge after reg_req falls, even across a core reset. It may rise at the
+  // first or second edge after rst_n falls, for an access done before the reset, and from the
+  // third edge on not until the core is out of reset as seen on reg_clk.
+  localparam int CORE_LATE_EDGES = 2;
+  localparam int CORE_SEEN_EDGES = 2;
+
+  realtime edge_time = -1.0;
+  logic    req_at_edge = 1'b0;
+  logic    req_before_edge = 1'b0;
+  logic    ack_before_edge = 1'b0;
+  bit      after_control_reset = 1'b1;
+  bit      core_down = 1'b0;
+  bit      core_released = 1'b0;
+  int      core_edges = 0;
+
+  always @(negedge rst_n) begin
+    core_down = 1'b1;
+    core_released = 1'b0;
+    core_edges = 0;
+  end
+
+  always @(posedge rst_n) begin
+    core_released = 1'b1;
+    core_edges = 0;
+  end
+
+  always @(negedge reg_rst_n) begin
+    after_control_reset = 1'b1;
+  end
+
+  always @(reg_ack) begin
+    if (reg_edges > 1 && $realtime != edge_time && !(reg_ack === 1'b0 && !reg_rst_n)) begin
+      fail($sformatf("reg_ack changed to %b between reg_clk edges", reg_ack));
+    end
+  end
+
+  always @(posedge reg_clk) begin
+    edge_time = $realtime;
+    req_before_edge = req_at_edge;
+    req_at_edge = reg_req;
+    ack_before_edge = reg_ack;
+    if (core_down) begin
+      core_edges++;
+    end
+  end
+
+  always @(negedge reg_clk) begin
+    if (reg_edges > 1 && reg_rst_n && ack_before_edge === 1'b0 && reg_ack === 1'b1) begin
+      if (!req_at_edge || !req_before_edge) begin
+        fail("reg_ack rose without reg_req high at that edge and the one before");
+      end
+      if (core_down && !core_released && core_edges > CORE_LATE_EDGES) begin
+        fail($sformatf("reg_ack rose at reg_clk edge %0d after the core reset asserted", core_edges));
+      end
+      if (core_down && core_released && core_edges <= CORE_SEEN_EDGES) begin
+        fail($sformatf("reg_ack rose at reg_clk edge %0d after the core reset ended", core_edges));
+      end
+      after_control_reset = 1'b0;
+    end else if (reg_rst_n && !after_control_reset && ack_before_edge === 1'b1) begin
+      if (reg_ack === 1'b1 && !req_at_edge && !req_before_edge) begin
+        fail("reg_ack still high at the second reg_clk edge after reg_req fell");
+      end
+      if (reg_ack !== 1'b1 && (req_at_edge || req_before_edge)) begin
+        fail("reg_ack fell before the second reg_clk edge after reg_req fell");
+      end
+    end
+    if (core_released && core_edges >= CORE_SEEN_EDGES) begin
+      core_down = 1'b0;
     end
   end
 
@@ -965,7 +1038,7 @@ module slc_top_units_tb;
     expect_read(ADDR_CTRL, '1, 32'd0, "CTRL after reset");
     expect_read(ADDR_CFG, '1, 32'd0, "CFG after reset");
     expect_read(ADDR_SOLVE, '1, 32'd1, "SOLVE after reset");
-    expect_read(ADDR_STATUS, 32'h0000_011F, 32'h0000_0100, "STATUS after reset");
+    expect_read(ADDR_STATUS, 32'h0000_F11F, 32'h0000_0100, "STATUS after reset");
     expect_read(ADDR_INTEGRATION, '1, 32'd0, "INTEGRATION after reset");
   endtask
 
@@ -1011,11 +1084,13 @@ module slc_top_units_tb;
     @(posedge clk);
     #(SKEW);
     saturated = 1'b0;
-    expect_read(ADDR_STATUS, 32'h0000_001F, 32'h0000_0016, "STATUS sticky bits");
+    expect_read(ADDR_STATUS, 32'h0000_F01F, 32'h0000_0016 | CLIP_FLAG_2, "STATUS sticky bits");
     reg_write(ADDR_STATUS, 32'h0000_0002);
-    expect_read(ADDR_STATUS, 32'h0000_001F, 32'h0000_0014, "STATUS after clearing SINGULAR");
+    expect_read(ADDR_STATUS, 32'h0000_F01F, 32'h0000_0014 | CLIP_FLAG_2, "STATUS after clearing SINGULAR");
     reg_write(ADDR_STATUS, 32'h0000_001F);
-    expect_read(ADDR_STATUS, 32'h0000_001F, 32'h0000_0000, "STATUS after clearing all");
+    expect_read(ADDR_STATUS, 32'h0000_F01F, CLIP_FLAG_2, "STATUS after clearing the low bits");
+    reg_write(ADDR_STATUS, 32'h0000_F000);
+    expect_read(ADDR_STATUS, 32'h0000_F01F, 32'h0000_0000, "STATUS after clearing all");
 
     // An event in the cycle of the clearing write is kept
     fork
@@ -1033,7 +1108,7 @@ module slc_top_units_tb;
         singular = 1'b0;
       end
     join
-    expect_read(ADDR_STATUS, 32'h0000_001F, 32'h0000_0002, "SINGULAR set in the cycle of its clear");
+    expect_read(ADDR_STATUS, 32'h0000_F01F, 32'h0000_0002, "SINGULAR set in the cycle of its clear");
     reg_write(ADDR_STATUS, 32'h0000_001F);
 
     // Live bits

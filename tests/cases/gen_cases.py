@@ -2,6 +2,7 @@
 """Writes the top-level testbench's scenes (stimulus, register writes and expected results) for one MAC column count and revision."""
 
 import argparse
+import copy
 import os
 import re
 import sys
@@ -9,8 +10,7 @@ import sys
 import numpy
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
-# A later revision's scenes need its patched model, whose folder SLC_MODEL names
-sys.path.insert(0, os.environ.get("SLC_MODEL", os.path.join(ROOT, "model")))
+sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import slc_model as m  # noqa: E402
 
@@ -223,7 +223,7 @@ def run_workload(args):
     words = m.pack_weights(pairs)
     beam_shift, coef_shift, out_shift, floor = 1, 2, 6, 256
 
-    model = m.SlcModel()
+    model = m.SlcModel(revision=args.revision)
     for partition in range(m.PARTITIONS):
         model.load_weights(partition, words)
     model.write_cfg(beam_shift=beam_shift, coef_shift=coef_shift, out_shift=out_shift)
@@ -249,7 +249,7 @@ def run_workload(args):
     # Pass-through table, and the cancelling frames by stream frame
     pass_table = []
     for index, data in enumerate(table):
-        probe = m.SlcModel()
+        probe = m.SlcModel(revision=args.revision)
         for partition in range(m.PARTITIONS):
             probe.load_weights(partition, words)
         probe.write_cfg(beam_shift=beam_shift, coef_shift=coef_shift, out_shift=out_shift)
@@ -386,7 +386,7 @@ def run_control(args):
     words = m.pack_weights(pairs)
     beam_shift, coef_shift, out_shift, floor = 1, 0, 7, 1
 
-    model = m.SlcModel()
+    model = m.SlcModel(revision=args.revision)
     for partition in range(m.PARTITIONS):
         model.load_weights(partition, words)
     model.write_cfg(beam_shift=beam_shift, coef_shift=coef_shift, out_shift=out_shift)
@@ -492,7 +492,7 @@ def run_clip(args):
             frame.append(clip_channel(rng, kind if CLIP_CHANNELS.get(kind) == channel else CLIP_QUIET))
         table.append(frame)
 
-    model = m.SlcModel()
+    model = m.SlcModel(revision=args.revision)
     for partition in range(m.PARTITIONS):
         model.load_weights(partition, words)
     model.write_cfg(*cfg)
@@ -576,7 +576,7 @@ def run_flag_scene(args, name, plan):
     table = [[flag_channel(rng, frame.get(channel, CLIP_QUIET)) for channel in range(m.CHANNELS)]
              for frame in plan]
 
-    model = m.SlcModel()
+    model = m.SlcModel(revision=args.revision)
     for partition in range(m.PARTITIONS):
         model.load_weights(partition, words)
     model.write_cfg(*cfg)
@@ -615,6 +615,89 @@ def run_flag_scene(args, name, plan):
         print(f"{name}: STATUS after each frame {[hex(status) for status in frame_status]}")
 
 
+# CFG change scene: the workload's stream with CFG written while running. The outputs of one
+# integration without cancellation (table block 1) and of one with it (block 2, cancelled with
+# the coefficients that the solve of integration 0 wrote under the base setting) are written
+# under the base setting and under each changed one. The coefficients are taken as the block
+# holds them, so a changed COEF_SHIFT reads the same words with another number of fraction bits.
+CFG_CHANGE_BASE = (1, 2, 6)
+CFG_CHANGE_SETTINGS = [CFG_CHANGE_BASE, (3, 2, 6), (1, 5, 6), (1, 2, 4), (3, 4, 7)]
+CFG_CHANGE_PASS_BLOCK = 1
+CFG_CHANGE_CANCEL_BLOCK = 2
+
+
+def cfg_word(beam_shift, coef_shift, out_shift):
+    return beam_shift | (coef_shift << 8) | (out_shift << 16)
+
+
+def cfg_change_model(args, words, setting):
+    model = m.SlcModel(revision=args.revision)
+    for partition in range(m.PARTITIONS):
+        model.load_weights(partition, words)
+    model.write_cfg(*setting)
+    return model
+
+
+def run_cfg_change(args):
+    rng = numpy.random.default_rng(args.seed)
+    pairs = workload_weights()
+    table = workload_table(rng, pairs)
+    words = m.pack_weights(pairs)
+    first_pass = CFG_CHANGE_PASS_BLOCK * WORKLOAD_BLOCK_FRAMES
+    first_cancel = CFG_CHANGE_CANCEL_BLOCK * WORKLOAD_BLOCK_FRAMES
+
+    # Without cancellation every table frame stands alone
+    outputs = []
+    for setting in CFG_CHANGE_SETTINGS:
+        for index in range(first_pass, first_pass + WORKLOAD_BLOCK_FRAMES):
+            model = cfg_change_model(args, words, setting)
+            model.write_run(1)
+            outputs.extend(pack_outputs(sample) for sample in model.frame(table[index]))
+
+    # With cancellation: the workload's first two integrations under the base setting, then the
+    # first block-2 frames of integration 2 under each setting from the same state
+    model = cfg_change_model(args, words, CFG_CHANGE_BASE)
+    model.write_floor(256)
+    model.write_run(1)
+    cancel_frame = 2 * FRAMES_PER_INTEGRATION
+    for frame in range(cancel_frame):
+        model.frame(table[table_frame(frame, WORKLOAD_BLOCKS, WORKLOAD_BLOCK_FRAMES)])
+    if table_frame(cancel_frame, WORKLOAD_BLOCKS, WORKLOAD_BLOCK_FRAMES) != first_cancel:
+        raise SystemExit("cfg_change: integration 2 does not start with table block 2")
+    for setting in CFG_CHANGE_SETTINGS:
+        probe = copy.deepcopy(model)
+        probe.write_cfg(*setting)
+        for frame in range(cancel_frame, cancel_frame + WORKLOAD_BLOCK_FRAMES):
+            samples = probe.frame(table[table_frame(frame, WORKLOAD_BLOCKS, WORKLOAD_BLOCK_FRAMES)])
+            if not all(sample.cancel for sample in samples):
+                raise SystemExit(f"cfg_change: frame {frame} is not cancelled")
+            outputs.extend(pack_outputs(sample) for sample in samples)
+
+    # A changed setting must change most beams, so that a beam under the wrong one shows. COEF_SHIFT
+    # alone without cancellation changes none.
+    count = WORKLOAD_BLOCK_FRAMES * m.CHANNELS
+    for phase, name in enumerate(["without", "with"]):
+        base = outputs[phase * len(CFG_CHANGE_SETTINGS) * count:][:count]
+        for number, setting in enumerate(CFG_CHANGE_SETTINGS[1:], 1):
+            other = outputs[(phase * len(CFG_CHANGE_SETTINGS) + number) * count:][:count]
+            differ = sum(1 for a, b in zip(base, other) for beam in range(8)
+                         if (a >> (16 * beam)) & 0xFFFF != (b >> (16 * beam)) & 0xFFFF)
+            if phase == 0 and setting[0] == CFG_CHANGE_BASE[0] and setting[2] == CFG_CHANGE_BASE[2]:
+                wrong = differ != 0
+            else:
+                wrong = differ < 7 * count
+            if wrong:
+                raise SystemExit(f"cfg_change: setting {setting} {name} cancellation changes {differ} beams")
+            if args.verbose:
+                print(f"cfg_change: {setting} {name} cancellation changes {differ} of {8 * count} beams")
+
+    setup = [args.columns, len(CFG_CHANGE_SETTINGS)]
+    setup += [cfg_word(*setting) for setting in CFG_CHANGE_SETTINGS]
+    setup += [first_pass, first_cancel]
+    write_hex(args, "cfg_change_setup.hex", setup, 32)
+    write_hex(args, "cfg_change_outputs.hex", outputs, 128)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--seed", type=int, default=20261223)
@@ -623,16 +706,14 @@ def main():
                         help="MAC columns of the build the scenes are for (default: rtl/slc_pkg.sv's)")
     parser.add_argument("--out", default=DEFAULT_OUTPUT,
                         help="scene folder (default: tests/cases/crinum_slc)")
-    parser.add_argument("--revision", type=int, choices=[0, 1], default=0,
+    parser.add_argument("--revision", type=int, choices=m.REVISIONS, default=0,
                         help="revision of the build the scenes are for (default: 0, the base masks)")
     args = parser.parse_args()
-    if args.revision != getattr(m, "REVISION", 0):
-        raise SystemExit(f"gen_cases: the model in {os.path.dirname(m.__file__)} is of revision "
-                         f"{getattr(m, 'REVISION', 0)}; name the patched copy of revision {args.revision} with SLC_MODEL")
     os.makedirs(args.out, exist_ok=True)
     run_control(args)
     run_clip(args)
     run_workload(args)
+    run_cfg_change(args)
     if args.revision:
         run_flag_scene(args, "partition_clip", PARTITION_CLIP_FRAMES)
         run_flag_scene(args, "clip_meeting", CLIP_MEETING_FRAMES)
