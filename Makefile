@@ -21,10 +21,9 @@ $(error full_rate_eco1, the metal-only change of release 2.1, builds at tag 2.2 
 else
 $(error PRODUCT is base or full_rate, not $(PRODUCT))
 endif
-# Design files, sign-off configurations and scenes go by the product's own name
-CONFIG_SUFFIX := $(if $(ECO_PRODUCT),_$(PRODUCT),$(PRODUCT_SUFFIX))
-# Settings by product: an ECO product takes those of the product that it changes
-SETTINGS_PRODUCT := $(or $(ECO_PRODUCT),$(PRODUCT))
+# Design files, sign-off configurations, scenes and settings go by the product's own name
+CONFIG_SUFFIX := $(PRODUCT_SUFFIX)
+SETTINGS_PRODUCT := $(PRODUCT)
 PARTITION_CONFIG := signoff/slc_partition$(PRODUCT_SUFFIX).toml
 TOP_CONFIG := signoff/crinum_slc$(CONFIG_SUFFIX).toml
 
@@ -80,11 +79,10 @@ signoff:
 	done; \
 	[ -z "$$failed" ] || { echo "make signoff: failed for$$failed"; exit 1; }
 
-# An ECO product changes the top alone, and its partition is signed off with the product that it
-# changes
-signoff-product: $(if $(ECO_PRODUCT),,partition-views partition-final) top-views top-final handoff
+# One product: its partition, top and hand-off set, sign-off of both levels and the own checks
+signoff-product: partition-views partition-final top-views top-final handoff
 	@status=0; \
-	$(if $(ECO_PRODUCT),,signoff run $(PARTITION_CONFIG) $(SIGNOFF_FLAGS) --out $(PRODUCT_BUILD)/signoff/slc_partition || status=1;) \
+	signoff run $(PARTITION_CONFIG) $(SIGNOFF_FLAGS) --out $(PRODUCT_BUILD)/signoff/slc_partition || status=1; \
 	signoff run $(TOP_CONFIG) $(SIGNOFF_FLAGS) --out $(PRODUCT_BUILD)/signoff/crinum_slc || status=1; \
 	$(MAKE) --no-print-directory -k checks check-bad check-floorplan check-floorplan-bad report-cells || status=1; \
 	exit $$status

@@ -16,8 +16,7 @@ CHECK_PARTITION_DIR ?= $(PARTITION_DIR)
 CHECK_TOP_DIR ?= $(PRODUCT_BUILD)/pnr/crinum_slc
 PARTITION_CHECK_DB ?= $(CHECK_PARTITION_DIR)/final.odb
 TOP_CHECK_DB ?= $(CHECK_TOP_DIR)/final.odb
-# An ECO product has no floorplan of its own: its routed top holds the same places
-TOP_CHECK_DEF ?= $(CHECK_TOP_DIR)/$(if $(ECO_PRODUCT),final,floorplan).def
+TOP_CHECK_DEF ?= $(CHECK_TOP_DIR)/floorplan.def
 PARTITION_CHECK_LEF ?= $(CHECK_PARTITION_DIR)/slc_partition.lef
 partition_check_lib = $(CHECK_PARTITION_DIR)/views/slc_partition_$(1).lib
 CHECK_RC_SCRIPT ?= build/pnr/platform/setRC.tcl
@@ -76,7 +75,7 @@ $(TOP_CHECK_NETLIST): $(TOP_CHECK_DB) scripts/scan_shift_sim.tcl
   check-bad-feed-points check-bad-spares
 
 checks-layout: check-scan check-reset check-hold-buffers check-clocks check-channels check-flat check-feed-points \
-  check-audit check-floorplan-top check-spares $(if $(ECO_PRODUCT),check-eco)
+  check-audit check-floorplan-top check-spares
 
 # Approved cells and hold buffers again on the netlists that are handed off
 checks: checks-layout check-views check-netlists
@@ -92,15 +91,12 @@ SCAN_TOP_ARGUMENTS := --top crinum_slc --clocks clk reg_clk --high scan_en test_
 SCAN_PARTITION_SPARES := $(if $(PARTITION_SPARES),--spares slc_partition=$(PARTITION_SPARES))
 SCAN_TOP_SPARES := $(if $(TOP_SPARES),--spares crinum_slc=$(TOP_SPARES) slc_partition=$(PARTITION_SPARES))
 
-# An ECO product's top must also follow its chain file, which gives the new order and length
-SCAN_TOP_CHAINS := $(if $(ECO_PRODUCT),$(CHECK_TOP_DIR)/scan_chains.tsv)
-
-check-scan: $(PARTITION_CHECK_NETLIST) $(TOP_CHECK_NETLIST) $(SCAN_TOP_CHAINS)
+check-scan: $(PARTITION_CHECK_NETLIST) $(TOP_CHECK_NETLIST)
 	@status=0; \
 	$(PYTHON) scripts/scan_shift_sim.py --netlist $(PARTITION_CHECK_NETLIST) --top slc_partition $(SCAN_PARTITION_SPARES) \
 	  --models $(CELL_MODELS) --work $(CHECK_DIR)/scan/slc_partition || status=1; \
 	$(PYTHON) scripts/scan_shift_sim.py --netlist $(TOP_CHECK_NETLIST) $(PARTITION_CHECK_NETLIST) $(SCAN_TOP_ARGUMENTS) \
-	  $(SCAN_TOP_SPARES) $(if $(SCAN_TOP_CHAINS),--chains $(SCAN_TOP_CHAINS)) --models $(CELL_MODELS) \
+	  $(SCAN_TOP_SPARES) --models $(CELL_MODELS) \
 	  --work $(CHECK_DIR)/scan/crinum_slc || status=1; \
 	exit $$status
 
@@ -109,16 +105,14 @@ RESET_ARGUMENTS := --top crinum_slc --clocks clk:8.5 reg_clk:40 --resets rst_n r
   --zero in_valid in_data reg_req reg_we reg_addr reg_wdata scan_en test_mode scan_in \
   --watch out_valid reg_ack $(foreach p,0 1 2 3,u_partition$(p).beam_valid u_partition$(p).mem_ack u_partition$(p).slv_rd_valid)
 
-# An ECO product's clip flags and the STATUS read's next value must be known too: in the RTL by
-# their names there, in the netlist by the nets that the ECO named after them
-RESET_WATCH_RTL := $(if $(ECO_PRODUCT),u_reg_file.clip_flags u_reg_file.register_value)
-RESET_WATCH_NETLIST := $(if $(ECO_PRODUCT),$(foreach p,0 1 2 3,'\u_reg_file/clip_flags[$(p)]') \
-  $(foreach bit,4 12 13 14 15,'\u_reg_file/access_rdata_next[$(bit)]'))
+# Revision 1's clip flags must be known too, and in the RTL the register read that carries them
+RESET_WATCH_RTL := $(if $(filter full_rate,$(PRODUCT)),u_reg_file.clip_flags u_reg_file.register_value)
+RESET_WATCH_NETLIST := $(if $(filter full_rate,$(PRODUCT)),$(foreach p,0 1 2 3,'\u_reg_file/clip_flags[$(p)]'))
 
 check-reset: $(RESET_SOURCES) $(PARTITION_CHECK_NETLIST) $(TOP_CHECK_NETLIST)
 	@status=0; \
 	echo "reset_sim: RTL"; \
-	$(PYTHON) scripts/reset_sim.py $(RESET_ARGUMENTS) $(RESET_WATCH_RTL) --files $(CELL_MODELS) @$(RESET_SOURCES) \
+	$(PYTHON) scripts/reset_sim.py $(RESET_ARGUMENTS) $(RESET_WATCH_RTL) --define $(COLUMN_DEFINES) --files $(CELL_MODELS) @$(RESET_SOURCES) \
 	  --work $(CHECK_DIR)/reset/rtl || status=1; \
 	echo "reset_sim: netlists $(TOP_CHECK_NETLIST) $(PARTITION_CHECK_NETLIST)"; \
 	$(PYTHON) scripts/reset_sim.py $(RESET_ARGUMENTS) $(RESET_WATCH_NETLIST) --files $(CELL_MODELS) $(TOP_CHECK_NETLIST) $(PARTITION_CHECK_NETLIST) \
@@ -233,12 +227,8 @@ check-flat: $(PARTITION_CHECK_NETLIST) $(TOP_CHECK_NETLIST) $(PARTITION_ESTIMATE
 # (SPARES is 0) is checked for having none: no spare_* instance or net and no list.
 PARTITION_SPARE_LIST ?= $(CHECK_PARTITION_DIR)/spares.tsv
 TOP_SPARE_LIST ?= $(CHECK_TOP_DIR)/spares.tsv
-# A changed top lists its free spares only. The check also reads the spares that the change used,
-# and the list that it started from, in which they keep their places.
-TOP_SPARE_USED ?= $(if $(ECO_PRODUCT),$(CHECK_TOP_DIR)/spares_used.tsv)
-TOP_SPARE_BASE_LIST ?= $(if $(ECO_PRODUCT),$(ECO_BASE_BUILD)/pnr/crinum_slc/spares.tsv)
 spare_run = DB=$(1) SPARE_LIST=$(2) SDC_FILE=$(3) CORNER_LIBS="$(call corner_libs,slow) $(4)" \
-  SPARES=$(SPARES) SPARE_REACH=$(SPARE_REACH) $(if $(5),SPARE_USED=$(5) SPARE_BASE_LIST=$(TOP_SPARE_BASE_LIST)) \
+  SPARES=$(SPARES) SPARE_REACH=$(SPARE_REACH) \
   $(CHECK_LAYOUT) scripts/check_spares.tcl
 SPARE_LOG_PARTITION := $(CHECK_DIR)/spares/slc_partition_$(basename $(notdir $(PARTITION_CHECK_DB))).log
 SPARE_LOG_TOP := $(CHECK_DIR)/spares/crinum_slc_$(basename $(notdir $(TOP_CHECK_DB))).log
@@ -248,7 +238,7 @@ check-spares: $(PARTITION_CHECK_DB) $(TOP_CHECK_DB)
 	@status=0; \
 	$(call spare_run,$(PARTITION_CHECK_DB),$(PARTITION_SPARE_LIST),constraints/slc_partition_func.sdc,) \
 	  > $(SPARE_LOG_PARTITION) 2>&1 || status=1; \
-	$(call spare_run,$(TOP_CHECK_DB),$(TOP_SPARE_LIST),constraints/crinum_slc_func.sdc,$(call partition_check_lib,slow),$(TOP_SPARE_USED)) \
+	$(call spare_run,$(TOP_CHECK_DB),$(TOP_SPARE_LIST),constraints/crinum_slc_func.sdc,$(call partition_check_lib,slow)) \
 	  > $(SPARE_LOG_TOP) 2>&1 || status=1; \
 	grep -hv '^read\|^generated' $(SPARE_LOG_PARTITION) $(SPARE_LOG_TOP); \
 	exit $$status
@@ -288,8 +278,7 @@ define expect_failure
 endef
 
 check-bad: check-bad-scan check-bad-reset check-bad-hold-buffers check-bad-clocks check-bad-channels check-bad-flat audit-selftest \
-  check-bad-feed-points check-views-bad check-bad-netlists check-bad-spares check-bad-antenna check-bad-cells \
-  $(if $(ECO_PRODUCT),check-bad-eco)
+  check-bad-feed-points check-views-bad check-bad-netlists check-bad-spares check-bad-antenna check-bad-cells
 	@echo "check-bad: every check failed on its bad input"
 
 $(BAD_DIR)/broken_scan_link.v: $(PARTITION_CHECK_NETLIST) tests/cases/checks/broken_scan_link.py
@@ -369,19 +358,10 @@ $(BAD_DIR)/spares_stray.odb: $(PARTITION_CHECK_DB) tests/cases/spares/stray_spar
 	@mkdir -p $(@D)
 	BAD_DB=$@ $(SPARE_BAD_RUN) tests/cases/spares/stray_spare.tcl > $@.log 2>&1 || (tail -20 $@.log; exit 1)
 
-# A changed top with one used spare's input back on its group's tie
-$(BAD_DIR)/spares_used_on_tie.odb: $(TOP_CHECK_DB) tests/cases/spares/used_on_tie.tcl
-	@mkdir -p $(@D)
-	BAD_DB=$@ DB=$(TOP_CHECK_DB) SPARE_USED=$(TOP_SPARE_USED) $(CHECK_LAYOUT) tests/cases/spares/used_on_tie.tcl \
-	  > $@.log 2>&1 || (tail -20 $@.log; exit 1)
-	@grep '^used_on_tie' $@.log
-
 ifeq ($(SPARES),1)
-check-bad-spares: $(BAD_DIR)/spares_removed_group.odb $(BAD_DIR)/spares_untied_input.odb \
-  $(if $(TOP_SPARE_USED),$(BAD_DIR)/spares_used_on_tie.odb)
+check-bad-spares: $(BAD_DIR)/spares_removed_group.odb $(BAD_DIR)/spares_untied_input.odb
 	$(call expect_failure,spares_removed_group,$(call spare_run,$<,$(BAD_DIR)/spares_removed_group.tsv,constraints/slc_partition_func.sdc,),FAIL reach: largest Manhattan distance)
 	$(call expect_failure,spares_untied_input,$(call spare_run,$(BAD_DIR)/spares_untied_input.odb,$(PARTITION_SPARE_LIST),constraints/slc_partition_func.sdc,),FAIL tied: spare_[0-9]*_nand2_0/A is unconnected)
-	$(if $(TOP_SPARE_USED),$(call expect_failure,spares_used_on_tie,$(call spare_run,$(BAD_DIR)/spares_used_on_tie.odb,$(TOP_SPARE_LIST),constraints/crinum_slc_func.sdc,$(call partition_check_lib,slow),$(TOP_SPARE_USED)),FAIL used: spare_[0-9]*_or2/B is on the tie net spare_[0-9]*_low))
 else
 check-bad-spares: $(BAD_DIR)/spares_stray.odb
 	$(call expect_failure,spares_stray,$(call spare_run,$<,$(PARTITION_SPARE_LIST),constraints/slc_partition_func.sdc,),FAIL stray: instances named spare_)
@@ -411,15 +391,12 @@ equivalence-partition-bad: $(BAD_DIR)/connected_spare.v $(BAD_DIR)/unlisted_diod
 # Cells that each level's layout adds to its netlist, by class, with the spares as their list
 # gives them. check-bad-cells gives the partition a list with one flop renamed.
 .PHONY: report-cells check-bad-cells
-
-# An ECO product's top is drawn on the floorplan of the product that it changes
-TOP_CELLS_FLOORPLAN := $(if $(ECO_PRODUCT),$(ECO_BASE_BUILD)/pnr/crinum_slc,$(CHECK_TOP_DIR))/floorplan.def
 report-cells: $(PARTITION_CHECK_DB) $(TOP_CHECK_DB)
 	@mkdir -p $(CHECK_DIR)/cells
 	$(PYTHON) scripts/cell_classes.py --floorplan $(CHECK_PARTITION_DIR)/floorplan.def --final $(CHECK_PARTITION_DIR)/final.def \
 	  --lef $(SC_LEF) $(if $(PARTITION_SPARES),--spares $(PARTITION_SPARES)) | tee $(CHECK_DIR)/cells/slc_partition.txt
-	$(PYTHON) scripts/cell_classes.py --floorplan $(TOP_CELLS_FLOORPLAN) --final $(CHECK_TOP_DIR)/final.def \
-	  --lef $(SC_LEF) $(if $(TOP_SPARES),--spares $(TOP_SPARES)) $(if $(ECO_PRODUCT),--used $(CHECK_TOP_DIR)/spares_used.tsv) \
+	$(PYTHON) scripts/cell_classes.py --floorplan $(CHECK_TOP_DIR)/floorplan.def --final $(CHECK_TOP_DIR)/final.def \
+	  --lef $(SC_LEF) $(if $(TOP_SPARES),--spares $(TOP_SPARES)) \
 	  | tee $(CHECK_DIR)/cells/crinum_slc.txt
 
 check-bad-cells: $(BAD_DIR)/unlisted_spare.tsv

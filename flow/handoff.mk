@@ -19,8 +19,7 @@ handoff_file = $(HANDOFF_DIR)/$(call handoff_name,$(1))/$(call handoff_name,$(1)
 # GDS, abstract, routed netlist, Liberty and SPEF at each corner, SDC of each mode, and where the
 # product has spares, the level's spare list for the chip's ECOs: $(1) level
 handoff_set = $(foreach ending,.gds .lef .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) $(if $(filter 1,$(SPARES)),_spares.tsv) \
-  $(if $(and $(ECO_PRODUCT),$(filter crinum_slc,$(1))),_spares_used.tsv),$(call handoff_file,$(1),$(ending)))
+  $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) $(if $(filter 1,$(SPARES)),_spares.tsv),$(call handoff_file,$(1),$(ending)))
 HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_set,$(level)))
 NAME_MAP := $(if $(PRODUCT_SUFFIX),$(HANDOFF_DIR)/name_map.tsv)
 NAME_DIR := $(CHECK_DIR)/names
@@ -270,9 +269,7 @@ NAME_MAP_VIEWS := $(foreach level,$(HANDOFF_LEVELS),\
   --text $(call handoff_file,$(level),.lef) $(call level_views,$(level))/$(level).lef \
   $(foreach corner,$(HANDOFF_CORNERS),--text $(call handoff_file,$(level),_$(corner).lib) $(call level_views,$(level))/$(level)_$(corner).lib \
     --text $(call handoff_file,$(level),_$(corner).spef) $(NAME_DIR)/$(level)_$(corner).spef) \
-  $(if $(filter 1,$(SPARES)),--text $(call handoff_file,$(level),_spares.tsv) $(call level_dir,$(level))/spares.tsv) \
-  $(if $(and $(ECO_PRODUCT),$(filter crinum_slc,$(level))),--text $(call handoff_file,$(level),_spares_used.tsv) \
-    $(call level_dir,$(level))/spares_used.tsv))
+  $(if $(filter 1,$(SPARES)),--text $(call handoff_file,$(level),_spares.tsv) $(call level_dir,$(level))/spares.tsv))
 
 check-name-map: $(HANDOFF_DIR)/SHA256SUMS $(if $(PRODUCT_SUFFIX),$(filter $(NAME_DIR)/%,$(NAME_MAP_VIEWS)))
 	@test -n "$(PRODUCT_SUFFIX)" || { echo "FAIL check-name-map: 1.x's set keeps the build's names, so it has no map"; exit 1; }

@@ -133,9 +133,8 @@ export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 export RC_SPREAD := slow 1.12 typ 1.0 fast 0.88
 
-# Inputs. An ECO product changes the top only, so its partition is that of the product that it
-# changes.
-PARTITION_BUILD := $(or $(ECO_BASE_BUILD),$(PRODUCT_BUILD))
+# Inputs
+PARTITION_BUILD := $(PRODUCT_BUILD)
 PARTITION_NETLIST ?= $(PARTITION_BUILD)/synth/slc_partition/synth.v
 PARTITION_SDC ?= constraints/slc_partition_func.sdc
 TOP_NETLIST ?= $(SYNTH_DIR)/crinum_slc/synth.v
@@ -380,7 +379,6 @@ $(TOP_DIR)/groute.odb: $(TOP_DIR)/cts.odb flow/top/groute.tcl flow/top/clock.tcl
 $(TOP_DIR)/route.odb: $(TOP_DIR)/groute.odb flow/top/route.tcl
 	$(call top_stage,route)
 
-ifeq ($(ECO_PRODUCT),)
 $(TOP_DIR)/final.odb: $(TOP_DIR)/route.odb flow/eco.tcl flow/stage.tcl flow/spares.tcl flow/partition/parasitics.tcl \
   flow/partition/clock.tcl flow/top/clock.tcl
 	@mkdir -p $(TOP_DIR)/logs
@@ -389,7 +387,6 @@ $(TOP_DIR)/final.odb: $(TOP_DIR)/route.odb flow/eco.tcl flow/stage.tcl flow/spar
 	CLOCK_SLEW_AIM=$(TOP_ECO_SLEW_AIM_$(SETTINGS_PRODUCT)) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
 	MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) GRT_LAYER_ADJUSTMENTS="$(TOP_GRT_LAYER_ADJUSTMENTS)" \
 	$(PNR_PIN) $(PNR) -threads $(PNR_THREADS) -log $(TOP_DIR)/logs/eco.log flow/eco.tcl
-endif
 
 $(TOP_DIR)/reports/cts_%.rpt: $(TOP_DIR)/cts.odb $(TOP_TIMING_SCRIPTS)
 	$(call top_timing,cts,$*)
@@ -445,10 +442,8 @@ $(TOP_VIEW_DIR)/crinum_slc.gds: $(TOP_DIR)/final.gds
 	cp $< $@
 
 # Floorplan and scan targets of the placed partition, and where the product has a top pin order,
-# the top's pins against it
-# The top's pins are read from its floorplan, or for an ECO product, which has none of its own,
-# from its routed top
-TOP_PIN_STAGE := $(if $(ECO_PRODUCT),final,floorplan)
+# the top's pins against it, read from its floorplan
+TOP_PIN_STAGE := floorplan
 
 check-floorplan: $(PARTITION_DIR)/place.odb $(if $(TOP_PIN_ORDER),$(TOP_DIR)/$(TOP_PIN_STAGE).odb)
 	DEF_FILE=$(PARTITION_DIR)/place.def $(PNR) scripts/check_floorplan.tcl

@@ -25,10 +25,21 @@ approved-lib: $(APPROVED)
 $(APPROVED): scripts/approved_lib.py
 	$(PYTHON) scripts/approved_lib.py --out $(LIB_DIR)
 
-# Sources of each level, as the product's design file lists them for sign-off
-$(SYNTH_DIR)/%.sources: designs/%$(CONFIG_SUFFIX).json $(RTL)
+# Sources and defines of each level, as the product's design file gives them for sign-off. Each
+# list is written again only when it changes, so that a change of the bench's runs in the design
+# file leaves the synthesized netlists and the layouts as they are.
+$(SYNTH_DIR)/%.sources: designs/%$(CONFIG_SUFFIX).json
 	mkdir -p $(dir $@)
-	$(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $< > $@
+	$(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $< > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(SYNTH_DIR)/%.defines: designs/%$(CONFIG_SUFFIX).json
+	mkdir -p $(dir $@)
+	$(PYTHON) -c 'import json, sys; print("\n".join(f"{k}={v}" for k, v in (json.load(open(sys.argv[1])).get("defines") or {}).items()))' $< > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(SYNTH_DIR)/slc_partition/synth.v: $(SYNTH_DIR)/slc_partition.defines $(RTL)
+$(SYNTH_DIR)/crinum_slc/synth.v: $(SYNTH_DIR)/crinum_slc.defines $(RTL)
 
 # Audits of the synthesized netlists
 audit-synth: $(APPROVED)

@@ -19,9 +19,19 @@ def main():
     parser.add_argument("--watch", nargs="+", required=True, help="signals below the top")
     parser.add_argument("--after-ns", type=float, default=2000.0, help="time checked after the release")
     parser.add_argument("--work", required=True)
+    parser.add_argument("--define", nargs="*", default=[], help="NAME=VALUE, ahead of every source")
     arguments = parser.parse_args()
 
+    # Defines go into a file of their own that is compiled first
+    os.makedirs(arguments.work, exist_ok=True)
     files = []
+    if arguments.define:
+        defines = os.path.join(arguments.work, "defines.sv")
+        with open(defines, "w") as file:
+            for item in arguments.define:
+                name, _, value = item.partition("=")
+                file.write(f"`define {name} {value}\n")
+        files.append(defines)
     for item in arguments.files:
         if item.startswith("@"):
             files += [line.strip() for line in open(item[1:]) if line.strip()]
@@ -52,7 +62,6 @@ def main():
                       f"      unknown[{index}]++;\n    end")
         reports.append(f'    $display("watch {label} %0d %0d %0.2f", samples, unknown[{index}], first[{index}]);')
 
-    os.makedirs(arguments.work, exist_ok=True)
     bench = os.path.join(arguments.work, "reset_bench.sv")
     newline = "\n"
     with open(bench, "w") as file:
