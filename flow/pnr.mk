@@ -42,6 +42,11 @@ export DONT_USE_CELLS := sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1
 # Floorplan
 export PLACE_SITE := CoreSite
 export CORE_UTILIZATION := 52
+# Each product's released partition core, width in um and rows, which keeps both levels' outlines
+# and pins for the chip: 1.x's of release 1.0 and the full-rate product's of release 2.0
+PARTITION_CORE_base := 2741.28 139
+PARTITION_CORE_full_rate := 2823.84 142
+export PARTITION_CORE := $(PARTITION_CORE_$(SETTINGS_PRODUCT))
 export MACRO_PLACE_HALO := 10 10
 export COVARIANCE_BAND := 125
 
@@ -54,9 +59,11 @@ export TOP_GAP := 10
 export TOP_CHANNEL := 30
 export TOP_MARGIN_SITES := 32
 export TOP_MARGIN_ROWS := 4
-# The full-rate levels keep 1.x's pin order on each edge
+# Every level keeps 1.x's pin order on each edge, and 1.x's own levels keep its pin places too
+PIN_ORDER_base := flow/partition/pin_order_base.txt
 PIN_ORDER_full_rate := flow/partition/pin_order.txt
 export PIN_ORDER := $(PIN_ORDER_$(SETTINGS_PRODUCT))
+TOP_PIN_ORDER_base := flow/top/pin_order.txt
 TOP_PIN_ORDER_full_rate := flow/top/pin_order.txt
 export TOP_PIN_ORDER := $(TOP_PIN_ORDER_$(SETTINGS_PRODUCT))
 export IO_PLACER_H := Metal3 Metal5

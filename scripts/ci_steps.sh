@@ -92,8 +92,10 @@ flow() {
   step synthesis make synth SYNTH_THREADS="$FLOW_CORES"
   step audit_netlists make audit-synth
   step partition_placement make partition-place PNR_THREADS="$FLOW_CORES"
-  step floorplan_targets make check-floorplan
-  step floorplan_check_fails_on_bad_input make check-floorplan-bad
+  # The top's pin order is checked by the full-rate product here, and by make signoff for both,
+  # since placing the top takes the partition through routing
+  step floorplan_targets make check-floorplan TOP_PIN_ORDER=
+  step floorplan_check_fails_on_bad_input make check-floorplan-bad TOP_PIN_ORDER=
   step stage_guards_fail_on_bad_input make check-stage-guards-bad
   step partition_equivalence make equivalence-partition
   step equivalence_fails_on_bad_input make equivalence-partition-bad

@@ -145,6 +145,17 @@ for {set rows $least_rows} {$rows < $least_rows + 100} {incr rows} {
 lassign $best rows aspect
 set height [expr {$rows * $row_height}]
 set width [expr {ceil($core_needed / $height / $site_width) * $site_width}]
+
+# A product that has been handed off keeps its released core, and with it both levels' outlines
+# and pins, however its cell area moves
+if {$::env(PARTITION_CORE) ne ""} {
+  lassign $::env(PARTITION_CORE) width rows
+  set height [expr {$rows * $row_height}]
+  set top [top_outline [expr {$width + 2 * $margin_x}] [expr {$height + 2 * $margin_y}] $site_width $row_height]
+  set aspect [expr {[dict get $top die_width] / [dict get $top die_height]}]
+  puts [format "floorplan: released core kept, %+.2f um in width against %.0f%%" \
+    [expr {$width - ceil($core_needed / $height / $site_width) * $site_width}] $::env(CORE_UTILIZATION)]
+}
 puts [format "floorplan: covariance band %.2f um, top %.3f:1 for %.2f:1 wanted" \
   [expr {$height - 2 * $covariance_height}] $aspect $::env(TOP_ASPECT)]
 set free [expr {$width * $height - $sram_area - $halo_area}]
@@ -236,7 +247,8 @@ if {[llength [all_inputs]] + [llength [all_outputs]] != $west_pins + [llength $b
 
 # Given an order (the full-rate product takes 1.x's), each edge's pins are spread evenly in that
 # order, north to south, on the layers it names; the interfaces' stretches follow from their
-# pin counts as above. Otherwise the pin placer orders them within each stretch.
+# pin counts as above. An order that gives each pin's offset from the die's middle (1.x's own)
+# puts it there. Otherwise the pin placer orders them within each stretch.
 if {$::env(PIN_ORDER) eq ""} {
   place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -corner_avoidance 5
 } else {
@@ -244,8 +256,8 @@ if {$::env(PIN_ORDER) eq ""} {
   set file [open $::env(PIN_ORDER)]
   foreach line [split [read $file] "\n"] {
     if {[string trim $line] ne "" && ![string match "#*" $line]} {
-      lassign $line edge name layer
-      dict lappend order $edge [list $name $layer]
+      lassign $line edge name layer offset
+      dict lappend order $edge [list $name $layer $offset]
     }
   }
   close $file
@@ -265,8 +277,12 @@ if {$::env(PIN_ORDER) eq ""} {
     set step [expr {($upper - $lower) / [llength $pins]}]
     set index 0
     foreach pin $pins {
-      lassign $pin name layer
-      set y [expr {round(($upper - ($index + 0.5) * $step) / $track) * $track}]
+      lassign $pin name layer offset
+      if {$offset eq ""} {
+        set y [expr {round(($upper - ($index + 0.5) * $step) / $track) * $track}]
+      } else {
+        set y [expr {($height + 2 * $margin_y) / 2 + $offset}]
+      }
       place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size {0.72 0.2} -force_to_die_boundary
       incr index
     }
