@@ -55,9 +55,11 @@ remove_fillers
 set before [net_pins]
 global_route -start_incremental
 
-# Clock nets still near the slew limit get a larger driver, then the top's registers are
-# brought onto the partitions' own, with the tighter slew aim of the tree stage, since the
-# nets are routed again after it
+# Clock nets still near the slew limit get a larger driver, or where the driver is already the
+# largest, a repeater half way to each load, which detailed placement then legalizes. The
+# estimates of the tree stage read such long nets far too fast (0.087 ns for a net that
+# extracted at 0.155 ns). Then the top's registers are brought onto the partitions' own, with
+# the tighter slew aim of the tree stage, since the nets are routed again after it.
 foreach port $::env(CLOCK_PORTS) {
   clock_slew_repair $port $::env(ECO_CLOCK_SLEW_AIM) $::env(CTS_BUF_LIST) 1
 }

@@ -251,7 +251,7 @@ proc clock_slew_repair {port aim sizes {rounds 4}} {
         $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$size + 1}]]]
         puts [format "clock: %s %s to %s" [$inst getName] $master [lindex $sizes [expr {$size + 1}]]]
         incr changed
-      } elseif {$rounds == 1} {
+      } elseif {$size < 0 && $rounds == 1} {
         puts [format "clock: %s over %.3f ns, left as it is" [$net getName] $aim]
       } elseif {$size < 0} {
         clock_gate_buffer $inst $net $loads clock_gate_buffer_${round}_$changed $aim
@@ -260,7 +260,7 @@ proc clock_slew_repair {port aim sizes {rounds 4}} {
         lassign [$inst getLocation] x y
         foreach iterm $loads {
           lassign [[$iterm getInst] getLocation] load_x load_y
-          set name clock_repeater_${round}_$changed
+          set name [expr {$rounds == 1 ? "clock_eco_repeater_$changed" : "clock_repeater_${round}_$changed"}]
           clock_buffer_add [lindex $sizes end] $name $net [list $iterm] \
             [expr {($x + $load_x) / 2.0 / $dbu}] [expr {($y + $load_y) / 2.0 / $dbu}]
           puts "clock: $name between [$inst getName] and [[$iterm getInst] getName]"
