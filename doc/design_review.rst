@@ -323,7 +323,8 @@ the held request fields show at no port of the block.
      - Counts come from a cover at 150 um Manhattan distance to each group's furthest cell, and
        the check states its metric.
      - ``make check-spares``: 46 groups and 142.9 um in the partition, 34 and 142.6 um in the
-       top, in run record *Release 2.1: spare cells*
+       top, in run record *Release 2.1: spare cells*; 47 and 140.1 um, 33 and 142.3 um in run
+       record *Releases 1.2 and 2.3*
    * - E8
      - Groups held no antenna diode and an ECO can add no cell, while the 1.x top needed 1,120
        diodes.
@@ -348,7 +349,7 @@ rules of :doc:`interface`, and no test was written for them.
   cycle s always returns in cycle s + 6 (a cycle to the partition, the read latency of 4 and a
   cycle to capture), at most one read is sent a cycle, and the link and the partitions share the
   core reset. The count never exceeds 6, so bit 3 is never 1.
-* Partition, ``rtl/slc_partition.sv`` line 92, ``in_slv_rd_req`` without its reset. Its only
+* Partition, ``rtl/slc_partition.sv`` line 97, ``in_slv_rd_req`` without its reset. Its only
   driver is the top's solver link, which the same core reset clears, and every reset lasts at
   least two ``clk`` edges, so the flop loads 0 at the first edge in reset. Everything that reads
   it is reset by that edge, apart from an SRAM address register whose enable is then low.
@@ -360,3 +361,10 @@ The full-rate product's sign-off (run record *Full-rate product: configurations,
 floorplan and a first full pass*) drew the same survivors under other numbers: the top's 11 and
 95 are the two faults above, and the partition's 11, 13, 16 and 97 are 1.x's 11, 13, 19 and 97.
 No survivor is new at four columns, so no unit testbench was added for one.
+
+On the RTL of releases 1.2 and 2.3 (run record *Releases 1.2 and 2.3*), the top's survivors at
+both column counts are 11 and 94, the first two faults above. The partition's are 11, 13 and 20
+at two columns and 11, 13 and 17 at four: the coefficient SRAM's port-B enable held on, the
+write-forwarding conflict held off and the covariance schedule's first-sample read held on,
+which change no pin and which the checks inside the design catch (``make bench-internal-bad``).
+The draw did not pick the third fault above.

@@ -235,10 +235,15 @@ integration 2 on every channel is cancelled while the solver keeps its deadline,
 unit is the last to finish, so ``STOPPED`` rises in cycle 44 at either column count, counting the
 cycle in which ``out_valid`` is high for the last beat of the last processed frame as cycle 0. If
 processing ends at a frame boundary later than that, ``STOPPED`` rises in the cycle after the
-boundary. ``CFG`` and ``SOLVE`` are static
-settings, which software changes only while ``STATUS.STOPPED`` is 1. A change while running takes
-effect at an unspecified later channel-sample (``CFG``) or solve (``SOLVE.FLOOR``). A solve takes
-``FLOOR`` and ``COEF_SHIFT`` when it starts and keeps them to its end.
+boundary.
+
+``CFG`` and ``SOLVE`` are static settings, which software changes only while ``STATUS.STOPPED``
+is 1. Each channel-sample uses the ``CFG`` that it finds at its first beat for all its beams, so a
+``CFG`` write while running takes effect whole, all fields together, from a channel-sample that
+starts after the request is raised and no later than the first one that starts after ``reg_ack``
+rises. A solve takes ``FLOOR`` and ``COEF_SHIFT`` when it starts and keeps them to its end, so a
+write of either takes effect for the solver in the same way, from a solve that starts after the
+request is raised and no later than the first one that starts after ``reg_ack`` rises.
 
 Beam stream
 -----------
@@ -658,7 +663,8 @@ address, SRAM or register, and where two of the block's own activities meet.
    * - ``CTRL.RUN`` set and cleared again within one frame while stopped
      - Nothing starts.
    * - ``CFG`` or ``SOLVE`` write while running
-     - Takes effect at an unspecified later channel-sample or solve.
+     - Takes effect whole from one channel-sample on, and for the solver from one solve on
+       (section Processing).
    * - Read of ``STATUS``, ``INTEGRATION`` or ``SOLVE_CYCLES`` while it changes
      - Returns the whole register as it was in one ``clk`` cycle.
    * - Broadcast write
@@ -677,9 +683,15 @@ Resets
 Each reset pin must be held low for at least 160 ns (4 ``reg_clk`` cycles), alone or together
 with the other. That covers the reset synchronizer of its own domain and the synchronizer that
 carries its state into the other domain. No port accepts a transfer while the logic behind it is
-in reset. Beats are ignored while the core is in reset, and no register request is acknowledged
-while either side of the crossing is in reset. ``reg_ack`` is held low from the moment a core
-reset asserts until the core is out of it.
+in reset. Beats are ignored while the core is in reset.
+
+``reg_ack`` changes only at ``reg_clk`` edges, apart from its clear when ``reg_rst_n`` falls, and
+no acknowledge rises while ``reg_rst_n`` is low. The control side sees a core reset through a
+synchronizer on ``reg_clk``. An acknowledge that is already high stays high through a core reset
+until the host drops ``reg_req``, since its read data is already held on the control side. One that
+is not yet high can still rise at the first or second ``reg_clk`` edge after ``rst_n`` falls, for
+an access done before the reset, and otherwise rises only after ``rst_n`` rises. Either way every
+request gets exactly one acknowledgement, and none rises while ``reg_req`` is low.
 
 A core reset (``rst_n``) alone does this:
 
@@ -690,14 +702,14 @@ A core reset (``rst_n``) alone does this:
   beats, and ``out_valid`` is low during the reset.
 * It keeps the contents of every SRAM (weights, covariance and coefficients).
 * The first valid beat after it is channel 0, beat 0, as given in Sample stream.
-* The control side goes on working, and a register request in progress is acknowledged once,
-  after the core reset ends. If its acknowledge had already crossed to ``reg_clk``, the access was
-  done before the reset, and the block raises ``reg_ack`` once the core is out of reset, with the
-  read data from before it. A register written that way returns to its reset value. Otherwise the
-  access is carried out after the reset, whether or not it was done before it, so a write may
-  take effect twice. A repeated write leaves the same result in every register and memory word,
-  and for the write-1-to-clear bits of ``STATUS`` it does because the core reset has already
-  cleared them.
+* The control side goes on working, and a register request in progress is acknowledged once.
+  Counting edges as in the ``ID`` example of Register port, a request whose ``rst_n`` falls before
+  edge 3 is carried out after the reset. From edge 3 on, the access may have been
+  done before the reset. The block then acknowledges it with the read data from before the reset,
+  and a register written that way returns to its reset value. Otherwise the access is carried out
+  after the reset, whether or not it was done before it, so a write may take effect twice. A
+  repeated write leaves the same result in every register and memory word, and for the
+  write-1-to-clear bits of ``STATUS`` it does because the core reset has already cleared them.
 
 A control reset (``reg_rst_n``) alone resets only the control half of the register crossing. It
 drops ``reg_ack`` and leaves every register, the streams and the SRAMs alone. A request pending at

@@ -519,8 +519,12 @@ Resets
 asynchronously and released through its own synchronizer (``slc_reset_sync``), which releases on
 the second clock edge after the pin rises, or the third if the first edge meets the pin's rise.
 In test mode the pin drives the flops directly. Each side of the register crossing sees the other
-side's reset through a synchronizer, so neither acknowledges a request while the other is in
-reset.
+side's reset only as the output of a two-flop synchronizer on its own clock, and no reset of one
+domain clears a flop of the other. The core side takes no request while it sees the control side
+in reset. The control side raises no new acknowledge while it sees the core in reset, and keeps an
+acknowledge already raised until the host drops ``reg_req``, so ``reg_ack`` changes only at
+``reg_clk`` edges (apart from the control reset's clear) and is never raised twice for one
+request.
 
 ``CTRL``, ``CFG``, ``SOLVE``, ``STATUS`` and every counter of the core are reset by ``rst_n``
 only. ``reg_rst_n`` resets only the control half of the register crossing. What each reset does
@@ -805,11 +809,11 @@ the repairs' legalization.
 
 A group reaches a diamond of about 126 um radius around its middle, about 31,800 um². The
 partition's core outside its SRAMs is 0.915 mm², so no cover can take fewer than 29 groups, and
-the SRAM edges and the 537 um strip's own edges make the greedy cover take 46. In the top the
+the SRAM edges and the 537 um strip's own edges make the greedy cover take 47. In the top the
 west column is 270 um wide: two groups side by side reach about 58 um up and down from their
 row, so a column full of registers would need about 39, and its registers fill only part of it.
-The cover takes 30 there and 4 in the east column. Run record *Release 2.1: spare cells* gives
-the figures of the routed layouts:
+The cover takes 30 there and 3 in the east column. Run record *Releases 1.2 and 2.3* gives the
+figures of the routed layouts:
 
 .. list-table::
    :header-rows: 1
@@ -819,23 +823,23 @@ the figures of the routed layouts:
      - Partition
      - Top
    * - Groups
-     - 46
-     - 34
+     - 47
+     - 33
    * - Spare cells
-     - 828
-     - 612
+     - 846
+     - 594
    * - Spare area
-     - 12,603 um²
-     - 9,315 um²
+     - 12,877 um²
+     - 9,041 um²
    * - Standard-cell area without spares
-     - 484,445 um²
-     - 342,731 um²
+     - 485,844 um²
+     - 331,919 um²
    * - Spares' share of it
-     - 2.6%
+     - 2.7%
      - 2.7%
    * - Largest distance from a register to a complete group
-     - 142.9 um
-     - 142.6 um
+     - 140.1 um
+     - 142.3 um
 
 Placement and marking
 ^^^^^^^^^^^^^^^^^^^^^
@@ -866,136 +870,35 @@ anything but its own group (so none is in a chain) and no clock reaches one, tha
 hold, and the largest distance from a register to a complete group. It fails on a layout with
 one group removed and on one with a spare input left untied.
 
-Metal-only change of release 2.2
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+Sizing against a change
+^^^^^^^^^^^^^^^^^^^^^^^
 
-The mix was checked against the first planned change, per-partition clip flags in ``STATUS``
-bits 15:12 with the revision on ``ID`` bit 4. For partition p, the flag's next value is
-``clipped_captured[p]`` OR (flag AND NOT (``write_status`` AND ``wdata[12+p]``)), and its read
-value is the old read value OR (``STATUS`` selected AND flag), where the old value is 0 whenever
-``STATUS`` is selected, so a mux can stand in. The three groups nearest the register file's
-sticky status and read-data registers in the routed top are ``spare_03``, ``spare_02`` and
-``spare_00``, 92 to 115 um from their middles (``scripts/spare_nearest.tcl``, run record
-*Release 2.1: spare cells*):
-
-.. list-table::
-   :header-rows: 1
-   :widths: 26 18 56
-
-   * - Function
-     - Group
-     - Cells
-   * - Flags 0 and 1
-     - ``spare_03``
-     - 2 flops, 2 ``nand2`` (clear), ``a21oi`` and ``inv`` (flag 0), ``and2`` and ``or2``
-       (flag 1), ``mux2`` (read bit 12)
-   * - Flags 2 and 3
-     - ``spare_02``
-     - 2 flops, 2 ``nand2`` (clear), ``a21oi`` and ``inv`` (flag 2), ``and2`` and ``or2``
-       (flag 3), ``mux2`` (read bit 14)
-   * - Read bits 13 and 15, ``ID`` bit 4
-     - ``spare_00``
-     - ``mux2`` (read bit 13), ``and2`` and ``or2`` (read bit 15), ``nor2`` and ``inv``
-       (``ID`` bit 4)
-
-That takes 4 flops and 19 gates from three groups and leaves each group's ``xor2``, ``o21ai`` and
-``buf_4`` free for the buffering that the routed wires may need.
+The mix was checked against the first change that was planned, the clip flags of revision 1
+(section Revision 1). Made as a metal-only change of release 2.1's top, it took 4 flops and 23
+gates from the three groups nearest the register file, four gates more than the mix foresaw,
+because the released netlist lacked two decode nets (run record *Release 2.2: a metal-only
+change*). A change of that size near the register file therefore fits in three groups.
 
 Revision 1
 ~~~~~~~~~~
 
-Release 2.2 is revision 1 of the full-rate product. ``STATUS`` bits 15:12 hold a sticky clip flag
-for each partition and ``ID`` bits 7:4 read 1 (:doc:`interface`, section Revision 1), because
-operators need to know which group of channels clipped and software must tell a changed part
-from 2.1. Release 2.1's base masks are taken as made, so the change is wired from spares on 2.1's
-routed top by metal alone. No cell is added, removed, resized or moved, the partitions are 2.1's,
-and 1.x and 2.1 rebuild from the same files as before.
+The full-rate product is revision 1. ``STATUS`` bits 15:12 hold a sticky clip flag for each
+partition and ``ID`` bits 7:4 read 1 (:doc:`interface`, section Revision 1), because operators
+need to know which group of channels clipped and software must tell the part from release 2.1.
+The register file builds the flags when ``SLC_REVISION`` is 1, which the full-rate design files
+define beside ``SLC_MAC_COLUMNS``. 1.x is revision 0 and has neither. For partition p the flag
+is set by ``clipped_captured[p]`` and cleared by a ``STATUS`` write with bit 12 + p set, and a set
+wins over a clear in the same cycle, as for the other sticky bits.
 
-The RTL, model and testbench changes are patches in ``eco/``, which make applies to a copy of the
-sources in ``build/full_rate_eco1/source``. The copy is synthesized at the full-rate top's own
-settings (13,221 cells by sign-off's count), and that netlist gives the logic that the spares
-must build. Sign-off's
-equivalence proves the changed layout against it, and its rtl check against the patched RTL.
-
-Logic
-^^^^^
-
-For partition p the flag's next value is ``clipped_captured[p]`` OR (flag AND NOT
-(``write_status`` AND ``wdata[12+p]``)), and a ``STATUS`` read takes the flag into read bit 12 + p
-through a ``mux2`` whose other input is the bit's old next value, 0 whenever ``STATUS`` is read.
-The released netlist has no net for ``write_status`` itself, only its complement, and its only
-net that decodes a ``STATUS`` read also carries ``sticky[3]`` for read bit 3. So each flag group
-inverts ``write_status`` with a spare inverter, and ``spare_00`` builds the ``STATUS`` read from
-the read-page decode and the index decode with a ``nand2`` and an inverter. ``ID`` bit 4 is the
-old next value OR the ``ID`` read, an ``a21oi`` of the read page with address bits 1:0 low and
-address bit 2 low, and an inverter. The five released decode nets that the change reads are
-proved by ``scripts/eco_signals.py`` over all 2^18 values of the access fields before the stage
-runs. That takes 4 flops and 23 gates, four more than the mapping above foresaw.
-
-.. list-table:: Spares used by revision 1, as the stage writes them in ``spares_used.tsv``
-   :header-rows: 1
-   :widths: 14 42 44
-
-   * - Group
-     - Cells
-     - RTL signals
-   * - ``spare_03``
-     - ``flop_0``, ``flop_1``, ``inv_1``, ``nand2_0``, ``nand2_1``, ``a21oi``, ``inv_0``,
-       ``and2``, ``or2``, ``mux2``
-     - ``clip_flags[0]`` and ``[1]``, ``write_status``, the two clears, flag 0's next value
-       (``a21oi`` and ``inv_0``), flag 1's (``and2`` and ``or2``), read bit 12
-   * - ``spare_02``
-     - the same ten cells
-     - ``clip_flags[2]`` and ``[3]`` in the same way, read bit 14
-   * - ``spare_00``
-     - ``nand2_0``, ``inv_1``, ``mux2``, ``and2``, ``or2``, ``a21oi``, ``inv_0``
-     - the ``STATUS`` read, read bit 13, read bit 15 (``and2`` and ``or2``), ``ID`` bit 4
-       (``a21oi`` and ``inv_0``)
-
-The four flag flops take the core's synchronized reset and the scan enable from nets of the
-register file's own flops beside their group, and their clock from a ``clk`` leaf that serves
-register file flops and had two sinks to spare under the fanout limit of 8 (``clknet_leaf_142_clk``
-for ``spare_03``, ``clknet_leaf_128_clk`` for ``spare_02``). Each pair joins a ``clk`` chain
-between two flops of its own leaf, never the ``reg_clk`` chain (review row E3): ``spare_03``'s
-after ``u_solver/floor_q[19]`` and before ``u_reg_file/sticky[1]``, ``spare_02``'s after
-``u_reg_bridge/held_rdata[2]`` and before ``u_reg_file/cfg_out_shift[0]``, both in chain 18,
-which grows from 862 to 866 flops. The stage writes the links that it split, and the chain file
-of the scan check is 2.1's chains as traced with those flops put in.
-
-Masks and routing
-^^^^^^^^^^^^^^^^^
-
-Only the nets whose pins change are routed again: the 27 new nets and the 31 released ones that
-gain or lose a spare pin, the spare ties among them. Every other net is held as fixed wire while
-the router works, except the 260 whose wires cross a used group. 2.1's router laid some of those
-over spare outputs, which were open then, and held in place they leave four output pins with no
-way in. The router keeps their wires where it can, and moved three of them by a few microns on
-Metal2 and Metal3. The grid, the fill and every cell stay as they are. The mask list
-(``make check-masks``) finds ten layers of the GDS changed, Via1 to TopMetal1, and every other
-layer equal, Metal1 and the contacts among them, since the new wires reach the cells' pins
-through Via1 inside the pins' own Metal1. Run record *Release 2.2: a metal-only change* gives the
-figures. Antennas needed no repair, so the groups' diodes stay free.
-
-Timing
-^^^^^^
-
-The change was timed at the slow corner on global routes before it was routed. The new read mux
-adds a gate to five register-file read paths, and read bits 13, 15 and 4 reach ``spare_00``, about
-150 um south of the read-data registers. On global routes those paths had 1.60 to 2.11 ns of
-slack. Extracted, they have 0.81 to 1.47 ns, and sign-off reads 0.935 ns for the top's worst
-setup path against 1.223 ns in 2.1. The flags' own paths keep over 4 ns. No hold buffer could be
-added and none was needed: the new flops' shortest paths, the scan links included, hold by 0.19 ns
-at the fast corner.
-
-After the change 585 spares are free. Every register is still within 142.6 um of a group with free
-cells, but the three used groups are no longer complete, and the registers at the south end of the
-west column are up to 226.5 um from a complete one. A later change near the register file
-therefore finds fewer spares within reach.
+Release 2.2 made revision 1 as a metal-only change of release 2.1's routed top, from patches in
+``eco/`` and the stage ``flow/top/eco_metal.tcl``, which still build at tag ``2.2``. From release
+2.3 the full-rate product is laid out with revision 1 in its RTL, so its partitions and top are
+new layouts and its spare groups are all free again.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit c202c67, after the partition and the top both passed sign-off's
+The RTL was frozen at commit c202c67, after the partition and the top both passed sign-off's
 function checks with coverage above 90% of lines and branches and the mutant bars met. A later
 change to ``rtl/`` needs a reason from a report, a review or a failing test, named in its commit
 message and in the run record that follows it.
