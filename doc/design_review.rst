@@ -362,8 +362,8 @@ floorplan and a first full pass*) drew the same survivors under other numbers: t
 95 are the two faults above, and the partition's 11, 13, 16 and 97 are 1.x's 11, 13, 19 and 97.
 No survivor is new at four columns, so no unit testbench was added for one.
 
-On the RTL of releases 1.2 and 2.3 (run record *Releases 1.2 and 2.3*), the top's survivors at
-both column counts are 11 and 94, the first two faults above. The partition's are 11, 13 and 20
+On the RTL of releases 1.2 and 2.3 (run record *Releases 1.2 and 2.3*), the top's survivors are
+12 and 94 at two columns and 11 and 94 at four, the first two faults above. The partition's are 11, 13 and 20
 at two columns and 11, 13 and 17 at four: the coefficient SRAM's port-B enable held on, the
 write-forwarding conflict held off and the covariance schedule's first-sample read held on,
 which change no pin and which the checks inside the design catch (``make bench-internal-bad``).

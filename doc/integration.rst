@@ -8,24 +8,27 @@ placements of the hard partition ``slc_partition`` (2,743.20 x 527.10 um, all R0
 and y 15.12, 570.78, 1,126.44 and 1,682.10 um), which the chip never sees on its own. The
 behaviour at the pins is given in :doc:`interface`.
 
-These notes go out with release 2.0, which adds the full-rate product at four MAC columns
-(section Full-rate product) and leaves 1.x's block as it is. Everything before that section
-describes 1.x. Its last release is 1.1, whose sign-off run is run 012: ``make signoff`` with the
-release bars in a fresh clone of commit 9a7ad2a (the run record *Release 1.1: hand-off SDC that
-reads on its own*). Release 1.0's run was run 010, on commit 24ad459. The layout, netlists, LEF
-and Liberty views of both releases are the same files as run 009's, so the figures below, which
-name run 009, hold for 1.1 unchanged; 1.1 differs from 1.0 in its hand-off SDC files, which name
-their reference pins outright. Run 009 is the build of
-commit 6ddafec from an empty build folder (the run record *Top at 1.4:1 and a top tree balanced on
-extracted wires*). A few figures are in no report of that run, and those are marked "measured for
-these notes from run 009's views".
+These notes go out with releases 1.2 and 2.3. Release 1.2 is 1.x's block at two MAC columns, and
+release 2.3 is the full-rate product at four MAC columns (section Full-rate product). Everything
+before that section describes 1.x. Each release is a new layout of both levels of its product
+from the RTL of commit b52666a, and every level keeps the outline, pins, pin layers, pin order and
+hand-off names of its product's previous layout (release 1.1 for 1.x, 2.1 for the full-rate
+product).
+
+The figures come from run 021, the build of both products from that RTL, with sign-off, the
+project's own checks and ``make report-clocks`` on its routed layouts. A few figures are in no
+report of that run, and those are marked "measured for these notes from run 021's views". Some
+figures were not measured again on the new layouts, and the text names the release and run that
+they describe: sign-off's clock arrivals and port skew, the slew
+at the clock pins, metal density, the stricter antenna deck, the view comparisons under Hand-off
+views and the mutant checks.
 
 Pins
 ----
 
 Signal pins lie at the die edge on Metal2 to Metal5, 0.72 x 0.2 um on the west and east edges and
 0.2 x 0.72 um on the south edge. The table gives the centre of each pin along its edge, read from
-run 009's LEF view of the block.
+release 1.2's LEF view of the block. Every pin stands where it stood in 1.1.
 
 =====================  =========  ========================  ============================
 Pins                   Edge       Layer (bits)              Centre along the edge (um)
@@ -82,12 +85,14 @@ Each delay counts from the clock as it arrives at the block's registers. The pro
 of both levels (``constraints/``) source the sign-off command's SDC procedures and take, through
 ``at_mean_arrival``, the register clock pin nearest the mean insertion as the reference pin. The
 hand-off SDC files name that pin outright, as chosen on the routed layout at all three corners, and
-read in any SDC reader: ``u_solver/u_engine/u_regfile/x_q[1][11]$_DFFE_PP_/CLK`` for ``clk`` and
-``u_reg_bridge/held_wdata[25]$_DFFE_PP_/CLK`` for ``reg_clk`` at the top, and
-``u_covariance/wdata[25]$_DFFE_PP_/CLK`` in the partition. The budgets therefore hold as written when the chip's registers at the other end of a path see the
-clock together with the block's, which balancing by the insertion under Clocks gives. Sign-off met
-every budget in both modes at all three corners in run 009, with a worst setup slack of +1.072 ns
-(slow) and a worst hold slack of +0.140 ns (fast) at the top.
+read in any SDC reader. In release 1.2 they are
+``u_solver/u_engine/u_regfile/x_q[5][6]$_DFFE_PP_/CLK`` for ``clk`` and ``u_reg_bridge/held_wdata[15]$_DFFE_PP_/CLK`` for ``reg_clk`` at the top, and
+``u_canceller/forward_data_1[1]$_DFF_P_/CLK`` in the partition. A new layout can choose other
+pins, so the chip should take them from the hand-off files. The budgets hold as written when the
+chip's registers at the other end of a path see the clock together with the block's, which
+balancing by the insertion under Clocks gives. Sign-off met every budget in both modes at all three
+corners in run 021, with a worst setup slack of +0.723 ns (slow) and a worst hold slack of
++0.138 ns (fast) at the top.
 
 Inside the block each partition is timed on its own against a boundary budget that splits the core
 period at half, 4.25 ns in ``func`` and 20 ns in ``shift`` on every pin, with ``sg13g2_buf_4``
@@ -114,62 +119,63 @@ The uncertainty is the same in both modes, and it is all the block allows for th
 for the skew that balancing leaves.
 
 The block builds its own trees, and the chip balances each clock pin by the insertion below. It is
-counted in ns from the block's clock pin, as minimum to maximum with the mean in brackets
-(run 009). The SRAM clock pins are driven about 0.4 ns early on purpose and are not balanced with
-the registers.
+counted in ns from the block's clock pin, as minimum to maximum with the mean in brackets. The SRAM
+clock pins are driven early on purpose (about 0.45 ns before the partition's registers at slow) and
+are not balanced with the registers. ``make report-clocks`` writes this table to
+``build/checks/clock_table.txt`` with the SHA-256 of the routed DEF files that it read, and the
+table below is its output on run 021's layout.
 
-===================================================  ======  ======================  ======================  ======================
-Clock pins                                           Count   Slow                    Typical                 Fast
-===================================================  ======  ======================  ======================  ======================
-``clk``, the top's registers (a)                     2,585   2.155 to 2.404 (2.328)  1.356 to 1.539 (1.478)  0.909 to 1.051 (0.999)
-``clk``, partition clock pins at the top (a)         4       0.726 to 0.813 (0.770)  0.449 to 0.516 (0.484)  0.293 to 0.350 (0.323)
-``clk``, a partition's registers from its pin (b)    3,553   1.413 to 1.582 (1.517)  0.909 to 1.029 (0.979)  0.631 to 0.721 (0.681)
-``clk``, the partitions' registers, sum (c)          14,212  2.139 to 2.395 (2.287)  1.358 to 1.545 (1.463)  0.924 to 1.071 (1.004)
-``clk``, the partitions' registers, flat (d)         14,212  2.103 to 2.361 (2.252)  1.336 to 1.525 (1.442)  0.911 to 1.060 (0.991)
-``clk``, SRAM clock pins, sum (c)                    20      1.809 to 1.944 (1.870)  1.141 to 1.234 (1.191)  0.771 to 0.848 (0.814)
-``clk``, SRAM clock pins, flat (d)                   20      1.774 to 1.911 (1.836)  1.120 to 1.215 (1.171)  0.757 to 0.837 (0.802)
-``reg_clk``, every register (a)                      93      0.421 to 0.433 (0.428)  0.268 to 0.275 (0.272)  0.184 to 0.189 (0.187)
-===================================================  ======  ======================  ======================  ======================
+=====================================================  ======  ======================  ======================  ======================
+Clock pins                                             Count   Slow                    Typical                 Fast
+=====================================================  ======  ======================  ======================  ======================
+``clk``, the top's registers (a)                       2,585   2.458 to 2.620 (2.517)  1.530 to 1.659 (1.591)  1.008 to 1.127 (1.081)
+``clk``, partition clock pins at the top (a)           4       0.778 to 0.803 (0.793)  0.486 to 0.509 (0.500)  0.327 to 0.347 (0.339)
+``clk``, a partition's registers from its pin (b)      3,595   1.648 to 1.791 (1.713)  1.051 to 1.147 (1.095)  0.713 to 0.789 (0.752)
+``clk``, the partitions' registers, sum (c)            14,380  2.426 to 2.594 (2.506)  1.537 to 1.656 (1.595)  1.040 to 1.136 (1.091)
+``clk``, the partitions' registers, flat (d)           14,380  2.357 to 2.527 (2.439)  1.500 to 1.621 (1.560)  1.020 to 1.118 (1.073)
+``clk``, SRAM clock pins from the partition's pin (b)  5       1.255 to 1.311 (1.268)  0.803 to 0.831 (0.810)  0.553 to 0.567 (0.557)
+``clk``, SRAM clock pins, sum (c)                      20      2.033 to 2.114 (2.061)  1.289 to 1.340 (1.310)  0.880 to 0.914 (0.896)
+``clk``, SRAM clock pins, flat (d)                     20      1.964 to 2.048 (1.995)  1.251 to 1.305 (1.275)  0.860 to 0.896 (0.879)
+``reg_clk``, every register (a)                        93      0.404 to 0.413 (0.408)  0.257 to 0.265 (0.260)  0.176 to 0.184 (0.179)
+=====================================================  ======  ======================  ======================  ======================
 
 Every figure is the arrival of the rising edge with nominal delays (no derate), the functional
-constraints and run 009's extracted parasitics, which are the hand-off SPEF files. Each clock pin is
-driven with the slew of the ``sg13g2_buf_8`` that the constraints name, 0.064, 0.039 and 0.025 ns
-at the three corners (measured for these notes from run 009's views). The rows were obtained as
-follows:
+constraints and the extracted parasitics of the hand-off SPEF files. Each clock pin is driven with
+the slew of the ``sg13g2_buf_8`` that the constraints name, 0.064, 0.039 and 0.025 ns at the three
+corners (measured on release 1.1's views and not again). The rows were obtained as follows:
 
 * (a) The project's clock check (``make checks``) on the routed top, with the partitions as their
   Liberty views.
-* (b) The same check on the routed partition alone. The SRAM clock pins in the partition come at
-  1.083 to 1.131 ns at slow, 0.692 to 0.718 ns at typical and 0.478 to 0.498 ns at fast.
+* (b) The same check on the routed partition alone.
 * (c) The sum of the two checks' figures: earliest pin plus earliest register, latest plus latest
-  and mean plus mean. This is not a flat measurement, and it comes out 0.011 to 0.036 ns later
-  than one.
-* (d) Measured for these notes from run 009's views: the hand-off netlists of both levels with
-  their SPEF, all four partitions at once, timed as in the clock check.
+  and mean plus mean. This is not a flat measurement. On this layout it comes out 0.017 to
+  0.069 ns later than one.
+* (d) The routed netlists of both levels with their SPEF, all four partitions at once, timed as
+  in the clock check.
 
 The partition's timing views carry its routed mean insertion, measured with a 0.14 ns edge at its
-pin: 1.5038 ns at slow, 0.9888 ns at typical and 0.6969 ns at fast. The top's ECO stage resizes
+pin: 1.6745 ns at slow, 1.0915 ns at typical and 0.7610 ns at fast. The top's ECO stage resizes
 its tree buffers on extracted wires to bring its registers to the partition pins' mean plus that
-figure. Sign-off's clock arrivals in run 009 are the same in ``shift`` as in ``func`` at every
-corner. Its own timing put the mean ``clk`` arrival at 2.278, 1.448 and 0.982 ns at the three
-corners, and its port-skew check found the 57 ``clk`` port registers within 0.125 ns of that mean
-at slow and the 86 ``reg_clk`` port registers within 0.006 ns of 0.418 ns.
+figure. On release 1.1's layout (run 009) sign-off's clock arrivals were the same in ``shift`` as in
+``func`` at every corner, and its port-skew check found the 57 ``clk`` port registers within
+0.125 ns of its mean arrival at slow and the 86 ``reg_clk`` port registers within 0.006 ns of
+0.418 ns. These were not read again for release 1.2.
 
 As an example, take a chip register by the west edge that launches ``in_data`` and gets the clock
 3.0 ns after the chip's root at the slow corner. The chip should then deliver ``clk`` to the
-block's pin at about 3.0 - 2.28 = 0.72 ns, so that the block's registers see the edge with it, and
+block's pin at about 3.0 - 2.52 = 0.48 ns, so that the block's registers see the edge with it, and
 the 3.8 ns input budget then holds as written.
 
 Layers and power
 ----------------
 
 Partition signals use Metal1 to Metal5, and the top routes up to TopMetal1 (sign-off found no net
-above it at the top in run 009). TopMetal2 is left entirely to the chip. The top's LEF view
+above it at the top in run 021). TopMetal2 is left entirely to the chip. The top's LEF view
 obstructs Metal1 to TopMetal1 over the whole die, so the chip reaches the supply pins from
 TopMetal2.
 
 The supply pins are TopMetal1 straps, VDD and VSS in turn, which run the whole height of the die.
-In run 009's LEF view every strap is one pin shape of its net. Over each partition the straps lie
+In release 1.2's LEF view every strap is one pin shape of its net. Over each partition the straps lie
 on the partition's own TopMetal1 straps (35 of VDD and 36 of VSS), and the top adds Metal5 straps
 in its columns and in the channels between partitions.
 
@@ -185,27 +191,27 @@ least feed that such a grid can give: each strap fed only at its two ends, 5 um 
 south and north edges (y 5.00 and 2,221.42 um), which makes 80 feed points for each net. The points
 are listed under ``[power]`` in the top's sign-off configuration. ``scripts/feed_points.py`` writes
 them from the routed top, and ``make check-feed-points`` checks that the configuration still
-matches the straps (passed in run 009, 40 straps and 80 points for each net). A chip grid that
+matches the straps (passed in run 021, 40 straps and 80 points for each net). A chip grid that
 meets the straps there, or more often, gives less drop.
 
 The drop limit of 3% per rail is split between the levels, because their drops add. Each level gets
 1.5%, which is 18 mV at 1.2 V, and the locked limits of both levels hold that figure. The block's
 limit counts from the straps, so the chip's own drop comes on top of it. The static drops of run
-009 from sign-off are these:
+021 from sign-off are these:
 
 ===========  ======  =================  =================  ============================================
 Level        Limit   VDD                VSS                Supplies in the analysis
 ===========  ======  =================  =================  ============================================
-partition    1.5%    0.112% (1.35 mV)   0.100% (1.20 mV)   ideal on its 35 VDD and 36 VSS TopMetal1 pin shapes
-top          1.5%    0.762% (9.15 mV)   0.746% (8.96 mV)   ideal at the 80 feed points of each net
-both, added  3%      0.87%              0.85%
+partition    1.5%    0.118% (1.41 mV)   0.082% (0.98 mV)   ideal on its 35 VDD and 36 VSS TopMetal1 pin shapes
+top          1.5%    0.769% (9.23 mV)   0.752% (9.03 mV)   ideal at the 80 feed points of each net
+both, added  3%      0.89%              0.83%
 ===========  ======  =================  =================  ============================================
 
-The worst points lie near mid-height, as far as they can be from the strap ends: at the top, VDD
-at (1,330.32, 1,122.15) um and VSS at (811.92, 1,119.27) um, both in the channel between the second
-and third partitions. Only static drop was computed, and no dynamic drop or electromigration
-analysis was run. Sign-off put the block's power on the testbench's sustained workload at
-156.0 mW at the typical corner in run 009, of which each partition takes 36.4 mW.
+At the top the worst points lie at a clock buffer in the middle of the die, VDD at
+(1,031.00, 1,107.09) um and VSS at (1,031.00, 1,104.06) um. Only static drop was computed, and no dynamic
+drop or electromigration analysis was run. Sign-off put each partition's power on the
+testbench's sustained workload at 36.8 mW at the typical corner in run 021, and the block's total
+at 157.8 mW.
 
 Resets
 ------
@@ -214,8 +220,10 @@ Resets
 Both may be asserted asynchronously, and the block synchronizes their release itself, on the second
 edge of the domain's clock after the pin rises, or on the third if the first edge meets the rise.
 Each pin must be held low for at least 160 ns (4 ``reg_clk`` cycles), alone or together with the
-other. While the core is in reset the block ignores beats, and while either domain is in reset no
-register request is acknowledged.
+other. While the core is in reset the block ignores beats. ``reg_ack`` changes only at ``reg_clk``
+edges, apart from its clear when ``reg_rst_n`` falls, so the host can sample it in ``reg_clk`` flops
+without a synchronizer. The control side sees a core reset only through a synchronizer on
+``reg_clk``.
 
 ``rst_n`` must be the reset that the channelizer sees, because the block takes the first beat after
 it as channel 0, beat 0 of a frame. Counting the first rising edge of ``clk`` after ``rst_n`` rises
@@ -223,19 +231,22 @@ as edge 1, the first beat must not be sampled before edge 8. The block's reset r
 3 edges, and the channelizer's own synchronizer may release a cycle apart from the block's, so the
 rule leaves a few cycles of margin. A beat sampled earlier may be lost.
 
-A core reset alone clears ``CTRL.RUN``, ``CFG``, ``STATUS``, ``INTEGRATION``, every counter, the
-coefficient bank flags, the solver and every valid flag, and leaves the block stopped.
+A core reset alone clears ``CTRL.RUN``, ``CFG``, ``STATUS``, ``INTEGRATION`` and ``SOLVE_CYCLES``,
+sets ``SOLVE.FLOOR`` to 1, clears every counter, the coefficient bank flags, the solver and every
+valid flag, and leaves the block stopped.
 Channel-samples in flight are lost. The contents of every SRAM (weights, covariance,
 coefficients) are kept. The control side goes on working, and a register request in progress is
-acknowledged once, after the reset ends.
+acknowledged exactly once. An acknowledge that is already high stays high until the host drops
+``reg_req``. One that is not yet high rises at the first or second ``reg_clk`` edge after ``rst_n``
+falls if the access was done before the reset, and otherwise only after ``rst_n`` rises.
 
 A control reset alone resets only the control half of the register crossing. It drops ``reg_ack``
 and leaves the registers, the streams and the SRAMs alone. A request pending at the reset may or
-may not take effect and is never acknowledged, and a request raised in the first ``reg_clk`` cycle
-after the reset ends is carried out normally. The full rules are in :doc:`interface`, section
-Resets.
+may not take effect and is never acknowledged. The host holds ``reg_req`` low while ``reg_rst_n`` is
+low, and a request raised in the first ``reg_clk`` cycle after ``reg_rst_n`` rises is carried out
+normally. The full rules are in :doc:`interface`, section Resets.
 
-In run 009 the project's four-state reset check found all 14 control outputs known for 2,000 ns
+In run 021 the project's four-state reset check found all 14 control outputs known for 2,000 ns
 after a 160 ns reset, on the RTL and on the routed netlists, and sign-off's testbench passed its
 core reset, control reset and reset sweep runs.
 
@@ -245,23 +256,23 @@ Scan
 The block has full scan in 20 chains, stitched after placement. ``scan_en`` high shifts the chains,
 holds every SRAM enable low and enables every clock gate. ``test_mode`` high lets each reset pin
 drive its flops directly. Both are 0 in functional operation, and the tester holds both at 1 while
-it shifts at 25 MHz on both clocks. The project's scan shift check of run 009 counted the chains
+it shifts at 25 MHz on both clocks. The project's scan shift check of run 021 counted the chains
 below and shifted a pattern through every chain of the routed netlists intact. That check
 simulates the cells without delays.
 
 =======================================  ======================  ===========  ==========================
 Chains (``scan_in``, ``scan_out`` bits)  Domain                  Clock        Flops in each chain
 =======================================  ======================  ===========  ==========================
-0 to 3                                   ``u_partition0``        ``clk``      888, 888, 888, 889
-4 to 7                                   ``u_partition1``        ``clk``      888, 888, 888, 889
-8 to 11                                  ``u_partition2``        ``clk``      888, 888, 888, 889
-12 to 15                                 ``u_partition3``        ``clk``      888, 888, 888, 889
+0 to 3                                   ``u_partition0``        ``clk``      898, 899, 899, 899
+4 to 7                                   ``u_partition1``        ``clk``      898, 899, 899, 899
+8 to 11                                  ``u_partition2``        ``clk``      898, 899, 899, 899
+12 to 15                                 ``u_partition3``        ``clk``      898, 899, 899, 899
 16 to 18                                 top, core domain        ``clk``      861, 862, 862
 19                                       top, control domain     ``reg_clk``  93
 =======================================  ======================  ===========  ==========================
 
-That is 16,890 flops in all. Sign-off timed only ``func`` (both pins at 0) and ``shift`` (both at
-1), and in ``shift`` its worst setup slack at the top was +7.349 ns at slow in run 009. Capture
+That is 17,058 flops in all. Sign-off timed only ``func`` (both pins at 0) and ``shift`` (both at
+1), and in ``shift`` its worst setup slack at the top was +7.326 ns at slow in run 021. Capture
 with ``test_mode`` at 1 and ``scan_en`` at 0 was not timed as a mode of its own, and the project
 made no test patterns and has no fault coverage figure.
 
@@ -275,8 +286,8 @@ reports "density was not checked"), so density and metal fill are the chip's to 
 block's SPEF and timing views include no fill capacitance.
 
 To size the chip's fill, ``make report-density`` runs the kit's density deck on the hand-off GDS
-of the top, with the partitions and SRAMs in it. On run 010's GDS it gave these global densities,
-and no layer is over its maximum:
+of the top, with the partitions and SRAMs in it. It was not run on release 1.2's GDS. On release
+1.1's GDS (run 010) it gave these global densities, and no layer is over its maximum:
 
 ==========  ==========  ==================
 Layer       Density     Kit's minimum
@@ -296,25 +307,27 @@ The deck also found 26 to 31 windows of 800 x 800 um on each of Metal2 to Metal5
 local minimum (M2Fil.h to M5Fil.h). Every layer from Activ to TopMetal2 except GatPoly therefore
 needs the chip's fill over the block.
 
-The full-rate block, release 2.1 with its spare cells (run 017's hand-off GDS,
-``make report-density PRODUCT=full_rate``, 32 minutes), reads much the same: Activ 33.8%,
+The full-rate block, also not measured on release 2.3's GDS, read much the same in release 2.1
+with its spare cells (run 017's hand-off GDS, ``make report-density PRODUCT=full_rate``,
+32 minutes): Activ 33.8%,
 GatPoly 21.1%, Metal1 29.4%, Metal2 18.1%, Metal3 21.7%, Metal4 21.6%, Metal5 19.1%, TopMetal1
 11.8% (its straps are wider) and TopMetal2 0%, with 28 to 32 windows under the local minimum on
 each of Metal2 to Metal5. It needs the chip's fill on the same layers.
 
-Sign-off's antenna check found no net that breaks a rule at either level in run 009. The kit's
-antenna deck counts a gate as protected when any diode joins its net through a higher metal. A
-copy of the deck in which only a diode on the gate's own net counts was run by hand, outside the
-flow, on run 010's top GDS with the partitions in it (30 minutes), and it reported no item.
-``make report-antenna-strict`` now makes that copy at run time and runs it on the top's hand-off
-GDS. Its bad input in ``make check-bad`` is a small layout whose gate carries a Metal2 plate with
-its only diode joined on Metal3, which the copy reports and the kit's deck passes. On the
-full-rate block's GDS of release 2.1 (run 017, with the partitions in it) the copy reported no
-item in any of its 31 rules, in 27 minutes. The LEF view
-gives antenna figures for every signal pin (measured for these notes from run 009's views). Each
-output gives the diffusion area of its driver, at least 0.707 um². Of the 109 inputs only
-``test_mode`` has a diode inside the block, and the other 108 give only their gate area, at most
-2.054 um² (``scan_en``), so the chip's own antenna check covers its wires into them.
+Sign-off's antenna check found no net that breaks a rule at either level of either product in
+run 021. The kit's antenna deck counts a gate as protected when any diode joins its net through a
+higher metal. ``make report-antenna-strict`` makes a copy of the deck in which only a diode on the
+gate's own net counts and runs it on the top's hand-off GDS with the partitions in it. Its bad
+input in ``make check-bad`` is a small layout whose gate carries a Metal2 plate with its only diode
+joined on Metal3, which the copy reports and the kit's deck passes. The copy was not run on the
+GDS of releases 1.2 and 2.3. It reported no item on release 1.1's top (run 010, 30 minutes) and none
+in any of its 31 rules on release 2.1's full-rate top (run 017, 27 minutes).
+
+The LEF view gives antenna figures for every signal pin (measured for these notes from run 021's
+views). Each output gives the diffusion area of its driver, at least 0.707 um². Of the 109 inputs
+only ``test_mode`` has a diode inside the block, and the other 108 give only their gate area, at
+most 1.451 um² (``clk``), so the chip's own antenna check covers its wires into them. In the
+full-rate block ``scan_en`` has a diode as well.
 
 What sign-off did not cover
 ---------------------------
@@ -324,11 +337,10 @@ What sign-off did not cover
 * the SRAMs' insides, which DRC and LVS treat as black boxes (the kit's macros), and the partition
   inside the top's DRC and LVS, where it is checked by its own run
 * flat timing across both levels, since sign-off times the top with the partition's Liberty views
-  (the project's flat check gave +0.627 ns setup at slow and +0.023 ns hold at fast in run 009)
+  (the project's flat check gave +0.616 ns setup at slow and +0.129 ns hold at fast in run 021)
 * equivalence and the RTL comparison with ``scan_en`` or ``test_mode`` at 1, and the scan outputs
-* a full proof in the RTL comparison, where 241 of 11,941 compare points of the partition and 61 of
-  8,716 of the top rest on 20,000 random cycles (65 of the top's in run 011 and 61 again
-  in run 012, on the same netlist)
+* a full proof in the RTL comparison, where 185 of 12,067 compare points of the partition and 61 of
+  the top's rest on 20,000 random cycles
 * the clock crossing in ``shift``, which was not searched, and the crossing's pulse widths and data
   stability, which are left to the testbench
 * glitch power, since the activity comes from a simulation without cell delays
@@ -348,7 +360,7 @@ Known limitations
    :widths: 30 70
 
    * - Item
-     - Figure (run 009 unless named)
+     - Figure (run 021 unless named)
    * - Input rate at two MAC columns
      - a channel-sample every 48 cycles (2.45 M/s), half the rate of four columns (testbench).
        A backend of 64 chips a polarization across 300 MHz gives each chip 4.69 MHz of band,
@@ -358,28 +370,27 @@ Known limitations
    * - Latency, fixed
      - 251 cycles against a limit of 272 at two columns (testbench)
    * - Spread of the top's registers
-     - 0.249 ns at slow (2.155 to 2.404 ns). The ECO stage's balancing brings the registers'
-       mean onto the partitions' and then stops at 60 buffer resizes. A trial with 240 resizes on
-       run 009's routed top left the spread no narrower (0.215 ns by the stage's own figure,
-       against 0.204 ns with 60), so the limit is the whole-buffer resizes, not their number.
-   * - Hold from ``out_data`` to its port
-     - +0.023 ns at fast in the flat check (``out_data[10]``), and +0.148 ns in sign-off, which
-       times the partitions by their Liberty views. At fast the output registers get the clock
-       0.14 ns before the flat check's reference register, so a chip register clocked later than the
-       block's mean takes from this margin.
+     - 0.162 ns at slow (2.458 to 2.620 ns). The ECO stage's balancing brings the registers'
+       mean onto the partitions' and then stops at 60 buffer resizes. On release 1.1's layout a
+       trial with 240 resizes left the spread no narrower, so the limit is the whole-buffer
+       resizes, not their number.
+   * - Hold in the flat check
+     - +0.129 ns at fast, on a partition register. Every ``out_data`` port has at least
+       +0.138 ns there. A chip register clocked later than the block's mean takes from the
+       output ports' margin.
    * - Static drop with feed at the strap ends only
-     - 0.76% of the top's 1.5%
+     - 0.40% of the top's 1.5%
    * - Global route at the top
-     - 736 gcell edges over their adjusted capacity (by 935 tracks) before detailed routing, which
+     - 269 gcell edges over their adjusted capacity (by 337 tracks) before detailed routing, which
        ended with 0 violations
    * - Mutants of the top
-     - 12 and 95 survive sign-off's mutant check in run 010 (29 of 30 caught, and 19 of 20 control
-       mutants). No stimulus at the pins can show either (:doc:`design_review`, section Mutants
+     - 12 and 95 survive sign-off's mutant check on release 1.0's RTL (run 010, 29 of 30
+       caught, and 19 of 20 control mutants). No stimulus at the pins can show either (:doc:`design_review`, section Mutants
        that no port shows).
    * - Mutants of the partition
      - 11, 13 and 19 can be seen only inside the design, and the checks there catch each of them
        (``make bench-internal-bad``). Control mutant 97, an input flop without its reset, shows at
-       no pin and survives within the bar (19 of 20 caught, run 010).
+       no pin and survives within the bar (19 of 20 caught on release 1.0's RTL, run 010).
 
 Hand-off views
 --------------
@@ -388,17 +399,19 @@ Hand-off views
 ``build/pnr/<level>/views/``. ``make handoff`` copies them into ``build/handoff/slc_partition/``
 and ``build/handoff/crinum_slc/``, writes the SDC files of both modes there with the reference pins
 resolved on the routed layout, and writes ``SHA256SUMS`` beside them. The GDS files and the
-partition's LEF and Liberty views of the set are the same files that sign-off read in run 009
-(their SHA-256 sums match its reports); sign-off reads the SDC files in ``constraints/``, from
-which the hand-off SDC files are resolved. The set can be checked after it is copied with::
+partition's LEF and Liberty views of the set are byte for byte the files that sign-off read in
+run 021. Sign-off reads the SDC files in ``constraints/``, from which the hand-off SDC files are
+resolved. The set can be checked after it is copied with::
 
     cd build/handoff && sha256sum -c SHA256SUMS
 
 ``make checks`` includes ``check-views``, which times each Liberty view against the routed
 netlists with their SPEF at the same corner in ``func``, compares each LEF view with the
 routed DEF of its level, and times each level with each hand-off SDC file against the same level
-timed with its file in ``constraints/``. Every Liberty arc must be within 30 ps of the layout at the first point
-of its tables and within 50 ps with the mode's drivers and loads.
+timed with its file in ``constraints/``. Every Liberty arc must be within 30 ps of the layout at
+the first point of its tables and within 50 ps with the mode's drivers and loads. The figures in
+the table below are release 1.1's, and they were not measured again on the layouts of releases 1.2
+and 2.3.
 
 .. list-table::
    :header-rows: 1
@@ -467,28 +480,28 @@ driving cells from which the Liberty views were made, and the partition's folder
 insertion files. Neither is part of the hand-off set.
 
 The approved-cell audit reads the routed DEF from which each netlist is written, and the hold-buffer
-check counts the cells that the flow inserted for hold. Both ran in ``make checks`` of run 009.
+check counts the cells that the flow inserted for hold. Both ran on run 021's layouts.
 
 ===========  ==========================================  ==============================================
 Level        Approved-cell audit                          Hold buffers (limit 10% of cell area)
 ===========  ==========================================  ==============================================
-partition    60,773 instances, all approved               1,672 cells, 15,664 of 441,959 um², 3.54%
-top          60,900 instances, all approved               1,269 cells, 11,659 of 336,727 um², 3.46%
+partition    60,344 instances, all approved               1,759 cells, 16,350 of 445,272 um², 3.67%
+top          60,590 instances, all approved               1,452 cells, 13,336 of 336,549 um², 3.96%
 ===========  ==========================================  ==============================================
 
 Full-rate product
 -----------------
 
-Release 2.0 adds the full-rate product, the same block at four MAC columns, beside release 1.x.
-It takes a channel-sample every 24 cycles (4.90 M/s at 117.6 MHz), enough for a backend of 64
-chips a polarization, with a fixed latency of 155 cycles from a channel-sample's first input beat
-to the last beat of its beams (section Pipeline and latency of :doc:`specification`). ``ID`` reads 0x534C4303 (1.x reads 0x534C4301). Its pins, clocks, modes,
-port budgets, register map, resets and scan ports are 1.x's, so everything above holds for it
-except the figures in this section. Release 2.1 keeps 2.0's outlines, pins, pin layers, pin order
-and hand-off names, and adds spare cells at both levels (section Spare cells below). Its figures
-come from run 017 (the run record *Release 2.1: spare cells*), and its sign-off run with the
-release bars is run 018 (the run record *Release 2.1: both products from a fresh clone with the
-release bars*).
+The full-rate product is the same block at four MAC columns. It takes a channel-sample every 24
+cycles (4.90 M/s at 117.6 MHz), enough for a backend of 64 chips a polarization, with a fixed
+latency of 155 cycles from a channel-sample's first input beat to the last beat of its beams
+(section Pipeline and latency of :doc:`specification`). Release 2.3 is built with revision 1 in its
+RTL, which adds a clip flag for each partition (section Revision 1 below), and its ``ID`` reads
+0x534C4313 (1.x reads 0x534C4301). Its pins, clocks, modes, port budgets, register map, resets and
+scan ports are 1.x's, so everything above holds for it except the figures in this section and the
+clip flags. Release 2.3 keeps 2.1's outlines, pins, pin layers, pin order and hand-off names, and
+carries spare cells at both levels (section Spare cells below). Its figures come from run 021, as
+1.x's do.
 
 Names
 ~~~~~
@@ -509,7 +522,7 @@ Build name                       Hand-off name                       Where
 ``crinum_slc_slow`` (and typ,    ``crinum_slc_full_rate_slow``       Liberty library names, which are
 fast), ``slc_partition_slow``    (and so on)                         the file names from 2.1 on
 ``VIA_Via1_XY`` and the other    the same with ``_full_rate``        GDS structures that the GDS merge
-via structures of the routed                                         wrote for the router's vias (29)
+via structures of the routed                                         wrote for the router's vias (31)
 layouts
 ===============================  ==================================  ======================================
 
@@ -523,8 +536,8 @@ at each corner, LEF against the routed DEF, SDC with resolved reference pins aga
 and two checks of the names. ``check-name-map`` maps every name back and finds both GDS files
 equal to the signed-off layouts by KLayout's LayoutDiff, both netlists equal to the routed ones in
 ports, instances, masters and connections, and the LEF, Liberty and SPEF files equal as text.
-``check-handoff-names`` finds each of the 70 names outside the kit in the set's 22 files ending in
-``_full_rate``, or for a Liberty library equal to its file's name, none of them among the 39 names
+``check-handoff-names`` finds each of the 73 names outside the kit in the set's 24 files ending in
+``_full_rate``, or for a Liberty library equal to its file's name, none of them among the 38 names
 of 1.x's set, and every kit structure in the GDS files equal to the kit's own. It makes 1.x's set
 first, which on a clean build runs 1.x's flow as far as its hand-off. The text compare of LEF,
 Liberty and SPEF undoes the rename with the same code that made it, so it cannot see a name that
@@ -534,7 +547,7 @@ Outline, pins and power
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 ==========================================  ==========================  ==========================
-Item                                        Release 1.x (run 012)       Full-rate (run 017)
+Item                                        Release 1.2                 Release 2.3
 ==========================================  ==========================  ==========================
 Block outline                               3,104.16 x 2,226.42 um      3,186.72 x 2,271.78 um
 Partitions, all R0, at x 295.20 um          2,743.20 x 527.10 um        2,825.76 x 538.44 um
@@ -546,8 +559,8 @@ TopMetal1 straps, pitch 76.8 um             40 + 40, 2.2 um wide        41 VDD +
 First and last strap (x of its centre)      VDD 46.56 to 3,041.76,      VDD 56.16 to 3,128.16,
                                             VSS 84.96 to 3,080.16       VSS 17.76 to 3,166.56
 Feed points at the strap ends               80 a net                    82 (VDD) and 84 (VSS)
-Power on the workload, typical              156.0 mW in all             181.0 mW in all
-Static drop in the block                    0.76%                       0.49%
+Power on the workload, typical              157.8 mW in all             182.3 mW in all
+Static drop in the block                    0.77%                       0.50%
 ==========================================  ==========================  ==========================
 
 Every signal pin stands where it stands on 1.x: the same edge, layer and order, at the same
@@ -564,51 +577,59 @@ Timing and audit
 ==========================================  ==========================  ==========================
 Figure (slow corner unless named)           Partition                   Top
 ==========================================  ==========================  ==========================
-Setup slack at 8.5 ns                       +1.041 ns                   +1.223 ns
-Hold slack, fast                            +0.113 ns                   +0.136 ns
-Flat timing, setup / hold                                               +0.728 / +0.128 ns
-Top registers' clock arrival                                            2.668 to 2.799 ns
-Approved-cell audit (hand-off netlists)     68,185 instances, all       62,194 instances, all
+Setup slack at 8.5 ns                       +1.025 ns                   +0.964 ns
+Hold slack, fast                            +0.147 ns                   +0.130 ns
+Flat timing, setup / hold                                               +0.654 / +0.123 ns
+Top registers' clock arrival                                            2.349 to 2.479 ns
+Approved-cell audit (hand-off netlists)     67,958 instances, all       61,621 instances, all
                                             approved                    approved
-Hold buffers (hand-off netlists), share of  4.01%                       1.97%
+Hold buffers (hand-off netlists), share of  3.34%                       2.71%
 the standard-cell area without spares
 ==========================================  ==========================  ==========================
 
+The four-state reset check of the full-rate block also watches the clip flags. It found all 16
+watched signals known on the RTL, where the flags and the register read value are one signal each,
+and all 18 on the routed netlists, where each flag is a signal of its own.
+
+The scan chains of the full-rate block hold 915 flops each in the partitions (chains 0 to 15), 863
+each in the top's core chains (16 to 18) and 93 in chain 19, 17,322 flops in all. The 442 spare
+flops (94 in each partition and 66 in the top) are scan flops in no chain. The scan shift check of
+run 021 shifted a pattern through every chain intact and let off exactly the listed spares.
+
 The clock table under Clocks is 1.x's. The full-rate block's insertion is below, with its rows
-obtained as listed there, on release 2.1's layout and its extracted parasitics (run 017). It was
-measured for these notes with ``make report-clocks PRODUCT=full_rate``, which writes the table to
-``build/full_rate/checks/clock_table.txt`` with the SHA-256 of the routed DEF files that it read.
-On 1.x's layout the same command gives the table under Clocks figure for figure.
+obtained as listed there, from ``make report-clocks PRODUCT=full_rate`` on run 021's layout
+(written to ``build/full_rate/checks/clock_table.txt``). The top's register count includes the four
+clip flags of revision 1. The spare flops of both levels have their clock pins tied low and are not
+counted.
 
 =====================================================  ======  ======================  ======================  ======================
 Clock pins                                             Count   Slow                    Typical                 Fast
 =====================================================  ======  ======================  ======================  ======================
-``clk``, the top's registers (a)                       2,585   2.668 to 2.799 (2.720)  1.679 to 1.754 (1.713)  1.122 to 1.176 (1.150)
-``clk``, partition clock pins at the top (a)           4       1.119 to 1.155 (1.138)  0.695 to 0.726 (0.711)  0.460 to 0.489 (0.475)
-``clk``, a partition's registers from its pin (b)      3,618   1.441 to 1.632 (1.532)  0.937 to 1.036 (0.988)  0.654 to 0.723 (0.687)
-``clk``, the partitions' registers, sum (c)            14,472  2.560 to 2.787 (2.670)  1.632 to 1.762 (1.699)  1.114 to 1.212 (1.162)
-``clk``, the partitions' registers, flat (d)           14,472  2.536 to 2.764 (2.647)  1.617 to 1.748 (1.684)  1.104 to 1.202 (1.152)
-``clk``, SRAM clock pins from the partition's pin (b)  5       1.087 to 1.160 (1.114)  0.707 to 0.731 (0.720)  0.497 to 0.513 (0.503)
-``clk``, SRAM clock pins, sum (c)                      20      2.206 to 2.315 (2.252)  1.402 to 1.457 (1.431)  0.957 to 1.002 (0.978)
-``clk``, SRAM clock pins, flat (d)                     20      2.182 to 2.292 (2.229)  1.387 to 1.443 (1.416)  0.948 to 0.993 (0.969)
-``reg_clk``, every register (a)                        93      0.393 to 0.397 (0.395)  0.251 to 0.255 (0.253)  0.173 to 0.178 (0.176)
+``clk``, the top's registers (a)                       2,589   2.349 to 2.479 (2.395)  1.478 to 1.539 (1.505)  0.992 to 1.046 (1.009)
+``clk``, partition clock pins at the top (a)           4       0.818 to 0.858 (0.837)  0.511 to 0.534 (0.522)  0.341 to 0.354 (0.347)
+``clk``, a partition's registers from its pin (b)      3,660   1.461 to 1.636 (1.534)  0.934 to 1.060 (0.991)  0.645 to 0.740 (0.692)
+``clk``, the partitions' registers, sum (c)            14,640  2.279 to 2.494 (2.371)  1.445 to 1.594 (1.513)  0.986 to 1.094 (1.039)
+``clk``, the partitions' registers, flat (d)           14,640  2.303 to 2.524 (2.397)  1.458 to 1.611 (1.527)  0.991 to 1.100 (1.044)
+``clk``, SRAM clock pins from the partition's pin (b)  5       1.070 to 1.146 (1.101)  0.702 to 0.734 (0.713)  0.493 to 0.513 (0.501)
+``clk``, SRAM clock pins, sum (c)                      20      1.888 to 2.004 (1.938)  1.213 to 1.268 (1.235)  0.834 to 0.867 (0.848)
+``clk``, SRAM clock pins, flat (d)                     20      1.913 to 2.034 (1.964)  1.226 to 1.285 (1.249)  0.838 to 0.872 (0.852)
+``reg_clk``, every register (a)                        93      0.390 to 0.395 (0.393)  0.249 to 0.252 (0.250)  0.172 to 0.175 (0.173)
 =====================================================  ======  ======================  ======================  ======================
 
-The flat rows lie within 0.024 ns of the sums. The partition's views carry its insertion as
-1.5385 ns at slow, 1.0082 ns at typical and 0.7075 ns at fast, measured with a 0.14 ns edge at its
-pin.
+Here the flat rows come out 0.004 to 0.030 ns later than the sums. The partition's views carry its
+insertion as 1.5582 ns at slow, 1.0206 ns at typical and 0.7173 ns at fast, measured with a 0.14 ns
+edge at its pin.
 
 Spare cells
 ~~~~~~~~~~~
 
-From release 2.1 the full-rate block carries spare cells for metal-only changes, 46 groups in each
-partition and 34 in the top. 1.x has none. A group is 18 cells in four rows about 19 um wide: two
+The full-rate block carries spare cells for metal-only changes, 47 groups in each partition and
+33 in the top. 1.x has none. A group is 18 cells in four rows about 19 um wide: two
 ``sg13g2_sdfrbpq_1`` scan flops, two each of ``nand2_1``, ``nor2_1`` and ``inv_2``, one each of
 ``mux2_1``, ``xor2_1``, ``a21oi_1``, ``o21ai_1``, ``and2_1``, ``or2_1`` and ``buf_4``, an
 ``sg13g2_antennanp`` diode, and its own ``tiehi`` and ``tielo``. Every register of a level lies
-within 150 um (Manhattan) of each cell of some group: 142.9 um at most in the partition and
-142.6 um in the top (run 017). In the top, 30 groups stand in the west column and 4 in the east
-column. The pictures of run record *Release 2.1: spare cells* frame every group.
+within 150 um (Manhattan) of each cell of some group: 140.1 um at most in the partition and
+142.3 um in the top. In the top, 30 groups stand in the west column and 3 in the east column.
 
 Each level's hand-off folder holds its spare list, ``slc_partition_full_rate_spares.tsv`` and
 ``crinum_slc_full_rate_spares.tsv``: a line a spare with its instance, cell, the lower left
@@ -628,23 +649,19 @@ layers and every other cell stay where they are, so the change must route inside
 wiring, and a spare in a crowded place may cost a detour. The spares add their leakage to the
 block's power, which the figures above include.
 
-Revision 1 (release 2.2)
-~~~~~~~~~~~~~~~~~~~~~~~~
+Revision 1
+~~~~~~~~~~
 
-Revision 1 is a metal-only change of release 2.1's full-rate top, so a chip built with 2.1's base
-masks takes it with new metal masks alone. The chip team receives the set of ``make handoff
-PRODUCT=full_rate_eco1`` (``build/full_rate_eco1/handoff/``): the same names, outline, pins,
-pin layers and pin order as 2.1, a new top GDS, netlist, timing views, SPEF and SDC, 2.1's
-partition files unchanged, the list of the 585 free spares and the map of the 27 used ones
-(``crinum_slc_full_rate_spares_used.tsv``, each line a spare, its cell and the RTL signal that it
-stands for).
+Revision 1 adds a clip flag for each partition. Software reads the revision in ``ID`` bits 7:4:
+0x534C4313 is revision 1 (releases 2.2 and 2.3), and 0x534C4303 is release 2.0 or 2.1 (section
+Registers of :doc:`interface`). The clip flags are in ``STATUS`` bits 15:12, one for each
+partition, where partition p serves the channels c with c mod 4 = p. Everything else at the pins
+reads and acts as in 2.1.
 
-The masks that change are Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5, TopVia1 and
-TopMetal1. Metal1, the contacts and every base layer are 2.1's (``make check-masks``, run 019). The
-chip's own metal fill must be drawn again on the changed layers.
-
-Software reads the revision in ``ID`` bits 7:4: 0x534C4313 is revision 1, 0x534C4303 release 2.0
-or 2.1 (section Registers of :doc:`interface`). The clip flags are in ``STATUS`` bits 15:12, one
-for each partition, where partition p serves the channels c with c mod 4 = p. The top's timing
-changed only on the read-data path of the register file (+0.935 ns of setup at slow, against
-+1.223 ns in 2.1); port timing and clock arrivals are 2.1's.
+Release 2.2 made revision 1 as a metal-only change of 2.1's top, on 27 of its spares. Release
+2.3 builds it from the RTL (the full-rate design files set ``SLC_REVISION`` to 1) as a new layout
+of both levels, in which every spare is free again. Every mask changes against 2.2, base layers
+included, while the outline, pins, pin layers, pin order and hand-off names are still 2.1's. The
+chip's floorplan and pin connections therefore carry over from 2.1 and 2.2, and its own fill over
+the block must be drawn again on every layer. The metal-only change of 2.2 is recorded in its run
+records and builds at tag 2.2.

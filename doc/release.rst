@@ -1,6 +1,78 @@
 Releases
 ========
 
+Releases 1.2 and 2.3
+--------------------
+
+Release 1.2 is 1.x, and release 2.3 the full-rate product at revision 1, both laid out again from
+the RTL of commit b52666a, which mends three defects that every earlier release has:
+
+* A core reset (``rst_n``) that met an acknowledged request could give a second acknowledge after
+  it, one cycle long and with ``reg_req`` already low, when the host held ``reg_req`` into the
+  reset and dropped it in the last ``reg_clk`` cycle before the control side saw the reset end.
+  The host's next request took it as its own answer, and every later request was answered one
+  acknowledge early.
+* ``reg_ack`` fell at the moment ``rst_n`` fell, between ``reg_clk`` edges, through a chain of
+  asynchronous clears that no constraint bounded.
+* A ``CFG`` write while running could switch ``COEF_SHIFT`` and ``OUT_SHIFT`` in the middle of a
+  channel-sample, so that some beams of it had the old setting, some the new and one neither.
+
+Now ``reg_ack`` changes only at ``reg_clk`` edges (apart from the clear by ``reg_rst_n``) and is
+never raised twice for one request, and each channel-sample takes the whole ``CFG`` at its first
+beat. :doc:`interface` gives the rules in its sections Resets and Processing. The only other change
+at the ports is that an acknowledge already raised stays high through a core reset until the host
+drops ``reg_req``. ``ID`` reads as before: 0x534C4301 for 1.2 and 0x534C4313 for 2.3.
+
+Release 2.3 has revision 1, the clip flags of release 2.2, in its RTL (``SLC_REVISION`` 1), so its
+partitions and top are new layouts and all its spares are free again. Each level of both products
+keeps the outline, pin shapes, pin layers, pin order and hand-off names of release 1.1 (1.x) and
+release 2.1 (full-rate), against a build of tag ``2.2`` (``scripts/compare_footprints.py``), so a
+chip floorplanned with the earlier abstracts takes the new ones as they are. Every mask changes.
+
+Releases 1.2 and 2.3 are tagged ``1.2`` and ``2.3`` at one commit, named in the README. Their
+figures come from run 021 (the run record *Releases 1.2 and 2.3*), which laid out all four levels,
+ran the project's own checks and recorded sign-off's figures, and run 022 (the run record
+*Releases 1.2 and 2.3: the release bars*), which signed off every level of that build with the
+release bars.
+
+What changed besides the RTL:
+
+* Every level keeps its released outline and pins whatever its cell area: the partition's core is
+  a product setting, and 1.x's partition pins keep their places from release 1.0 (they were the
+  pin placer's before). Before that, the new logic widened 1.x's partition by 13.9 um and gave the
+  full-rate partition another row.
+* The buffers on port nets are kept from placement on, and the ECO stage of every level repairs
+  the Liberty limits on extracted wires with 5% of each capacitance limit in hand.
+* The ECO stage gives a long clock net that the largest buffer already drives a repeater half way
+  to each load (two in 1.x's top, three in the full-rate top), and both tops balance their branches
+  to the top's own slew aim of 0.12 ns.
+* The full-rate product's scenes are those of revision 1 (``tests/cases/crinum_slc_full_rate_rev1``).
+  The testbench has three new tests (``ack_hold``, ``ack_phase``, ``cfg_change``), and a run may
+  hold several tests.
+
+==============================================  ==================  ==================  ==================  ==================
+Figure (slow corner unless named)               1.1                 1.2                 2.2                 2.3
+==============================================  ==================  ==================  ==================  ==================
+Partition setup / hold slack                    +0.987 / +0.117 ns  +1.204 / +0.127 ns  +1.041 / +0.113 ns  +1.025 / +0.147 ns
+Top setup / hold slack                          +1.072 / +0.140 ns  +0.723 / +0.138 ns  +0.935 / +0.136 ns  +0.964 / +0.130 ns
+Flat timing, setup slow / hold fast             +0.627 / +0.023 ns  +0.616 / +0.129 ns  +0.728 / +0.128 ns  +0.654 / +0.123 ns
+Partition cells synthesized / placed            19,004 / 24,377     19,101 / 24,424     22,365 / 29,056     22,558 / 28,859
+Clock-tree slew, worst, top                     0.135 ns            0.144 ns            0.138 ns            0.135 ns
+Static drop, worst rail, top                    0.76%               0.77%               0.49%               0.50%
+Power on the sustained workload                 156.0 mW            157.8 mW            181.1 mW            182.3 mW
+==============================================  ==================  ==================  ==================  ==================
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* ``ID`` reads as in 1.1 and 2.2, so software cannot tell a mended part from an earlier one by
+  ``ID`` alone.
+* A ``CFG`` write while running takes effect for the canceller from one channel-sample on, and
+  for the solver from the next solve. Coefficients solved under one ``COEF_SHIFT`` are read with
+  the other until then.
+* As before: no metal fill, only static drop, no scan patterns. The density and stricter antenna
+  decks were not run on the new GDS files.
+
 Release 2.2
 -----------
 

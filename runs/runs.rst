@@ -280,3 +280,21 @@ counted (736 at the top in runs 010 to 012, after the repair on global routes).
      - 0
      - 0
      - 352,046 (revision 1 top, no cell changed)
+   * - :doc:`021-releases-1.2-2.3`
+     - all four levels
+     - the mended RTL laid out again inside the released outlines and pins; four failed attempts (capacitance and a port buffer, outlines and 1.x's pins, clock slew, stale partition GDS); SIGNOFF PASS with ``--record``
+     - +1.204 / +0.723 (1.x); +1.025 / +0.964 (full-rate)
+     - 0
+     - +0.127 / +0.138 (1.x); +0.147 / +0.130 (full-rate)
+     - 0
+     - 0
+     - 445,272 / 336,549 (1.x); 498,720 / 340,960 (full-rate, with spares)
+   * - :doc:`022-releases-1.2-2.3-release-bars`
+     - all four levels
+     - ``signoff run --release`` of every level on run 021's build
+     - as run 021
+     - 0
+     - as run 021
+     - 0
+     - 0
+     - as run 021
