@@ -71,7 +71,8 @@ Known limitations
   for the solver from the next solve. Coefficients solved under one ``COEF_SHIFT`` are read with
   the other until then.
 * As before: no metal fill, only static drop, no scan patterns. The density and stricter antenna
-  decks were not run on the new GDS files.
+  decks were not run on the new GDS files, and the tops have not passed the kit's extra DRC rules,
+  which sign-off leaves out of a release over 10,000 cells (the partitions passed them).
 
 Release 2.2
 -----------

@@ -109,7 +109,8 @@ Sign-off
 
 The partitions were signed off whole with ``--record``. The tops' whole runs passed every check
 but LVS, which stopped on the partitions' stale reports as above; they also ran the kit's extra
-DRC rules, which take over an hour at the top, and had not ended when the record was written. Each
+DRC rules, which take over an hour at the top, and were stopped unfinished after about two
+hours. Each
 top's figures were therefore recorded by a run of every check but coverage, mutants, gate-level
 simulation and DRC, which those runs had already passed. Run 022 then signed off all four levels
 whole with the release bars.

@@ -27,8 +27,8 @@ Every level passed with nothing open; ``signoff/pending`` is empty. The ``record
 figure within 2% of ``runs/signoff.csv`` as run 021 wrote it (18 items at each partition, 22 at
 each top), and ``goals`` passed, the derivative's die-area goals among them. As sign-off's
 documentation says, a release of over 10,000 cells leaves the kit's extra DRC rules out; the
-partitions passed them in run 021, and the tops' runs with them had not ended when this record
-was written.
+partitions passed them in run 021, and the tops' runs with them were stopped unfinished after
+about two hours, so the tops have not passed the extra rules in this release.
 
 ==============================================  ============  ============  ============  ============
 Figure (slow corner unless named)               1.x           1.x top       Full-rate     Full-rate
