@@ -49,7 +49,7 @@ and pins. Its figures come from run 021, which built both levels, passed every o
 each fail on its bad input, and recorded sign-off's figures, and run 022, which signed off every
 level of run 021's build with the release bars (`signoff run --release`) and gave SIGNOFF PASS.
 A fresh clone of the release commit was not built again this time. Releases 1.2 and 2.3 are
-tagged `1.2` and `2.3` on the commit that holds runs 021 and 022; their layouts were built from
+tagged `1.2` and `2.3` on the commit that holds runs 021 and 022 and these tables; their layouts were built from
 commit f54f65f, and the later commits change documents and `runs/signoff.csv` only. The release
 notes (`doc/release.rst`)
 give what changed at the ports, and the integration notes (`doc/integration.rst`) what the chip
@@ -58,8 +58,9 @@ team needs.
 Closed for 1.x: every target in the table and sign-off at both levels. `signoff/pending` is
 empty. Open, and listed with their figures in the integration notes: metal fill and density are
 left to the chip (the kit's density deck puts most layers under their minimum; it was not run on
-1.2's GDS, nor was the stricter antenna deck); only static drop was analysed; no scan test
-patterns were made. Sign-off's mutant check leaves two survivors in the top that no stimulus at
+1.2's GDS, nor was the stricter antenna deck); the top has not passed the kit's extra DRC rules,
+which sign-off leaves out of a release of this size (the partition passed them); only static drop
+was analysed; no scan test patterns were made. Sign-off's mutant check leaves two survivors in the top that no stimulus at
 the pins can show (12 and 94, with the arguments in the design review) and three in the partition
 that the checks inside the design catch (`make bench-internal-bad`). The package's column count
 and revision are defines, `SLC_MAC_COLUMNS` and `SLC_REVISION`, 2 and 0 unless a build sets them.
@@ -117,7 +118,8 @@ table are run 021's.
 
 Closed for the full-rate product: every target and goal in the table and sign-off with the
 release bars at both levels; `signoff/pending` is empty. Open, as for 1.x: metal fill, dynamic
-drop and scan patterns, and the density and stricter antenna decks were not run on 2.3's GDS.
+drop and scan patterns, the density and stricter antenna decks were not run on 2.3's GDS, and
+the top has not passed the kit's extra DRC rules (the partition passed them).
 
 ## Earlier releases
 
