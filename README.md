@@ -156,8 +156,8 @@ partition through routing to place the top), the partition's equivalence proof w
 spares removed, with its bad inputs, and the `--early` checks of both levels. The steps run in
 lanes side by side at pinned core counts, 15 in all (`scripts/ci_steps.sh`): each top's sign-off
 run in a lane of its own, both partitions' in a third, and the model, testbenches and flow in order
-in a fourth. In a fresh clone with an empty HOME, CI passed its 32 steps in 30 minutes on commit f54f65f, with
-four sign-off runs sharing the machine.
+in a fourth. In a fresh clone with an empty HOME, CI passed its 32 steps in 22 minutes on commit c93fccc (30
+minutes on f54f65f, with four sign-off runs sharing the machine).
 
 | Command | What it does |
 |---|---|
