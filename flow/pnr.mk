@@ -313,10 +313,9 @@ TOP_CLOCK_ROUTE_ALLOWANCE := 0.10
 TOP_CTS_BUF_DISTANCE := 1500
 TOP_CLOCK_SLEW_AIM := 0.12
 
-# The ECO stage's balance resizes the top's branch buffers to the top's own slew aim. At the
+# The ECO stage's balance resizes the top's branch buffers to the top's own slew aim too. At the
 # partition's 0.13 ns a branch buffer to the east column came out at 0.153 ns in the full-rate
 # top, and one in the west column at 0.159 ns in 1.x's top, once routed again and extracted.
-TOP_ECO_SLEW_AIM := $(TOP_CLOCK_SLEW_AIM)
 
 
 # The ECO stage of every level repairs the Liberty limits on its extracted wires with 5% of each
@@ -390,7 +389,7 @@ $(TOP_DIR)/final.odb: $(TOP_DIR)/route.odb flow/eco.tcl flow/stage.tcl flow/spar
 	@mkdir -p $(TOP_DIR)/logs
 	DESIGN_NAME=crinum_slc RESULTS_DIR=$(TOP_DIR) REPORTS_DIR=$(TOP_DIR)/reports SDC_FILE=$(TOP_SDC) \
 	PARTITION_LIBS=$(VIEW_DIR)/slc_partition_slow.lib PARTITION_FAST_LIBS=$(VIEW_DIR)/slc_partition_fast.lib CLOCK_BALANCE=$$(cat $(PARTITION_INSERTION)) CLOCK_PORTS="clk reg_clk" \
-	CLOCK_SLEW_AIM=$(TOP_ECO_SLEW_AIM) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
+	CLOCK_SLEW_AIM=$(TOP_CLOCK_SLEW_AIM) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
 	MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) GRT_LAYER_ADJUSTMENTS="$(TOP_GRT_LAYER_ADJUSTMENTS)" \
 	$(PNR_PIN) $(PNR) -threads $(PNR_THREADS) -log $(TOP_DIR)/logs/eco.log flow/eco.tcl
 

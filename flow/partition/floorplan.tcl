@@ -131,31 +131,39 @@ set core_needed [expr {($cell_area + $repair_area) * 100.0 / $::env(CORE_UTILIZA
 # stacked between its columns, nearest TOP_ASPECT.
 source [file join [file dirname [info script]] .. top outline.tcl]
 lassign [size_um $covariance_a] covariance_width covariance_height
-set least_rows [expr {round((2 * $covariance_height + $::env(COVARIANCE_BAND)) / $row_height)}]
-set best {}
-for {set rows $least_rows} {$rows < $least_rows + 100} {incr rows} {
-  set height [expr {$rows * $row_height}]
-  set width [expr {ceil($core_needed / $height / $site_width) * $site_width}]
-  set top [top_outline [expr {$width + 2 * $margin_x}] [expr {$height + 2 * $margin_y}] $site_width $row_height]
-  set aspect [expr {[dict get $top die_width] / [dict get $top die_height]}]
-  if {$best eq "" || abs($aspect - $::env(TOP_ASPECT)) < abs([lindex $best 1] - $::env(TOP_ASPECT))} {
-    set best [list $rows $aspect]
-  }
+
+proc needed_width {rows} {
+  global core_needed row_height site_width
+  return [expr {ceil($core_needed / ($rows * $row_height) / $site_width) * $site_width}]
 }
-lassign $best rows aspect
-set height [expr {$rows * $row_height}]
-set width [expr {ceil($core_needed / $height / $site_width) * $site_width}]
+
+proc top_aspect {width rows} {
+  global margin_x margin_y row_height site_width
+  set top [top_outline [expr {$width + 2 * $margin_x}] [expr {$rows * $row_height + 2 * $margin_y}] \
+    $site_width $row_height]
+  return [expr {[dict get $top die_width] / [dict get $top die_height]}]
+}
 
 # A product that has been handed off keeps its released core, and with it both levels' outlines
 # and pins, however its cell area moves
 if {$::env(PARTITION_CORE) ne ""} {
   lassign $::env(PARTITION_CORE) width rows
-  set height [expr {$rows * $row_height}]
-  set top [top_outline [expr {$width + 2 * $margin_x}] [expr {$height + 2 * $margin_y}] $site_width $row_height]
-  set aspect [expr {[dict get $top die_width] / [dict get $top die_height]}]
   puts [format "floorplan: released core kept, %+.2f um in width against %.0f%%" \
-    [expr {$width - ceil($core_needed / $height / $site_width) * $site_width}] $::env(CORE_UTILIZATION)]
+    [expr {$width - [needed_width $rows]}] $::env(CORE_UTILIZATION)]
+} else {
+  set least_rows [expr {round((2 * $covariance_height + $::env(COVARIANCE_BAND)) / $row_height)}]
+  set best {}
+  for {set rows $least_rows} {$rows < $least_rows + 100} {incr rows} {
+    set aspect [top_aspect [needed_width $rows] $rows]
+    if {$best eq "" || abs($aspect - $::env(TOP_ASPECT)) < abs([lindex $best 1] - $::env(TOP_ASPECT))} {
+      set best [list $rows $aspect]
+    }
+  }
+  set rows [lindex $best 0]
+  set width [needed_width $rows]
 }
+set height [expr {$rows * $row_height}]
+set aspect [top_aspect $width $rows]
 puts [format "floorplan: covariance band %.2f um, top %.3f:1 for %.2f:1 wanted" \
   [expr {$height - 2 * $covariance_height}] $aspect $::env(TOP_ASPECT)]
 set free [expr {$width * $height - $sram_area - $halo_area}]
