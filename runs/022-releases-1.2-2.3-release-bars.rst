@@ -10,7 +10,8 @@ its own, the partitions first and the tops beside them once their figures were r
     signoff run signoff/crinum_slc_full_rate.toml --release
 
 The layouts, views and hand-off sets are run 021's, built from commit f54f65f; the commits after
-it change documents and ``runs/signoff.csv`` only. The runs took 26 to 36 minutes each, four at a
+it change documents, ``runs/signoff.csv`` and the floorplan script's form, after which all four
+routed DEFs were rebuilt byte for byte the same. The runs took 26 to 36 minutes each, four at a
 time on 15 cores.
 
 Sign-off

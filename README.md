@@ -50,7 +50,8 @@ each fail on its bad input, and recorded sign-off's figures, and run 022, which 
 level of run 021's build with the release bars (`signoff run --release`) and gave SIGNOFF PASS.
 A fresh clone of the release commit was not built again this time. Releases 1.2 and 2.3 are
 tagged `1.2` and `2.3` on the commit that holds runs 021 and 022 and these tables; their layouts were built from
-commit f54f65f, and the later commits change documents and `runs/signoff.csv` only. The release
+commit f54f65f; the later commits change documents, `runs/signoff.csv` and the floorplan
+script's form, after which all four routed DEFs were rebuilt byte for byte the same. The release
 notes (`doc/release.rst`)
 give what changed at the ports, and the integration notes (`doc/integration.rst`) what the chip
 team needs.
