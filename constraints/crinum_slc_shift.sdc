@@ -92,6 +92,6 @@ set_max_delay 8.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks r
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
 # Core reset pin into the control domain
-# In test mode the rst_n pin also drives the control side's copy of the core reset through its synchronizer's bypass.
+# In test mode the rst_n pin reaches the control domain through the core reset synchronizer's bypass, as the data input of the control side's two-flop copy of the core reset.
 # The tester holds it through the shift, so it gets the port budget of one 40 ns shift period, not the core-to-control bound above.
 set_max_delay 40.0 -ignore_clock_latency -from $core_reset -to [get_clocks reg_clk]

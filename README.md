@@ -51,8 +51,9 @@ level of run 021's build with the release bars (`signoff run --release`) and gav
 A fresh clone of the release commit was not built again this time. Releases 1.2 and 2.3 are
 tagged `1.2` and `2.3` on the commit that holds runs 021 and 022 and these tables; their layouts were built from
 commit f54f65f; the later commits change documents, `runs/signoff.csv` and the floorplan
-script's form, after which all four routed DEFs were rebuilt byte for byte the same. The release
-notes (`doc/release.rst`)
+script's form, after which all four routed DEFs were rebuilt byte for byte the same. Since the
+tags, one comment in the top's shift constraints and this paragraph have changed, and no
+constraint, so no layout was built again. The release notes (`doc/release.rst`)
 give what changed at the ports, and the integration notes (`doc/integration.rst`) what the chip
 team needs.
 
